@@ -1,0 +1,147 @@
+Belinda-QPD interface
+=====================
+
+This document gives what is seen at the ports and registers of ``qpd_top``, in
+enough detail to verify the block from outside.
+
+Ports
+-----
+
+============== ===== ===== ====== =============================================
+Port           Dir   Width Edge   Function
+============== ===== ===== ====== =============================================
+clk            in    1     north  main clock, 909 ps
+rst_n          in    1     north  reset of the clk domain, active low
+cfg_clk        in    1     north  register port clock, 5 ns
+cfg_rst_n      in    1     north  reset of the cfg_clk domain, active low
+pix_valid      in    1     west   a quad cell is offered
+pix_ready      out   1     west   the engine takes the cell
+pix_data       in    40    west   TL [9:0], TR [19:10], BL [29:20], BR [39:30]
+pix_sof        in    1     west   first cell of the stripe
+pix_eol        in    1     west   last cell of a quad row
+pix_eof        in    1     west   last cell of the stripe
+dep_valid      out   1     east   a grid point is offered
+dep_ready      in    1     east   the sink takes the point
+dep_data       out   22    east   sx [21:14], sy [13:6], confidence [5:0]
+dep_sof        out   1     east   first point of the stripe
+dep_eol        out   1     east   last point of a grid row
+dep_eof        out   1     east   last point of the stripe
+reg_req        in    1     north  register request
+reg_we         in    1     north  1 for a write
+reg_addr       in    8     north  byte address, bits 1:0 ignored
+reg_wdata      in    32    north  write data
+reg_ack        out   1     north  request done, for one cfg_clk cycle
+reg_rdata      out   32    north  read data, valid with reg_ack
+scan_en        in    1     south  shift enable, 0 in func mode
+scan_mode      in    1     south  1 in shift mode
+scan_in        in    8     south  chain inputs
+scan_out       out   8     south  chain outputs
+============== ===== ===== ====== =============================================
+
+The pixel and depth ports are timed against ``clk`` and the register port against
+``cfg_clk``. All outputs come straight from flops.
+
+Pixel protocol
+--------------
+
+A cell moves on a rising edge of ``clk`` at which ``pix_valid`` and ``pix_ready``
+are both 1. ``pix_ready`` is registered and does not depend on ``pix_valid`` in
+the same cycle. While ``pix_valid`` is 1 and the cell has not moved, the source
+must hold ``pix_data`` and the markers stable.
+
+Between stripes the engine takes and discards cells until one carries
+``pix_sof``. That cell starts a stripe of ``WIDTH`` by ``HEIGHT`` cells, counted
+by position. A marker that disagrees with the count sets a bit of ``ERROR`` and
+is otherwise ignored, and a discarded cell sets ``SOF_ERR``. After the stripe's
+last counted cell, ``pix_ready`` stays low until every result of the stripe has
+entered the output FIFO. A stripe's first cell waits about 20 ``clk`` cycles for
+the configuration copy.
+
+Depth protocol
+--------------
+
+A point moves on a rising edge of ``clk`` at which ``dep_valid`` and
+``dep_ready`` are both 1. ``dep_valid`` and ``dep_data`` are registered.
+``dep_ready`` may change in any cycle, and the point on the port is held until it
+is taken. Points leave in raster order, one per grid point of the stripe.
+
+Register protocol
+-----------------
+
+A request is taken on a rising edge of ``cfg_clk`` at which ``reg_req`` is 1 and
+``reg_ack`` is 0. ``reg_ack`` is then 1 for exactly one cycle, in the next cycle,
+with ``reg_rdata`` valid for a read (0 for a write). The requester holds
+``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is 1, and may
+keep ``reg_req`` at 1 in the ``reg_ack`` cycle to start the next request, which is
+then taken on the edge after the ``reg_ack`` cycle. A read of an unmapped address
+returns 0 and a write to it does nothing. Both are acknowledged.
+
+Registers
+---------
+
+======= ========= ==== =========== ==================================================
+Address Name      Kind Default     Fields
+======= ========= ==== =========== ==================================================
+0x00    ID        RO   0x51504401  block identifier and version
+0x04    WIDTH     RW   256         [8:0] quad cells per row, a multiple of 4, 16 to 256
+0x08    HEIGHT    RW   3072        [12:0] quad rows, even, 12 to 8190
+0x0C    PASSES    RW   8           [3:0] diffusion passes; 9 to 15 act as 8
+0x10    SHIFTS    RW   0x00000A02  [2:0] RANGE_SHIFT, [11:8] CONF_SHIFT
+0x14    RANGE0    RW   0xC9D7E5F3  entries 0 to 3, entry ``i`` in bits [8i+7:8i]
+0x18    RANGE1    RW   0x919FADBB  entries 4 to 7
+0x1C    RANGE2    RW   0x59677583  entries 8 to 11
+0x20    RANGE3    RW   0x212F3D4B  entries 12 to 15
+0x24    COMMIT    WO   0           any write copies WIDTH to RANGE3 to the committed set
+0x28    STATUS    RO   0           [0] BUSY, a stripe is in progress
+0x2C    ERROR     W1C  0           [0] SOF_ERR, [1] EOL_ERR, [2] EOF_ERR; write 1 to clear
+======= ========= ==== =========== ==================================================
+
+Reads of the RW registers return the values written, not the committed set. The
+default range table is ``243 - 14 i`` for entry ``i``. A value of ``WIDTH``,
+``HEIGHT`` or ``PASSES`` outside its range gives undefined results but never hangs
+a port.
+
+The committed set is what the next stripe receives. It is reset to the defaults
+by ``cfg_rst_n`` and is loaded only by a write to ``COMMIT``, in the edge that
+takes the request. A stripe copies the committed set as it stands in the
+``cfg_clk`` edge that answers the stripe's request for it, so an update written
+and committed before that edge is used whole, and one committed after it waits for
+the next stripe.
+
+Requests that meet
+------------------
+
+============================================ ========================================
+Case                                          Outcome
+============================================ ========================================
+Write to a RW register during a stripe       changes the working value only
+COMMIT during a stripe                        used from the next stripe on
+COMMIT in the edge that copies for a stripe   the stripe gets the set from before it
+Read of STATUS or ERROR                        the value synchronized into cfg_clk, at
+                                               most four cfg_clk cycles old
+Error event in the edge of a W1C write        the bit stays set
+Request in the first cycle after cfg_rst_n    taken normally, registers at defaults
+Cell in the first cycle after rst_n           taken and discarded unless it has pix_sof
+``cfg_rst_n`` during the copy                 the stripe gets the old set or the
+                                               defaults, never a mixture (see below)
+============================================ ========================================
+
+Resets
+------
+
+A reset is asserted by its pin going low and counts from the first clock edge of
+its domain at which the internal reset is seen. The internal reset follows the pin
+by two to three edges, through the ``reset_sync`` and two more flops, and ends
+four edges after the pin rises. The minimum reset length is 4 cycles of the
+domain's clock. During reset ``pix_ready``, ``dep_valid`` and ``reg_ack`` are 0.
+
+A reset of ``clk`` alone aborts the stripe. Results not yet taken are lost, the
+configuration in the ``clk`` domain is dropped, and after the reset the pixel port
+takes and discards cells until the next ``pix_sof``. The register port and the
+committed set are not touched.
+
+A reset of ``cfg_clk`` alone returns every register and the committed set to the
+defaults and clears ``ERROR``. The running stripe finishes with the copy it holds.
+If the reset meets the copy for a starting stripe, the stripe receives the set
+that was committed before the reset when the copy had already been answered, and
+otherwise the defaults, once the reset has ended.

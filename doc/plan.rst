@@ -1,0 +1,272 @@
+Belinda-QPD specification
+=========================
+
+Belinda-QPD turns the raw data of a quad-pixel sensor into a field of defocus
+shifts with a confidence for every grid point. One quad cell enters per clock at
+1.1 GHz. The engine bins the quad cells into five images on a grid of one point
+per 2x2 quad cells, measures the horizontal and vertical phase shift at each grid
+point by block matching, scores how far each measurement can be trusted, and
+refines the shift field with up to eight passes of an edge-aware five-point
+average. One 22-bit result leaves per grid point.
+
+The design is one flat level, ``qpd``, with the top module ``qpd_top``. This
+document is the specification that the reference model (``model/qpd_model.py``)
+and the RTL both follow. Where the two disagree, this document decides.
+
+Stripes and the grid
+--------------------
+
+A stripe is a frame of ``W`` quad cells by ``H`` quad rows, sent in raster order.
+``W`` is a multiple of 4 from 16 to 256 and ``H`` is even, from 12 to 8190.
+Both are taken from the registers ``WIDTH`` and ``HEIGHT``, and the markers on
+the pixel port are checked against them.
+
+The grid has ``Wg = W/2`` columns and ``Hg = H/2`` rows. Grid point ``(x, y)``
+is binned from quad cells ``2x`` and ``2x+1`` of quad rows ``2y`` and ``2y+1``.
+A pair is two neighbouring grid columns ``2q`` and ``2q+1``, and a grid row holds
+``P = W/4`` pairs. Points leave in raster order.
+
+Wherever a window reaches outside the stripe, the sample or field point is taken
+from the nearest point inside it (edge replication), first along x, then along y.
+
+Numeric formats
+---------------
+
+Every narrowing rounds half up and saturates. Round half up of a signed value
+``v / 2^k`` is ``floor((v + 2^(k-1)) / 2^k)``. Saturation clamps to the range of
+the narrower format.
+
+===================== ================================ ==============================
+Quantity              Format                           Rule
+===================== ================================ ==============================
+Sub-pixel             unsigned 10 bits                 TL, TR, BL, BR of ``pix_data``
+Phase sample L R T B  unsigned 10 bits                 sum of 8 sub-pixels, ``(s+4)>>3``
+Luma sample Y         unsigned 10 bits                 sum of 16 sub-pixels, ``(s+8)>>4``
+SAD cost              unsigned 14 bits                 sum of 16 absolute differences
+Shift sx, sy          signed 8 bits, 1/16 grid pixel   -128 to 127
+Confidence            unsigned 6 bits                  0 to 63
+Guide                 luma sample, 10 bits
+Range table entry     unsigned 8 bits, 16 entries
+Weight                unsigned 14 bits                 entry times confidence
+===================== ================================ ==============================
+
+Phase splitter
+--------------
+
+For each quad cell with sub-pixels ``TL = pix_data[9:0]``, ``TR = [19:10]``,
+``BL = [29:20]`` and ``BR = [39:30]``:
+
+* ``L = TL + BL``, ``R = TR + BR``, ``T = TL + TR``, ``B = BL + BR`` (11 bits).
+
+Cells ``2x`` and ``2x+1`` of a quad row are added into pair sums ``Lh``, ``Rh``,
+``Th``, ``Bh`` (12 bits each). On an even quad row the four pair sums of grid
+column ``x`` are written to the pair memory ``u_pair`` at address ``x``. On the
+following odd quad row they are read back and added to that row's pair sums, which
+gives 13-bit sums of 8 sub-pixels. The luma sum is ``L8 + R8`` (14 bits, 16
+sub-pixels). The five grid samples are then
+
+* ``L = min(1023, (L8 + 4) >> 3)`` and likewise ``R``, ``T``, ``B``,
+* ``Y = min(1023, (L8 + R8 + 8) >> 4)``.
+
+Row store
+---------
+
+The four row macros ``u_row0`` to ``u_row3`` act as one memory of 64 words of
+1024 bits, addressed by pair ``q``. A word holds two 512-bit column records,
+column ``2q`` in the low half. A column record holds the recent history of each
+image in that column:
+
+======= ======== ================ ============ ======================
+Image   Samples  Rows after        Bits         Used by
+        kept     append of row n
+======= ======== ================ ============ ======================
+T       12       n-11 to n        [119:0]      vertical SAD
+L       8        n-7 to n         [199:120]    horizontal SAD
+R       8        n-7 to n         [279:200]    horizontal SAD
+B       8        n-7 to n         [359:280]    vertical SAD
+Y       9        n-8 to n         [449:360]    confidence, guide
+======= ======== ================ ============ ======================
+
+Within each field the oldest row sits in the lowest 10 bits. Bits 511:450 are
+written as zero. The record occupies 128 bits of the column in each macro
+(``u_row0`` holds record bits 127:0, ``u_row1`` 255:128 and so on), so the four
+macros are always accessed together at one address.
+
+Appending grid row ``n`` shifts each field down by one sample and puts the new
+sample on top. Grid row 0 fills every row of the history with its own sample,
+which gives the replication above the stripe. After the last grid row
+``Hg - 1``, five more appends repeat the newest sample, which gives the
+replication below the stripe. An append is a read of the word followed by a write
+two clocks later.
+
+The estimator works on centre row ``y = n - 5`` once row ``n`` is appended, and
+reads every pair of that state in order. An interlock keeps the two in step. The
+append of row ``n + 1`` to pair ``q`` waits until the estimator has read pair
+``q`` of row state ``n``. The estimator's read of pair ``q`` for state ``n``
+waits until the append of row ``n`` to pair ``q`` has been written. The macros
+run in a fixed four-clock frame: append read, estimator read, append write,
+estimator read. At full rate an append needs one frame in every four and the
+estimator one, so the interlock does not stall the input.
+
+Shift estimator
+---------------
+
+The estimator takes one column step every two clocks. For the centre point
+``(x, y)`` the window is ``i, j`` in ``-2 .. 1``. For each candidate ``d`` in
+``-4 .. 4``
+
+* ``Cx(d) = sum |L(x+i+d, y+j) - R(x+i, y+j)|``
+* ``Cy(d) = sum |T(x+i, y+j+d) - B(x+i, y+j)|``
+
+with samples outside the stripe replicated. The best candidate ``d*`` of each axis
+is the lowest cost. A tie goes to the candidate nearest zero, and then to the
+negative one (the order of preference is 0, -1, +1, -2, +2, and so on).
+
+The sub-pixel offset comes from the parabola through ``C(d*-1)``, ``C(d*)`` and
+``C(d*+1)``. With ``num = C(d*-1) - C(d*+1)`` and
+``den = C(d*-1) - 2 C(d*) + C(d*+1)``, the offset in sixteenths is
+
+* ``o = floor((16 num + den) / (2 den))``, clamped to ``-8 .. 8``,
+* ``o = 0`` when ``d*`` is -4 or +4, or when ``den = 0``.
+
+The shift is ``s = 16 d* + o``, at most 64 in magnitude, saturated to 8 bits.
+Because ``C(d*)`` is the least cost, ``|num| <= den`` and the clamp never acts on
+legal inputs. The RTL computes ``o + 8`` as an unsigned five-bit quotient of
+``16 num + 17 den`` by ``2 den`` in a five-step restoring divider.
+
+Confidence unit
+---------------
+
+Luma gradients are ``gx(x, y) = Y(x+1, y) - Y(x-1, y)`` and
+``gy(x, y) = Y(x, y+1) - Y(x, y-1)``, with replicated samples. Over the same
+4x4 window the structure tensor's diagonal terms are ``Sxx = sum gx^2`` and
+``Syy = sum gy^2`` (25 bits each). The score of an axis is
+``min(63, (S + 2^(k-1)) >> k)`` with ``k = CONF_SHIFT`` (for ``k = 0`` the score
+is ``min(63, S)``). The point's confidence is the lower of the two scores. The
+guide of the point is ``Y(x, y)``.
+
+Diffusion
+---------
+
+A pass computes a new shift field from the previous one (pass 0 is the
+estimator's result). For each point and each axis ``a`` in ``{sx, sy}``:
+
+* neighbours ``k`` are the centre ``C`` and ``N, S, W, E`` at ``(x, y-1)``,
+  ``(x, y+1)``, ``(x-1, y)``, ``(x+1, y)``, replicated at the stripe's edges
+  (a neighbour outside the stripe is the centre itself),
+* ``idx_k = min(15, |g_k - g_C| >> RANGE_SHIFT)``,
+* ``w_k = RANGE[idx_k] * c_k`` (14 bits), where ``c_k`` is the neighbour's
+  confidence,
+* ``num = sum w_k a_k`` (25 bits, signed) and ``den = sum w_k`` (17 bits),
+* the new value is ``floor((2 num + den) / (2 den))``, saturated to -128 .. 127,
+  and the old centre value is kept when ``den = 0``.
+
+Confidence and guide pass through every pass unchanged. The result of pass
+``PASSES`` leaves the engine, and with ``PASSES = 0`` the estimator's result
+leaves directly (autofocus mode). Values of ``PASSES`` above 8 act as 8.
+
+The RTL computes the quotient plus 128 as an unsigned eight-bit value of
+``2 num + den + 256 den`` by ``2 den`` in an eight-step restoring divider, then
+subtracts 128.
+
+Field band and pass schedule
+----------------------------
+
+Every pass ``k`` (1 to 8) keeps two lines of its input field in a line buffer, and
+reads its south neighbour from the stream of the pass before it. Line ``y`` of a
+pass's input lives in slot ``y mod 2``. Macro ``u_band(m)`` (``m`` = 0 to 3) holds
+the buffers of passes ``2m+1`` and ``2m+2`` at word addresses ``128 (k-1 mod 2) +
+64 slot + q``. A word holds the two points of pair ``q``, column ``2q`` in bits
+31:0. A point is ``{guide[9:0], conf[5:0], sy[7:0], sx[7:0]}`` from bit 31 down.
+Macro ``u_band4`` is a ring buffer of 512 points between the estimator and pass 1.
+The five macros hold 16 buffer lines and a four-line ring, 20 lines of 128 points.
+
+The passes move in lock-step frames of ``F`` clocks, ``F = 4`` for two or three
+lanes and ``F = 8`` for one. In each frame that is issued, every active pass
+updates one point, and the lanes do one update per clock. Pass ``k`` is handled
+by lane ``(k-1) mod LANES``. In issued frame ``f``, pass ``k`` works on raster
+index ``p = f - k (Wg + D)`` if ``-Wg <= p < Wg Hg``. Indices below zero are the
+pass's warm-up row, in which it only stores line 0 of its input. ``D`` is the
+pass lag beyond one line, an even number of frames that covers the lane latency.
+The result of pass ``k`` for index ``p`` is consumed as the south neighbour by
+pass ``k+1`` exactly ``D`` issued frames later, through a FIFO of ``D`` entries.
+
+Each pass makes three accesses per pair of points: a read of the centre word one
+pair ahead (for the east neighbour), a read of the north word, and a write of the
+south word into the slot of the north line. Macro ``m`` gives phases 0 and 1 of
+every frame to pass ``2m+1`` and phases 2 and 3 to pass ``2m+2``, so no macro is
+accessed twice in a clock. An RTL assertion checks this and that no FIFO
+overflows.
+
+A frame is issued when the ring holds point ``f`` (or ``f`` is past the last
+point) and the output FIFO has room for every result in flight. The scheduler
+never inserts an idle frame at a line end, so at full width with eight passes and
+two lanes a point leaves every four clocks, which is the input rate. A stripe's
+wavefront runs ``Wg Hg + 8 (Wg + D)`` frames.
+
+Depth output
+------------
+
+Results enter a FIFO of 16 entries. The output register holds the point on
+``dep_data`` with ``dep_valid``. A point is taken in a cycle in which both
+``dep_valid`` and ``dep_ready`` are 1, and the next point is loaded in that cycle.
+``dep_ready`` selects load or hold on the output register and pops the FIFO, and
+reaches nothing else. Back-pressure reaches the engine only through the FIFO's
+registered almost-full flag. ``dep_sof`` marks the stripe's first point,
+``dep_eol`` the last point of each grid row and ``dep_eof`` the last point.
+
+Pixel input and stripe sequence
+-------------------------------
+
+``pix_in`` is a skid buffer with a registered ``pix_ready``. While no stripe is in
+progress, it accepts and discards every quad cell until one arrives with
+``pix_sof``. That cell starts a stripe. It is held while the configuration is
+copied into the ``clk`` domain, and then passed on. The cells of a stripe are
+counted by position, and the markers are checked against the count: a mismatch
+sets a sticky bit in ``ERROR`` and the count is kept. A stripe ends with its
+counted last cell. The next stripe is accepted only once the whole engine has
+drained, so the configuration of a stripe never mixes with that of the next.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ========= ====== ===========================================
+Clock    Port     Period    Mode   Notes
+======== ======== ========= ====== ===========================================
+clk      clk      909 ps    func   main clock, from the sensor
+cfg_clk  cfg_clk  5.0 ns    func   register port, asynchronous to clk
+both     same     10 ns     shift  driven by the tester, timed together
+======== ======== ========= ====== ===========================================
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Each is captured by a ``reset_sync`` (two flops with asynchronous clear and a
+synchronous release) followed by two ordinary flops, so that every other flop of
+the domain enters and leaves reset on the same clock edge. Flops otherwise use a
+synchronous reset. While a domain is in reset its handshake outputs
+(``pix_ready``, ``dep_valid``, ``reg_ack``) are held low by flops on the port's
+own clock.
+
+A reset of ``clk`` alone aborts the stripe, empties the engine and keeps the
+committed configuration, which is copied again at the next ``pix_sof``. A reset of
+``cfg_clk`` alone returns the registers to their defaults and lets the running
+stripe finish with the copy it holds. The copy is taken in one ``cfg_clk`` edge
+into a transfer register that no reset clears, so a stripe always receives one
+complete committed set.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, every clock gate
+passes the clock, and eight chains of equal length (within one flop) shift at
+100 MHz. A chain that passes from one clock domain to the other does so through a
+lockup latch. The reset synchronizers' asynchronous flops are the only flops
+outside the chains.
+
+Clock gating
+------------
+
+Gating is in two levels, all through ``clock_gate``, which wraps the kit's ICG.
+A unit gate at the root of each unit is off while the unit is idle. Register-group
+gates inside a unit follow the pipeline valids. Every gate's enable comes straight
+from a flop that is computed a cycle ahead from registered state, and no port
+reaches a gate's enable through logic. The enable flop of a gate whose registers
+need a reset resets to 1, so that the gate is open during reset. Group enable
+flops run on the unit's parent clock. With ``PASSES = 0`` the lanes, the pass
+buffers and their scheduler are gated off.
