@@ -1,0 +1,9 @@
+// Shared constants
+
+package qpd_pkg;
+
+    localparam int LANE_LAT = 20;
+    localparam int EST_LAT = 16;
+    localparam int MAX_W = 256;
+
+endpackage
