@@ -187,7 +187,10 @@ updates one point, and the lanes do one update per clock. Pass ``k`` is handled
 by lane ``(k-1) mod LANES``. In issued frame ``f``, pass ``k`` works on raster
 index ``p = f - k (Wg + D)`` if ``-Wg <= p < Wg Hg``. Indices below zero are the
 pass's warm-up row, in which it only stores line 0 of its input. ``D`` is the
-pass lag beyond one line, an even number of frames that covers the lane latency.
+pass lag beyond one line, the smallest even number of frames with
+``D F >= LANE_LAT + F``, where ``LANE_LAT`` is the lane latency in clocks. The
+extra frame covers a pass that issues late in its frame, which matters with one
+lane.
 The result of pass ``k`` for index ``p`` is consumed as the south neighbour by
 pass ``k+1`` exactly ``D`` issued frames later, through a FIFO of ``D`` entries.
 
