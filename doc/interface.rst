@@ -68,13 +68,16 @@ is taken. Points leave in raster order, one per grid point of the stripe.
 Register protocol
 -----------------
 
-A request is taken on a rising edge of ``cfg_clk`` at which ``reg_req`` is 1 and
-``reg_ack`` is 0. ``reg_ack`` is then 1 for exactly one cycle, in the next cycle,
-with ``reg_rdata`` valid for a read (0 for a write). The requester holds
-``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is 1, and may
-keep ``reg_req`` at 1 in the ``reg_ack`` cycle to start the next request, which is
-then taken on the edge after the ``reg_ack`` cycle. A read of an unmapped address
-returns 0 and a write to it does nothing. Both are acknowledged.
+A request is taken on a rising edge of ``cfg_clk`` at which ``reg_req`` is 1,
+``reg_ack`` is 0 and the ``cfg_clk`` domain is not in reset. ``reg_ack`` is 1 in
+the cycle after that edge, with ``reg_rdata`` valid for a read (0 for a write), and
+the request is complete at the edge that ends the ``reg_ack`` cycle. The requester
+holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until then. It may keep
+``reg_req`` at 1 and change the fields at that edge to present the next request,
+which is taken at the following edge, so the port takes at most one request every
+two cycles. A request held through a reset is taken after the reset ends. A read
+of an unmapped address returns 0 and a write to it does nothing. Both are
+acknowledged.
 
 Registers
 ---------

@@ -105,8 +105,10 @@ append of row ``n + 1`` to pair ``q`` waits until the estimator has read pair
 ``q`` of row state ``n``. The estimator's read of pair ``q`` for state ``n``
 waits until the append of row ``n`` to pair ``q`` has been written. The macros
 run in a fixed four-clock frame: append read, estimator read, append write,
-estimator read. At full rate an append needs one frame in every four and the
-estimator one, so the interlock does not stall the input.
+estimator read. Each frame therefore has room for one append and two estimator
+reads. During an odd quad row at full rate the appends need every frame, and the
+estimator needs one read per frame for half of the grid row, so the interlock does
+not stall the input.
 
 Shift estimator
 ---------------
@@ -202,7 +204,17 @@ accessed twice in a clock. An RTL assertion checks this and that no FIFO
 overflows.
 
 A frame is issued when the ring holds point ``f`` (or ``f`` is past the last
-point) and the output FIFO has room for every result in flight. The scheduler
+point) and the output FIFO has room for every result in flight.
+
+The ring is the only buffer between the estimator and the passes, and its
+back-pressure reaches the input through the row store. The row store starts an
+estimator row only when the ring has room for the whole row beyond the rows
+already started. A row that cannot start holds the estimator's reads, the
+interlock then holds the appends, the splitter's append queue fills, and
+``pix_ready`` falls. This path carries every slow-down of the passes to the input:
+a stalled output, one lane (a point every eight clocks), and a narrow stripe. The
+estimator writes the ring through a one-word buffer and yields to the pass
+scheduler's read, which has fixed phases. The scheduler
 never inserts an idle frame at a line end, so at full width with eight passes and
 two lanes a point leaves every four clocks, which is the input rate. A stripe's
 wavefront runs ``Wg Hg + 8 (Wg + D)`` frames.

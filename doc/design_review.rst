@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came from a later reading of
+the plan. The table keeps each finding that held, what was done about it and what
+covers it now. Findings DR-1 to DR-13 are those of the first review, R2-1 to R2-4
+those of the second reading, and AR-n those of the review of the redesigned field
+band (see "Field band and pass schedule" in the specification).
+
+A row whose cover names a run or check that has not passed yet is open, and the
+README lists it.
+
+First review
+------------
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+DR-1    high     W = 16 with eight passes: the          The shared ring was replaced by one two-line  Schedule check at every width, bench run
+                 estimator refilled a ring slot that    buffer per pass and lock-step frames, so a    ``narrow`` (W = 16, eight passes), RTL
+                 pass 8 still had to read               pass can never overwrite lines that another   assertion on the lag FIFOs
+                                                        pass reads
+DR-2    high     No conflict-free bank table at         Each band macro serves two fixed passes in    Schedule check at every width and lane
+                 W = 256 under the first bank map       fixed phases of every frame, three accesses   count, RTL assertion (one access per
+                                                        per pass per pair                             macro per clock), ``clocks_per_point``
+DR-3    high     The stage budget assumed 840 ps and    Stages are cut at about 580 ps of logic at    Placed timing at SS in the trial-netlist
+                 30 levels                              synthesis                                     run
+DR-4    high     A registered ``dep_ready`` sends a     ``dep_ready`` selects hold or load on the     Bench runs with random ``dep_ready``
+                 point twice or loses it                output register and pops the FIFO in the
+                                                        same cycle
+DR-5    high     A gate closed during reset keeps the   Gate enable flops of registers that need a    Reset runs from random starts, four-state
+                 FIFO pointers from being reset         reset reset to 1                              reset simulation
+DR-6    high     Row-end columns make 131 steps of 4    The estimator takes a column step every two   ``clocks_per_point`` and the steady-state
+                 clocks for a 512-clock row             clocks, 2 Wg + 10 clocks a row                ``pix_ready`` check in ``workload``
+DR-7    medium   Typical-only macro views need a 10%    10% derate on the macros in the SDC, macros   Sign-off timing; hold buffers at the macro
+                 derate and 50 ps of hold on ~1,570     clocked ahead of their driving flops          pins counted in the first full pass
+                 pins
+DR-8    medium   ``cfg_rst_n`` before the copy gives a  The copy goes through a transfer register    Bench run ``reset_cfg`` with the reset in
+                 mixed configuration                    that no reset clears, loaded in one edge      each cycle of the transfer
+DR-9    medium   South row macros in R0 put their read  South row macros are mirrored about the x     Floorplan check, congestion at global
+                 bus against the die edge               axis, pin channels of 12 um                   route
+DR-10   medium   The first column after wake-up is lost Group gate enable flops run on the unit's     Bench runs that start a stripe after idle
+                 behind two gate levels                 parent clock                                  and after autofocus
+DR-11   medium   An asynchronous reset drops            Handshake outputs come from flops, and the    Reset runs at random phases in mid-traffic
+                 ``pix_ready`` inside the neighbour's   internal reset is aligned to the clock
+                 setup window
+DR-12   low      Autofocus results had no path with     With zero passes the ring feeds the output    Bench run ``autofocus``
+                 the band gated                         directly and the pass buffers are gated
+DR-13   low      The shift range was stated as 72       Corrected to 64 sixteenths                    The model's range assertion
+                 sixteenths
+======= ======== ====================================== ============================================ ==========================================
+
+Second reading
+--------------
+
+======= ======== ====================================== ============================================ ==========================================
+Case    Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+R2-1    high     An asynchronously asserted reset       Two ordinary flops follow the reset           Reset runs at random phases
+                 reaches some flops one edge before     synchronizer, so every flop enters and
+                 others                                 leaves reset on one edge
+R2-2    high     A stripe starts between two of the     Writes go to working registers, and a write   Bench run ``mixed``
+                 four range-table writes                to ``COMMIT`` copies them whole
+R2-3    high     The ring's overwrite guard can hang a  Does not apply: the redesigned band has no    Schedule check at every width
+                 narrow stripe                          shared ring slots between passes
+R2-4    medium   After a ``clk`` reset the rest of the  ``pix_in`` discards cells until one with      Bench run ``reset_clk``
+                 stripe hangs the source or starts a    ``pix_sof``
+                 short stripe
+======= ======== ====================================== ============================================ ==========================================
+
+Review of the redesigned field band
+-----------------------------------
+
+The redesign (one line buffer per pass, lock-step frames, the ring between the
+estimator and the passes) was reviewed from the requirements and the
+specification alone.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+AR-1    high     The ring fills and overflows: one      The row store starts an estimator row only    Bench run with ``dep_ready`` low for long
+                 lane overflows it 6,588 clocks into a  with room in the ring for the whole row, and  stalls mid-stripe; one lane is not run by
+                 full stripe, and 580 clocks of         that stall reaches ``pix_ready`` through the  the bench (a parameter), see the README
+                 ``dep_ready`` low do it at two lanes   interlock
+AR-2    medium   A ``clk`` reset during the copy lets   After reset the ``clk`` side raises its       Bench run ``reset_clk`` with the reset in
+                 the next stripe take the aborted       request only once the synchronized            the copy
+                 copy's set through a stale ``ack``     acknowledge reads 0
+AR-3    medium   The plan gave no floorplan, clock      The floorplan, its derivation and the grid    Floorplan check in CI
+                 structure or grid                      are in the specification
+AR-4    low      The register protocol let one edge     At most one request every two cycles, none    Bench register master, every run
+                 take a request while ``reg_ack`` was 1 taken in reset
+AR-5    low      The ring macro's estimator write and   The write waits in a one-word buffer and the  RTL assertion on ``u_band4``
+                 pass 1's read can meet                 read keeps fixed phases
+AR-6    low      The row-store access budget was        Corrected                                     Schedule of the row store in the
+                 stated as one frame in four                                                          specification
+======= ======== ====================================== ============================================ ==========================================
