@@ -33,7 +33,7 @@ def frame_length(lanes):
 def pass_lag(lanes, lane_latency):
     frame = frame_length(lanes)
     lag = 2
-    while lag * frame < lane_latency + 4:
+    while lag * frame < lane_latency + frame:
         lag += 2
     return lag
 
