@@ -232,11 +232,13 @@ module row_store (
             capture_first_row <= est_row == 13'd5;
             capture_last_row <= est_row + 13'd1 == end_row;
         end
-        if (capture) begin
-            entry_pair <= capture_pair;
-            entry_first_row <= capture_first_row;
-            entry_last_row <= capture_last_row;
-        end
+    end
+
+    // Take the captured pair in hand
+    always_ff @(posedge capture_clk) begin
+        entry_pair <= capture_pair;
+        entry_first_row <= capture_first_row;
+        entry_last_row <= capture_last_row;
     end
 
     // Issue the steps of the pair in hand
@@ -282,6 +284,8 @@ module row_store (
     end
 
     // Gate the unit and its register groups
+    // The beat, write and capture registers have no load enable and take every
+    // edge of their gated clock, so their gate enables must stay as they are.
     clock_gate u_unit_gate (
         .clk     (clk),
         .en      (unit_en),
@@ -311,18 +315,18 @@ module row_store (
     );
 
     // Hold the beat until its write
+    // These registers load on every open slot, also one that takes no beat.
+    // That is safe because the next write follows an issue and a fresh load.
     logic [99:0] hold_data;
     logic [5:0]  hold_q;
     logic        hold_fill;
     logic        hold_drain;
 
     always_ff @(posedge hold_clk) begin
-        if (append_issue) begin
-            hold_data <= app_data;
-            hold_q <= append_q;
-            hold_fill <= append_row == 13'd0;
-            hold_drain <= !app_ready;
-        end
+        hold_data <= app_data;
+        hold_q <= append_q;
+        hold_fill <= append_row == 13'd0;
+        hold_drain <= !app_ready;
     end
 
     // Macro pins
@@ -344,12 +348,14 @@ module row_store (
             end
         end
 
+        // Select the address of the next access
+        // The macro ignores the address without ce, so it is loaded every clock.
         always_ff @(posedge unit_clk) begin
             if (append_issue) begin
                 mem_addr[m] <= append_q;
             end else if (est_go) begin
                 mem_addr[m] <= est_q;
-            end else if (write_load) begin
+            end else begin
                 mem_addr[m] <= hold_q;
             end
         end
@@ -444,10 +450,8 @@ module row_store (
     logic [1:0][RECORD_W-1:0] pair_record;
 
     always_ff @(posedge capture_clk) begin
-        if (capture) begin
-            pair_record[0] <= read_record[0][RECORD_W-1:0];
-            pair_record[1] <= read_record[1][RECORD_W-1:0];
-        end
+        pair_record[0] <= read_record[0][RECORD_W-1:0];
+        pair_record[1] <= read_record[1][RECORD_W-1:0];
     end
 
     // Present the column of the step

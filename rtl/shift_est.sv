@@ -107,6 +107,9 @@ module shift_est
     assign est_valid = emit[EST_LAT];
 
     // Gate the unit and every stage
+    // The stage registers have no load enable and take every edge of their
+    // gated clock, so each group enable must stay exactly the valid flop of
+    // its stage. With test_en high the function is lost.
     logic                    unit_clk;
     logic                    window_clk;
     logic                    diff_clk;
@@ -185,13 +188,8 @@ module shift_est
     assign right_new = step_col[239:200];
 
     always_ff @(posedge window_clk) begin
-        if (valid[ST_WINDOW]) begin
-            left_win <= step_fill ? {left_win[7:6], {7{left_new}}} : {left_win[7:0], left_new};
-            right_win <= step_fill ? {right_win[3:2], {3{right_new}}} : {right_win[3:0], right_new};
-        end
-    end
-
-    always_ff @(posedge window_clk) begin
+        left_win <= step_fill ? {left_win[7:6], {7{left_new}}} : {left_win[7:0], left_new};
+        right_win <= step_fill ? {right_win[3:2], {3{right_new}}} : {right_win[3:0], right_new};
         top_col <= step_col[119:0];
         bottom_col <= step_col[319:280];
         fill_w <= step_fill;
@@ -234,30 +232,47 @@ module shift_est
     logic [7:0][8:0][11:0] vy_hist;
     logic [2:0]            marks_h;
 
+    // Sum each column in carry-save form
+    // The four split carries ride in the free low bits of the carry words, so
+    // only one carry-propagate adder is left. Carry bits above bit 11 are
+    // dropped because the column sum is at most 4092.
     for (genvar d = 0; d < 9; d++) begin : g_column
-        logic [3:0] carry;
+        logic [3:0][9:0] magnitude;
+        logic [3:0]      carry;
+        logic [9:0]      sum_first;
+        logic [10:0]     carry_first;
+        logic [10:0]     sum_second;
+        logic [11:0]     carry_second;
+        logic [11:0]     sum_third;
+        logic [11:0]     carry_third;
 
-        for (genvar j = 0; j < 4; j++) begin : g_carry
+        for (genvar j = 0; j < 4; j++) begin : g_split
+            assign magnitude[j] = diff[d][j][9:0];
             assign carry[j] = diff[d][j][10];
         end
 
-        assign column[d] = 12'(diff[d][0][9:0]) + 12'(diff[d][1][9:0]) + 12'(diff[d][2][9:0]) + 12'(diff[d][3][9:0])
-            + 12'(carry[0]) + 12'(carry[1]) + 12'(carry[2]) + 12'(carry[3]);
+        // Compress three magnitudes
+        assign sum_first = magnitude[0] ^ magnitude[1] ^ magnitude[2];
+        assign carry_first = {(magnitude[0] & magnitude[1]) | (magnitude[0] & magnitude[2]) | (magnitude[1] & magnitude[2]), carry[0]};
+
+        // Compress the fourth magnitude
+        assign sum_second = {1'b0, sum_first} ^ carry_first ^ {1'b0, magnitude[3]};
+        assign carry_second = {({1'b0, sum_first} & carry_first) | ({1'b0, sum_first} & {1'b0, magnitude[3]}) | (carry_first & {1'b0, magnitude[3]}), carry[1]};
+
+        // Add the third carry at bit 0
+        assign sum_third = {1'b0, sum_second} ^ carry_second ^ {11'd0, carry[2]};
+        assign carry_third = {11'(({1'b0, sum_second} & carry_second) | (carry_second & {11'd0, carry[2]}) | ({1'b0, sum_second} & {11'd0, carry[2]})), carry[3]};
+
+        // Resolve the carries
+        assign column[d] = sum_third + carry_third;
     end
 
     always_ff @(posedge hx_clk) begin
-        if (valid[ST_HX]) begin
-            hx_hist <= {hx_hist[2:0], column};
-        end
+        hx_hist <= {hx_hist[2:0], column};
     end
 
     always_ff @(posedge vy_clk) begin
-        if (valid[ST_VY]) begin
-            vy_hist <= fill_d ? {vy_hist[6:2], {3{column}}} : {vy_hist[6:0], column};
-        end
-    end
-
-    always_ff @(posedge vy_clk) begin
+        vy_hist <= fill_d ? {vy_hist[6:2], {3{column}}} : {vy_hist[6:0], column};
         marks_h <= marks_d;
     end
 
