@@ -19,7 +19,7 @@ module lag_fifo #(
 
     logic [DEPTH-1:0]       write_sel;
     logic [PTR_W-1:0]       write_ptr;
-    logic [PTR_W-1:0]       read_ptr;
+    logic [DEPTH-1:0]       read_sel;
     logic [PTR_W:0]         count;
     logic [DEPTH-1:0][31:0] storage;
 
@@ -57,29 +57,35 @@ module lag_fifo #(
             .gclk    (entry_clk)
         );
 
+        // The gate enable is the write strobe, so the gate holds the entry
         always_ff @(posedge entry_clk) begin
-            if (write_sel[i]) begin
-                entry <= push_data;
-            end
+            entry <= push_data;
         end
 
         assign storage[i] = entry;
     end
 
     // Read in order
+    // A one-hot read pointer keeps the head select a plain AND-OR, because
+    // the head feeds the lane input path.
     always_ff @(posedge unit_clk) begin
         if (rst || init) begin
-            read_ptr <= '0;
+            read_sel <= DEPTH'(1);
             count <= '0;
         end else begin
             if (pop) begin
-                read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
+                read_sel <= {read_sel[DEPTH-2:0], read_sel[DEPTH-1]};
             end
             count <= count + (|write_sel) - pop;
         end
     end
 
-    assign head = storage[read_ptr];
+    always_comb begin
+        head = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            head = head | ({32{read_sel[i]}} & storage[i]);
+        end
+    end
 
     // Check for overflow and for a pop of an empty FIFO
     always_ff @(posedge clk) begin

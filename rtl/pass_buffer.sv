@@ -21,16 +21,18 @@ module pass_buffer #(
     output logic        south_read,
     input  logic [31:0] south_in,
     output logic        pop,
+    output logic        access_soon,
+    output logic        write_soon,
     output logic        req_ce,
     output logic        req_we,
     output logic [7:0]  req_addr,
     output logic [63:0] req_wdata,
     input  logic [63:0] rdata,
     output logic        issue,
+    output logic [14:0] select,
     output logic [63:0] current,
     output logic [63:0] look,
-    output logic [63:0] north,
-    output logic [4:0]  edges
+    output logic [63:0] north
 );
 
     logic        state_en;
@@ -65,6 +67,13 @@ module pass_buffer #(
     logic        late_row_odd;
     logic [5:0]  late_pair;
     logic        issue_next;
+    logic        first_col_next;
+    logic        last_col_next;
+    logic        first_row_next;
+    logic        last_row_next;
+    logic        centre_high;
+    logic        centre_low;
+    logic [14:0] select_next;
     logic        even_next;
     logic        odd_next;
     logic        pop_next;
@@ -151,6 +160,13 @@ module pass_buffer #(
     // Ask for the south pair of an even frame (used by pass 1 on the ring)
     assign south_read = tick_request & valid & ~odd & ~last_row;
 
+    // Flag the accesses of the next clock for the macro input gates
+    // Both flags may be set without an access. The position does not move
+    // between tick_request and tick_write because frames are at least four
+    // clocks apart whenever the passes run.
+    assign access_soon = (tick_advance & (valid | start)) | write_soon;
+    assign write_soon = tick_request & valid & odd;
+
     // Time the read data captures
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -200,23 +216,65 @@ module pass_buffer #(
     assign odd_next = tick_gather & early_valid & early_odd;
     assign pop_next = tick_gather & early_valid & ~early_last_row;
 
+    // Decode the operand selects of the lane
+    // The lane input path is a plain AND-OR of these flops and the words, so
+    // the edge replication is resolved here a clock ahead. The edge flags are
+    // taken as they will be in the issue clock, because for some passes the
+    // snapshot falls in the gather clock.
+    assign first_col_next = tick_snapshot ? (col == '0) : late_first_col;
+    assign last_col_next = tick_snapshot ? (col == col_last) : late_last_col;
+    assign first_row_next = tick_snapshot ? first_row : late_first_row;
+    assign last_row_next = tick_snapshot ? last_row : late_last_row;
+
+    assign centre_high = issue_next & early_odd;
+    assign centre_low = issue_next & ~early_odd;
+
+    always_comb begin
+        // Centre
+        select_next[0] = centre_high;
+        select_next[1] = centre_low;
+
+        // West: current low, current high, look low
+        select_next[2] = centre_high & ~first_col_next;
+        select_next[3] = first_col_next ? centre_high : centre_low;
+        select_next[4] = centre_low & first_col_next;
+
+        // East: look low, look high, current high
+        select_next[5] = last_col_next ? centre_low : centre_high;
+        select_next[6] = centre_low & ~last_col_next;
+        select_next[7] = centre_high & last_col_next;
+
+        // North: north high, north low, current high, look low
+        select_next[8] = centre_high & ~first_row_next;
+        select_next[9] = centre_low & ~first_row_next;
+        select_next[10] = centre_high & first_row_next;
+        select_next[11] = centre_low & first_row_next;
+
+        // South: south point, current high, look low
+        select_next[12] = issue_next & ~last_row_next;
+        select_next[13] = centre_high & last_row_next;
+        select_next[14] = centre_low & last_row_next;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             issue <= 1'b0;
+            select <= '0;
             even_gather <= 1'b0;
             odd_gather <= 1'b0;
             pop <= 1'b0;
         end else begin
             issue <= issue_next;
+            select <= select_next;
             even_gather <= even_next;
             odd_gather <= odd_next;
             pop <= pop_next;
         end
     end
 
-    assign edges = {odd_gather, late_last_row, late_first_row, late_last_col, late_first_col};
-
     // Capture the north and centre words at the macro pins
+    // Each gate enable is exactly the load strobe of its registers, so the
+    // gates alone hold them and the registers have no load mux.
     clock_gate u_north_gate (
         .clk     (unit_clk),
         .en      (north_capture),
@@ -225,9 +283,7 @@ module pass_buffer #(
     );
 
     always_ff @(posedge north_clk) begin
-        if (north_capture) begin
-            north <= rdata;
-        end
+        north <= rdata;
     end
 
     clock_gate u_look_gate (
@@ -238,9 +294,7 @@ module pass_buffer #(
     );
 
     always_ff @(posedge look_clk) begin
-        if (centre_capture) begin
-            look <= rdata;
-        end
+        look <= rdata;
     end
 
     // Keep the pair in the centre after its first point
@@ -254,10 +308,8 @@ module pass_buffer #(
     );
 
     always_ff @(posedge even_clk) begin
-        if (even_gather) begin
-            current <= look;
-            south_even <= south_in;
-        end
+        current <= look;
+        south_even <= south_in;
     end
 
     // Collect the south pair after its second point
@@ -269,10 +321,8 @@ module pass_buffer #(
     );
 
     always_ff @(posedge odd_clk) begin
-        if (odd_gather) begin
-            south_pair <= {south_in, south_even};
-            south_addr <= {BANK_HALF, ~late_row_odd, late_pair};
-        end
+        south_pair <= {south_in, south_even};
+        south_addr <= {BANK_HALF, ~late_row_odd, late_pair};
     end
 
     always_ff @(posedge state_clk) begin

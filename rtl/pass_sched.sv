@@ -248,7 +248,9 @@ module pass_sched
 
     // Ring write side
     logic        in_odd;
-    logic [31:0] even_hold;
+    logic        point_clk;
+    logic [31:0] point_new;
+    logic [31:0] point_old;
     logic [63:0] word;
     logic        word_pending;
     logic [8:0]  write_ptr;
@@ -261,15 +263,26 @@ module pass_sched
     logic [8:0]  reserve_next;
     logic [8:0]  read_next;
     logic [8:0]  used_next;
+    logic        pending_next;
+    logic [8:1]  pass_access_soon;
 
-    always_ff @(posedge unit_clk) begin
-        if (pt_valid && !in_odd) begin
-            even_hold <= pt;
-        end
-        if (pt_valid && in_odd) begin
-            word <= {pt, even_hold};
-        end
+    // Shift the points in pairs
+    // pt_valid comes straight from the estimator's output flop. A pair is
+    // written to the ring at most two clocks after its odd point, before the
+    // next point shifts in, which the write buffer check below covers.
+    clock_gate u_point_gate (
+        .clk     (unit_clk),
+        .en      (pt_valid),
+        .test_en (test_en),
+        .gclk    (point_clk)
+    );
+
+    always_ff @(posedge point_clk) begin
+        point_new <= pt;
+        point_old <= point_new;
     end
+
+    assign word = {point_new, point_old};
 
     // Read the ring in phase 0 of even frames and write in any other clock
     // With passes, pass 1 reads its south pair from the ring D frames after
@@ -292,7 +305,7 @@ module pass_sched
             if (pt_valid) begin
                 in_odd <= ~in_odd;
             end
-            word_pending <= (pt_valid & in_odd) | (word_pending & ~ring_write);
+            word_pending <= pending_next;
             if (ring_write) begin
                 write_ptr <= write_ptr + 1'b1;
             end
@@ -308,6 +321,8 @@ module pass_sched
         end
     end
 
+    assign pending_next = (pt_valid & in_odd) | (word_pending & ~ring_write);
+
     // Reserve a grid row of ring space when the estimator starts one
     assign reserve_next = reserve_ptr + (row_start ? 9'(pairs) : 9'd0);
     assign read_next = read_ptr + ring_read;
@@ -322,7 +337,43 @@ module pass_sched
             band_ce[4] <= ring_read | ring_write;
             band_we[4] <= ring_write;
         end
+    end
+
+    // Load the ring address and data only ahead of an access
+    logic ring_address_en;
+    logic ring_data_en;
+    logic ring_address_clk;
+    logic ring_data_clk;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ring_address_en <= 1'b0;
+            ring_data_en <= 1'b0;
+        end else begin
+            ring_address_en <= pending_next | (passes_on ? pass_access_soon[1] : (tick[1] & tick_even[1] & tick_point[1]));
+            ring_data_en <= pending_next;
+        end
+    end
+
+    clock_gate u_ring_address_gate (
+        .clk     (unit_clk),
+        .en      (ring_address_en),
+        .test_en (test_en),
+        .gclk    (ring_address_clk)
+    );
+
+    clock_gate u_ring_data_gate (
+        .clk     (unit_clk),
+        .en      (ring_data_en),
+        .test_en (test_en),
+        .gclk    (ring_data_clk)
+    );
+
+    always_ff @(posedge ring_address_clk) begin
         band_addr[4] <= ring_read ? read_ptr[7:0] : write_ptr[7:0];
+    end
+
+    always_ff @(posedge ring_data_clk) begin
         band_wdata[4] <= word;
     end
 
@@ -349,9 +400,7 @@ module pass_sched
     );
 
     always_ff @(posedge ring_clk) begin
-        if (ring_capture) begin
-            ring_word <= band_rdata[4];
-        end
+        ring_word <= band_rdata[4];
     end
 
     // Take one ring point per frame, as pass 1's south point or as a result
@@ -365,29 +414,33 @@ module pass_sched
     logic [8:1][7:0]  pass_addr;
     logic [8:1][63:0] pass_wdata;
     logic [8:1]       pass_issue;
+    logic [8:1][14:0] pass_select;
+    logic [8:1]       pass_write_soon;
     logic [8:1]       pass_read;
     logic [8:1][63:0] pass_current;
     logic [8:1][63:0] pass_look;
     logic [8:1][63:0] pass_north;
-    logic [8:1][4:0]  pass_edges;
     logic [8:1][31:0] south;
     logic [8:1]       south_pop;
-    logic             hold_clk;
     logic [LANES-1:0][31:0] lane_hold;
 
     assign pass_south_read = pass_read[1];
     assign south[1] = ring_point;
 
     // Hold each lane's result for the FIFO write in the next clock
-    clock_gate u_hold_gate (
-        .clk     (unit_clk),
-        .en      (lane_en),
-        .test_en (test_en),
-        .gclk    (hold_clk)
-    );
+    for (genvar l = 0; l < LANES; l++) begin : g_hold
+        logic hold_clk;
 
-    always_ff @(posedge hold_clk) begin
-        lane_hold <= lane_out_pt;
+        clock_gate u_hold_gate (
+            .clk     (unit_clk),
+            .en      (lane_out_valid[l]),
+            .test_en (test_en),
+            .gclk    (hold_clk)
+        );
+
+        always_ff @(posedge hold_clk) begin
+            lane_hold[l] <= lane_out_pt[l];
+        end
     end
 
     for (genvar k = 1; k <= 7; k++) begin : g_fifo
@@ -437,6 +490,8 @@ module pass_sched
             .row_last      (row_last),
             .pair_last     (pair_last),
             .south_read    (pass_read[k]),
+            .access_soon   (pass_access_soon[k]),
+            .write_soon    (pass_write_soon[k]),
             .south_in      (south[k]),
             .pop           (south_pop[k]),
             .req_ce        (pass_ce[k]),
@@ -445,18 +500,24 @@ module pass_sched
             .req_wdata     (pass_wdata[k]),
             .rdata         (band_rdata[(k - 1) / 2]),
             .issue         (pass_issue[k]),
+            .select        (pass_select[k]),
             .current       (pass_current[k]),
             .look          (pass_look[k]),
-            .north         (pass_north[k]),
-            .edges         (pass_edges[k])
+            .north         (pass_north[k])
         );
     end
 
     // Register the line buffer accesses at the macros
     // Macro m serves pass 2m+1 in phases 0 and 1 and pass 2m+2 in phases 2
     // and 3, so at most one of the two requests is set in any clock.
+    // The address and data registers load only in clocks flagged a clock
+    // ahead, a superset of the accesses and of the writes.
     for (genvar m = 0; m <= 3; m++) begin : g_bank
         logic first;
+        logic address_en;
+        logic data_en;
+        logic address_clk;
+        logic data_clk;
 
         assign first = pass_ce[2 * m + 1];
 
@@ -468,7 +529,37 @@ module pass_sched
                 band_ce[m] <= pass_ce[2 * m + 1] | pass_ce[2 * m + 2];
                 band_we[m] <= first ? pass_we[2 * m + 1] : pass_we[2 * m + 2];
             end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                address_en <= 1'b0;
+                data_en <= 1'b0;
+            end else begin
+                address_en <= pass_access_soon[2 * m + 1] | pass_access_soon[2 * m + 2];
+                data_en <= pass_write_soon[2 * m + 1] | pass_write_soon[2 * m + 2];
+            end
+        end
+
+        clock_gate u_address_gate (
+            .clk     (unit_clk),
+            .en      (address_en),
+            .test_en (test_en),
+            .gclk    (address_clk)
+        );
+
+        clock_gate u_data_gate (
+            .clk     (unit_clk),
+            .en      (data_en),
+            .test_en (test_en),
+            .gclk    (data_clk)
+        );
+
+        always_ff @(posedge address_clk) begin
             band_addr[m] <= first ? pass_addr[2 * m + 1] : pass_addr[2 * m + 2];
+        end
+
+        always_ff @(posedge data_clk) begin
             band_wdata[m] <= first ? pass_wdata[2 * m + 1] : pass_wdata[2 * m + 2];
         end
 
@@ -481,49 +572,49 @@ module pass_sched
     end
 
     // Gather the lane operands
-    // The lane registers its inputs, so the pass registers reach it through
-    // one select per lane and the edge replication.
+    // Each pass decodes its edge replication into one select per source word
+    // a clock ahead, so the path from the pass registers to the lane's input
+    // flops is a single AND-OR.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-        logic [63:0]      current;
-        logic [63:0]      look;
-        logic [63:0]      north;
-        logic [31:0]      south_point;
-        logic [4:0]       edges;
-        logic [TAG_W-1:0] tag;
-        logic             odd;
-        logic [31:0]      centre;
-        logic [8:1]       lane_issue;
+        logic [8:1] lane_issue;
+
+        assign lane_issue = pass_issue & lane_mask(l);
 
         always_comb begin
-            current = '0;
-            look = '0;
-            north = '0;
-            south_point = '0;
-            edges = '0;
-            tag = '0;
+            lane_in_tag[l] = '0;
+            lane_c[l] = '0;
+            lane_w[l] = '0;
+            lane_e[l] = '0;
+            lane_n[l] = '0;
+            lane_s[l] = '0;
             for (int k = 1; k <= 8; k++) begin
-                if ((k - 1) % LANES == l && pass_issue[k]) begin
-                    current = current | pass_current[k];
-                    look = look | pass_look[k];
-                    north = north | pass_north[k];
-                    south_point = south_point | south[k];
-                    edges = edges | pass_edges[k];
-                    tag = tag | TAG_W'(k - 1);
+                if ((k - 1) % LANES == l) begin
+                    lane_in_tag[l] = lane_in_tag[l] | (pass_issue[k] ? TAG_W'(k - 1) : '0);
+                    lane_c[l] = lane_c[l]
+                        | ({32{pass_select[k][0]}} & pass_current[k][63:32])
+                        | ({32{pass_select[k][1]}} & pass_look[k][31:0]);
+                    lane_w[l] = lane_w[l]
+                        | ({32{pass_select[k][2]}} & pass_current[k][31:0])
+                        | ({32{pass_select[k][3]}} & pass_current[k][63:32])
+                        | ({32{pass_select[k][4]}} & pass_look[k][31:0]);
+                    lane_e[l] = lane_e[l]
+                        | ({32{pass_select[k][5]}} & pass_look[k][31:0])
+                        | ({32{pass_select[k][6]}} & pass_look[k][63:32])
+                        | ({32{pass_select[k][7]}} & pass_current[k][63:32]);
+                    lane_n[l] = lane_n[l]
+                        | ({32{pass_select[k][8]}} & pass_north[k][63:32])
+                        | ({32{pass_select[k][9]}} & pass_north[k][31:0])
+                        | ({32{pass_select[k][10]}} & pass_current[k][63:32])
+                        | ({32{pass_select[k][11]}} & pass_look[k][31:0]);
+                    lane_s[l] = lane_s[l]
+                        | ({32{pass_select[k][12]}} & south[k])
+                        | ({32{pass_select[k][13]}} & pass_current[k][63:32])
+                        | ({32{pass_select[k][14]}} & pass_look[k][31:0]);
                 end
             end
         end
 
-        assign odd = edges[4];
-        assign centre = odd ? current[63:32] : look[31:0];
-
-        assign lane_issue = pass_issue & lane_mask(l);
         assign lane_in_valid[l] = |lane_issue;
-        assign lane_in_tag[l] = tag;
-        assign lane_c[l] = centre;
-        assign lane_w[l] = edges[0] ? centre : (odd ? current[31:0] : current[63:32]);
-        assign lane_e[l] = edges[1] ? centre : (odd ? look[31:0] : look[63:32]);
-        assign lane_n[l] = edges[2] ? centre : (odd ? north[63:32] : north[31:0]);
-        assign lane_s[l] = edges[3] ? centre : south_point;
 
         always_ff @(posedge clk) begin
             if (!rst) begin
@@ -628,7 +719,7 @@ module pass_sched
             else $error("pass_sched: point stripe end out of place");
             assert (!(ring_read && ring_write))
             else $error("pass_sched: two accesses to u_band4 in one clock");
-            assert (!(pt_valid && in_odd && word_pending && !ring_write))
+            assert (!(pt_valid && word_pending && !ring_write))
             else $error("pass_sched: ring write buffer overflow");
             assert (9'(write_ptr - read_ptr) <= 9'd256)
             else $error("pass_sched: ring overflow");
