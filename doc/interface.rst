@@ -54,7 +54,7 @@ Between stripes the engine takes and discards cells until one carries
 by position. A marker that disagrees with the count sets a bit of ``ERROR`` and
 is otherwise ignored, and a discarded cell sets ``SOF_ERR``. After the stripe's
 last counted cell, ``pix_ready`` stays low until every result of the stripe has
-entered the output FIFO. A stripe's first cell waits about 20 ``clk`` cycles for
+entered the output FIFO. A stripe's first cell waits about 25 ``clk`` cycles for
 the configuration copy.
 
 Depth protocol
@@ -123,7 +123,8 @@ COMMIT in the edge that copies for a stripe   the stripe gets the set from befor
 Read of STATUS or ERROR                        the value synchronized into cfg_clk, at
                                                most four cfg_clk cycles old
 Error event in the edge of a W1C write        the bit stays set
-Request in the first cycle after cfg_rst_n    taken normally, registers at defaults
+Request in the first cycle after cfg_rst_n    taken normally, registers at defaults,
+                                               STATUS 0 for two cycles, then BUSY
 Cell in the first cycle after rst_n           taken and discarded unless it has pix_sof
 ``cfg_rst_n`` during the copy                 the stripe gets the old set or the
                                                defaults, never a mixture (see below)
@@ -145,6 +146,20 @@ committed set are not touched.
 
 A reset of ``cfg_clk`` alone returns every register and the committed set to the
 defaults and clears ``ERROR``. The running stripe finishes with the copy it holds.
-If the reset meets the copy for a starting stripe, the stripe receives the set
-that was committed before the reset when the copy had already been answered, and
-otherwise the defaults, once the reset has ended.
+If the reset meets the copy for a starting stripe, the outcome depends on the
+first ``cfg_clk`` rising edge X after ``cfg_rst_n`` falls, counted from the edge A
+that answers the copy (the edge that loads the transfer register):
+
+======================= =================================================
+X                       The stripe receives
+======================= =================================================
+A - 1 or later          the set committed before the reset
+A - 2                   the defaults, or the committed set if the reset
+                        synchronizer takes an extra edge
+A - 3 or earlier        the set committed when the copy is answered after
+                        the reset, which is the defaults unless software
+                        commits again
+======================= =================================================
+
+A reset of ``rst_n`` alone during the copy drops it, and the next stripe receives
+the set committed at the edge that answers its own copy.

@@ -167,6 +167,14 @@ def case_autofocus():
     return case_workload(passes=0)
 
 
+def case_tall():
+    commands = config_commands(256, 64, 8, 2, 10)
+    commands += stripe_commands(256, 64, make_scene(256, 64, seed=2))
+    commands += [model.command_sync()]
+    commands += readback(model.ADDR_STATUS, model.ADDR_ERROR)
+    return commands
+
+
 def case_narrow():
     commands = config_commands(16, 24, 8, 2, 10)
     commands += stripe_commands(16, 24, make_scene(16, 24, seed=3))
@@ -194,6 +202,10 @@ def case_defaults():
 
 
 def case_mixed():
+    # The zero table leaves every weight sum at zero. The sparse table puts
+    # zero and single-bit entries side by side, so that a point often has one
+    # weight alone, which exposes a wrong zero-weight decision in either lane.
+    # Its stripe is 36 cells wide, the only one with an odd number of pairs.
     stripes = [
         dict(width=64, height=16, passes=3, range_shift=1, conf_shift=8,
              table=[255 - 17 * i for i in range(16)], seed=40),
@@ -203,6 +215,10 @@ def case_mixed():
              table=[255] * 4 + [128] * 4 + [64] * 4 + [1] * 4, seed=42),
         dict(width=32, height=20, passes=1, range_shift=7, conf_shift=0,
              table=[1 + 16 * i for i in range(16)], seed=43),
+        dict(width=32, height=12, passes=8, range_shift=2, conf_shift=10,
+             table=[0] * 16, seed=45),
+        dict(width=36, height=16, passes=8, range_shift=4, conf_shift=12,
+             table=[0, 8, 0, 1, 0, 8, 0, 2, 0, 8, 0, 4, 0, 8, 0, 16], seed=46),
         dict(width=48, height=14, passes=0, range_shift=2, conf_shift=15,
              table=[243 - 14 * i for i in range(16)], seed=44),
     ]
@@ -283,6 +299,7 @@ def case_markers():
 CASES = {
     "workload": case_workload,
     "autofocus": case_autofocus,
+    "tall": case_tall,
     "narrow": case_narrow,
     "small": case_small,
     "defaults": case_defaults,

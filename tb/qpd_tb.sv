@@ -27,6 +27,7 @@ module qpd_tb;
     localparam int ERROR_LIMIT = 20;
     localparam int QUIET_CYCLES = 2048;
     localparam int IDLE_CYCLES = 4000;
+    localparam int LONG_STALL_CYCLES = 5000;
     localparam real CFG_PERIOD_NS = 5.0;
 
     // Random streams
@@ -159,6 +160,7 @@ module qpd_tb;
     int source_mode = 0;
     int sink_mode = 0;
     int sink_stall = 0;
+    bit long_stall_done = 1'b0;
 
     // Throughput measurement
     bit steady_window = 1'b0;
@@ -976,7 +978,7 @@ module qpd_tb;
         if (quad[42]) begin
             steady_window = 1'b0;
             if (sink_mode == 1) begin
-                sink_stall = draw_range(SINK, 200, 600);
+                sink_stall += draw_range(SINK, 200, 600);
             end
         end
     endtask
@@ -1161,6 +1163,40 @@ module qpd_tb;
         finish_stream();
     endtask
 
+    // Hold dep_ready low until the ring is full and the stall reaches the pixel port
+    task automatic long_stall();
+        int blocked;
+        int cells_before;
+        wait (points_received >= stripe_points(0) / 8);
+        @(negedge clk);
+        sink_stall = LONG_STALL_CYCLES;
+        cells_before = cells_taken;
+        blocked = 0;
+        $display("dep_ready low for %0d clocks from point %0d, after %0d cells", LONG_STALL_CYCLES, points_received, cells_taken);
+        while (sink_stall > 0) begin
+            @(posedge clk);
+            if (pix_valid && !pix_ready) begin
+                blocked++;
+            end
+        end
+        $display("%0d cells taken during the stall, pix_ready low in %0d cycles with a cell offered",
+                 cells_taken - cells_before, blocked);
+        if (blocked == 0) begin
+            fail("pix_ready stayed high through the whole output stall");
+        end
+        long_stall_done = 1'b1;
+    endtask
+
+    task automatic run_sink();
+        fork
+            long_stall();
+        join_none
+        run_stream();
+        if (!long_stall_done) begin
+            fail("the long output stall did not happen");
+        end
+    endtask
+
     task automatic run_workload();
         real clocks_per_point;
         probes_on = 1'b1;
@@ -1249,6 +1285,26 @@ module qpd_tb;
             fail($sformatf("third chained read gave %08h", rdata));
         end
         reg_release();
+
+        // Read STATUS in each of the first cycles after cfg_rst_n
+        // The engine has been idle for thousands of clocks, so every value that
+        // the synchronizer can hold is 0.
+        for (int delay = 0; delay < 4; delay++) begin
+            reg_acquire();
+            wait_random_phase(CFG_PERIOD_NS);
+            cfg_rst_n = 1'b0;
+            #(4.0 * CFG_PERIOD_NS);
+            cfg_rst_n = 1'b1;
+            wait_cfg_reset_end();
+            repeat (delay) @(negedge cfg_clk);
+            reg_now = 1'b1;
+            reg_expect_held(ADDR_STATUS, 32'h0, $sformatf("STATUS requested %0d cycles after cfg_rst_n while idle", delay));
+            reg_release();
+        end
+        shadow_defaults();
+        reg_expect(ADDR_ERROR, 32'h0, '1, "ERROR after cfg_rst_n while idle");
+        reg_expect(ADDR_HEIGHT, rw_default(1), '1, "HEIGHT after cfg_rst_n while idle");
+
         repeat (50) @(negedge clk);
         if (points_received != 0) begin
             fail($sformatf("%0d points left the engine with no pixels", points_received));
@@ -1465,6 +1521,7 @@ module qpd_tb;
         // Pick the case of each run
         case (test_name)
             "autofocus": case_name = "autofocus";
+            "sink": case_name = "tall";
             "rst_copy": case_name = file_exists("tests/cases/copy/stim.hex") ? "copy" : "autofocus";
             "narrow": case_name = "narrow";
             "mixed": case_name = "mixed";
@@ -1522,7 +1579,8 @@ module qpd_tb;
         case (test_name)
             "workload", "autofocus": run_workload();
             "idle": run_idle();
-            "sink", "source", "narrow", "mixed": run_stream();
+            "sink": run_sink();
+            "source", "narrow", "mixed": run_stream();
             "markers": run_markers();
             "rst_clk": run_clk_resets();
             "rst_cfg": run_cfg_reset();
