@@ -36,3 +36,36 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Port drivers and loads, as the constraints give them in both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Budgets in shift mode
+# The tester holds the functional ports still while it shifts, and the
+# constraints time them with their functional budgets.
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+# Scan ports, a quarter of the shift period each way
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

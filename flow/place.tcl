@@ -1,0 +1,78 @@
+# Placement
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $threads
+read_db $build/2_3_scan.odb
+read_libraries {ss ff}
+read_sdc constraints/qpd_func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Give every constant load its own tie cell
+repair_tie_fanout -separation 1.0 [join $tie_low /]
+repair_tie_fanout -separation 1.0 [join $tie_high /]
+
+# Spread the cells with timing weights
+set start [clock seconds]
+global_placement -timing_driven -density 0.60
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Repair slew, capacitance and fanout
+# Lift the case analysis on scan_en while repairing, because the resizer
+# leaves a constant net alone and scan_en reaches every flop.
+set start [clock seconds]
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts "place: repair_design took [expr {[clock seconds] - $start}] s"
+
+# Legalize
+set start [clock seconds]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
+write_db $build/3_place.odb
+write_def $build/3_place.def
+
+# Report timing at SS for setup and at FF for hold
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay max -scenes ss -group_path_count 100 -sort_by_slack -format summary -digits 1 \
+    > $reports/3_place_setup_ends.rpt
+report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1 > $reports/3_place_hold.rpt
+report_checks -path_delay min -scenes ff -group_path_count 100 -sort_by_slack -format summary -digits 1 \
+    > $reports/3_place_hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
+foreach {scene side} {ss max ff min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    puts [format "place: %s WNS %.1f ps, TNS %.1f ps at %s" $check \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side] $scene]
+}
+
+# Report the area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "place: %d cells, %.1f um2 of cells and taps, utilization %.1f%%" \
+    $cells $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
