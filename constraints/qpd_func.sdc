@@ -46,10 +46,12 @@ set_input_delay {*}$outside -min 0 [get_ports dep_ready]
 set_output_delay {*}$outside -max 455 $depth_out
 set_output_delay {*}$outside -min 0 $depth_out
 
-# Scan ports, idle in this mode but timed as in shift
-set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*]}]
+# Scan ports
+# The last flop of each chain is a functional flop, so scan_out switches in
+# this mode too. Both scan ports get the depth port's budget here.
+set_input_delay {*}$outside -max 455 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 455 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Register port

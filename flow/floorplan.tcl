@@ -12,7 +12,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_libraries ss
 read_verilog $build/1_synth.v
 link_design qpd_top
-read_sdc constraints/qpd_func.sdc
 
 # Sum the synthesized area
 set block [ord::get_db_block]

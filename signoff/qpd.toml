@@ -2,10 +2,14 @@ include = "signoff/qpd.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database; an earlier stage can be judged with -D final=...
+[vars]
+final = "build/qpd/6_final"
+
 [files]
 synth = "build/qpd/1_synth.v"
-odb = "build/qpd/6_final.odb"
-gds = "build/qpd/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 # Functional mode
 [[mode]]
@@ -64,8 +68,64 @@ modes = ["shift"]
 input_ns = [0.0, 2.25]
 output_ns = [0.0, 2.25]
 
-# Scan ports, a quarter of the shift period each way
+# Scan ports, a quarter of the shift period each way in shift mode and the
+# depth port's budget in functional mode
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and cfg_clk"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes word addresses, and the interface ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tester sets scan_mode in shift mode, and every clock gate takes its test enable from scan_en"
+
+# Crossings between clk and cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["stripe_busy", "u_cfg_sync.copy_req", "u_cfg_sync.err_toggle", "u_cfg_sync.u_ack_sync.d"]
+reason = "handshake and status bits of the configuration transfer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.xfer_width", "u_cfg_sync.xfer_height", "u_cfg_sync.xfer_passes", "u_cfg_sync.xfer_range_shift", "u_cfg_sync.xfer_conf_shift", "u_cfg_sync.xfer_range"]
+reason = "the transfer register holds still from its load until the synchronized request has been acknowledged, and clk loads it only on that handshake"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.release_q"]
+modes = ["func"]
+reason = "the clk reset pin, captured by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_rst_cfg.release_q"]
+modes = ["func"]
+reason = "the cfg_clk reset pin, captured by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst"]
+reason = "the cfg_clk domain's reset, synchronized into clk to clear the copy handshake"

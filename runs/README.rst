@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow at full size, two lanes, 8 threads. Setup is
+at SS in ``func`` mode, hold at FF, both from the flow's own timing with 5% OCV
+and the specification's uncertainty. Figures from a ``signoff`` run say so.
+Overflow is the global router's, and DRC the detailed router's marker count.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+-------
+
+- ``r01_lane_count.rst``: cell counts at one, two and three lanes
+- ``r02_placement.rst``: the first placement of the full design
