@@ -53,13 +53,15 @@ endef
 $(BUILD)/synth.hash: FORCE
 	$(call stamp,flow/synth.tcl $(SETTINGS) $(RTL),LANES=$(LANES))
 $(BUILD)/floorplan.hash: $(BUILD)/1_synth.v FORCE
-	$(call stamp,flow/floorplan.tcl $(SETTINGS) $(SDC) $<)
+	$(call stamp,flow/floorplan.tcl $(SETTINGS) $<)
 $(BUILD)/pdn.hash: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call stamp,flow/pdn.tcl $(SETTINGS) $<)
 $(BUILD)/scan.hash: $(BUILD)/2_2_pdn.odb FORCE
 	$(call stamp,flow/scan.tcl $(SETTINGS) $<)
 $(BUILD)/place.hash: $(BUILD)/2_3_scan.odb FORCE
 	$(call stamp,flow/place.tcl $(SETTINGS) $(SDC) $<)
+$(BUILD)/stitch.hash: $(BUILD)/3_place.odb FORCE
+	$(call stamp,flow/stitch.tcl $(SETTINGS) $<)
 $(BUILD)/cts.hash: $(BUILD)/3_2_stitch.odb FORCE
 	$(call stamp,flow/cts.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/grt.hash: $(BUILD)/4_cts.odb FORCE
@@ -86,6 +88,9 @@ $(BUILD)/2_3_scan.odb: $(BUILD)/scan.hash
 $(BUILD)/3_place.odb: $(BUILD)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log | { grep -E '^(place|Error)|ERROR' || true; }
 	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/3_place.png
+
+$(BUILD)/3_2_stitch.odb: $(BUILD)/stitch.hash
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(BUILD)/3_2_stitch.log | { grep -E '^(stitch|Error)|ERROR' || true; }
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_cts.log | { grep -E '^(cts|Error)|ERROR' || true; }
@@ -120,9 +125,11 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 		> $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
 	@echo "gds: $@ written"
 
-# Floorplan and scan targets on the placed design
-check: $(BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --netlist $(BUILD)/1_synth.v
+# Floorplan and scan targets on the placed and stitched design
+check: $(BUILD)/3_2_stitch.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_2_stitch.def --netlist $(BUILD)/1_synth.v
+
+include scripts/scan.mk
 
 # Test vectors from the reference model (generated, committed)
 .PHONY: cases model function early ci signoff own-checks

@@ -285,3 +285,65 @@ reaches a gate's enable through logic. The enable flop of a gate whose registers
 need a reset resets to 1, so that the gate is open during reset. Group enable
 flops run on the unit's parent clock. With ``PASSES = 0`` the lanes, the pass
 buffers and their scheduler are gated off.
+
+Floorplan
+---------
+
+The block is a 1.4:1 rectangle sized from the first synthesis, so that the
+standard cells and the macros fill 56% of the core. With two lanes the
+synthesized cells take 10,594 um² and the ten macros 10,017 um², which gives a
+die of 232.09 x 165.78 um and a core 2.16 um inside it. The macros stand in
+columns flush with the north and south core edges, in data-flow order from west
+to east:
+
+========== ================ ====== ======= ==================================
+Macro      Type             Edge   Orient  Neighbour across its pin channel
+========== ================ ====== ======= ==================================
+u_pair     128x64 two-port  south  R180    pixel input, west strip
+u_row0     64x256           north  MY      u_row1, 18 um channel
+u_row1     64x256           north  R0      u_row0
+u_row2     64x256           south  R180    u_row3, 18 um channel
+u_row3     64x256           south  MX      u_row2
+u_band0    256x64           north  MY      u_band1, 10 um channel
+u_band1    256x64           north  R0      u_band0
+u_band2    256x64           north  MY      12 um strip at the east edge
+u_band4    256x64           south  R180    u_band3, 10 um channel
+u_band3    256x64           south  MX      u_band4
+========== ================ ====== ======= ==================================
+
+The macro pins lie on one side edge on M4. Each row-macro pair faces a shared
+channel, which holds the registers at both pin edges, and the south macros are
+mirrored about the x axis so that their read data, in the lower quarter of the
+macro, sits next to the corridor between the north and south columns. The
+estimator and the confidence unit take the centre column between the row and band
+macros, and the lanes and the pass buffers sit in the corridor beside the band
+macros. The pixel pins are on the west edge at mid height, the depth pins on the
+east edge, the register port, the clocks and the resets on the north edge above
+the centre column, and the scan pins on the south edge below it.
+
+The power grid has M1 and M2 rails, M8 straps on the rails every 5.4 um and
+M9 straps, 1.6 um wide, every 10.8 um, which are the block's supply pins. Via
+stacks from M2 to M9 stand at the M9 straps. Each macro is reached by a pair of
+M5 straps just inside its side edges, joined to M8. Signals use M2 to M7, and the
+clock tree M4 to M7.
+
+Clock tree
+----------
+
+The register tree is built by the tool from the root buffer (BUFx12f) with
+BUFx4 to BUFx8 branches and leaf clusters of 20 sinks, and its wires are
+estimated as M5. The macros are taken off the tree while it is built. Each macro
+on the root clock then gets its own BUFx4 beside its clock pin, fed from the tree
+buffer that makes the macro's clock arrive about 50 ps ahead of the flops' mean.
+This early clock gives the macro inputs their 50 ps of hold without a delay cell
+on every bit, and the read data the same time back. The four line-buffer macros
+stay behind their clock gate and get a subtree of it.
+
+Scan
+----
+
+Every flop is a scan flop (SDFHx1) except the four asynchronous flops of the
+reset synchronizers. The chains are stitched after placement in location order,
+eight of them, balanced within one flop. SDFHx1 has only an inverted output, so
+each chain inverts at every flop. A chain never ends on the first flop of a
+synchronizer.

@@ -1,0 +1,285 @@
+# Clock tree
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $threads
+read_db $build/3_2_stitch.odb
+read_libraries {ss ff}
+read_sdc constraints/qpd_func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate clock wires on M5
+# The tree is routed on M4 to M7 and mostly on M5, whose resistance is less
+# than half of the platform's clock estimate.
+set_wire_rc -clock -layer M5
+
+# Take the macros on the root clock off the tree
+# The tree builder balances macros on a tree of their own. Their clock pins are
+# hung on the register tree afterwards at a point chosen for an early arrival.
+# The line-buffer macros behind the band's clock gate stay, and get a subtree
+# of that gate.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {[regexp {^[rw]?clk$} [[$pin getMTerm] getName]] && [$pin getNet] eq $root_net} {
+            dict set macro_clocks [list [$inst getName] [[$pin getMTerm] getName]] [[$pin getNet] getName]
+            $pin disconnect
+        }
+    }
+}
+puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
+
+# Build the register tree
+# BUFx12 drives the trunk and BUFx4 to BUFx8 the branches. Leaf clusters of 20
+# sinks within 40 um keep the leaf slew low at the slow corner.
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the buffers of the ungated tree
+# Walk down from the clk port through buffers and inverters, stopping at
+# clock gates, flops and macros.
+set root_buffers {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            continue
+        }
+        lappend root_buffers $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts "cts: [llength $root_buffers] buffers on the ungated tree"
+
+# Late clock arrival at a pin at SS, in ps
+proc arrival {pin} {
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    if {![dict exists $times {clk ss rise}]} {
+        error "cts: no clk arrival at [get_full_name $pin]"
+    }
+    return [expr {[dict get $times {clk ss rise}] * 1e12}]
+}
+
+# Mean arrival at the flops of the clk domain
+sta::worst_slack_cmd max
+set total 0.0
+set count 0
+foreach pin [sta::all_registers -clock_pins] {
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    if {[dict exists $times {clk ss rise}]} {
+        set total [expr {$total + [dict get $times {clk ss rise}] * 1e12}]
+        incr count
+    }
+}
+set flop_mean [expr {$total / $count}]
+puts [format "cts: mean clock arrival %.1f ps at %d clk registers at SS" $flop_mean $count]
+
+# Hang the macros on the tree
+# Each macro clock pin on the root clock gets a BUFx4 beside it. Its source is
+# the ungated tree buffer whose output arrival, plus about 35 ps for the new
+# buffer and its wire, comes nearest to 60 ps ahead of the flops' mean, with
+# distance weighted at 0.5 ps per um. The line-buffer macros keep the subtree
+# of their clock gate, and the gate's own clock input is moved instead.
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set candidates {}
+foreach inst $root_buffers {
+    set output [output_of $inst]
+    set time [arrival [get_pins [$inst getName]/[[$output getMTerm] getName]]]
+    lappend candidates [list [$output getNet] $time {*}[centre $output]]
+}
+set target [expr {$flop_mean - 60.0 - 35.0}]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set entries {}
+dict for {key net_name} $macro_clocks {
+    lassign $key name pin_name
+    set clock_pin [[$block findInst $name] findITerm $pin_name]
+    lassign [centre $clock_pin] x y
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net time bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+        set cost [expr {abs($time - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $time $distance]
+        }
+    }
+    lassign $best cost net time distance
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_[string map {. _ / _ \\ {}} $name]_$pin_name]
+    set leaf [odb::dbNet_create $block [$buffer getName]_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $clock_pin connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set entries [$buffer findITerm A] [list $name/$pin_name]
+    puts [format "cts: %s/%s fed from %s (%.1f ps, %.1f um away)" $name $pin_name [$net getName] $time $distance]
+}
+
+# Find the clock gates, clones included, that drive the line-buffer macros
+foreach band {0 1 2 3} {
+    set net [[[$block findInst u_field_band.u_band$band.u_macro] findITerm clk] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    dict lappend entries [$inst findITerm CLK] u_field_band.u_band$band.u_macro/clk
+}
+global_connect
+detailed_placement
+
+# Move each entry along the tree until its macros lead the flops by 40 to 90 ps
+# A late entry moves to the input net of the buffer that drives it, one buffer
+# earlier. An early one moves to the nearest tree buffer that its net drives.
+proc macro_lead {pins} {
+    global flop_mean
+    set lead ""
+    foreach name $pins {
+        set this [expr {$flop_mean - [arrival [get_pins $name]]}]
+        if {$lead eq "" || $this < $lead} {
+            set lead $this
+        }
+    }
+    return $lead
+}
+set settled {}
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    dict for {entry pins} $entries {
+        set lead [macro_lead $pins]
+        puts [format "cts: round %d, %s leads by %.1f ps" $round [lindex $pins 0] $lead]
+        if {$lead >= 40.0 && $lead <= 90.0} {
+            continue
+        }
+        set net [$entry getNet]
+        set next NULL
+        if {$lead < 40.0} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [lsearch -exact $root_buffers [$driver getInst]] >= 0} {
+                set next [[[$driver getInst] findITerm A] getNet]
+            }
+        } else {
+            lassign [centre $entry] x y
+            set nearest ""
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $entry || ![$iterm isInputSignal] \
+                    || [lsearch -exact $root_buffers [$iterm getInst]] < 0} {
+                    continue
+                }
+                set output [output_of [$iterm getInst]]
+                lassign [centre $output] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance [$output getNet]]
+                }
+            }
+            if {$nearest ne ""} {
+                set next [lindex $nearest 1]
+            }
+        }
+        if {$next eq "NULL" || ([dict exists $settled $entry] && [lsearch -exact [dict get $settled $entry] $next] >= 0)} {
+            continue
+        }
+        dict lappend settled $entry $net
+        $entry disconnect
+        $entry connect $next
+        incr moved
+    }
+    if {$moved == 0} {
+        break
+    }
+}
+
+# Report the macro clock lead
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock"] {
+    puts [format "cts: %s clock arrives %.1f ps ahead of the flops' mean" [get_full_name $pin] \
+        [expr {$flop_mean - [arrival $pin]}]]
+}
+report_clock_skew -setup -scenes ss > $reports/4_cts_skew.rpt
+report_clock_latency -scenes ss > $reports/4_cts_latency.rpt
+write_db $build/4_1_tree.odb
+
+# Report hold before repair
+set ::clock_tree_built 1
+read_sdc constraints/qpd_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1 > $reports/4_1_tree_hold.rpt
+report_checks -path_delay min -scenes ff -group_path_count 400 -sort_by_slack -format end -digits 1 \
+    > $reports/4_1_tree_hold_ends.rpt
+report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1 > $reports/4_1_tree_setup.rpt
+foreach {scene side} {ss max ff min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    puts [format "cts: before repair %s WNS %.1f ps, TNS %.1f ps at %s" $check \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side] $scene]
+}
+
+# Repair timing with the tree in place
+# The port budgets follow the tree's mean arrival, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc constraints/qpd_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set start [clock seconds]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+puts "cts: timing repair took [expr {[clock seconds] - $start}] s"
+write_db $build/4_cts.odb
+
+# Report timing at SS for setup and at FF for hold
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1 > $reports/4_cts_hold.rpt
+foreach {scene side} {ss max ff min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    puts [format "cts: %s WNS %.1f ps, TNS %.1f ps at %s" $check \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side] $scene]
+}

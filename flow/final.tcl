@@ -1,0 +1,42 @@
+# Fill and hand-off views
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $threads
+read_db $build/5_2_route.odb
+read_libraries ss
+set ::clock_tree_built 1
+read_sdc constraints/qpd_func.sdc
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+# Fillers only, because decap cells added after routing can break the spacing
+# to wires on M1.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Check antennas
+# The kit's technology LEF states no antenna rules, so this finds nothing to
+# repair, and it is run to show that.
+check_antennas -report_file $reports/6_antennas.rpt
+
+# Write the database, the DEF and the netlists
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+write_sdc -no_timestamp $build/6_final.sdc
+
+# Extract the parasitics
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $build/6_final.lef
+puts "final: database, DEF, netlist, SDC, SPEF and LEF written"
