@@ -103,7 +103,7 @@ puts [format "cts: mean clock arrival %.1f ps at %d clk registers at SS" $flop_m
 # Hang the macros on the tree
 # Each macro clock pin on the root clock gets a BUFx4 beside it. Its source is
 # the ungated tree buffer whose output arrival, plus about 35 ps for the new
-# buffer and its wire, comes nearest to 60 ps ahead of the flops' mean, with
+# buffer and its wire, comes nearest to 85 ps ahead of the flops' mean, with
 # distance weighted at 0.5 ps per um. The line-buffer macros keep the subtree
 # of their clock gate, and the gate's own clock input is moved instead.
 proc centre {iterm} {
@@ -124,7 +124,7 @@ foreach inst $root_buffers {
     set time [arrival [get_pins [$inst getName]/[[$output getMTerm] getName]]]
     lappend candidates [list [$output getNet] $time {*}[centre $output]]
 }
-set target [expr {$flop_mean - 60.0 - 35.0}]
+set target [expr {$flop_mean - 85.0 - 35.0}]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set entries {}
 dict for {key net_name} $macro_clocks {
@@ -169,7 +169,7 @@ foreach band {0 1 2 3} {
 global_connect
 detailed_placement
 
-# Move each entry along the tree until its macros lead the flops by 40 to 90 ps
+# Move each entry along the tree until its macros lead the flops by 70 to 110 ps
 # A late entry moves to the input net of the buffer that drives it, one buffer
 # earlier. An early one moves to the nearest tree buffer that its net drives.
 proc macro_lead {pins} {
@@ -191,12 +191,12 @@ for {set round 1} {$round <= 8} {incr round} {
     dict for {entry pins} $entries {
         set lead [macro_lead $pins]
         puts [format "cts: round %d, %s leads by %.1f ps" $round [lindex $pins 0] $lead]
-        if {$lead >= 40.0 && $lead <= 90.0} {
+        if {$lead >= 70.0 && $lead <= 110.0} {
             continue
         }
         set net [$entry getNet]
         set next NULL
-        if {$lead < 40.0} {
+        if {$lead < 70.0} {
             set driver [$net getFirstOutput]
             if {$driver ne "NULL" && [lsearch -exact $root_buffers [$driver getInst]] >= 0} {
                 set next [[[$driver getInst] findITerm A] getNet]

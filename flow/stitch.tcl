@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
     }
     lappend flops [list [$inst getName] {*}[centre $inst] $domain]
     dict set domain_of [$inst getName] $domain
+    dict set clock_net_of [$inst getName] [[[$inst findITerm CLK] getNet] getName]
 }
 set flop_count [llength $flops]
 foreach domain {clk cfg_clk} {
@@ -217,6 +218,16 @@ foreach port $ports number [lsort -integer [dict keys $strips]] {
     set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
                       [serpentine [lrange $strip $half end] 0]]
     set order [lmap record $order {lindex $record 0}]
+
+    # Keep the flops of one clock net together
+    # Flops behind one clock gate share a branch of the tree, so a shift from
+    # one to the next sees little skew and needs no hold buffer. The nets
+    # follow each other in the order of their first flop on the walk.
+    set groups {}
+    foreach name $order {
+        dict lappend groups [dict get $clock_net_of $name] $name
+    }
+    set order [concat {*}[dict values $groups]]
 
     # Move each second stage right behind its first stage
     dict for {meta second} $second_of {

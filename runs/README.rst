@@ -15,3 +15,4 @@ Records
 
 - ``r01_lane_count.rst``: cell counts at one, two and three lanes
 - ``r02_placement.rst``: the first placement of the full design
+- ``r03_clock_tree.rst``: the clock tree, the macro lead and the scan order
