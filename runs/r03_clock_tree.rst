@@ -11,8 +11,8 @@ Figure                                    Run A          Run B
 Scan order in a strip                     location only  by clock net
 SI wiring                                 23.9 mm        47.9 mm
 Macro lead aimed at                       60 ps          85 ps
-Macro lead reached at SS                  41 to 62 ps    70 to 112 ps
-Mean flop clock arrival at SS             499 ps         499 ps
+Macro lead reached at SS                  41 to 62 ps    70 to 112 ps *
+Mean flop clock arrival at SS             499 ps         not kept
 Setup WNS before repair                   -63.3 ps       -64.3 ps
 Hold endpoints failing the 15 ps margin   10,704         5,123
 Hold TNS before repair                    -68,477 ps     -19,993 ps
@@ -37,8 +37,10 @@ of ``u_conf_unit.emit_seen[9]``, whose clock passes fifteen delay buffers::
 Run B keeps the flops of one clock net together in each strip, in the order of
 the walk, and aims the macros 85 ps ahead of the flops' mean. It halved the
 failing endpoints and met hold after repair with a third fewer buffers. Run B's
-scripts are the committed ones. Run A's log was overwritten by a later start
-of the stage, so its figures above are those printed while it ran.
+scripts are the committed ones. Run B's log was overwritten by a later start
+of the stage that was stopped at once, so its figures above are those printed
+while it ran, and the lead of ``u_band0`` and ``u_band1`` (marked *) was not
+among them. Its database and reports were kept.
 
 Not solved by either run: the tree builder clocks each clock gate near the root
 (about 176 ps at SS) and its enable flop at the leaves (about 539 ps), so the
