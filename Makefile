@@ -130,6 +130,7 @@ check: $(BUILD)/3_2_stitch.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_2_stitch.def --netlist $(BUILD)/1_synth.v
 
 include scripts/scan.mk
+include scripts/checks.mk
 
 # Test vectors from the reference model (generated, committed)
 .PHONY: cases model function early ci signoff own-checks
@@ -159,7 +160,7 @@ ci: model function early check
 signoff: gds views
 	status=0; \
 	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd || status=1; \
-	$(MAKE) -k own-checks scan-shift || status=1; \
+	$(MAKE) -k own-checks scan-shift check || status=1; \
 	exit $$status
 
 clean:

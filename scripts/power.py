@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+"""Standard-cell power of the testbench's workloads."""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+WORKLOADS = ("workload", "idle", "autofocus")
+LIMITS = {"idle": 0.15, "autofocus": 0.50}
+MIN_ANNOTATED = 0.95
+SCOPE = "power_bench/bench/dut"
+
+ICG_MODEL = """module {name} (input CLK, input ENA, input SE, output GCLK);
+    reg open;
+    always_latch if (!CLK) open = ENA | SE;
+    assign GCLK = CLK & open;
+endmodule
+"""
+
+
+class Failure(Exception):
+    pass
+
+
+def run(command, log, timeout, environment=None):
+    """Run a tool into its log and return the output lines."""
+    with open(log, "w") as output:
+        output.write(" ".join(command) + "\n")
+        output.flush()
+        try:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT,
+                                    env=environment, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"{os.path.basename(command[0])} ran past {timeout} s, see {log}")
+    with open(log) as output:
+        lines = output.read().splitlines()
+    if result.returncode != 0:
+        raise Failure(f"{os.path.basename(command[0])} exited with {result.returncode}, see {log}")
+    return lines
+
+
+def settings():
+    """Return the flavours and Liberty files named by the flow settings."""
+    script = ("source flow/settings.tcl; puts $flavours; "
+              "foreach vt $flavours {puts [cell_libs TT $vt]}; puts $macro_libs")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT,
+                            env=dict(os.environ, FLOW_HOME=FLOW_HOME))
+    if result.returncode != 0:
+        raise Failure(f"flow/settings.tcl could not be read: {result.stderr.strip()}")
+    lines = result.stdout.split("\n")
+    flavours = lines[0].split()
+    cells = " ".join(lines[1:1 + len(flavours)]).split()
+    macros = lines[1 + len(flavours)].split()
+    for path in cells + macros:
+        if not os.path.exists(path):
+            raise Failure(f"{path} not found")
+    return flavours, cells
+
+
+def rebase_saif(path, start_ps):
+    """Move the durations of a SAIF file onto the window that it was dumped over."""
+    # The writer counts toggles from $dumpvars but times from zero, with the
+    # time before the dump added to T0. It also counts one toggle for every net
+    # that is 1 when the dump starts, which is left in as it is small against
+    # thousands of cycles.
+    with open(path) as saif:
+        text = saif.read()
+    if not re.search(r"\(TIMESCALE 1ps\)", text):
+        raise Failure(f"{path}: timescale is not 1 ps")
+    start = round(start_ps)
+    short = []
+
+    def shift(match):
+        if int(match.group(1)) < start:
+            short.append(match.group(0))
+        return f"(T0 {int(match.group(1)) - start})"
+
+    text, found = re.subn(r"\(DURATION (\d+)\)", lambda match: f"(DURATION {int(match.group(1)) - start})", text)
+    text = re.sub(r"\(T0 (\d+)\)", shift, text)
+    if found != 1 or short:
+        raise Failure(f"{path}: no DURATION, or {len(short)} nets with less T0 than the time before the window")
+    with open(path, "w") as saif:
+        saif.write(text)
+
+
+def simulate(workload, binary, work, timeout):
+    """Run one workload on the netlist and return the activity file of its window."""
+    saif = os.path.join(work, f"{workload}.saif")
+    if os.path.exists(saif):
+        os.remove(saif)
+    started = time.time()
+    lines = run([binary, f"+test={workload}", f"+saif={saif}"], os.path.join(work, f"{workload}.sim.log"), timeout)
+    errors = [line for line in lines if line.startswith("ERROR") or "BENCH FAIL" in line]
+    opened = [float(m.group(1)) for m in (re.match(r"POWER window open at ([\d.]+)", line) for line in lines) if m]
+    closed = [re.match(r"POWER window closed at ([\d.]+) ns with (\d+)", line) for line in lines]
+    closed = [m for m in closed if m]
+    if errors:
+        raise Failure(f"{workload} fails on the netlist: {errors[0]}")
+    if not opened or not closed or not os.path.exists(saif):
+        raise Failure(f"{workload} did not open and close its power window")
+    if int(closed[0].group(2)):
+        raise Failure(f"{workload} had {closed[0].group(2)} bench errors by the end of the window")
+    rebase_saif(saif, opened[0] * 1000)
+    end = float(closed[0].group(1))
+    print(f"power: {workload} window {opened[0]:.1f} to {end:.1f} ns, simulated in {time.time() - started:.0f} s",
+          flush=True)
+    return saif
+
+
+def analyse(workload, saif, arguments, work):
+    """Run report_power on one workload's activity and return its figures in watts."""
+    environment = dict(os.environ, FLOW_HOME=FLOW_HOME, POWER_NETLIST=os.path.abspath(arguments.netlist),
+                       POWER_ODB=os.path.abspath(arguments.odb) if arguments.odb else "",
+                       POWER_SPEF=os.path.abspath(arguments.spef) if arguments.spef else "",
+                       POWER_SDC=os.path.abspath(arguments.sdc), POWER_SAIF=saif, POWER_SCOPE=SCOPE)
+    log = os.path.join(work, f"{workload}.power.log")
+    text = "\n".join(run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/power.tcl"], log,
+                          arguments.timeout, environment))
+    if re.search(r"^\[ERROR|^Error", text, re.M):
+        raise Failure(f"openroad reported an error on {workload}, see {log}")
+
+    # Parasitics
+    nets = re.search(r"^power: (\d+) nets", text, re.M)
+    unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    if not nets or not unannotated:
+        raise Failure(f"{workload}: no parasitic annotation report, see {log}")
+    if int(unannotated.group(1)) > 0.01 * int(nets.group(1)):
+        raise Failure(f"{workload}: {unannotated.group(1)} of {nets.group(1)} nets have no parasitics, see {log}")
+
+    # Activity
+    annotated = re.search(r"^Annotated (\d+) pin activities", text, re.M)
+    missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if not annotated or not missing:
+        raise Failure(f"{workload}: no activity annotation report, see {log}")
+    figures = {"annotated": int(annotated.group(1)), "pins": int(annotated.group(1)) + int(missing.group(1))}
+
+    # Power of the design and of each macro
+    total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
+    macro = re.search(r"^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
+    listed = text.partition("power: 10 macros\n")[2]
+    instances = re.findall(r"^\s*(?:[-\d.e+]+\s+){3}([-\d.e+]+)\s+\S+$", listed, re.M)
+    if not total or not macro or len(instances) != 10:
+        raise Failure(f"{workload}: report_power lacks the Total or Macro row or the ten macros, see {log}")
+    figures["total"] = float(total.group(1))
+    figures["macros"] = float(macro.group(1))
+    if abs(sum(float(value) for value in instances) - figures["macros"]) > 0.01 * figures["macros"]:
+        raise Failure(f"{workload}: the Macro row is not the sum of the ten macros, see {log}")
+    figures["cells"] = figures["total"] - figures["macros"]
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power at TT of the workload, idle and autofocus runs")
+    parser.add_argument("netlist", help="Verilog netlist of qpd_top")
+    parser.add_argument("--spef", help="extracted parasitics")
+    parser.add_argument("--odb", help="database of the netlist, needed to estimate parasitics without a SPEF")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "qpd_func.sdc"))
+    parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
+    arguments = parser.parse_args()
+    began = time.time()
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+
+    try:
+        for path in (arguments.netlist, arguments.spef, arguments.odb, arguments.sdc):
+            if path and not os.path.exists(path):
+                raise Failure(f"{path} not found")
+        if not arguments.spef and not arguments.odb:
+            raise Failure("no SPEF, and no placed database to estimate parasitics from")
+        trial = not arguments.spef
+        flavours, libraries = settings()
+        print(f"power: TT Liberty of flavours {' '.join(flavours)}", flush=True)
+
+        # Copy the netlist without physical cells
+        with open(arguments.netlist) as source:
+            text = source.read()
+        text, physical = re.subn(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
+        netlist = os.path.join(work, "netlist.v")
+        with open(netlist, "w") as copy:
+            copy.write(f"// Generated by scripts/power.py from {arguments.netlist}\n{text}")
+        print(f"power: {physical} cells without pins left out of the simulation", flush=True)
+
+        # Write cell models from Liberty
+        # Yosys skips the clock gates, whose function is a statetable, so
+        # their latch and AND are written here.
+        models = os.path.join(work, "cells.v")
+        script = f"read_liberty -ignore_miss_func {' '.join(libraries)}; write_verilog -noattr {models}"
+        run(["yosys", "-q", "-p", script], os.path.join(work, "cells.log"), arguments.timeout,
+            dict(os.environ, TMPDIR="/tmp"))
+        gates = sorted(set(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", text, re.M)))
+        with open(models, "a") as output:
+            output.write("".join(ICG_MODEL.format(name=name) for name in gates))
+        print(f"power: cell models written, {len(gates)} clock-gate masters added", flush=True)
+
+        # Build the bench around the netlist
+        # Gate optimisation is off, because with tracing on the bench stops
+        # verilator 5.046 with an internal error in V3Localize.
+        print("power: building the gate-level bench with verilator", flush=True)
+        started = time.time()
+        objects = os.path.join(work, "obj")
+        macros = sorted(os.path.join("macros", name) for name in os.listdir(os.path.join(ROOT, "macros"))
+                        if name.endswith(".v"))
+        run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-fno-gate",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "power_bench", "--Mdir", objects,
+             "-j", "4", "--build-jobs", "4", models, netlist] + macros + ["tb/qpd_tb.sv", "scripts/power_bench.sv"],
+            os.path.join(work, "build.log"), arguments.timeout)
+        print(f"power: built in {time.time() - started:.0f} s", flush=True)
+
+        # Simulate and analyse the runs side by side, one thread each
+        print(f"power: simulating {', '.join(WORKLOADS)}", flush=True)
+        binary = os.path.join(objects, "Vpower_bench")
+        with concurrent.futures.ThreadPoolExecutor(len(WORKLOADS)) as pool:
+            saifs = dict(zip(WORKLOADS, pool.map(lambda name: simulate(name, binary, work, arguments.timeout),
+                                                 WORKLOADS)))
+            print("power: analysing with openroad", flush=True)
+            figures = dict(zip(WORKLOADS, pool.map(lambda name: analyse(name, saifs[name], arguments, work),
+                                                   WORKLOADS)))
+    except Failure as error:
+        print(f"power: ERROR {error}")
+        return 2
+
+    label = "TRIAL, parasitics estimated from placement, no SPEF" if trial else f"parasitics from {arguments.spef}"
+    passed = judge(figures, f"{arguments.netlist}, TT, {label}")
+    print(f"power: {'TRIAL ' if trial else ''}{'PASS' if passed else 'FAIL'} in {time.time() - began:.0f} s")
+    return 0 if passed else 1
+
+
+def judge(figures, title):
+    """Print the figures of every run and the ratios, and return whether they meet the limits."""
+    print(f"power: {title}")
+    print(f"power: {'run':10s} {'cells mW':>10s} {'macros mW':>10s} {'annotated pins':>24s}")
+    passed = True
+    for workload in WORKLOADS:
+        row = figures[workload]
+        share = row["annotated"] / row["pins"]
+        print(f"power: {workload:10s} {1e3 * row['cells']:10.3f} {1e3 * row['macros']:10.3f} "
+              f"{row['annotated']:8d} of {row['pins']:8d} {100 * share:5.1f}%")
+        if share < MIN_ANNOTATED:
+            print(f"power: FAIL {workload} has activity on {100 * share:.1f}% of pins (at least 95%)")
+            passed = False
+    for workload, limit in LIMITS.items():
+        ratio = figures[workload]["cells"] / figures["workload"]["cells"]
+        verdict = ratio <= limit
+        passed = passed and verdict
+        print(f"power: {'PASS' if verdict else 'FAIL'} {workload}/workload {100 * ratio:.1f}% "
+              f"(at most {100 * limit:.0f}%)")
+    return passed
+
+
+if __name__ == "__main__":
+    sys.exit(main())
