@@ -145,13 +145,14 @@ model:
 # Bench, mutants and coverage on the RTL
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 function:
-	signoff run signoff/qpd.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+	signoff run signoff/qpd.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function
 
 # Constraints and taps on the placed, stitched database
 early: $(BUILD)/3_2_stitch.odb
-	signoff run signoff/qpd.toml --early $(BUILD)/3_2_stitch.odb --out build/signoff/early
+	signoff run signoff/qpd.toml --early $(BUILD)/3_2_stitch.odb -j 4 --out build/signoff/early
 
 # Continuous integration: the README's test command
+# Run it as make -j3 ci, so that the RTL checks run beside the flow.
 ci: model function early check
 
 # Full sign-off from a clean checkout: the design to GDS, the command, and
