@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route with a fixed seed, so that a run at this thread count repeats
 set start [clock seconds]
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter 64 -or_seed 42 -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
