@@ -24,8 +24,8 @@ DR-1    high     W = 16 with eight passes: the          The shared ring was repl
 DR-2    high     No conflict-free bank table at         Each band macro serves two fixed passes in    Schedule check at every width and lane
                  W = 256 under the first bank map       fixed phases of every frame, three accesses   count, RTL assertion (one access per
                                                         per pass per pair                             macro per clock), ``clocks_per_point``
-DR-3    high     The stage budget assumed 840 ps and    Stages are cut at about 580 ps of logic at    Placed timing at SS in the trial-netlist
-                 30 levels                              synthesis                                     run
+DR-3    high     The stage budget assumed 840 ps and    Stages are cut at about 580 ps of logic at    Placed timing at SS (R02, +42.4 ps), and
+                 30 levels                              synthesis                                     global route (+8.2 ps); sign-off timing
 DR-4    high     A registered ``dep_ready`` sends a     ``dep_ready`` selects hold or load on the     Bench runs with random ``dep_ready``
                  point twice or loses it                output register and pops the FIFO in the
                                                         same cycle
@@ -33,13 +33,14 @@ DR-5    high     A gate closed during reset keeps the   Gate enable flops of reg
                  FIFO pointers from being reset         reset reset to 1                              reset simulation
 DR-6    high     Row-end columns make 131 steps of 4    The estimator takes a column step every two   ``clocks_per_point`` and the steady-state
                  clocks for a 512-clock row             clocks, 2 Wg + 10 clocks a row                ``pix_ready`` check in ``workload``
-DR-7    medium   Typical-only macro views need a 10%    10% derate on the macros in the SDC, macros   Sign-off timing; hold buffers at the macro
-                 derate and 50 ps of hold on ~1,570     clocked ahead of their driving flops          pins counted in the first full pass
-                 pins
+DR-7    medium   Typical-only macro views need a 10%    10% derate on the macros in the SDC, macros   Sign-off timing. Macros clocked 70 to
+                 derate and 50 ps of hold on ~1,570     clocked ahead of their driving flops          112 ps ahead at SS; 1,286 hold buffers at
+                 pins                                                                                 the 1,581 macro inputs after global route
+                                                                                                      (R03, R04)
 DR-8    medium   ``cfg_rst_n`` before the copy gives a  The copy goes through a transfer register    Bench run ``reset_cfg`` with the reset in
                  mixed configuration                    that no reset clears, loaded in one edge      each cycle of the transfer
-DR-9    medium   South row macros in R0 put their read  South row macros are mirrored about the x     Floorplan check, congestion at global
-                 bus against the die edge               axis, pin channels of 12 um                   route
+DR-9    medium   South row macros in R0 put their read  South row macros are mirrored about the x     Floorplan check (passes), no overflow at
+                 bus against the die edge               axis, pin channels of 12 um                   global route (R04)
 DR-10   medium   The first column after wake-up is lost Group gate enable flops run on the unit's     Bench runs that start a stripe after idle
                  behind two gate levels                 parent clock                                  and after autofocus
 DR-11   medium   An asynchronous reset drops            Handshake outputs come from flops, and the    Reset runs at random phases in mid-traffic

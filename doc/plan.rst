@@ -347,3 +347,13 @@ reset synchronizers. The chains are stitched after placement in location order,
 eight of them, balanced within one flop. SDFHx1 has only an inverted output, so
 each chain inverts at every flop. A chain never ends on the first flop of a
 synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit a951992, the last commit that
+changed ``rtl/``.
+The bench reaches the coverage target on it, and the placed and globally
+routed timing of the full design called for no RTL change. From here on, an
+RTL change needs a reason from a report, a review or a failing test, given in
+its commit message and its run record.
