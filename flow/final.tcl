@@ -35,7 +35,11 @@ write_sdc -no_timestamp $build/6_final.sdc
 # Extract the parasitics
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete $build/6_final.spef
 write_spef $build/6_final.spef
+if {![file exists $build/6_final.spef]} {
+    error "final: no parasitics were extracted"
+}
 
 # Write the abstract
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef
