@@ -91,7 +91,7 @@ def main():
         return fail(f"{arguments.netlist} not found")
     folder = os.path.dirname(os.path.abspath(arguments.netlist))
     chain_file = arguments.chains or os.path.join(folder, "reports", "scan_chains.txt")
-    work = arguments.work or os.path.join(folder, "scan_shift")
+    work = os.path.abspath(arguments.work or os.path.join(folder, "scan_shift"))
     os.makedirs(work, exist_ok=True)
 
     # Read the chains
