@@ -334,17 +334,22 @@ The register tree is built by the tool from the root buffer (BUFx12f) with
 BUFx4 to BUFx8 branches and leaf clusters of 20 sinks, and its wires are
 estimated as M5. The macros are taken off the tree while it is built. Each macro
 on the root clock then gets its own BUFx4 beside its clock pin, fed from the tree
-buffer that makes the macro's clock arrive about 50 ps ahead of the flops' mean.
-This early clock gives the macro inputs their 50 ps of hold without a delay cell
-on every bit, and the read data the same time back. The four line-buffer macros
+buffer that makes the macro's clock arrive 70 to 110 ps ahead of the flops'
+mean at SS, aimed at 85 ps. This early clock gives the macro inputs most of
+their 50 ps of hold without a delay cell on every bit, and the read data the
+same time back. The lead is larger than the hold time because the macros' long
+clock feed scales less than the flops' branches at FF. The four line-buffer macros
 stay behind their clock gate and get a subtree of it.
 
 Scan
 ----
 
 Every flop is a scan flop (SDFHx1) except the four asynchronous flops of the
-reset synchronizers. The chains are stitched after placement in location order,
-eight of them, balanced within one flop. SDFHx1 has only an inverted output, so
+reset synchronizers. The chains are stitched after placement, eight of them,
+balanced within one flop. Each chain takes one of eight strips of the die with
+equal flop counts, and walks it with the flops of each clock net kept together,
+so that most shifts pass between flops on one branch of the tree and need no
+hold buffer. SDFHx1 has only an inverted output, so
 each chain inverts at every flop. A chain never ends on the first flop of a
 synchronizer.
 
