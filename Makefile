@@ -22,7 +22,8 @@ export RTL_FILES := $(RTL)
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 SETTINGS := flow/settings.tcl
-SDC := constraints/qpd_func.sdc constraints/qpd_shift.sdc
+# The flow reads the functional constraints only; sign-off reads both modes.
+SDC := constraints/qpd_func.sdc
 
 .PHONY: all synth floorplan pdn scan place stitch cts grt route final views gds check clean FORCE
 all: gds views

@@ -16,3 +16,7 @@ Records
 - ``r01_lane_count.rst``: cell counts at one, two and three lanes
 - ``r02_placement.rst``: the first placement of the full design
 - ``r03_clock_tree.rst``: the clock tree, the macro lead and the scan order
+- ``r04_route.rst``: routing to GDS, hold buffers at the macros, channel use
+- ``r05_signoff.rst``: the first full sign-off run and its misses
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run.

@@ -1,2 +1,7 @@
 Run,Commit,Stage reached,Setup WNS (ps),Setup TNS (ps),Hold WNS (ps),Overflow,DRC,Cell area (um²),Utilization
-R01,1849e90,synthesis,,,,,,10594,56.0%
+R01,1849e90,synthesis (LANES 1 to 3),,,,,,10594,56.0%
+R02,aa48258,placement,+42.4,0,-14.5 (ideal clocks),,,11973,59.8%
+R03 A,0ab15d2,clock tree,-27.8,-762,-59.3,,,,
+R03 B,a485a7a,clock tree,-0.8,-0.8,+14.5,,,13042,62.7%
+R04,55224b0,GDS (global route figures),+8.2,0,+10.0,0,0,13046,62.7%
+R05,55224b0,sign-off run on R04,+25.3,0,-241.6 (shift) / -5.8 (func),0,0 router / 3423 deck,12888,
