@@ -11,6 +11,17 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Hold the test inputs in shift, which opens every clock gate
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
+# Functional data pins of the flops by clock
+set data_pins {clk {} cfg_clk {}}
+foreach clock {clk cfg_clk} {
+    foreach register [all_registers -clock $clock -cells] {
+        set pin [get_pins -quiet [get_full_name $register]/D]
+        if {[llength $pin] > 0} {
+            dict lappend data_pins $clock $pin
+        }
+    }
+}
+
 # Drivers and loads
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -54,6 +65,15 @@ set_input_delay {*}$outside -max 2250 $register_in
 set_input_delay {*}$outside -min 0 $register_in
 set_output_delay {*}$outside -max 2250 $register_out
 set_output_delay {*}$outside -min 0 $register_out
+
+# Functional paths between the clocks
+# Every scan flop takes SI while scan_en is 1, so the D paths that cross
+# between clk and cfg_clk carry nothing in this mode. Their hold checks are
+# cut, and the chains' own crossings, from SI to SI through the lockup
+# latches, keep theirs.
+set_false_path -hold -from [get_clocks clk] -to [dict get $data_pins cfg_clk]
+# The same holds in the other direction.
+set_false_path -hold -from [get_clocks cfg_clk] -to [dict get $data_pins clk]
 
 # Resets
 # rst_n is asynchronous and reaches only the clear pins of its synchronizer.
