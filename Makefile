@@ -107,6 +107,14 @@ $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD)/6_final.def -rd image=$(BUILD)/reports/6_final.png
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.lef $(BUILD)/6_final.sdc: $(BUILD)/6_final.odb
 
+# ECO on the routed database: port buffers, slew and hold repair
+# Not yet part of the chain to the GDS: its first run left the router with
+# hundreds of thousands of markers (R06), so the final stage still reads
+# 5_2_route.odb.
+.PHONY: eco
+eco: $(BUILD)/5_2_route.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log | { grep -E '^(eco|Error)|ERROR' || true; }
+
 # Timing views, one corner a session
 $(BUILD)/qpd_%.lib: $(BUILD)/6_final.odb
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log | { grep -E '^(views|Error)|ERROR' || true; }

@@ -18,5 +18,6 @@ Records
 - ``r03_clock_tree.rst``: the clock tree, the macro lead and the scan order
 - ``r04_route.rst``: routing to GDS, hold buffers at the macros, channel use
 - ``r05_signoff.rst``: the first full sign-off run and its misses
+- ``r06_eco_attempt.rst``: an ECO on the routed database, stopped in routing
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run.
