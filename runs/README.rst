@@ -19,5 +19,6 @@ Records
 - ``r04_route.rst``: routing to GDS, hold buffers at the macros, channel use
 - ``r05_signoff.rst``: the first full sign-off run and its misses
 - ``r06_eco_attempt.rst``: an ECO on the routed database, stopped in routing
+- ``r07_signoff.rst``: the sign-off run with the shift-mode exception
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run.

@@ -6,3 +6,4 @@ R03 B,a485a7a,clock tree,-0.8,-0.8,+14.5,,,13042,62.7%
 R04,55224b0,GDS (global route figures),+8.2,0,+10.0,0,0,13046,62.7%
 R05,55224b0,sign-off run on R04,+25.3,0,-241.6 (shift) / -5.8 (func),0,0 router / 3423 deck,12888,
 R06,37b08cd,ECO on R04 (stopped in detailed route),+25.3 (before),,-1.6 (before),,940041 at 30% of pass 0,,
+R07,328119d,sign-off run on R04,+25.3,0,-5.8 (func and shift),0,0 router / 3423 deck,12888,

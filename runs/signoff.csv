@@ -5,9 +5,9 @@ qpd,bench_window_start_ns,155
 qpd,cell_area_um2,12887.7
 qpd,core_area_um2,36776.1
 qpd,die_area_um2,38476.2
-qpd,excepted_endpoints,360
-qpd,exceptions,14
-qpd,hold_slack_ns,-0.241599
+qpd,excepted_endpoints,528
+qpd,exceptions,16
+qpd,hold_slack_ns,-0.005798
 qpd,max_delays_ns,3.859
 qpd,period_ns,0.909
 qpd,power_mw,84.3605
