@@ -66,3 +66,23 @@ layer's tracks in the pin channels between facing macros::
 The north row channel is the busiest, at half of M5, and every channel routed
 without a marker. The script was seen to stop on the stitched DEF, which has no
 routed signal nets.
+
+Provenance of the layout
+------------------------
+
+The layout of this run and of R05 to R07 stands on the placement of R02, made
+with the functional constraints of commit aa48258. Commit d3439e0 changed the
+scan ports' budgets in those constraints, and the flow's content stamps were
+then carried over by hand on the grounds that placement did not depend on the
+change. That was wrong: placement is timing driven and reads the constraints.
+A rebuild from a later commit places afresh. The CI run of commit 1266899 on a
+clean checkout gave a different placement from the same netlist and floorplan
+(both identical bit for bit)::
+
+    place: setup WNS 23.7 ps, TNS 0.0 ps at ss
+    place: hold WNS -14.4 ps, TNS -11414.2 ps at ff
+    place: 84046 cells, 11970.7 um2 of cells and taps, utilization 59.8%
+
+against +42.4 ps and 84,066 cells in R02. The stages after placement have not
+been run on that placement, so ``make gds`` from the current commit gives a
+layout that no sign-off run has judged yet.

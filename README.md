@@ -40,6 +40,11 @@ Open, from R05 and R07:
 - the clock gates are not placed with their enable flops, and the tree clocks a
   gate about 360 ps ahead of its enable flop at SS (R03)
 
+The judged layout (R04) stands on a placement made with the functional
+constraints of aa48258, before a change to the scan ports' budgets, so
+`make gds` from the current commit places afresh and gives a layout that no
+sign-off run has judged yet (R04).
+
 The design is 1.6 times the planned 50,000 cells: one lane would be nearer,
 but it gives 8 clocks per grid point against the specification's 4.0 (R01).
 
