@@ -17,9 +17,10 @@ incremental global route. The detailed router's first pass then went wrong::
         Completing 20% with 0 violations.
         Completing 30% with 940041 violations.
 
-The run was stopped there. The cause was not found. The guides of the earlier
-global route were read in with the routed database, and may not match the
-incremental route of the ripped nets. ``repair_design`` also saw far fewer slew
+The run was stopped there. A second run without the earlier global route's
+guides, the only difference, went the same way, 940,041 markers at 30% of the
+first pass, and was stopped too. The cause was not found; the guides are not
+it. ``repair_design`` also saw far fewer slew
 faults (2) than sign-off (33 at SS), so the slew repair would not have been
 enough in any case.
 
