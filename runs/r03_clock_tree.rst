@@ -42,7 +42,8 @@ of the stage that was stopped at once, so its figures above are those printed
 while it ran, and the lead of ``u_band0`` and ``u_band1`` (marked *) was not
 among them. Its database and reports were kept.
 
-Not solved by either run: the tree builder clocks each clock gate near the root
-(about 176 ps at SS) and its enable flop at the leaves (about 539 ps), so the
-gating checks see 360 ps of skew. The flops on the port paths also arrive far
+Not solved by either run: the tree builder clocks a clock gate near the root
+(``u_row_store.u_unit_gate`` at 176 ps at SS) and its enable flop at the leaves
+(539 ps in run A, 525 ps in run B), so the gating check sees 350 to 360 ps of
+skew. The gating checks were met after repair in run B. The flops on the port paths also arrive far
 from the mean at FF. Both are open for the sign-off run.

@@ -18,8 +18,9 @@ synthesis, 94,785 after the clock tree and repair, ten macros) is routed to GDS
 with no routing marker. The last full `signoff` run on it (R07, layout from
 commit 55224b0, constraints of 1ae3104) passed 24 checks and ended SIGNOFF OPEN
 with four open: `drc`, `slack`, `clocks` and `electrical`. Setup is met in
-every mode and corner, 25.3 ps to spare at SS. The project's own power check misses the autofocus ratio. Every
-miss stands in `signoff/pending` with its figure and cause.
+every mode and corner, 25.3 ps to spare at SS. The project's own power check
+misses the autofocus ratio. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 Closed: the specification, the reference model and its vectors, the RTL (frozen
 at a951992, see the specification), the testbench with coverage and mutants,
@@ -38,7 +39,7 @@ Open, from R05 and R07:
   ECO meant to mend these and the hold misses stopped in routing (R06)
 - autofocus standard-cell power at 53.1% of the workload's (limit 50%)
 - the clock gates are not placed with their enable flops, and the tree clocks a
-  gate about 360 ps ahead of its enable flop at SS (R03)
+  gate up to 350 ps ahead of its enable flop at SS (R03)
 
 The judged layout (R04) stands on a placement made with the functional
 constraints of aa48258, before a change to the scan ports' budgets, so
