@@ -46,5 +46,5 @@ Not solved by either run: the tree builder clocks a clock gate near the root
 (``u_row_store.u_unit_gate`` at 176 ps at SS) and its enable flop at the leaves
 (539 ps in run A, 525 ps in run B), so the gating check sees 350 to 360 ps of
 skew. The sign-off run R07 finds every gating check met on the routed layout.
-The flops on the port paths also arrive far from the mean at FF. Both are open
-for the sign-off run.
+The flops on the port paths also arrive far from the mean, and the sign-off
+runs fail them (R05, R07).
