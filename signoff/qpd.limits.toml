@@ -64,3 +64,11 @@ output_ns = [0.0, 2.25]
 [[goal]]
 figure = "bench_clocks_per_point"
 max = 4.0
+
+# Frozen outline
+# 232.092 x 165.78 um, a 1.4:1 die sized at RTL freeze for 56% starting
+# utilization of the core by the synthesized cells and the ten macros.
+[[goal]]
+figure = "die_area_um2"
+min = 38470
+max = 38480
