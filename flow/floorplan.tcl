@@ -28,27 +28,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the outline
-# The die is a 1.4:1 rectangle and the core, a fixed margin inside it, holds
-# the synthesized cells and the macros at the target utilization. Solve
-# (aspect H - 2m)(H - 2m) = core area for the die height H.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Frozen outline
+# The die was sized once, at RTL freeze, from the synthesis of the frozen RTL
+# (see the specification's floorplan section): a 1.4:1 rectangle whose core, a
+# fixed margin inside it, held the synthesized cells and the macros at 56%.
+# Later RTL changes keep this outline, and the stage stops if the cells no
+# longer fit it at the planned starting utilization.
+set die_width $frozen_die_width
+set die_height $frozen_die_height
 set m $core_margin
-set a $aspect
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
 set core [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] \
+puts [format "floorplan: die %.3f x %.3f um (%.4f:1, %.1f um2), core %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts [format "floorplan: utilization %.1f%% of the core (target %.0f%%)" \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $utilization}]]
+puts [format "floorplan: utilization %.1f%% of the core (planned %.0f%%, at most %.1f%%)" \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}] [expr {100.0 * $max_utilization}]]
+if {$start_utilization > $max_utilization} {
+    error [format "floorplan: utilization %.1f%% is above %.1f%% in the frozen outline" \
+        [expr {100.0 * $start_utilization}] [expr {100.0 * $max_utilization}]]
+}
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core
 source $platform/openRoad/make_tracks.tcl

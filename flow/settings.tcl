@@ -51,8 +51,13 @@ set scan_twin {
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
-# Floorplan targets
+# Floorplan
+# The frozen outline, 232.092 x 165.78 um (4,298 sites by 614 rows), and the
+# planned starting utilization with its ceiling
+set frozen_die_width 232.092
+set frozen_die_height 165.780
 set utilization 0.56
+set max_utilization 0.565
 set aspect 1.4
 set core_margin 2.16
 set tap_master TAPCELL_ASAP7_75t_L
