@@ -15,22 +15,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 carry the rails. M9 straps run north to south, 1.6 um wide with a
 # pair every 10.8 um, and they are the block's supply pins. A via stack joins
 # every rail to each M9 strap of its net. Two cuts a level keep the stacks
-# narrow, so that they take few of the vertical tracks on M3, M5 and M7.
+# narrow, so that they take few of the vertical tracks on M3, M5 and M7. The
+# cuts stand 114 nm apart: V8 wants 57 nm between cuts of 40 nm, and the
+# 78 nm pitch that serves V2 to V7 broke that rule 2,440 times (R05).
 define_pdn_grid -name rails -voltage_domains CORE -pins M9
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # M8 straps
 # M8 runs parallel to the rails, so each strap is narrow and centred on a rail
 # of its own net. A wide strap would cover rails of the other net and cut them
 # off from their stacks. The straps live in a grid of their own, because the
-# tool treats M8 as the rails' next layer up within one grid.
+# tool treats M8 as the rails' next layer up within one grid. Each strap
+# meets M9 through the rail stack beneath it, whose M8 pad it covers: a via
+# array of the strap's own on the same crossing overlapped the stack's cuts
+# and made 983 V8 cuts of the wrong width (R05).
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.36 -spacing 2.07 -pitch 5.4 -offset 0.27 -starts_with POWER
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the macro pins from their side edges
 # The M4 supply pins cross each macro from edge to edge. A pair of short M5
