@@ -140,6 +140,7 @@ check: $(BUILD)/3_2_stitch.odb
 
 include scripts/scan.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Test vectors from the reference model (generated, committed)
 .PHONY: cases model function early ci signoff own-checks

@@ -1,59 +1,246 @@
 Belinda-QPD integration notes
 =============================
 
-You place Belinda-QPD as one hard block, ``qpd_top``, in the camera ISP. This
-document gives what the chip needs from the block's views. The ports and their
-protocols are given in the interface document, and the design in the
-specification.
+Belinda-QPD is one hard block, ``qpd_top``, of 232.092 by 165.78 um, which you
+place once in the camera ISP. The pixel stream enters on the west edge, the
+depth results leave on the east edge, and the register port, the clocks and the
+resets enter on the north edge. The block carries its own power grid up to M9
+and uses M1 to M7 for its signals. What is seen at the ports and registers is
+given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
-Views
------
+The figures below come from the routed layout of run R07, which is not signed
+off (see the status in the README). They will change with the closing run.
 
-``make gds views`` writes these files into ``build/qpd/``:
+Hand-off views
+--------------
 
-==================== ========================================================
-File                 Content
-==================== ========================================================
-6_final.gds          layout, with the kit's cell layouts merged in
-6_final.lef          abstract, pins on M4 and M5, obstructions up to M9
-6_final.v            netlist without supply pins
-6_final_pg.v         netlist with supply pins, for LVS
-6_final.spef         parasitics extracted from the routed layout
-6_final.sdc          constraints as the flow last read them
-qpd_ss.lib           timing view at SS, from the routed layout
-qpd_ff.lib           timing view at FF, from the routed layout
-==================== ========================================================
+``make handoff`` writes the views of the final database into
+``build/qpd/handoff/`` (``BUILD=`` names another database, ``RUN=`` the run
+that the manifest records). The target stops on any error that a tool reports,
+and leaves only ``handoff.partial/`` behind when it fails.
 
-The fakeram macros have no layout in the kit, so their cells are empty in the
-GDS, and every figure that depends on their timing rests on their typical-only
-views. The timing views are written one corner a session, and without a driving
-cell on the inputs, so that the parent's own driver is not counted twice.
+============== ==========================================================
+File           Content
+============== ==========================================================
+6_final.gds    layout, with the kit's cell layouts merged in
+6_final.lef    abstract with the signal pins, the supply straps and the
+               obstructions
+6_final.v      netlist without supply pins
+6_final.spef   parasitics extracted from the routed layout
+qpd_ss.lib     timing model at SS, func mode
+qpd_ff.lib     timing model at FF, func mode
+qpd_func.sdc   constraints of the func mode, standing alone
+qpd_shift.sdc  constraints of the shift mode, standing alone
+MANIFEST       the files with their content, commit, run and SHA-256
+============== ==========================================================
+
+Each timing model is written in its own session with one corner loaded and with
+no driving cell on the inputs, so that your own driver is not counted twice. Use
+the models for your timing, because their arcs already hold the block's clock
+insertion.
+
+The project's constraints take the clock arrival at the registers from the
+layout when they are read. The two SDC files give that arrival as numbers,
+measured at SS with the extracted parasitics, so they read with the netlist and
+the SPEF alone. On R07, read in a fresh session with the hand-off netlist and
+SPEF at SS, they gave exactly the slacks of the project's constraints on the
+database: setup WNS +25.3 ps and hold WNS +10.1 ps in func mode, +465.0 ps and
++27.2 ps in shift mode, and the same slack at every port to within 0.001 ps.
+Because the numbers are those of SS, the files time the block correctly at SS
+only.
+
+Pins
+----
+
+Every signal pin is a 0.024 um wide shape reaching 0.084 um in from the die
+edge, at a pitch of 0.192 um within its group. The positions are measured along
+the edge from the block's origin, from the R07 abstract.
+
+============== ===== ===== ====== ===== =================
+Pins           Dir   Count Edge   Layer Position (um)
+============== ===== ===== ====== ===== =================
+pix_data       in    40    west   M4    y 77.724 - 85.212
+pix_eof        in    1     west   M4    y 85.404
+pix_eol        in    1     west   M4    y 85.596
+pix_ready      out   1     west   M4    y 85.788
+pix_sof        in    1     west   M4    y 85.980
+pix_valid      in    1     west   M4    y 86.172
+dep_data       out   22    east   M4    y 85.404 - 89.436
+dep_eof        out   1     east   M4    y 89.628
+dep_eol        out   1     east   M4    y 89.820
+dep_ready      in    1     east   M4    y 90.012
+dep_sof        out   1     east   M4    y 90.204
+dep_valid      out   1     east   M4    y 90.396
+reg_addr       in    8     north  M5    x 119.196 - 120.540
+reg_req        in    1     north  M5    x 120.732
+reg_wdata      in    32    north  M5    x 120.924 - 126.876
+reg_we         in    1     north  M5    x 127.068
+cfg_clk        in    1     north  M5    x 135.516
+cfg_rst_n      in    1     north  M5    x 135.708
+clk            in    1     north  M5    x 135.900
+rst_n          in    1     north  M5    x 136.092
+reg_ack        out   1     north  M5    x 145.116
+reg_rdata      out   32    north  M5    x 145.308 - 151.260
+scan_en        in    1     south  M5    x 116.700
+scan_in        in    8     south  M5    x 116.892 - 118.236
+scan_mode      in    1     south  M5    x 118.428
+scan_out       out   8     south  M5    x 118.620 - 119.964
+============== ===== ===== ====== ===== =================
+
+Bus bits run in index order from the low end of each range. Every output comes
+straight from a flop. In R07, 41 ports still reach logic without a buffer
+(see the status in the README).
 
 Supplies
 --------
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide, running
-north to south every 10.8 um in pairs. The parent connects its own M9 mesh or
-bumps to them directly. The static drop limit of the specification, 3% of the
-supply, is shared with the parent's grid, because the drops of the two levels
-add.
+``VDD`` and ``VSS`` are the supply pins. Each net has 21 straps on M9, 1.6 um
+wide and running north to south from about y = 2.1 to 163.7 um, and 30 straps on
+M8, 0.36 um high and running east to west. Both nets repeat every 10.8 um on M9
+(``VSS`` from x = 4.06 um, ``VDD`` from x = 9.46 um) and every 5.4 um on M8
+(``VDD`` from y = 2.25 um, ``VSS`` from y = 4.68 um).
 
-Clocks and resets
------------------
+You must connect every M9 strap along its length, either from bumps or pads
+above it or with your own M9 straps on the same tracks. The block's static drop
+was computed with each M9 strap held at the supply over its whole length, and a
+strap fed only at its ends will drop more.
 
-``clk`` and ``cfg_clk`` enter on the north edge and are asynchronous to each
-other. The port budgets of the specification count from the mean arrival of each
-clock at the block's registers, which the timing views carry as the clock pin's
-latency. ``rst_n`` and ``cfg_rst_n`` are asynchronous inputs, each captured by its
-own synchronizer. The minimum reset length and what each reset does are given in
-the interface document.
+The block's own static drop is 1.44% (10.1 mV) in R07. This figure will be
+replaced by the closing run's. The specification's limit of 3% is shared between
+the levels, because their drops add, so your grid may drop at most 1.56% of the
+supply up to the block's straps.
 
-Test
+Clocks
+------
+
+``clk`` and ``cfg_clk`` are asynchronous to each other. The ``cfg_clk`` period
+must be shorter than eight ``clk`` periods, because the error events cross into
+``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
+mean arrival of the clock's rising edge at the block's registers. It was
+measured on the R07 database with its SPEF and the func constraints, one corner
+a session.
+
+======= ======== ======== =============== =============== ==========
+Clock   Func     Shift    Insertion at SS Insertion at FF Registers
+======= ======== ======== =============== =============== ==========
+clk     909 ps   10 ns    421.3 ps        246.1 ps        14,227
+cfg_clk 5.0 ns   10 ns    193.8 ps        111.7 ps        544
+======= ======== ======== =============== =============== ==========
+
+The arrivals spread from 379.6 to 487.0 ps at SS (220.2 to 290.6 ps at FF) on
+``clk``, and from 180.3 to 203.6 ps (103.4 to 119.1 ps) on ``cfg_clk``. The
+measurement drives the clock pins through a BUFx2, as sign-off does, and counts
+from the edge at that buffer's input. The timing models leave the driver to
+you.
+
+The port budgets count from that mean arrival. Balance your tree so that the
+registers on your side of each port see the edge at the block's insertion delay,
+and the cycle is then split as below. Your share is the time from the edge to
+the pin for an input, and from the pin to your register, its setup included, for
+an output. The minimum delay is 0 ps both ways, so an input must hold its value
+until the edge has reached the block's registers, and an output changes no
+earlier than that.
+
+============================================== ======= ========== ===========
+Ports                                          Clock   Your share Period
+============================================== ======= ========== ===========
+pix_valid, pix_data, pix_sof, pix_eol, pix_eof clk     365 ps     909 ps
+pix_ready                                      clk     365 ps     909 ps
+dep_ready                                      clk     455 ps     909 ps
+dep_valid, dep_data, dep_sof, dep_eol, dep_eof clk     455 ps     909 ps
+reg_req, reg_we, reg_addr, reg_wdata           cfg_clk 2.25 ns    5.0 ns
+reg_ack, reg_rdata                             cfg_clk 2.25 ns    5.0 ns
+scan_in, scan_out in func mode                 clk     455 ps     909 ps
+scan_in, scan_out in shift mode                clk     2.5 ns     10 ns
+============================================== ======= ========== ===========
+
+The block keeps the rest of the period less 27 ps of setup uncertainty. Note
+that the registers at the ports are not all at the mean: in R05 they lay up to
+64 ps from it at SS, against a limit of 45.5 ps (5% of the period).
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each is captured by its own
+synchronizer, which releases it on its own clock, so you need not time the
+rising edge, but keep the pin free of glitches, because any low pulse can start
+a reset. Inside the block the wire from each pin to its synchronizer is bounded
+to 450 ps (``rst_n``) and 2.5 ns (``cfg_rst_n``). The resets may be asserted
+alone or together, in any order.
+
+========= ======= ======================= =====================================
+Reset     Clock   Minimum low time        Effect
+========= ======= ======================= =====================================
+rst_n     clk     4 clk cycles            aborts the stripe and empties the
+                                          engine, registers kept
+cfg_rst_n cfg_clk 4 cfg_clk cycles, with  registers and committed set to their
+                  clk running until 4     defaults, ``ERROR`` cleared, running
+                  cfg_clk cycles after    stripe finished
+                  its rise
+========= ======= ======================= =====================================
+
+The internal reset ends at the fourth edge of its clock after the pin rises.
+The register port takes a request at the next edge, and ``pix_ready`` rises at
+that edge, so the first quad cell can move one edge later. Belinda-QPD
+interface, section Resets, gives the outcome of a reset that meets a
+configuration copy.
+
+Scan
 ----
 
-In shift mode the tester drives ``scan_en`` and ``scan_mode`` to 1 and both clocks
-at 100 MHz with one waveform. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. Every scan flop has only an inverted output, so a bit that
-enters a chain of n flops leaves it inverted when n is odd. The chain lengths are
-in ``build/qpd/reports/scan_chains.txt``. In functional mode both test inputs
-must be 0.
+Every flop is a scan flop except the four asynchronous flops of the reset
+synchronizers. The 14,763 scan flops form eight chains from ``scan_in[i]`` to
+``scan_out[i]``, as stitched in R07:
+
+===== ====== ================== ================================
+Chain Flops  Output             Lockup latches
+===== ====== ================== ================================
+0     1,846  as shifted in      none
+1     1,846  as shifted in      none
+2     1,846  as shifted in      2, clk to cfg_clk and back
+3     1,845  inverted           2, clk to cfg_clk and back
+4     1,845  inverted           none
+5     1,845  inverted           none
+6     1,845  inverted           none
+7     1,845  inverted           none
+===== ====== ================== ================================
+
+The scan flop (SDFHx1) has only an inverted output, so a chain of an odd number
+of flops returns every bit inverted. The lockup latches (``scan_lockup_*``) do
+not invert and take no shift cycle.
+
+To shift, hold ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` and ``cfg_rst_n``
+at 1 and the functional inputs still, and drive ``clk`` and ``cfg_clk`` from one
+100 MHz waveform. Change ``scan_in`` while the clock is low and sample
+``scan_out`` before the next rising edge. A bit reaches ``scan_out`` after as
+many rising edges as its chain has flops, so 1,846 cycles load or unload every
+chain. The project's shift simulation ran this protocol on the R07 netlist, and
+every chain shifted with the length and inversion above.
+
+In func mode ``scan_en`` and ``scan_mode`` must be 0. The logic does not read
+``scan_mode``. The last flop of each chain is a functional flop, so
+``scan_out`` switches in func mode too.
+
+Keep-outs
+---------
+
+The abstract obstructs M1 to M7 over the whole block, except the signal pins at
+its edge. On M8 and M9 it obstructs everything but the tracks of the straps,
+which run across the whole block, so you can reach a strap from above or along
+its track, and you must not route a signal over the block on any layer. Reach
+each pin from outside the edge, on M4 from the east and west and on M5 from the
+north and south. Place the block unrotated. A rotation by 90 degrees turns its
+straps and its edge pins against the kit's preferred directions.
+
+Estimates
+---------
+
+The ten SRAMs are the kit's fakeram macros, whose timing views are
+characterised at the typical corner only. Every corner reads the same view, and
+the constraints derate the macros by 10% either way, so every figure whose path
+touches a macro rests on an estimate, in the timing models as well. The macros
+have no layout in the kit, so their cells are empty in the GDS, and the layout
+checks cannot look inside them. Their power in the drop analysis is
+the specification's per-macro figure, so the drop figure is an estimate too.
+The SPEF is extracted with the kit's one set of rules, which serves SS and FF
+alike.

@@ -75,9 +75,15 @@ the request is complete at the edge that ends the ``reg_ack`` cycle. The request
 holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until then. It may keep
 ``reg_req`` at 1 and change the fields at that edge to present the next request,
 which is taken at the following edge, so the port takes at most one request every
-two cycles. A request held through a reset is taken after the reset ends. A read
-of an unmapped address returns 0 and a write to it does nothing. Both are
-acknowledged.
+two cycles. A request held through a reset is taken after the reset ends.
+``reg_rdata`` is 0 in every cycle other than the ``reg_ack`` cycle of a read.
+
+A write to a RW register lands in the edge that ends its ``reg_ack`` cycle, so
+the next request already sees it. A write to ``COMMIT`` or ``ERROR`` acts in the
+edge that takes it. A write to ``ID``, ``STATUS`` or an unmapped address does
+nothing, and a read of ``COMMIT`` or of an unmapped address returns 0. All of
+them are acknowledged. Bits of ``reg_wdata`` outside a register's fields are
+ignored.
 
 Registers
 ---------
@@ -114,21 +120,39 @@ the next stripe.
 Requests that meet
 ------------------
 
-============================================ ========================================
-Case                                          Outcome
-============================================ ========================================
-Write to a RW register during a stripe       changes the working value only
-COMMIT during a stripe                        used from the next stripe on
-COMMIT in the edge that copies for a stripe   the stripe gets the set from before it
-Read of STATUS or ERROR                        the value synchronized into cfg_clk, at
-                                               most four cfg_clk cycles old
-Error event in the edge of a W1C write        the bit stays set
-Request in the first cycle after cfg_rst_n    taken normally, registers at defaults,
-                                               STATUS 0 for two cycles, then BUSY
-Cell in the first cycle after rst_n           taken and discarded unless it has pix_sof
-``cfg_rst_n`` during the copy                 the stripe gets the old set or the
-                                               defaults, never a mixture (see below)
-============================================ ========================================
+=========================================== =================================================
+Case                                        Outcome
+=========================================== =================================================
+Write to a RW register during a stripe      changes the working value only
+Read of a RW register after a write         returns the new value
+COMMIT during a stripe                      used from the next stripe on
+COMMIT in the edge that answers a copy      the stripe gets the set from before the COMMIT
+COMMIT with nothing written since the last  changes nothing, because the committed set
+                                            already equals the working values
+Read of STATUS                              the synchronized ``BUSY``, at most four
+                                            ``cfg_clk`` cycles old
+Error event in the edge of a read of ERROR  the read returns the bits from before the event
+Error event in the edge of a W1C write      the bit stays set
+W1C write while an event is on its way      the bit is set again when the event arrives
+Request in the first cycle after cfg_rst_n  taken at the edge that ends the cycle, with every
+                                            register at its default, and STATUS reads 0 for
+                                            requests taken at the first two edges
+Write whose ``reg_ack`` cycle ends in reset acknowledged, and lost with every other register
+                                            value
+Cell in the first cycle after rst_n         not taken, because ``pix_ready`` rises at the
+                                            edge that ends the cycle. From then on cells are
+                                            taken and discarded until one has ``pix_sof``
+``cfg_rst_n`` during the copy               the stripe gets the old set or the defaults,
+                                            never a mixture (see below)
+=========================================== =================================================
+
+An error event reaches ``ERROR`` through a toggle crossing. Its bit is set at
+most 16 ``clk`` cycles and four ``cfg_clk`` cycles after the edge that takes the
+offending cell. An event that follows another by less than 16 ``clk`` cycles
+waits for the end of that time, and is sent with any others that came in it.
+Each toggle level is held for 16 ``clk`` cycles and must be seen by two
+``cfg_clk`` edges, so the ``cfg_clk`` period must be shorter than eight ``clk``
+periods (the specified clocks give 5.5).
 
 Resets
 ------
@@ -136,13 +160,22 @@ Resets
 A reset is asserted by its pin going low and counts from the first clock edge of
 its domain at which the internal reset is seen. The internal reset follows the pin
 by two to three edges, through the ``reset_sync`` and two more flops, and ends
-four edges after the pin rises. The minimum reset length is 4 cycles of the
-domain's clock. During reset ``pix_ready``, ``dep_valid`` and ``reg_ack`` are 0.
+four edges after the pin rises (five if the synchronizer takes an extra edge).
+The first cycle after a reset is the cycle that follows that edge. The minimum
+reset length is 4 cycles of the domain's clock. During reset ``pix_ready``,
+``dep_valid`` and ``reg_ack`` are 0.
+
+A reset of ``cfg_clk`` also clears the ``clk`` side of the error crossing, so
+``clk`` must run from the fall of ``cfg_rst_n`` until four ``cfg_clk`` cycles
+after its rise. If it does not, an event sent before the reset can set its
+``ERROR`` bit after it. Events in that window, and in the three ``clk`` cycles
+after it, are lost.
 
 A reset of ``clk`` alone aborts the stripe. Results not yet taken are lost, the
 configuration in the ``clk`` domain is dropped, and after the reset the pixel port
-takes and discards cells until the next ``pix_sof``. The register port and the
-committed set are not touched.
+takes and discards cells until the next ``pix_sof``. The register port, the
+committed set and ``ERROR`` are not touched, and ``STATUS`` reads 0 within four
+``cfg_clk`` cycles.
 
 A reset of ``cfg_clk`` alone returns every register and the committed set to the
 defaults and clears ``ERROR``. The running stripe finishes with the copy it holds.
@@ -154,7 +187,7 @@ that answers the copy (the edge that loads the transfer register):
 X                       The stripe receives
 ======================= =================================================
 A - 1 or later          the set committed before the reset
-A - 2                   the defaults, or the committed set if the reset
+A - 2                   as for A - 3, or as for A - 1 if the reset
                         synchronizer takes an extra edge
 A - 3 or earlier        the set committed when the copy is answered after
                         the reset, which is the defaults unless software

@@ -1,0 +1,80 @@
+# Hand-off views
+
+.PHONY: handoff
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_STAGE := $(BUILD)/handoff.partial
+RUN ?= unnamed
+
+# Hold every session to two CPUs
+# views.tcl takes the flow's thread count from the settings, so the sessions
+# are pinned to two CPUs as well as asked for two threads.
+HANDOFF_CPUS ?= 0-1
+HANDOFF_THREADS := 2
+HANDOFF_OPENROAD := taskset -c $(HANDOFF_CPUS) $(OPENROAD)
+
+# Files of the hand-off and their content
+define HANDOFF_CONTENTS
+6_final.gds|layout, with the kit's cell layouts and empty fakeram cells
+6_final.lef|abstract, signal pins on M4 and M5, supply straps on M8 and M9
+6_final.v|netlist without supply pins
+6_final.spef|parasitics extracted from the routed layout
+qpd_ss.lib|timing model at SS, func mode, no driving cell on the inputs
+qpd_ff.lib|timing model at FF, func mode, no driving cell on the inputs
+qpd_func.sdc|func mode constraints, port delays resolved at SS
+qpd_shift.sdc|shift mode constraints, port delays resolved at SS
+endef
+export HANDOFF_CONTENTS
+
+# Run one session into its log, and stop on a non-zero exit or an error line
+define handoff_session
+@echo "handoff: $(2)"
+$(1) > $(BUILD)/handoff_$(3).log 2>&1 || { tail -20 $(BUILD)/handoff_$(3).log; echo "handoff: $(2) failed, see $(BUILD)/handoff_$(3).log"; exit 1; }
+@if grep -E '^(\[ERROR|Error)' $(BUILD)/handoff_$(3).log; then echo "handoff: $(2) reported errors, see $(BUILD)/handoff_$(3).log"; exit 1; fi
+endef
+
+# An existing final database is handed off as it stands. Without one, the
+# flow builds it first.
+handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
+	@echo "handoff: $(BUILD), run $(RUN)"
+	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+		test -s $(BUILD)/$$file || { echo "handoff: $(BUILD)/$$file is missing or empty"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) $(HANDOFF_STAGE)
+	mkdir -p $(HANDOFF_STAGE)
+
+# Write the abstract
+	$(call handoff_session,BUILD_DIR=$(BUILD) ABSTRACT_LEF=$(HANDOFF_STAGE)/6_final.lef $(HANDOFF_OPENROAD) flow/abstract.tcl,abstract,abstract)
+
+# Write the timing models, one corner a session
+	rm -f $(BUILD)/qpd_ss.lib $(BUILD)/qpd_ff.lib
+	$(call handoff_session,BUILD_DIR=$(BUILD) CORNER=ss $(HANDOFF_OPENROAD) flow/views.tcl,timing model at SS,views_ss)
+	$(call handoff_session,BUILD_DIR=$(BUILD) CORNER=ff $(HANDOFF_OPENROAD) flow/views.tcl,timing model at FF,views_ff)
+	cp $(BUILD)/qpd_ss.lib $(BUILD)/qpd_ff.lib $(HANDOFF_STAGE)/
+
+# Write the stand-alone constraints of each mode
+	$(call handoff_session,BUILD_DIR=$(BUILD) MODE=func HANDOFF_SDC=$(HANDOFF_STAGE)/qpd_func.sdc THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,func constraints,sdc_func)
+	$(call handoff_session,BUILD_DIR=$(BUILD) MODE=shift HANDOFF_SDC=$(HANDOFF_STAGE)/qpd_shift.sdc THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,shift constraints,sdc_shift)
+
+# Copy the layout, the netlist and the parasitics
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(HANDOFF_STAGE)/
+
+# List the files
+# The commit is that of the checkout that wrote the hand-off, marked dirty if
+# the work tree differs from it.
+	@commit=$$(git rev-parse --short HEAD); \
+	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
+	{ \
+		echo "qpd_top hand-off from $(BUILD), run $(RUN), commit $$commit"; \
+		echo; \
+		printf '%-14s %-66s %-14s %s\n' File Content Commit Run; \
+		while IFS='|' read -r file content; do \
+			printf '%-14s %-66s %-14s %s\n' "$$file" "$$content" "$$commit" "$(RUN)"; \
+		done <<< "$$HANDOFF_CONTENTS"; \
+		echo; \
+		echo "SHA-256"; \
+		(cd $(HANDOFF_STAGE) && sha256sum $$(cut -d'|' -f1 <<< "$$HANDOFF_CONTENTS")); \
+	} > $(HANDOFF_STAGE)/MANIFEST
+	mv $(HANDOFF_STAGE) $(HANDOFF)
+	@echo "handoff: $(HANDOFF) written"
+	@cat $(HANDOFF)/MANIFEST
