@@ -25,7 +25,7 @@ module qpd_tb;
     // Bench limits
     localparam int WATCHDOG_CYCLES = 20000;
     localparam int ERROR_LIMIT = 20;
-    localparam int QUIET_CYCLES = 2048;
+    localparam int QUIET_CYCLES = 4096;
     localparam int IDLE_CYCLES = 4000;
     localparam int LONG_STALL_CYCLES = 5000;
     localparam real CFG_PERIOD_NS = 5.0;
@@ -1227,6 +1227,51 @@ module qpd_tb;
                 fail($sformatf("pix_ready dropped in %0d cycles of steady-state input at full width", steady_drops));
             end
         end
+        if (test_name == "autofocus") begin
+            run_passes_again();
+        end
+    endtask
+
+    // Add the points under the default registers as one more expected stripe
+    function automatic void expect_reference_stripe();
+        if (expected_count + default_count >= POINT_DEPTH || stripe_count >= STRIPE_DEPTH) begin
+            fail("no room for another expected stripe");
+            return;
+        end
+        sof_point[stripe_count] = expected_count;
+        stripe_count++;
+        for (int i = 0; i < default_count; i++) begin
+            expected_point[expected_count + i] = default_point[i];
+        end
+        expected_count += default_count;
+        expected_point[expected_count] = POINT_END;
+    endfunction
+
+    // Offer the case's first stripe again, from its cell with sof
+    task automatic offer_first_stripe();
+        int first;
+        int last;
+        bit taken;
+        first = first_cell_command();
+        last = first + stripe_cells_from(first);
+        for (int index = first; index < last; index++) begin
+            offer_cell(stim[index][42:0], 1'b0, taken);
+        end
+        pix_valid = 1'b0;
+    endtask
+
+    // Turn the passes back on after a stripe that had them gated off
+    // The case differs from the default set only in PASSES, so the stripe
+    // must then give the points under the defaults.
+    task automatic run_passes_again();
+        load_reference();
+        expect_reference_stripe();
+        reg_write(ADDR_PASSES, 32'd8);
+        reg_write(ADDR_COMMIT, 32'h1);
+        $display("PASSES 8 committed after the autofocus stripe, offering the stripe again");
+        offer_first_stripe();
+        finish_stream();
+        $display("Stripe with 8 passes after autofocus: %0d points checked", default_count);
     endtask
 
     task automatic run_idle();
