@@ -2,6 +2,7 @@
 """Standard-cell power of the testbench's workloads."""
 
 import argparse
+import collections
 import concurrent.futures
 import os
 import re
@@ -9,12 +10,21 @@ import subprocess
 import sys
 import time
 
+from netlist import NetlistError, pin_directions, read_verilog
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 WORKLOADS = ("workload", "idle", "autofocus")
 LIMITS = {"idle": 0.15, "autofocus": 0.50}
 MIN_ANNOTATED = 0.95
 SCOPE = "power_bench/bench/dut"
+
+UNIT = re.compile(r"(g_lane\[\d+\]\.u_lane|u_\w+?)\.")
+FLOP = re.compile(r"(ASYNC_)?(DFF|SDF)")
+CLOCK_TREE = re.compile(r"(clkbuf|clkload|delaybuf|clksplit)")
+CLOCK_NET = re.compile(r"^clknet_(leaf_)?[\d_]+")
+ROW = re.compile(r"^\s*([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+(\S+)$")
+HEADER = re.compile(r"^\s*(Internal\s+Switching\s+Leakage\s+Total|Power\s+Power\s+Power\s+Power \(Watts\)|-+)$")
 
 ICG_MODEL = """module {name} (input CLK, input ENA, input SE, output GCLK);
     reg open;
@@ -89,6 +99,107 @@ def rebase_saif(path, start_ps):
         saif.write(text)
 
 
+def attribute(path):
+    """Return the breakdown group of every cell of the netlist."""
+    try:
+        design = read_verilog(path)
+        directions = pin_directions()
+    except NetlistError as error:
+        raise Failure(str(error))
+    drivers = {}
+    loads = collections.defaultdict(list)
+    outputs = collections.defaultdict(list)
+    for name, (master, pins) in design.instances.items():
+        for pin, net in pins.items():
+            direction = directions.get((master, pin), directions.get((master, re.sub(r"\[\d+\]$", "", pin))))
+            if direction is None:
+                raise Failure(f"no LEF direction for pin {pin} of {master}")
+            if direction == "OUTPUT":
+                drivers[net] = name
+                outputs[name].append(net)
+            elif pin not in ("SE", "SI"):
+                loads[net].append(name)
+
+    # Take the unit from the cell name, or from a flop's clock net
+    units = {}
+    for name, (master, pins) in design.instances.items():
+        found = UNIT.match(name)
+        if not found and FLOP.match(master):
+            found = UNIT.match(CLOCK_NET.sub("", pins.get("CLK", "")) + ".")
+        if found:
+            units[name] = found.group(1)
+
+    # Give the other cells the unit of most of their loads, then of their drivers
+    def vote(pending, neighbours):
+        while pending:
+            decided = {}
+            for name in pending:
+                votes = collections.Counter(units[other] for other in neighbours(name) if other in units)
+                if votes:
+                    decided[name] = votes.most_common(1)[0][0]
+            if not decided:
+                break
+            units.update(decided)
+            pending = [name for name in pending if name not in decided]
+        return pending
+
+    def fanout(name):
+        return [other for net in outputs[name] for other in loads[net]]
+
+    def fanin(name):
+        master, pins = design.instances[name]
+        return [drivers[net] for pin, net in pins.items()
+                if net in drivers and net not in outputs[name] and pin not in ("CLK", "SE", "SI")]
+
+    pending = [name for name, (master, _) in design.instances.items() if name not in units and not FLOP.match(master)]
+    pending = vote(pending, fanout)
+    pending = vote([name for name in design.instances if name not in units], fanin)
+
+    groups = {}
+    for name, (master, _) in design.instances.items():
+        if master.startswith("fake"):
+            groups[name] = "macros"
+        elif master.startswith("ICG") or CLOCK_TREE.match(name):
+            groups[name] = "clock tree"
+        elif name.startswith("hold"):
+            groups[name] = "hold buffers"
+        else:
+            groups[name] = units.get(name, "top level")
+    print(f"power: {len(groups)} cells in {len(set(groups.values()))} groups, {len(pending)} of them only at the top level",
+          flush=True)
+    return groups
+
+
+def breakdown(path, groups, total):
+    """Sum the instance report of one run by group and return {group: [internal, switching, leakage, total]}."""
+    sums = collections.defaultdict(lambda: [0.0] * 4)
+    seen = set()
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            row = ROW.match(line)
+            if not row:
+                if line.strip() and not HEADER.match(line):
+                    raise Failure(f"{path}: line {number} is not understood: {line.strip()[:80]}")
+                continue
+            name = re.sub(r"\\(.)", r"\1", row.group(5))
+            values = [float(row.group(index)) for index in range(1, 5)]
+            if name not in groups:
+                # Cells without pins were left out of the netlist copy
+                if any(values):
+                    raise Failure(f"{path}: {name} draws power and is not in the netlist")
+                continue
+            seen.add(name)
+            for index, value in enumerate(values):
+                sums[groups[name]][index] += value
+    missing = len(groups) - len(seen)
+    if missing:
+        raise Failure(f"{path}: {missing} cells of the netlist are missing from the instance report")
+    summed = sum(values[3] for values in sums.values())
+    if abs(summed - total) > 0.005 * total:
+        raise Failure(f"{path}: the cells add up to {summed:.6e} W and the Total row is {total:.6e} W")
+    return dict(sums)
+
+
 def simulate(workload, binary, work, timeout):
     """Run one workload on the netlist and return the activity file of its window."""
     saif = os.path.join(work, f"{workload}.saif")
@@ -113,12 +224,13 @@ def simulate(workload, binary, work, timeout):
     return saif
 
 
-def analyse(workload, saif, arguments, work):
+def analyse(workload, saif, groups, arguments, work):
     """Run report_power on one workload's activity and return its figures in watts."""
     environment = dict(os.environ, FLOW_HOME=FLOW_HOME, POWER_NETLIST=os.path.abspath(arguments.netlist),
                        POWER_ODB=os.path.abspath(arguments.odb) if arguments.odb else "",
                        POWER_SPEF=os.path.abspath(arguments.spef) if arguments.spef else "",
-                       POWER_SDC=os.path.abspath(arguments.sdc), POWER_SAIF=saif, POWER_SCOPE=SCOPE)
+                       POWER_SDC=os.path.abspath(arguments.sdc), POWER_SAIF=saif, POWER_SCOPE=SCOPE,
+                       POWER_INSTANCES=os.path.join(work, f"{workload}.instances"))
     log = os.path.join(work, f"{workload}.power.log")
     text = "\n".join(run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/power.tcl"], log,
                           arguments.timeout, environment))
@@ -152,6 +264,13 @@ def analyse(workload, saif, arguments, work):
     if abs(sum(float(value) for value in instances) - figures["macros"]) > 0.01 * figures["macros"]:
         raise Failure(f"{workload}: the Macro row is not the sum of the ten macros, see {log}")
     figures["cells"] = figures["total"] - figures["macros"]
+
+    # Power of each group of cells
+    if not re.search(r"^power: \d+ instances reported", text, re.M):
+        raise Failure(f"{workload}: no instance report, see {log}")
+    figures["groups"] = breakdown(environment["POWER_INSTANCES"], groups, figures["total"])
+    if abs(figures["groups"].get("macros", [0] * 4)[3] - figures["macros"]) > 0.01 * figures["macros"]:
+        raise Failure(f"{workload}: the macro group differs from the Macro row, see {log}")
     return figures
 
 
@@ -199,6 +318,10 @@ def main():
             output.write("".join(ICG_MODEL.format(name=name) for name in gates))
         print(f"power: cell models written, {len(gates)} clock-gate masters added", flush=True)
 
+        # Group the cells by unit
+        print("power: grouping the cells by unit", flush=True)
+        groups = attribute(netlist)
+
         # Build the bench around the netlist
         # Gate optimisation is off, because with tracing on the bench stops
         # verilator 5.046 with an internal error in V3Localize.
@@ -220,38 +343,82 @@ def main():
             saifs = dict(zip(WORKLOADS, pool.map(lambda name: simulate(name, binary, work, arguments.timeout),
                                                  WORKLOADS)))
             print("power: analysing with openroad", flush=True)
-            figures = dict(zip(WORKLOADS, pool.map(lambda name: analyse(name, saifs[name], arguments, work),
+            figures = dict(zip(WORKLOADS, pool.map(lambda name: analyse(name, saifs[name], groups, arguments, work),
                                                    WORKLOADS)))
     except Failure as error:
         print(f"power: ERROR {error}")
         return 2
 
     label = "TRIAL, parasitics estimated from placement, no SPEF" if trial else f"parasitics from {arguments.spef}"
-    passed = judge(figures, f"{arguments.netlist}, TT, {label}")
+    try:
+        passed = judge(figures, f"{arguments.netlist}, TT, {label}", os.path.join(work, "breakdown.txt"))
+    except Failure as error:
+        print(f"power: ERROR {error}")
+        return 2
     print(f"power: {'TRIAL ' if trial else ''}{'PASS' if passed else 'FAIL'} in {time.time() - began:.0f} s")
     return 0 if passed else 1
 
 
-def judge(figures, title):
-    """Print the figures of every run and the ratios, and return whether they meet the limits."""
-    print(f"power: {title}")
-    print(f"power: {'run':10s} {'cells mW':>10s} {'macros mW':>10s} {'annotated pins':>24s}")
+def judge(figures, title, path):
+    """Print and write the breakdown, the figures of every run and the ratios, and return whether they pass."""
+    lines = table(figures, title)
+    lines.append(f"{'run':10s} {'cells mW':>10s} {'macros mW':>10s} {'annotated pins':>24s}")
     passed = True
     for workload in WORKLOADS:
         row = figures[workload]
         share = row["annotated"] / row["pins"]
-        print(f"power: {workload:10s} {1e3 * row['cells']:10.3f} {1e3 * row['macros']:10.3f} "
-              f"{row['annotated']:8d} of {row['pins']:8d} {100 * share:5.1f}%")
+        lines.append(f"{workload:10s} {1e3 * row['cells']:10.3f} {1e3 * row['macros']:10.3f} "
+                     f"{row['annotated']:8d} of {row['pins']:8d} {100 * share:5.1f}%")
         if share < MIN_ANNOTATED:
-            print(f"power: FAIL {workload} has activity on {100 * share:.1f}% of pins (at least 95%)")
+            lines.append(f"FAIL {workload} has activity on {100 * share:.1f}% of pins (at least 95%)")
             passed = False
     for workload, limit in LIMITS.items():
         ratio = figures[workload]["cells"] / figures["workload"]["cells"]
         verdict = ratio <= limit
         passed = passed and verdict
-        print(f"power: {'PASS' if verdict else 'FAIL'} {workload}/workload {100 * ratio:.1f}% "
-              f"(at most {100 * limit:.0f}%)")
+        lines.append(f"{'PASS' if verdict else 'FAIL'} {workload}/workload {100 * ratio:.1f}% "
+                     f"(at most {100 * limit:.0f}%)")
+    with open(path, "w") as output:
+        output.write("".join(f"{line}\n" for line in lines))
+    print("\n".join(f"power: {line}" for line in lines))
+    print(f"power: breakdown written to {path}")
     return passed
+
+
+def table(figures, title):
+    """Return the breakdown of the three runs as lines of text, in mW."""
+    # Clock tree first, then the units by workload power, then the macros
+    rows = figures["workload"]["groups"]
+    units = sorted((name for name in rows if name not in ("clock tree", "hold buffers", "macros")),
+                   key=lambda name: -rows[name][3])
+    order = ["clock tree", "hold buffers"] + units + ["macros"]
+    missing = [name for name in order for workload in WORKLOADS if name not in figures[workload]["groups"]]
+    if missing:
+        raise Failure(f"group {missing[0]} is missing from one of the runs")
+    heading = f"{'group':20s}" + "".join(f" {workload + ' int':>14s} {'sw':>7s} {'leak':>7s} {'total':>7s}"
+                                            for workload in WORKLOADS) + f" {'af/wl':>6s} {'idle/wl':>7s}"
+    lines = [f"Power by group in mW, {title}", heading]
+
+    def line(name, values):
+        text = f"{name:20s}"
+        for workload in WORKLOADS:
+            text += "".join(f" {1e3 * value:{14 if index == 0 else 7}.3f}" for index, value in enumerate(values[workload]))
+        base = values["workload"][3]
+        for workload in ("autofocus", "idle"):
+            ratio = f"{100 * values[workload][3] / base:.1f}%" if base > 0 else "-"
+            text += f" {ratio:>{6 if workload == 'autofocus' else 7}s}"
+        return text
+
+    cells = {workload: [0.0] * 4 for workload in WORKLOADS}
+    for name in order:
+        values = {workload: figures[workload]["groups"][name] for workload in WORKLOADS}
+        if name == "macros":
+            lines.append(line("standard cells", cells))
+        else:
+            for workload in WORKLOADS:
+                cells[workload] = [sum(pair) for pair in zip(cells[workload], values[workload])]
+        lines.append(line(name, values))
+    return lines
 
 
 if __name__ == "__main__":

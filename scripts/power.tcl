@@ -48,3 +48,8 @@ report_power -digits 6
 set macros [get_cells -quiet -filter "ref_name =~ fake*" *]
 puts "power: [llength $macros] macros"
 report_power -instances $macros -digits 6
+
+# Report every cell for the breakdown by unit
+set cells [get_cells *]
+report_power -instances $cells -digits 6 > $::env(POWER_INSTANCES)
+puts "power: [llength $cells] instances reported"
