@@ -96,3 +96,32 @@ AR-5    low      The ring macro's estimator write and   The write waits in a one
 AR-6    low      The row-store access budget was        Corrected                                     Schedule of the row store in the
                  stated as one frame in four                                                          specification
 ======= ======== ====================================== ============================================ ==========================================
+
+Review of the pass gate
+-----------------------
+
+The pass gate added after the RTL freeze (see the specification's RTL freeze
+section) was reviewed from the specification and the change alone. The
+review compared the changed pass scheduler and pass buffers with the frozen
+ones, output by output, in 63 simulated mixes of lane count, lane latency,
+pass count, stalls, mid-stripe configuration changes and ``clk`` resets,
+about 24 stripes each, and found no mismatch. It broke the change on purpose
+three ways (no init term in the enable, the state enables on the pass clock,
+the gate closed in result clocks), and each was caught. Its findings were in
+the specification's text.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+PG-1    low      The gate stays open one clock after    The specification gives the whole window:     Review simulation, edge count per stripe
+                 ``busy`` falls, which the text left    reset, init and the clock after, busy and
+                 out                                    the clock after it
+PG-2    low      The lane result hold gates are enabled Stated in the specification                   Code reading
+                 by the lanes' valids, not by a flop on
+                 the root or pass clock
+PG-3    low      The ring was named as the macro        Named as the ring registers at ``u_band4``,   Code reading
+                 ``u_band4``, which is on the root      with the stripe and point registers
+                 clock
+PG-4    low      The RTL freeze section still named     The section names the change and its reason   Specification
+                 a951992 as the last RTL change
+======= ======== ====================================== ============================================ ==========================================

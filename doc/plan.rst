@@ -283,8 +283,28 @@ gates inside a unit follow the pipeline valids. Every gate's enable comes straig
 from a flop that is computed a cycle ahead from registered state, and no port
 reaches a gate's enable through logic. The enable flop of a gate whose registers
 need a reset resets to 1, so that the gate is open during reset. Group enable
-flops run on the unit's parent clock. With ``PASSES = 0`` the lanes, the pass
-buffers and their scheduler are gated off.
+flops run on the unit's parent clock, except behind the pass gate described
+below.
+
+The pass scheduler has two unit gates on the root clock. Its unit gate drives
+the frame sequencer, the stripe and point registers, ``busy``, the ring
+registers at ``u_band4`` and the result registers, which also run in autofocus
+mode. The pass gate drives the eight pass buffers, the lag FIFOs, the lane
+result holds and the line buffer registers. Its enable flop resets to 1, so the
+gate is open from the second clock of a reset to the first clock after it. It
+is open in the init clock of a stripe and the clock after it, and while a
+stripe with passes is busy, up to the clock after ``busy`` falls. The capture
+strobes and operand selects of the pass buffers, the FIFO write selects and the
+line buffer enable flops run on the pass clock, because they are idle whenever
+it stops. The pass state gates keep their enable flops on the root clock,
+because their enable must already be set in the init clock and the pass clock
+gives its first edge at the end of that clock. The lane result hold gates are
+enabled by the lanes' output valids.
+
+With ``PASSES = 0`` (autofocus mode) the lanes, the line buffer macros
+``u_band0`` to ``u_band3`` and everything behind the pass gate are gated off.
+The pixel input, the splitter, the row store, the estimator, the confidence
+unit, the ring and the depth output run as they do in a stripe with passes.
 
 Floorplan
 ---------
@@ -356,9 +376,13 @@ synchronizer.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit a951992, the last commit that
-changed ``rtl/``.
-The bench reaches the coverage target on it, and the placed and globally
-routed timing of the full design called for no RTL change. From here on, an
-RTL change needs a reason from a report, a review or a failing test, given in
-its commit message and its run record.
+The RTL was frozen at commit a951992. The bench reaches the coverage target
+on it, and the placed and globally routed timing of the full design called for
+no RTL change. From then on, an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and its run record.
+
+One change has followed the freeze: the pass gate in the pass scheduler
+(see Clock gating). Its reason is the autofocus power of R05 to R07, 53.1% of
+the workload's against the specification's 50%, and the breakdown of that power
+by unit in R08, which found the scheduler's unit clock and its pass-only
+registers running through every autofocus stripe. The outline stays frozen.

@@ -168,7 +168,7 @@ module pass_buffer #(
     assign write_soon = tick_request & valid & odd;
 
     // Time the read data captures
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (rst) begin
             north_read_q <= 1'b0;
             centre_read_q <= 1'b0;
@@ -256,7 +256,7 @@ module pass_buffer #(
         select_next[14] = centre_low & last_row_next;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
         if (rst) begin
             issue <= 1'b0;
             select <= '0;

@@ -167,6 +167,29 @@ module pass_sched
         end
     end
 
+    // Pass gate
+    // The passes, their FIFOs and the line buffer registers stop for a stripe
+    // without passes, and so do their strobe flops, which are idle then. The
+    // gate is open in reset, in the init clock and the clock after it, and
+    // while a stripe with passes is busy.
+    logic pass_en;
+    logic pass_clk;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pass_en <= 1'b1;
+        end else begin
+            pass_en <= cfg_loaded | init | (busy & passes_on);
+        end
+    end
+
+    clock_gate u_pass_gate (
+        .clk     (clk),
+        .en      (pass_en),
+        .test_en (test_en),
+        .gclk    (pass_clk)
+    );
+
     // Frame sequencer
     // A frame is decided in one clock and its phase 0 is three clocks later,
     // so that every pass has its position for the frame before it must
@@ -432,7 +455,7 @@ module pass_sched
         logic hold_clk;
 
         clock_gate u_hold_gate (
-            .clk     (unit_clk),
+            .clk     (pass_clk),
             .en      (lane_out_valid[l]),
             .test_en (test_en),
             .gclk    (hold_clk)
@@ -453,8 +476,8 @@ module pass_sched
         lag_fifo #(
             .DEPTH (LAG)
         ) u_fifo (
-            .clk       (clk),
-            .unit_clk  (unit_clk),
+            .clk       (pass_clk),
+            .unit_clk  (pass_clk),
             .rst       (rst),
             .test_en   (test_en),
             .init      (init),
@@ -475,7 +498,7 @@ module pass_sched
             .BANK_HALF (1'((k - 1) % 2))
         ) u_pass (
             .clk           (clk),
-            .unit_clk      (unit_clk),
+            .unit_clk      (pass_clk),
             .rst           (rst),
             .test_en       (test_en),
             .init          (init),
@@ -521,7 +544,7 @@ module pass_sched
 
         assign first = pass_ce[2 * m + 1];
 
-        always_ff @(posedge unit_clk) begin
+        always_ff @(posedge pass_clk) begin
             if (rst) begin
                 band_ce[m] <= 1'b0;
                 band_we[m] <= 1'b0;
@@ -531,7 +554,7 @@ module pass_sched
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge pass_clk) begin
             if (rst) begin
                 address_en <= 1'b0;
                 data_en <= 1'b0;
@@ -542,14 +565,14 @@ module pass_sched
         end
 
         clock_gate u_address_gate (
-            .clk     (unit_clk),
+            .clk     (pass_clk),
             .en      (address_en),
             .test_en (test_en),
             .gclk    (address_clk)
         );
 
         clock_gate u_data_gate (
-            .clk     (unit_clk),
+            .clk     (pass_clk),
             .en      (data_en),
             .test_en (test_en),
             .gclk    (data_clk)
