@@ -60,7 +60,7 @@ $(BUILD)/pdn.hash: $(BUILD)/2_1_floorplan.odb FORCE
 $(BUILD)/scan.hash: $(BUILD)/2_2_pdn.odb FORCE
 	$(call stamp,flow/scan.tcl $(SETTINGS) $<)
 $(BUILD)/place.hash: $(BUILD)/2_3_scan.odb FORCE
-	$(call stamp,flow/place.tcl $(SETTINGS) $(SDC) $<)
+	$(call stamp,flow/place.tcl flow/split_gates.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/stitch.hash: $(BUILD)/3_place.odb FORCE
 	$(call stamp,flow/stitch.tcl $(SETTINGS) $<)
 $(BUILD)/cts.hash: $(BUILD)/3_2_stitch.odb FORCE

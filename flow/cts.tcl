@@ -40,15 +40,111 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
 
 # Build the register tree
-# BUFx12 drives the trunk and BUFx4 to BUFx8 the branches. Leaf clusters of 20
-# sinks within 40 um keep the leaf slew low at the slow corner.
+# BUFx12 drives the trunk and BUFx4 to BUFx8 the branches. Leaf clusters of 16
+# sinks within 30 um keep the leaf slew low at the slow corner.
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Mend slow clock pins
+# The tree builder sizes its buffers for skew, and a buffer or gate that drives
+# a leaf net alone left 30 register clock pins above 60 ps of slew at TT (R05).
+# A driver whose register or gate clock pins see more than 70 ps at SS takes
+# the next size. One that is already the largest is split in two along the
+# longer side of its sinks' box, each half driven by a copy placed at the
+# centre of its own sinks. Buffer inputs are left out, because splitting the
+# upper levels of the tree unbalanced it by 25 ps and cost 50 ps of setup.
+set larger {
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+    ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+set splits 0
+proc split_driver {inst} {
+    global block splits
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$inst findITerm $output] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        return 0
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    incr splits
+    set copy [odb::dbInst_create $block [$inst getMaster] clksplit_$splits]
+    set copy_net [odb::dbNet_create $block clksplit_${splits}_net]
+    $copy_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ne $output && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm $pin] connect [$iterm getNet]
+        }
+    }
+    [$copy findITerm $output] connect $copy_net
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] target [list $inst $copy] {
+        set x 0
+        set y 0
+        foreach sink $part {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+            if {$target eq $copy} {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $copy_net
+            }
+        }
+        set count [llength $part]
+        set master [$target getMaster]
+        $target setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+        $target setPlacementStatus PLACED
+    }
+    return 1
+}
+for {set round 1} {$round <= 6} {incr round} {
+    set clock_sinks [concat [sta::all_registers -clock_pins] \
+        [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+    set slow {}
+    set worst 0.0
+    foreach pin $clock_sinks {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$slew > 70.0 && $driver ne ""} {
+            dict set slow [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    puts [format "cts: round %d, worst clock-pin slew %.1f ps at SS, %d drivers to mend" $round $worst [dict size $slow]]
+    if {[dict size $slow] == 0} {
+        break
+    }
+    foreach name [dict keys $slow] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {[dict exists $larger $master]} {
+            replace_cell $cell [dict get $larger $master]
+            puts "cts:   $name resized to [dict get $larger $master]"
+        } elseif {[split_driver [sta::sta_to_db_inst $cell]]} {
+            puts "cts:   $name ($master) split in two"
+        }
+    }
+    estimate_parasitics -placement
+}
 
 # Find the buffers of the ungated tree
 # Walk down from the clk port through buffers and inverters, stopping at
@@ -236,13 +332,48 @@ for {set round 1} {$round <= 8} {incr round} {
 # Report the macro clock lead
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock"] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock == 1"] {
     puts [format "cts: %s clock arrives %.1f ps ahead of the flops' mean" [get_full_name $pin] \
         [expr {$flop_mean - [arrival $pin]}]]
 }
 report_clock_skew -setup -scenes ss > $reports/4_cts_skew.rpt
 report_clock_latency -scenes ss > $reports/4_cts_latency.rpt
 write_db $build/4_1_tree.odb
+
+# Report the clock spread at the registers and the worst gating checks
+proc clock_spread {pins} {
+    set times {}
+    foreach pin $pins {
+        set edges [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+        if {[dict exists $edges {clk ss rise}]} {
+            lappend times [expr {[dict get $edges {clk ss rise}] * 1e12}]
+        }
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list [lindex $times 0] $mean [lindex $times end] [llength $times]]
+}
+lassign [clock_spread [sta::all_registers -clock_pins]] early mean late count
+puts [format "cts: clk arrival at %d register pins at SS, minimum %.1f, mean %.1f, maximum %.1f ps" \
+    $count $early $mean $late]
+set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set gating [open $reports/4_1_tree_gating.rpt w]
+puts $gating "Worst 20 gating checks at SS (ps): slack, enable flop clock, gate clock, skew"
+foreach path [find_timing_paths -path_delay max -scenes ss -to $enables -group_path_count 20 -sort_by_slack] {
+    set launch [get_property $path startpoint]
+    if {[get_property $launch direction] eq "output"} {
+        set launch [get_pins -of_objects [get_cells -of_objects $launch] -filter "is_clock == 1"]
+    }
+    set gate_clock [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "lib_pin_name == CLK"]
+    if {[catch {arrival $launch} launch_time] || [catch {arrival $gate_clock} gate_time]} {
+        puts $gating [format "%8.1f  %s -> %s, not on clk" [get_property $path slack] \
+            [get_full_name $launch] [get_full_name $gate_clock]]
+        continue
+    }
+    puts $gating [format "%8.1f %8.1f %8.1f %8.1f  %s -> %s" [get_property $path slack] $launch_time $gate_time \
+        [expr {$launch_time - $gate_time}] [get_full_name $launch] [get_full_name $gate_clock]]
+}
+close $gating
 
 # Report hold before repair
 set ::clock_tree_built 1

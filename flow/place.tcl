@@ -16,18 +16,42 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 
+# Buffer the ports
+# Every input and output gets its own buffer beside the pin, so that the
+# parent's driver and load see one cell and no port wire reaches logic. The
+# case analysis on the test inputs is lifted here too, because the resizer
+# skips a constant port.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+puts "place: [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
+
 # Spread the cells with timing weights
 set start [clock seconds]
 global_placement -timing_driven -density 0.60
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+# Split the clock gates by region
+# A gate whose registers spread over the block needs a deep subtree of its own,
+# and the tree builder then pads every other branch with delay buffers. Each
+# gate is copied into every tile of about 23 x 20 um that holds at least eight
+# of its sinks, and each copy is placed at the centre of its own sinks, so that
+# every register sits behind short gated nets. Gates that clock a macro stay
+# whole.
+set split_columns 10
+set split_rows 8
+set split_min_sinks 8
+source [file dirname [info script]]/split_gates.tcl
+global_connect
+
 # Repair slew, capacitance and fanout
 # Lift the case analysis on scan_en while repairing, because the resizer
-# leaves a constant net alone and scan_en reaches every flop.
+# leaves a constant net alone and scan_en reaches every flop. The margins
+# cover the gap between placement estimates and the extracted wires.
 set start [clock seconds]
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 puts "place: repair_design took [expr {[clock seconds] - $start}] s"
 
