@@ -104,7 +104,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 
 $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log | { grep -E '^(final|Error)|ERROR' || true; }
-	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD)/6_final.def -rd image=$(BUILD)/reports/6_final.png
+	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD)/6_final.def -rd image=$(BUILD)/reports/6_final.png -rd by_unit=1
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.lef $(BUILD)/6_final.sdc: $(BUILD)/6_final.odb
 
 # ECO on the routed database: port buffers, slew and hold repair
