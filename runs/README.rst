@@ -20,5 +20,7 @@ Records
 - ``r05_signoff.rst``: the first full sign-off run and its misses
 - ``r06_eco_attempt.rst``: an ECO on the routed database, stopped in routing
 - ``r07_signoff.rst``: the sign-off run with the shift-mode exception
+- ``r08_power_breakdown.rst``: the power of R07 by unit, and the pass gate
+- ``r09_clock_tree.rst``: the clock tree with split gates and slew mending
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run.

@@ -7,3 +7,7 @@ R04,55224b0,GDS (global route figures),+8.2,0,+10.0,0,0,13046,62.7%
 R05,55224b0,sign-off run on R04,+25.3,0,-241.6 (shift) / -5.8 (func),0,0 router / 3423 deck,12888,
 R06,37b08cd,ECO on R04 (stopped in detailed route),+25.3 (before),,-1.6 (before),,940041 at 30% of pass 0,,
 R07,328119d,sign-off run on R04,+25.3,0,-5.8 (func and shift),0,0 router / 3423 deck,12888,
+R08,1524ad1,power breakdown of the R07 layout,,,,,,,
+R09 run 1,8dbf788 (before the slew split),clock tree,+10.7,0,+13.9,,,,
+R09 run 2,8dbf788 (slew split on every clock pin),clock tree,-40.0,-58.9,+12.6,,,,
+R09 run 3,8dbf788,clock tree,+10.7,0,+13.9,,,,
