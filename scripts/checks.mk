@@ -25,3 +25,13 @@ check-gating:
 power:
 	@mkdir -p $(CHECKS)
 	python3 scripts/power.py --work $(CHECKS)/power --spef $(FINAL_SPEF) $(FINAL_NETLIST)
+
+# Clock-tree figures and picture of the final layout
+.PHONY: clock-tree
+clock-tree: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	DB=$(BUILD)/6_final.odb OUT=$(BUILD)/reports/clock_tree.rpt SPEF_SS=$(FINAL_SPEF) SPEF_FF=$(FINAL_SPEF) \
+		$(OPENROAD) scripts/clock_tree.tcl > $(BUILD)/reports/clock_tree.log 2>&1 || { tail -20 $(BUILD)/reports/clock_tree.log; exit 1; }
+	klayout -zz -r flow/tree_image.py -rd tree=$(BUILD)/reports/clock_tree.tree -rd layout_def=$(BUILD)/6_final.def \
+		-rd image=$(BUILD)/reports/clock_tree.png
+	@cat $(BUILD)/reports/clock_tree.rpt
