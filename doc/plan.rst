@@ -309,12 +309,16 @@ unit, the ring and the depth output run as they do in a stripe with passes.
 Floorplan
 ---------
 
-The block is a 1.4:1 rectangle sized from the first synthesis, so that the
-standard cells and the macros fill 56% of the core. With two lanes the
-synthesized cells take 10,594 um² and the ten macros 10,017 um², which gives a
-die of 232.09 x 165.78 um and a core 2.16 um inside it. The macros stand in
-columns flush with the north and south core edges, in data-flow order from west
-to east:
+The block is a 1.4:1 rectangle, sized once at RTL freeze from the synthesis of
+the frozen RTL, so that the standard cells and the macros fill 56% of the core.
+With two lanes the synthesized cells took 10,594 um² and the ten macros
+10,017 um². Solving (1.4 H - 4.32)(H - 4.32) = 20,611 / 0.56 um² for the die
+height H, and rounding to whole rows (0.27 um) and sites (0.054 um), gives a die
+of 232.092 x 165.78 um (38,476 um²) and a core 2.16 um inside it. This outline
+is frozen. The floorplan script sets it, reports the starting utilization and
+stops above 56.5%. The RTL with the pass gate synthesizes to 10,579 um², which
+is 56.0% of the core. The macros stand in columns flush with the north and
+south core edges, in data-flow order from west to east:
 
 ========== ================ ====== ======= ==================================
 Macro      Type             Edge   Orient  Neighbour across its pin channel
@@ -343,23 +347,60 @@ the centre column, and the scan pins on the south edge below it.
 
 The power grid has M1 and M2 rails, M8 straps on the rails every 5.4 um and
 M9 straps, 1.6 um wide, every 10.8 um, which are the block's supply pins. Via
-stacks from M2 to M9 stand at the M9 straps. Each macro is reached by a pair of
+stacks from M2 to M9 stand at the M9 straps, with their cuts 114 nm apart,
+because V8 needs 57 nm between 40 nm cuts. Each M8 strap reaches M9 through
+the stack of the rail beneath it. Each macro is reached by a pair of
 M5 straps just inside its side edges, joined to M8. Signals use M2 to M7, and the
 clock tree M4 to M7.
 
 Clock tree
 ----------
 
-The register tree is built by the tool from the root buffer (BUFx12f) with
-BUFx4 to BUFx8 branches and leaf clusters of 20 sinks, and its wires are
-estimated as M5. The macros are taken off the tree while it is built. Each macro
-on the root clock then gets its own BUFx4 beside its clock pin, fed from the tree
-buffer that makes the macro's clock arrive 70 to 110 ps ahead of the flops'
-mean at SS, aimed at 85 ps. This early clock gives the macro inputs most of
-their 50 ps of hold without a delay cell on every bit, and the read data the
-same time back. The lead is larger than the hold time because the macros' long
-clock feed scales less than the flops' branches at FF. The four line-buffer macros
-stay behind their clock gate and get a subtree of it.
+The ``clk`` pin sits on the north edge above the centre column, so the
+farthest register corner is about 300 um of wire away. The tree has three
+parts:
+
+============ ================================== ===================================
+Part         Cells                              Sinks
+============ ================================== ===================================
+Trunk        BUFx12f root, BUFx8 to BUFx12f     the 502 ungated flops and the unit
+                                                gate copies, over the whole core
+Unit nets    a unit gate copy, BUFx4 to BUFx12f the unit's own flops and its
+                                                group gate copies in one tile
+Leaf nets    a group gate copy, BUFx4 to        the registers of one group in one
+             BUFx12f                            tile, in clusters of 16 within 30 um
+============ ================================== ===================================
+
+Each gate is copied into every tile of 22.8 x 20.2 um (the core in 10 columns
+and 8 rows) that holds at least eight of its sinks, and each copy is placed at
+the centre of its own sinks, so that no gated net spans more than a tile or
+two. Register-group gates are split first, then the unit gates over the group
+gate copies. Gates that clock a macro stay whole. The copies share their
+gate's enable, so the enable flop and the copies of one gate sit on the same
+parent net, and the gate clocks its copies about one gate and one leaf level
+before their registers. The tool balances the ungated flops and the units' own
+flops against the gated ones with BUFx12f delay buffers.
+
+Wires are routed on M4 to M7 and estimated as M5 while the tree is built,
+whose resistance is less than half of the platform's clock estimate. A driver
+whose register or gate clock pins see more than 70 ps of slew at SS is
+upsized, and the largest size is split in two over its sinks, which keeps the
+clock pins within 60 ps at TT. The registers on the pixel, depth and register
+ports must arrive within 5% of the period (45.5 ps) of the mean at SS and TT,
+because their budgets count from that mean.
+
+The macros are taken off the tree while it is built. Each macro on the root
+clock then gets its own BUFx4 beside its clock pin, fed from the tree buffer
+that makes the macro's clock arrive 70 to 110 ps ahead of the flops' mean at
+SS, aimed at 85 ps. This early clock gives the macro inputs most of their
+50 ps of hold without a delay cell on every bit, and the read data the same
+time back. The lead is larger than the hold time because the macros' long
+clock feed scales less than the flops' branches at FF. The four line-buffer
+macros stay behind their clock gate and get a subtree of it.
+
+The tree's insertion is about 470 ps at SS (R09, R10), well above the 300 ps
+that a tree of this size reaches with one gate level, because every grouped
+register passes two gates in series and the ungated flops are padded to match.
 
 Scan
 ----
