@@ -69,7 +69,11 @@ $(BUILD)/grt.hash: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,flow/detail_route.tcl $(SETTINGS) $<)
-$(BUILD)/final.hash: $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/extract.hash: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,flow/extract.tcl $(SETTINGS) $<)
+$(BUILD)/eco.hash: $(BUILD)/5_2_route.spef FORCE
+	$(call stamp,flow/eco.tcl $(SETTINGS) $(SDC) $(BUILD)/5_2_route.odb $<)
+$(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,flow/final.tcl $(SETTINGS) $(SDC) $<)
 
 # Stages
@@ -102,18 +106,21 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.hash
 $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log | { grep -E '^(route|Error)|ERROR' || true; }
 
+$(BUILD)/5_2_route.spef: $(BUILD)/extract.hash
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_2_extract.log | { grep -E '^(extract|Error)|ERROR' || true; }
+
+# ECO on the routed database: hold and setup mending, with every untouched
+# net held as it was routed
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log | { grep -E '^(eco|Error)|ERROR' || true; }
+
 $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log | { grep -E '^(final|Error)|ERROR' || true; }
 	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD)/6_final.def -rd image=$(BUILD)/reports/6_final.png -rd by_unit=1
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.lef $(BUILD)/6_final.sdc: $(BUILD)/6_final.odb
 
-# ECO on the routed database: port buffers, slew and hold repair
-# Not yet part of the chain to the GDS: its first run left the router with
-# hundreds of thousands of markers (R06), so the final stage still reads
-# 5_2_route.odb.
 .PHONY: eco
-eco: $(BUILD)/5_2_route.odb
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log | { grep -E '^(eco|Error)|ERROR' || true; }
+eco: $(BUILD)/5_3_eco.odb
 
 # Timing views, one corner a session
 $(BUILD)/qpd_%.lib: $(BUILD)/6_final.odb

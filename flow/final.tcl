@@ -5,7 +5,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 set_thread_count $threads
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 read_libraries ss
 set ::clock_tree_built 1
 read_sdc constraints/qpd_func.sdc
