@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases came from a later reading of
 the plan. The table keeps each finding that held, what was done about it and what
 covers it now. Findings DR-1 to DR-13 are those of the first review, R2-1 to R2-4
-those of the second reading, and AR-n those of the review of the redesigned field
-band (see "Field band and pass schedule" in the specification).
+those of the second reading, AR-n those of the review of the redesigned field
+band (see "Field band and pass schedule" in the specification), PG-n those of
+the review of the pass gate, and C-n the faults that the sign-off runs found
+in the layout.
 
 A row whose cover names a run or check that has not passed yet is open, and the
 README lists it.
@@ -124,4 +126,37 @@ PG-3    low      The ring was named as the macro        Named as the ring regist
                  clock
 PG-4    low      The RTL freeze section still named     The section names the change and its reason   Specification
                  a951992 as the last RTL change
+======= ======== ====================================== ============================================ ==========================================
+
+Closure findings
+----------------
+
+These findings came from the sign-off runs R05 and R07 and the records that
+followed them. Each names the run that covers it.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+C-1     high     The judged layout stood on a placement ``make signoff`` from a clean checkout        R11 and R12
+                 made with older constraints, and a     rebuilds every stage, and the stamps hash
+                 clean rebuild placed differently       the constraints
+C-2     medium   The floorplan solved the outline from  The frozen die and core are set in the        Floorplan stage (56.0%); seen to stop
+                 the netlist, so an RTL change after    script, which stops above 56.5%               with a 50% ceiling
+                 freeze would move it
+C-3     high     The tree balanced gated branches with  Gates copied by tile to their sinks' centre,  R09, R12; insertion (about 490 ps) and
+                 delay chains: 500 ps of insertion,     slow clock pins upsized or split, setup       hold buffers (above 8,000) stay open
+                 8,877 hold buffers, 51 port registers  misses from skew mended by delay buffers in
+                 off the mean, 78 ps of clock slew      the ECO
+C-4     high     A unit gate was clocked 350 ps before  Gate copies at their sinks, so a copy and     R09: 215 to 264 ps for unit gates, about
+                 its enable flop                        its enable flop share a parent net            100 ps for group gates, gating slack
+                                                                                                      +289 ps or more
+C-5     medium   3,423 V8 faults in the grid's M8 to    Cuts 114 nm apart in the rail stacks, and no  R12 ``drc``
+                 M9 via arrays                          overlapping strap arrays
+C-6     medium   41 ports reached logic unbuffered, and Every port buffered before placement, and     R12 ``electrical``
+                 the flow's slew repair disagreed with  repair with 20% slew and capacitance margins
+                 sign-off's
+C-7     high     The ECO stage stopped in routing with  SPEF extracted in its own session, untouched  R10, R12
+                 940,041 markers                        nets held as special wiring during the route
+C-8     high     Autofocus power at 53.1% of the        Pass gate in the pass scheduler (RTL change   R08, R12 power check
+                 workload's, above the 50% limit        after freeze, reviewed as PG-1 to PG-4)
 ======= ======== ====================================== ============================================ ==========================================
