@@ -174,11 +174,14 @@ ci: model function early check
 
 # Full sign-off from a clean checkout: the design to GDS, the command, and
 # the project's own checks
-# Every part runs, and the target fails if any part failed.
+# The command and the own checks run side by side. Every part runs, and the
+# target fails if any part failed.
 signoff: gds views
 	status=0; \
-	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd || status=1; \
-	$(MAKE) -k own-checks scan-shift check || status=1; \
+	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd > build/signoff_qpd.log 2>&1 & command=$$!; \
+	$(MAKE) -k own-checks scan-shift check clock-tree || status=1; \
+	wait $$command || status=1; \
+	cat build/signoff_qpd.log; \
 	exit $$status
 
 clean:
