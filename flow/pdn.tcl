@@ -30,11 +30,14 @@ add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.1
 # of its own net. A wide strap would cover rails of the other net and cut them
 # off from their stacks. The straps live in a grid of their own, because the
 # tool treats M8 as the rails' next layer up within one grid. Each strap
-# meets M9 through the rail stack beneath it, whose M8 pad it covers: a via
-# array of the strap's own on the same crossing overlapped the stack's cuts
-# and made 983 V8 cuts of the wrong width (R05).
+# crosses M9 over a rail stack, so its own array takes the stack's pitch and an
+# even number of columns, and the cuts of the two arrays coincide. An array of
+# free width overlapped the stack's cuts and made 983 V8 cuts of the wrong
+# width (R05), and without an array pdngen kept 35 of the 60 straps and the
+# macros dropped 5.4% (R12).
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.36 -spacing 2.07 -pitch 5.4 -offset 0.27 -starts_with POWER
+add_pdn_connect -grid mesh -layers {M8 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 
 # Reach the macro pins from their side edges
 # The M4 supply pins cross each macro from edge to edge. A pair of short M5
