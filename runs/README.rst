@@ -22,5 +22,9 @@ Records
 - ``r07_signoff.rst``: the sign-off run with the shift-mode exception
 - ``r08_power_breakdown.rst``: the power of R07 by unit, and the pass gate
 - ``r09_clock_tree.rst``: the clock tree with split gates and slew mending
+- ``r10_eco_stage.rst``: the ECO stage made to route clean on a routed database
+- ``r11_clean_rebuild.rst``: the rebuild from a clean clone through routing
+- ``r12_signoff.rst``: the sign-off run with the ECO stage
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run.
+``signoff.csv`` holds the main figures of the last recorded sign-off run,
+R07. R12's figures differ and are not recorded yet.

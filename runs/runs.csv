@@ -11,3 +11,6 @@ R08,1524ad1,power breakdown of the R07 layout,,,,,,,
 R09 run 1,8dbf788 (before the slew split),clock tree,+10.7,0,+13.9,,,,
 R09 run 2,8dbf788 (slew split on every clock pin),clock tree,-40.0,-58.9,+12.6,,,,
 R09 run 3,8dbf788,clock tree,+10.7,0,+13.9,,,,
+R10,e3629b7,ECO stage on the R04 layout (run 6),-55.4 (flow),,+8.1 (flow),,0 router,,
+R11,8dbf788,GDS and sign-off run (clean clone),-2.7 (signoff),-2.7,+5.6 (signoff),0,0 router / 0 judged deck,13110,63.3%
+R12,25d8ebb,GDS with the ECO stage and sign-off run,+1.4 (signoff),0,+8.0 (signoff),0,0 router / 8 routing check / 0 judged deck,13111,63.3%
