@@ -306,6 +306,34 @@ With ``PASSES = 0`` (autofocus mode) the lanes, the line buffer macros
 The pixel input, the splitter, the row store, the estimator, the confidence
 unit, the ring and the depth output run as they do in a stripe with passes.
 
+Power by workload
+~~~~~~~~~~~~~~~~~
+
+The power of the testbench's three workloads at TT, on the final netlist of
+R12 with its extracted parasitics and the bench's activity (every pin
+annotated), is given below in mW. ``make power`` writes it. The macro figures
+are estimates, because the macros have typical-only views. The ratios count
+standard cells only.
+
+===================================== ========= ============= ==============
+Group                                 Workload  Idle          Autofocus
+===================================== ========= ============= ==============
+Clock tree (gates and clock buffers)  10.61     2.04          5.31
+Hold buffers                          0.73      0.01          0.42
+Diffusion lanes (two)                 10.37     0.08          0.08
+Shift estimator                       2.52      0.05          3.97
+Pass scheduler and pass buffers       2.40      0.04          0.65
+Confidence unit                       0.85      0.08          1.30
+Row store                             0.64      0.13          0.94
+Phase splitter                        0.59      0.10          0.92
+Other units                           0.55      0.14          0.47
+Standard cells                        29.25     2.68 (9.2%)   14.05 (48.0%)
+Macros (estimate)                     33.89     22.00         22.06
+===================================== ========= ============= ==============
+
+The autofocus window is shorter than the workload's for the same stripe, so
+the front-end units show more power in autofocus than with passes.
+
 Floorplan
 ---------
 
@@ -398,9 +426,10 @@ time back. The lead is larger than the hold time because the macros' long
 clock feed scales less than the flops' branches at FF. The four line-buffer
 macros stay behind their clock gate and get a subtree of it.
 
-The tree's insertion is about 470 ps at SS (R09, R10), well above the 300 ps
-that a tree of this size reaches with one gate level, because every grouped
-register passes two gates in series and the ungated flops are padded to match.
+The tree's insertion is about 470 to 490 ps at SS (R09, R11), well above
+the 300 ps that a tree of this size reaches with one gate level, because every
+grouped register passes two gates in series and the ungated flops are padded
+to match.
 
 Scan
 ----
