@@ -8,8 +8,10 @@ resets enter on the north edge. The block carries its own power grid up to M9
 and uses M1 to M7 for its signals. What is seen at the ports and registers is
 given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
-The figures below come from the routed layout of run R07, which is not signed
-off (see the status in the README). They will change with the closing run.
+The figures below come from the routed layout of run R07 unless R12 is named.
+Neither is signed off (see the status in the README), and the figures will
+change with the closing run. R12 rebuilt the block with the same outline, pins
+and supply straps, buffered every port and changed the clock tree.
 
 Hand-off views
 --------------
@@ -88,8 +90,8 @@ scan_out       out   8     south  M5    x 118.620 - 119.964
 ============== ===== ===== ====== ===== =================
 
 Bus bits run in index order from the low end of each range. Every output comes
-straight from a flop. In R07, 41 ports still reach logic without a buffer
-(see the status in the README).
+straight from a flop. From R12 on, every port meets one BUFx2 inside the block
+and no logic.
 
 Supplies
 --------
@@ -105,8 +107,10 @@ above it or with your own M9 straps on the same tracks. The block's static drop
 was computed with each M9 strap held at the supply over its whole length, and a
 strap fed only at its ends will drop more.
 
-The block's own static drop is 1.44% (10.1 mV) in R07. This figure will be
-replaced by the closing run's. The specification's limit of 3% is shared between
+The block's own static drop was 1.44% (10.1 mV) in R07 and is 6.36% (44.5 mV,
+on VSS at ``u_band2``) in R12, where the M8 straps lost their own vias to M9.
+The grid has been changed to restore them, and the figure will be replaced by
+the closing run's. Until then the block does not meet its share of the drop. The specification's limit of 3% is shared between
 the levels, because their drops add, so your grid may drop at most 1.56% of the
 supply up to the block's straps.
 
@@ -118,7 +122,9 @@ must be shorter than eight ``clk`` periods, because the error events cross into
 ``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
 mean arrival of the clock's rising edge at the block's registers. It was
 measured on the R07 database with its SPEF and the func constraints, one corner
-a session.
+a session. In R12 the sign-off command measured the mean of ``clk`` at 404 ps
+at SS and 296 ps at TT, so take the SDC that ``make handoff`` writes from the
+final database, not this table, for the port budgets.
 
 ======= ======== ======== =============== =============== ==========
 Clock   Func     Shift    Insertion at SS Insertion at FF Registers

@@ -76,6 +76,32 @@ not repair; port-register skew, where copies of one unit gate land up to
 draws 10.6 mW in the workload against 6.8 mW in R07: 317 gate copies and
 2,621 clock buffers against 1,806.
 
-The own checks in the same run: four-state PASS on both netlists, SLVT 0%,
-gating 97.7%, power PASS, and the scan shift, floorplan check and clock-tree
-report as ``make signoff`` printed them.
+The own checks in the same run all passed: four-state on both netlists,
+SLVT 0% of 89,781 cells, 14,425 of 14,768 flops behind 473 gates (97.7%),
+power (autofocus 48.0%, idle 9.2%), the scan shift of all eight chains
+(``scan_shift: chain 0, 1846 flops, 256 bits compared, 0 wrong, 0 unknown:
+ok`` and seven more) and the floorplan and scan check (``check: 0
+failures``). ``make handoff RUN=R12`` then wrote the hand-off folder from the
+final database without an error.
+
+The clock-tree report of the final database (``make clock-tree``, SPEF at
+each corner), with its picture in ``images/clock_tree.png``:
+
+=================================== ==================================
+Figure                              R12
+=================================== ==================================
+clk arrival at SS (min, mean, max)  330.4, 436.9, 514.3 ps
+clk arrival at FF (min, mean, max)  195.1, 252.3, 298.5 ps
+Levels from the clk pin             7 to 20, 13.3 mean
+Tree buffers, delay buffers         2,298 and 315 (659.6 um²)
+Gates and gate copies               173 and 317 (128.6 um²)
+Hold buffers ending on macro pins   629
+Hold buffers ending on SI pins      1,712
+Hold buffers ending on D pins       1,233
+Hold buffers ending elsewhere       5,156 (after inverters or on
+                                    several classes)
+=================================== ==================================
+
+The report's mean differs from the sign-off command's (404 ps at SS). The
+cause was not looked into, and the sign-off figure is the one that the port
+budgets use.
