@@ -42,9 +42,10 @@ Open, from R12, each on `signoff/pending` with its figure and cause:
   60 ps) (`clocks`)
 - the recorded figures in `runs/signoff.csv`, still those of R07 (`record`)
 
-The clock tree has about 490 ps of insertion at SS and 8,730 hold buffers,
-against the 300 ps and 3,000 that a tree with one gate level would reach
-(R09, R11). The design is 1.6 times the planned 50,000 cells: one lane would
+The clock tree's mean insertion at SS is 489 ps by the clock-tree stage's
+estimate (R11) and 404 ps by the sign-off command (R12), and it needs 8,730
+hold buffers, against a usual 300 ps and an aim of fewer than 3,000. Every
+grouped register passes two clock gates in series (R09). The design is 1.6 times the planned 50,000 cells: one lane would
 be nearer, but it gives 8 clocks per grid point against the specification's
 4.0 (R01).
 
