@@ -71,7 +71,9 @@ New misses and their causes:
   ``runs/signoff.csv`` still holds R07's.
 
 Still open: cell slew on long nets after routing, which the ECO stage does
-not repair; port-register skew, where copies of one unit gate land up to
+not repair (a trial of ``repair_design -slew_margin 10`` in the ECO stage on
+this routed database, stopped before its route ended, found only 3 slew faults
+with the flow's own extraction, against sign-off's 32); port-register skew, where copies of one unit gate land up to
 190 ps apart (R11); clock slew at TT on ``cfg_clk`` leaves. The clock tree
 draws 10.6 mW in the workload against 6.8 mW in R07: 317 gate copies and
 2,621 clock buffers against 1,806.
