@@ -53,11 +53,13 @@ estimate_parasitics -placement
 # Mend slow clock pins
 # The tree builder sizes its buffers for skew, and a buffer or gate that drives
 # a leaf net alone left 30 register clock pins above 60 ps of slew at TT (R05).
-# A driver whose register or gate clock pins see more than 70 ps at SS takes
+# A driver whose register or gate clock pins see more than 60 ps at SS takes
 # the next size. One that is already the largest is split in two along the
 # longer side of its sinks' box, each half driven by a copy placed at the
 # centre of its own sinks. Buffer inputs are left out, because splitting the
 # upper levels of the tree unbalanced it by 25 ps and cost 50 ps of setup.
+# With 70 ps as the bound, 12 cfg_clk pins still reached 67.6 ps at TT on the
+# routed wires (limit 60 ps, R12), so the bound is 60 ps.
 set larger {
     BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -125,7 +127,7 @@ for {set round 1} {$round <= 6} {incr round} {
         set slew [get_property $pin slew_max]
         set worst [expr {max($worst, $slew)}]
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {$slew > 70.0 && $driver ne ""} {
+        if {$slew > 60.0 && $driver ne ""} {
             dict set slow [get_full_name [get_cells -of_objects $driver]] 1
         }
     }
@@ -145,6 +147,21 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+# Balance the subtrees below the delay chains on the timer's arrivals, then
+# bring the port registers within 20 ps of the mean
+# Late clock arrival at a pin at SS, in ps
+proc arrival {pin} {
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    if {![dict exists $times {clk ss rise}]} {
+        error "cts: no clk arrival at [get_full_name $pin]"
+    }
+    return [expr {[dict get $times {clk ss rise}] * 1e12}]
+}
+source [file dirname [info script]]/tree_balance.tcl
+set flop_mean [clk_register_mean]
+source [file dirname [info script]]/port_skew.tcl
+estimate_parasitics -placement
 
 # Find the buffers of the ungated tree
 # Walk down from the clk port through buffers and inverters, stopping at
@@ -172,15 +189,6 @@ while {[llength $nets] > 0} {
     }
 }
 puts "cts: [llength $root_buffers] buffers on the ungated tree"
-
-# Late clock arrival at a pin at SS, in ps
-proc arrival {pin} {
-    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-    if {![dict exists $times {clk ss rise}]} {
-        error "cts: no clk arrival at [get_full_name $pin]"
-    }
-    return [expr {[dict get $times {clk ss rise}] * 1e12}]
-}
 
 # Mean arrival at the flops of the clk domain
 sta::worst_slack_cmd max
