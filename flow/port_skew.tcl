@@ -16,7 +16,7 @@
 # whose arrival plus about 30 ps for the new buffer comes nearest to the mean.
 # A port register more than $port_skew_aim ps early gets a BUFx2 of its own
 # between its leaf net and its clock pin. Rounds repeat with fresh estimates,
-# moving a late leaf one net further up or down the branch, until each group
+# moving a late leaf one net further up the branch, until each group
 # is within the aim or has no net left to move to.
 #
 # Expects: block, dbu, flop_mean (mean SS arrival at the clk flops, ps) and
