@@ -45,6 +45,74 @@ remove_fillers
 global_route -start_incremental
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Split the nets whose far sinks see slow edges
+# Placement estimates count no via resistance, so a repair buffer that drove
+# 74 sinks read 119 ps at its output and 333 ps at its far sinks on the routed
+# wires: 32 pins over the 320 ps Liberty limit at SS in R12. A fanout limit in
+# placement chained its buffers in series and cost 214 ps of setup (release3
+# trial), so the routed nets are mended here instead. Each signal net with a
+# sink above $slew_aim ps at SS on the extracted wires is cut into groups of at
+# most $slew_group sinks by halving along the longer side of their box, and
+# each group gets a BUFx4 at its centre, driven by the old net.
+set slew_aim 290.0
+set slew_group 20
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set slew_nets {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_aim} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        dict set slew_nets [$net getName] $net
+    }
+}
+proc halves {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    return [concat [halves [lrange $sinks 0 [expr {$half - 1}]] $limit] [halves [lrange $sinks $half end] $limit]]
+}
+set slew_buffers 0
+dict for {name net} $slew_nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set groups [halves $sinks $slew_group]
+    foreach group $groups {
+        incr slew_buffers
+        set buffer [odb::dbInst_create $block $split_master slew_buffer_$slew_buffers]
+        set part [odb::dbNet_create $block slew_buffer_${slew_buffers}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $part
+        set x 0
+        set y 0
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $part
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "eco: net $name split into [llength $groups] groups of its [llength $sinks] sinks"
+}
+puts "eco: [dict size $slew_nets] nets above $slew_aim ps at SS, $slew_buffers split buffers"
+
 # Delay the early captures of failing setup paths
 # The tree's balance can clock two neighbouring register groups of one lane
 # 190 ps apart, more than resizing can win back. The failing clock pins of
@@ -165,154 +233,12 @@ set added [expr {[llength [$block getInsts]] - [dict size $places]}]
 puts "eco: $added cells added, [llength $ripped] nets ripped up"
 global_route -end_incremental
 
-# Hold every other routed net as fixed special wiring
-# Started on a routed database, the detailed router routes every net that has
-# guides again, which needs as long and as much memory as the first route. It
-# keeps special nets fixed, but reads only their special wires and stops on
-# their guides. Each held net therefore gets its segments, vias and patches
-# copied to special wires, while its own wire, guides and pins are set aside.
-# The wire is detached because the router does not keep the wires of special
-# nets, and the pins are disconnected because the router crashes writing back
-# their access points (dbITerm::setAccessPoint).
-set start [clock seconds]
-set tech [[ord::get_db] getTech]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set wire_paths [odb::dbWirePathItr]
-set held {}
-set boxes 0
-set crossing {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-
-    # Collect the segments and vias, and note any on M1 or M2 over a new cell
-    set shapes {}
-    set crosses 0
-    $wire_paths begin $wire
-    while {[$wire_paths getNextPath $path]} {
-        while {[$wire_paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            set box [$shape getBox]
-            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set level [[$via getBottomLayer] getRoutingLevel]
-                set point [$path_shape cget -point]
-                lappend shapes [list $via [$point x] [$point y]]
-            } else {
-                set layer [$shape getTechLayer]
-                set level [$layer getRoutingLevel]
-                lappend shapes [list $layer {*}$rect]
-            }
-            if {$level <= 2 && [on_footprint {*}$rect]} {
-                set crosses 1
-            }
-        }
-    }
-
-    # Collect the patches, which the path iterator skips
-    # A patch is its own path: the layer, a point, then four offsets.
-    set count [$wire length]
-    for {set i 0} {$i < $count} {incr i} {
-        switch [expr {[$wire getOpcode $i] & 0x1f}] {
-            0 {set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData $i]]}
-            4 {set x [$wire getData $i]}
-            5 {set y [$wire getData $i]}
-            14 {
-                set rect [list [expr {$x + [$wire getData $i]}] \
-                    [expr {$y + [$wire getData [expr {$i + 1}]]}] \
-                    [expr {$x + [$wire getData [expr {$i + 2}]]}] \
-                    [expr {$y + [$wire getData [expr {$i + 3}]]}]]
-                lappend shapes [list $layer {*}$rect]
-                if {[$layer getRoutingLevel] <= 2 && [on_footprint {*}$rect]} {
-                    set crosses 1
-                }
-            }
-        }
-    }
-
-    # Rip up a net that crosses a new cell, and hold the others
-    if {$crosses} {
-        odb::dbWire_destroy $wire
-        lappend crossing [$net getName]
-        continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-        odb::dbSBox_create $swire {*}$item NONE
-    }
-    incr boxes [llength $shapes]
-
-    # Set the guides, the wire and the pins aside
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    $net clearGuides
-    $net setSpecial
-    $wire detach
-    set iterms [$net getITerms]
-    foreach iterm $iterms {
-        $iterm disconnect
-    }
-    lappend held [list $net $wire $count $guides $iterms]
-}
-puts "eco: [llength $crossing] nets over new cells ripped up: [lrange $crossing 0 19]"
-puts "eco: [llength $held] nets held as $boxes special shapes in [expr {[clock seconds] - $start}] s"
-
 # Route the changed nets
-set start [clock seconds]
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 64 -or_seed 42 -verbose 1
-puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
-
-# Release the held nets and check that their wires are unchanged
-set changed 0
-foreach item $held {
-    lassign $item net wire count guides iterms
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr changed
-    }
-    $wire attach $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    foreach guide $guides {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-    }
-    if {[$wire length] != $count} {
-        incr changed
-    }
-}
-global_connect
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-    set channel [open $reports/5_3_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "eco: $markers routing markers after detailed route"
-write_db $build/5_3_eco.odb
-if {$changed > 0} {
-    error "eco: the router changed the wires of $changed held nets"
-}
-if {$markers > 0} {
-    error "eco: $markers routing markers remain, see $reports/5_3_eco_drc.rpt"
-}
+# The first pass runs here; up to two more run in sessions of their own
+# (flow/eco_pass.tcl) while the rule check names nets.
+set pass 1
+set again {}
+source [file dirname [info script]]/eco_route.tcl
 
 # Time the new wires
 # The database is written first, because the extraction drops the patches.
