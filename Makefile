@@ -180,9 +180,11 @@ ci: model function early check
 # the project's own checks
 # The command and the own checks run side by side. Every part runs, and the
 # target fails if any part failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds views
 	status=0; \
-	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd > build/signoff_qpd.log 2>&1 & command=$$!; \
+	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd $(SIGNOFF_ARGS) > build/signoff_qpd.log 2>&1 & command=$$!; \
 	$(MAKE) -k own-checks scan-shift check clock-tree || status=1; \
 	wait $$command || status=1; \
 	cat build/signoff_qpd.log; \
