@@ -411,11 +411,30 @@ flops against the gated ones with BUFx12f delay buffers.
 
 Wires are routed on M4 to M7 and estimated as M5 while the tree is built,
 whose resistance is less than half of the platform's clock estimate. A driver
-whose register or gate clock pins see more than 70 ps of slew at SS is
-upsized, and the largest size is split in two over its sinks, which keeps the
-clock pins within 60 ps at TT. The registers on the pixel, depth and register
+whose register or gate clock pins see more than 60 ps of slew at SS is
+upsized, and the largest size is split in two over its sinks. The bound was
+70 ps until R12, whose routed wires then gave 12 ``cfg_clk`` pins up to
+67.6 ps at TT against the 60 ps limit.
+
+The tool's delay chains are sized by its own delay model, and the subtrees
+below them came out up to 90 ps apart at SS on the timer's estimates (R12's
+tree). The clock-tree stage therefore balances them on the timer's arrivals
+(``flow/tree_balance.tcl``): every cell fed from a delay chain heads a
+subtree, and a subtree whose registers' mean arrival lies more than 12 ps from
+the mean of all ``clk`` registers is moved up its chain (late) or gets one
+more BUFx12f ahead of it (early), for up to eight rounds; delay buffers left
+without load are removed. The registers on the pixel, depth and register
 ports must arrive within 5% of the period (45.5 ps) of the mean at SS and TT,
-because their budgets count from that mean.
+because their budgets count from that mean. After the balance, a port
+register more than 20 ps from the mean gets a leaf buffer of its own, fed
+higher up its branch when late and from its own leaf net when early
+(``flow/port_skew.tcl``).
+
+From R12 to R13, whose placements report the same figures, the balance took
+the register arrivals at SS from 385 to 577 ps (mean 488.6) to 371 to 498 ps
+(mean 472.7), the worst port register from +88.8 to +19.4 ps of the mean, the
+hold misses before repair from -18.6 ns to -4.4 ns of total slack, and the
+hold buffers at the clock-tree stage from 8,348 to 4,446.
 
 The macros are taken off the tree while it is built. Each macro on the root
 clock then gets its own BUFx4 beside its clock pin, fed from the tree buffer
@@ -426,10 +445,11 @@ time back. The lead is larger than the hold time because the macros' long
 clock feed scales less than the flops' branches at FF. The four line-buffer
 macros stay behind their clock gate and get a subtree of it.
 
-The tree's insertion is about 470 to 490 ps at SS (R09, R11), well above
-the 300 ps that a tree of this size reaches with one gate level, because every
-grouped register passes two gates in series and the ungated flops are padded
-to match.
+The tree's insertion is about 470 to 490 ps at SS on the estimates (R09,
+R11, R13), well above the 300 ps that a tree of this size reaches with one
+gate level, because every grouped register passes two gates in series and the
+ungated flops are padded to match. The balance moves subtrees towards the
+mean, not below it, so it does not shorten the tree.
 
 Scan
 ----
