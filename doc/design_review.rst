@@ -143,20 +143,27 @@ C-1     high     The judged layout stood on a placement ``make signoff`` from a 
 C-2     medium   The floorplan solved the outline from  The frozen die and core are set in the        Floorplan stage (56.0%); seen to stop
                  the netlist, so an RTL change after    script, which stops above 56.5%               with a 50% ceiling
                  freeze would move it
-C-3     high     The tree balanced gated branches with  Gates copied by tile to their sinks' centre,  R09, R12; insertion (about 490 ps) and
-                 delay chains: 500 ps of insertion,     slow clock pins upsized or split, setup       hold buffers (above 8,000) stay open
-                 8,877 hold buffers, 51 port registers  misses from skew mended by delay buffers in
-                 off the mean, 78 ps of clock slew      the ECO
+C-3     high     The tree balanced gated branches with  Gates copied by tile to their sinks' centre,  R09, R12, R13; insertion (about 470 ps
+                 delay chains: 500 ps of insertion,     slow clock pins upsized or split (60 ps at    on the estimates) stays open, hold
+                 8,877 hold buffers, 51 port registers  SS), the subtrees below the delay chains      buffers 8,730 (R12) down to about
+                 off the mean, 78 ps of clock slew      balanced on the timer's arrivals, stray port  4,650 (R13), against an aim of 3,000
+                                                        registers on leaf buffers of their own, and
+                                                        setup misses from skew mended in the ECO
 C-4     high     A unit gate was clocked 350 ps before  Gate copies at their sinks, so a copy and     R09: 215 to 264 ps for unit gates, about
                  its enable flop                        its enable flop share a parent net            100 ps for group gates, gating slack
                                                                                                       +289 ps or more
 C-5     medium   3,423 V8 faults in the grid's M8 to    Cuts 114 nm apart in the rail stacks, and no  R12 ``drc``
                  M9 via arrays                          overlapping strap arrays
-C-6     medium   41 ports reached logic unbuffered, and Every port buffered before placement, and     R12 ``electrical``
-                 the flow's slew repair disagreed with  repair with 20% slew and capacitance margins
-                 sign-off's
-C-7     high     The ECO stage stopped in routing with  SPEF extracted in its own session, untouched  R10, R12
-                 940,041 markers                        nets held as special wiring during the route
+C-6     medium   41 ports reached logic unbuffered, and Every port buffered before placement, repair R12, R13 ``electrical``
+                 the flow's slew repair disagreed with  with 20% slew and capacitance margins, and
+                 sign-off's                             the ECO stage splits nets whose far sinks
+                                                        pass 290 ps at SS on the extracted wires
+                                                        (the estimates count no via resistance)
+C-7     high     The ECO stage stopped in routing with  SPEF extracted in its own session, untouched  R10, R12, R13
+                 940,041 markers                        nets held as special wiring during the
+                                                        route, the router's rule check over the die
+                                                        after each pass, and the nets that it names
+                                                        routed again
 C-8     high     Autofocus power at 53.1% of the        Pass gate in the pass scheduler (RTL change   R08, R12 power check
                  workload's, above the 50% limit        after freeze, reviewed as PG-1 to PG-4)
 ======= ======== ====================================== ============================================ ==========================================
