@@ -72,7 +72,7 @@ $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/extract.hash: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,flow/extract.tcl $(SETTINGS) $<)
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.spef FORCE
-	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_pass.tcl $(SETTINGS) $(SDC) $(BUILD)/5_2_route.odb $<)
+	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_pass.tcl flow/eco_sites.txt $(SETTINGS) $(SDC) $(BUILD)/5_2_route.odb $<)
 $(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,flow/final.tcl $(SETTINGS) $(SDC) $<)
 

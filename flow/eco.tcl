@@ -231,6 +231,88 @@ foreach inst [$block getInsts] {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $places]}]
 puts "eco: $added cells added, [llength $ripped] nets ripped up"
+
+# Rip up the nets at sign-off's deck faults
+# The detailed router does not know the deck's corner-to-corner rules (M3.S.6
+# and the like), so it reports no marker where sign-off finds one. Every net
+# with a wire on the fault's layer within 100 nm of a place in
+# flow/eco_sites.txt is routed again, and the place gets a small blockage for
+# this route only, so that the corner pair cannot form there again.
+set units [$block getDbUnitsPerMicron]
+set sites {}
+set channel [open flow/eco_sites.txt]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {![regexp {^\s*(M(\d))\.\S+\s+(\S+)\s+(\S+)\s*$} $line -> layer level x y]} {
+        error "eco: unreadable line in flow/eco_sites.txt: $line"
+    }
+    lappend sites [list $layer [expr {round($x * $units)}] [expr {round($y * $units)}]]
+}
+close $channel
+set site_nets {}
+set site_hits {}
+if {[llength $sites] > 0} {
+    set reach [expr {round(0.1 * $units)}]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set wire_paths [odb::dbWirePathItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set near 0
+        $wire_paths begin $wire
+        while {!$near && [$wire_paths getNextPath $path]} {
+            while {[$wire_paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set name [[$shape getTechLayer] getName]
+                set box [$shape getBox]
+                foreach site $sites {
+                    lassign $site layer x y
+                    if {$name eq $layer && [$box xMin] - $reach <= $x && $x <= [$box xMax] + $reach
+                        && [$box yMin] - $reach <= $y && $y <= [$box yMax] + $reach} {
+                        set near 1
+                        dict lappend site_hits $site [$net getName]
+                    }
+                }
+            }
+        }
+        if {$near} {
+            odb::dbWire_destroy $wire
+            lappend site_nets [$net getName]
+        }
+    }
+}
+
+# Warn of places that match no wire
+# The list belongs to one layout. On another the places fall elsewhere, and
+# sign-off judges the result without this mending.
+foreach site $sites {
+    lassign $site layer x y
+    set place [format "%s at %.3f %.3f um" $layer [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    if {[dict exists $site_hits $site]} {
+        puts "eco: deck fault $place, nets [lsort -unique [dict get $site_hits $site]]"
+    } else {
+        puts "eco: WARNING deck fault $place matches no wire, so the list does not belong to this layout"
+    }
+}
+puts "eco: [llength $sites] deck faults, [llength $site_nets] nets ripped up there: $site_nets"
+
+# Block each fault's place for this route
+set site_blockages {}
+set tech [[ord::get_db] getTech]
+foreach site $sites {
+    lassign $site layer x y
+    set half [expr {round(0.02 * $units)}]
+    lappend site_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+}
 global_route -end_incremental
 
 # Route the changed nets

@@ -139,6 +139,14 @@ detailed_route -output_drc $reports/5_3_eco_drc_$pass.rpt -drc_report_iter_step 
     -droute_end_iter 64 -or_seed 42 -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 
+# Remove the fault places' blockages of the first pass
+if {[info exists site_blockages]} {
+    foreach blockage $site_blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    set site_blockages {}
+}
+
 # Release the held nets and check that their wires are unchanged
 set changed 0
 foreach item $held {

@@ -25,6 +25,8 @@ Records
 - ``r10_eco_stage.rst``: the ECO stage made to route clean on a routed database
 - ``r11_clean_rebuild.rst``: the rebuild from a clean clone through routing
 - ``r12_signoff.rst``: the sign-off run with the ECO stage
+- ``r13_tree_balance.rst``: the clock tree balanced on the timer's arrivals, the
+  slew split, and a sign-off run cut off by a machine replacement
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R07. R12's figures differ and are not recorded yet.

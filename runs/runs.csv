@@ -14,3 +14,4 @@ R09 run 3,8dbf788,clock tree,+10.7,0,+13.9,,,,
 R10,e3629b7,ECO stage on the R04 layout (run 6),-55.4 (flow),,+8.1 (flow),,0 router,,
 R11,8dbf788,GDS and sign-off run (clean clone),-2.7 (signoff),-2.7,+5.6 (signoff),0,0 router / 0 judged deck,13110,63.3%
 R12,25d8ebb,GDS with the ECO stage and sign-off run,+1.4 (signoff),0,+8.0 (signoff),0,0 router / 8 routing check / 0 judged deck,13111,63.3%
+R13,91b4e8b,sign-off run (cut off by a machine replacement),+14.8 (flow),,+8.0 (flow),0,0 router / 1 deck (M3.S.6),,
