@@ -21,6 +21,14 @@ sdc = ["constraints/qpd_func.sdc"]
 name = "shift"
 sdc = ["constraints/qpd_shift.sdc"]
 
+# Clock gating rules
+# The bench binds probes into the ICG cells and the field band macros, so it
+# runs for coverage and mutants but not in gatesim or at a release.
+[[extra_bench]]
+top = "qpd_tb"
+files = ["tb/qpd_tb.sv", "tb/gate_rules.sv"]
+plusargs = ["+test=idle", "+test=autofocus", "+test=mixed +seed=4"]
+
 # Typical-only macros with own models
 [[macro]]
 name = "fakeram7_64x256"
