@@ -117,6 +117,8 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
 	    ECO_PASS=$$pass $(OPENROAD) flow/eco_pass.tcl 2>&1 | tee $(BUILD)/5_3_eco_pass$$pass.log \
 	        | { grep -E '^(eco|Error)|ERROR' || true; } || exit 1; \
 	done
+	ECO_PASS=4 ECO_CHECK_ONLY=1 $(OPENROAD) flow/eco_pass.tcl 2>&1 | tee $(BUILD)/5_3_eco_pass4.log \
+	    | { grep -E '^(eco|Error)|ERROR' || true; }
 
 $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log | { grep -E '^(final|Error)|ERROR' || true; }

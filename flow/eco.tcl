@@ -235,9 +235,12 @@ puts "eco: $added cells added, [llength $ripped] nets ripped up"
 # Rip up the nets at sign-off's deck faults
 # The detailed router does not know the deck's corner-to-corner rules (M3.S.6
 # and the like), so it reports no marker where sign-off finds one. Every net
-# with a wire on the fault's layer within 100 nm of a place in
+# with a wire on the fault's layer within 30 nm of a place in
 # flow/eco_sites.txt is routed again, and the place gets a small blockage for
-# this route only, so that the corner pair cannot form there again.
+# this route only, so that the corner pair cannot form there again. The reach
+# takes both wires of a pair and leaves the next tracks held: with 100 nm, a
+# long neighbour was routed again too (R14) and gained five corner-spacing
+# faults against held wires, which only a fresh session's check sees.
 set units [$block getDbUnitsPerMicron]
 set sites {}
 set channel [open flow/eco_sites.txt]
@@ -254,7 +257,7 @@ close $channel
 set site_nets {}
 set site_hits {}
 if {[llength $sites] > 0} {
-    set reach [expr {round(0.1 * $units)}]
+    set reach [expr {round(0.03 * $units)}]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set wire_paths [odb::dbWirePathItr]

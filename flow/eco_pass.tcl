@@ -1,8 +1,9 @@
 # A further routing pass of the ECO stage, in a session of its own
 #
 # Routes again the nets that the last pass's rule check named (read from
-# 5_3_eco_again.txt), with every other net held, and checks the rules again
-# (flow/eco_route.tcl). ECO_PASS gives the pass's number.
+# 5_3_eco_again.txt) or that a fresh check of the database names, with every
+# other net held, and checks the rules again (flow/eco_route.tcl). ECO_PASS
+# gives the pass's number. With ECO_CHECK_ONLY set, the pass only checks.
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(BUILD_DIR)
@@ -15,17 +16,50 @@ set pass $::env(ECO_PASS)
 set channel [open $build/5_3_eco_again.txt]
 set again [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
+read_db $build/5_3_eco.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Check the rules afresh
+# The check in the routing session reads the router's own view, in which the
+# held nets were special wiring, and it misses corner spacing against them.
+# R14 had five such faults on one rerouted net that sign-off's check found.
+set start [clock seconds]
+set check $reports/5_3_eco_fresh_$pass.rpt
+drt::check_drc -output_file $check -marker_name eco_fresh_$pass
+if {![file exists $check]} {
+    error "eco: the fresh rule check wrote no report"
+}
+set channel [open $check]
+set text [read $channel]
+close $channel
+set total 0
+foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    incr total
+    foreach item [regexp -all -inline {net:\S+} $sources] {
+        set name [string map {\\ {}} [string range $item 4 end]]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend again $name
+        }
+    }
+}
+set again [lsort -unique $again]
+puts "eco: pass $pass, fresh rule check found $total markers in [expr {[clock seconds] - $start}] s"
+if {[info exists ::env(ECO_CHECK_ONLY)]} {
+    if {$total > 0} {
+        puts "eco: WARNING $total markers remain after the last pass, on nets [lrange $again 0 19]"
+    }
+    exit
+}
 if {[llength $again] == 0} {
     puts "eco: pass $pass, no net to route again"
     exit
 }
-read_db $build/5_3_eco.odb
 read_libraries {ss ff}
 set ::clock_tree_built 1
 read_sdc constraints/qpd_func.sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 puts "eco: pass $pass, [llength $again] nets to route again"
 source [file dirname [info script]]/eco_route.tcl
 
