@@ -24,6 +24,18 @@ set block [ord::get_db_block]
 # The check in the routing session reads the router's own view, in which the
 # held nets were special wiring, and it misses corner spacing against them.
 # R14 had five such faults on one rerouted net that sign-off's check found.
+# A bare check of the whole die also gives false markers at its tiles' edges
+# (957 on R14's ECO database, the five among them), so only markers on a net
+# that an ECO pass routed count. The other nets keep the wires of detailed
+# routing, whose own check found no marker.
+set routed {}
+set channel [open $build/5_3_eco_routed.txt]
+foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+        dict set routed $name 1
+    }
+}
+close $channel
 set start [clock seconds]
 set check $reports/5_3_eco_fresh_$pass.rpt
 drt::check_drc -output_file $check -marker_name eco_fresh_$pass
@@ -34,10 +46,21 @@ set channel [open $check]
 set text [read $channel]
 close $channel
 set total 0
+set found 0
 foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
     incr total
-    foreach item [regexp -all -inline {net:\S+} $sources] {
-        set name [string map {\\ {}} [string range $item 4 end]]
+    set names [lmap item [regexp -all -inline {net:\S+} $sources] {string map {\\ {}} [string range $item 4 end]}]
+    set mine 0
+    foreach name $names {
+        if {[dict exists $routed $name]} {
+            set mine 1
+        }
+    }
+    if {!$mine} {
+        continue
+    }
+    incr found
+    foreach name $names {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             lappend again $name
@@ -45,10 +68,10 @@ foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
     }
 }
 set again [lsort -unique $again]
-puts "eco: pass $pass, fresh rule check found $total markers in [expr {[clock seconds] - $start}] s"
+puts "eco: pass $pass, fresh rule check found $total markers, $found on the [dict size $routed] nets that the ECO routed, in [expr {[clock seconds] - $start}] s"
 if {[info exists ::env(ECO_CHECK_ONLY)]} {
-    if {$total > 0} {
-        puts "eco: WARNING $total markers remain after the last pass, on nets [lrange $again 0 19]"
+    if {$found > 0} {
+        puts "eco: WARNING $found markers on rerouted nets remain after the last pass, on nets [lrange $again 0 19]"
     }
     exit
 }

@@ -219,6 +219,11 @@ foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
 }
 set again [lsort -unique $again]
 puts "eco: pass $pass, rule check found $total markers, $found on the [dict size $rerouted] nets routed in this pass, in [expr {[clock seconds] - $start}] s"
+
+# Note the nets routed so far for the fresh checks of later passes
+set channel [open $build/5_3_eco_routed.txt [expr {$pass == 1 ? "w" : "a"}]]
+puts $channel [join [dict keys $rerouted] \n]
+close $channel
 set channel [open $build/5_3_eco_again.txt w]
 puts $channel [join $again \n]
 close $channel
