@@ -137,7 +137,7 @@ followed them. Each names the run that covers it.
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-C-1     high     The judged layout stood on a placement ``make signoff`` from a clean checkout        R11 and R12
+C-1     high     The judged layout stood on a placement ``make signoff`` from a clean checkout        R11, R12 and R14
                  made with older constraints, and a     rebuilds every stage, and the stamps hash
                  clean rebuild placed differently       the constraints
 C-2     medium   The floorplan solved the outline from  The frozen die and core are set in the        Floorplan stage (56.0%); seen to stop
@@ -145,8 +145,8 @@ C-2     medium   The floorplan solved the outline from  The frozen die and core 
                  freeze would move it
 C-3     high     The tree balanced gated branches with  Gates copied by tile to their sinks' centre,  R09, R12, R13; insertion (about 470 ps
                  delay chains: 500 ps of insertion,     slow clock pins upsized or split (60 ps at    on the estimates) stays open, hold
-                 8,877 hold buffers, 51 port registers  SS), the subtrees below the delay chains      buffers 8,730 (R12) down to about
-                 off the mean, 78 ps of clock slew      balanced on the timer's arrivals, stray port  4,650 (R13), against an aim of 3,000
+                 8,877 hold buffers, 51 port registers  SS), the subtrees below the delay chains      buffers 8,730 (R12) down to
+                 off the mean, 78 ps of clock slew      balanced on the timer's arrivals, stray port  4,661 (R14), against an aim of 3,000
                                                         registers on leaf buffers of their own, and
                                                         setup misses from skew mended in the ECO
 C-4     high     A unit gate was clocked 350 ps before  Gate copies at their sinks, so a copy and     R09: 215 to 264 ps for unit gates, about
@@ -159,11 +159,13 @@ C-6     medium   41 ports reached logic unbuffered, and Every port buffered befo
                  sign-off's                             the ECO stage splits nets whose far sinks
                                                         pass 290 ps at SS on the extracted wires
                                                         (the estimates count no via resistance)
-C-7     high     The ECO stage stopped in routing with  SPEF extracted in its own session, untouched  R10, R12, R13
+C-7     high     The ECO stage stopped in routing with  SPEF extracted in its own session, untouched  R10, R12, R13, R14, R15
                  940,041 markers                        nets held as special wiring during the
                                                         route, the router's rule check over the die
                                                         after each pass, and the nets that it names
-                                                        routed again
+                                                        routed again; from R15 each further pass
+                                                        checks afresh, since the routing session
+                                                        misses corner spacing against held wires
 C-8     high     Autofocus power at 53.1% of the        Pass gate in the pass scheduler (RTL change   R08, R12 power check
                  workload's, above the 50% limit        after freeze, reviewed as PG-1 to PG-4)
 ======= ======== ====================================== ============================================ ==========================================

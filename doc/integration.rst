@@ -8,10 +8,11 @@ resets enter on the north edge. The block carries its own power grid up to M9
 and uses M1 to M7 for its signals. What is seen at the ports and registers is
 given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
-The figures below come from the routed layout of run R07 unless R12 is named.
-Neither is signed off (see the status in the README), and the figures will
-change with the closing run. R12 rebuilt the block with the same outline, pins
-and supply straps, buffered every port and changed the clock tree.
+The outline, the pins and the supply straps have been frozen since run R07,
+and their figures below come from its layout. The drop and the clock figures
+come from run R15, the layout that the README's status describes. From R12
+on, every port meets one buffer inside the block, and R13 balanced the clock
+tree again.
 
 Hand-off views
 --------------
@@ -107,12 +108,10 @@ above it or with your own M9 straps on the same tracks. The block's static drop
 was computed with each M9 strap held at the supply over its whole length, and a
 strap fed only at its ends will drop more.
 
-The block's own static drop was 1.44% (10.1 mV) in R07 and is 6.36% (44.5 mV,
-on VSS at ``u_band2``) in R12, where the M8 straps lost their own vias to M9.
-The grid has been changed to restore them, and the figure will be replaced by
-the closing run's. Until then the block does not meet its share of the drop. The specification's limit of 3% is shared between
-the levels, because their drops add, so your grid may drop at most 1.56% of the
-supply up to the block's straps.
+The block's own static drop is 1.44% (10.1 mV) in R15, at the workload's power. The
+specification's limit of 3% is shared between the levels, because their drops
+add, so your grid may drop at most 1.56% of the supply up to the block's
+straps.
 
 Clocks
 ------
@@ -120,24 +119,21 @@ Clocks
 ``clk`` and ``cfg_clk`` are asynchronous to each other. The ``cfg_clk`` period
 must be shorter than eight ``clk`` periods, because the error events cross into
 ``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
-mean arrival of the clock's rising edge at the block's registers. It was
-measured on the R07 database with its SPEF and the func constraints, one corner
-a session. In R12 the sign-off command measured the mean of ``clk`` at 404 ps
-at SS and 296 ps at TT, so take the SDC that ``make handoff`` writes from the
-final database, not this table, for the port budgets.
+mean arrival of the clock's rising edge at the block's registers, as the
+sign-off command measured it on R15 with the extracted parasitics, one corner
+at a time. Take the SDC that ``make handoff`` writes from the final database,
+not this table, for the port budgets.
 
-======= ======== ======== =============== =============== ==========
-Clock   Func     Shift    Insertion at SS Insertion at FF Registers
-======= ======== ======== =============== =============== ==========
-clk     909 ps   10 ns    421.3 ps        246.1 ps        14,227
-cfg_clk 5.0 ns   10 ns    193.8 ps        111.7 ps        544
-======= ======== ======== =============== =============== ==========
+======= ======== ======== =============== =============== ===============
+Clock   Func     Shift    Insertion at SS Insertion at TT Insertion at FF
+======= ======== ======== =============== =============== ===============
+clk     909 ps   10 ns    393.6 ps        288.2 ps        229.4 ps
+cfg_clk 5.0 ns   10 ns    201.6 ps        146.8 ps        116.2 ps
+======= ======== ======== =============== =============== ===============
 
-The arrivals spread from 379.6 to 487.0 ps at SS (220.2 to 290.6 ps at FF) on
-``clk``, and from 180.3 to 203.6 ps (103.4 to 119.1 ps) on ``cfg_clk``. The
-measurement drives the clock pins through a BUFx2, as sign-off does, and counts
-from the edge at that buffer's input. The timing models leave the driver to
-you.
+The sign-off command gives a clock skew of 85.8 ps at SS. It drives the clock
+pins through a BUFx2 and counts from the edge at that buffer's input. The
+timing models leave the driver to you.
 
 The port budgets count from that mean arrival. Balance your tree so that the
 registers on your side of each port see the edge at the block's insertion delay,
@@ -160,9 +156,9 @@ scan_in, scan_out in func mode                 clk     455 ps     909 ps
 scan_in, scan_out in shift mode                clk     2.5 ns     10 ns
 ============================================== ======= ========== ===========
 
-The block keeps the rest of the period less 27 ps of setup uncertainty. Note
-that the registers at the ports are not all at the mean: in R05 they lay up to
-64 ps from it at SS, against a limit of 45.5 ps (5% of the period).
+The block keeps the rest of the period less 27 ps of setup uncertainty. The
+registers at the ports lie within 44.5 ps of the mean at SS in R15, against
+a limit of 45.5 ps (5% of the period).
 
 Resets
 ------

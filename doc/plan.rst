@@ -310,7 +310,7 @@ Power by workload
 ~~~~~~~~~~~~~~~~~
 
 The power of the testbench's three workloads at TT, on the final netlist of
-R12 with its extracted parasitics and the bench's activity (every pin
+R15 with its extracted parasitics and the bench's activity (every pin
 annotated), is given below in mW. ``make power`` writes it. The macro figures
 are estimates, because the macros have typical-only views. The ratios count
 standard cells only.
@@ -318,16 +318,16 @@ standard cells only.
 ===================================== ========= ============= ==============
 Group                                 Workload  Idle          Autofocus
 ===================================== ========= ============= ==============
-Clock tree (gates and clock buffers)  10.61     2.04          5.31
-Hold buffers                          0.73      0.01          0.42
-Diffusion lanes (two)                 10.37     0.08          0.08
-Shift estimator                       2.52      0.05          3.97
-Pass scheduler and pass buffers       2.40      0.04          0.65
+Clock tree (gates and clock buffers)  10.76     2.04          5.31
+Hold buffers                          0.36      0.01          0.20
+Diffusion lanes (two)                 10.38     0.08          0.08
+Shift estimator                       2.51      0.05          3.96
+Pass scheduler and pass buffers       2.41      0.04          0.65
 Confidence unit                       0.85      0.08          1.30
-Row store                             0.64      0.13          0.94
+Row store                             0.66      0.13          0.98
 Phase splitter                        0.59      0.10          0.92
-Other units                           0.55      0.14          0.47
-Standard cells                        29.25     2.68 (9.2%)   14.05 (48.0%)
+Other units                           0.59      0.14          0.52
+Standard cells                        29.10     2.68 (9.2%)   13.92 (47.8%)
 Macros (estimate)                     33.89     22.00         22.06
 ===================================== ========= ============= ==============
 

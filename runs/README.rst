@@ -27,6 +27,10 @@ Records
 - ``r12_signoff.rst``: the sign-off run with the ECO stage
 - ``r13_tree_balance.rst``: the clock tree balanced on the timer's arrivals, the
   slew split, and a sign-off run cut off by a machine replacement
+- ``r14_signoff.rst``: the clean rebuild with the deck-fault ECO, and its
+  sign-off run
+- ``r15_signoff.rst``: the ECO stage with fresh rule checks, and its sign-off
+  run
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
-R07. R12's figures differ and are not recorded yet.
+R15, which the ``record`` check of later runs compares with.

@@ -2,16 +2,16 @@ name,figure,value
 qpd,bench_clocks_per_point,4
 qpd,bench_window_end_ns,14083.6
 qpd,bench_window_start_ns,155
-qpd,cell_area_um2,12887.7
+qpd,cell_area_um2,12812
 qpd,core_area_um2,36776.1
 qpd,die_area_um2,38476.2
 qpd,excepted_endpoints,528
 qpd,exceptions,16
-qpd,hold_slack_ns,-0.005798
+qpd,hold_slack_ns,0.00805
 qpd,max_delays_ns,3.859
 qpd,period_ns,0.909
-qpd,power_mw,84.3605
-qpd,setup_slack_ns,0.025339
-qpd,synth_cells,79591
-qpd,timed_endpoints,62260
-qpd,wire_length_um,507882
+qpd,power_mw,88.1424
+qpd,setup_slack_ns,0.014839
+qpd,synth_cells,79357
+qpd,timed_endpoints,62900
+qpd,wire_length_um,491425

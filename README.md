@@ -9,92 +9,108 @@ diffusion on two lanes run at 1.1 GHz. This repository takes the block from its
 SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 `qpd_top` with ten SRAM macros.
 
-![Routed layout](runs/images/6_final.png)
+![Routed layout, cells coloured by unit](runs/images/r15_6_final.png)
 
 ## Status
 
-The block is **not signed off**. The last full run, R12, is `make signoff`
-from a clean clone of commit 25d8ebb: the full design (two lanes, 79,367 cells
-at synthesis, 89,781 placed, ten macros) rebuilt from its RTL to GDS with the
-ECO stage, then the `signoff` command and the project's own checks. It ended
-SIGNOFF FAIL with 22 checks passed. Setup and hold are met in both modes at
-every corner, there is no judged DRC fault, every port has a buffer, and the
-own power check passes for the first time. Only SIGNOFF PASS from `signoff`
-signs the block off.
+The block is **signed off** at `qpd`. Run R15, `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 00ce123, ended SIGNOFF
+PASS with every check of the `signoff` command passed or not applicable, and
+the project's own checks passed. The clone's build folder held R14's stages up
+to extraction, whose inputs are unchanged in content, so the stamps took them
+and the run redid the ECO stage and everything after it (R14 built them from
+an empty folder). Only SIGNOFF PASS from `signoff` signs the block off.
+The release run of the command on this layout is recorded in `runs/r15_signoff.rst`.
 
 Closed: the specification, the reference model and its vectors, the RTL
 (frozen at a951992, with one reviewed change since, the pass gate of
-1524ad1), the testbench with coverage and mutants, the constraints of both
-modes, the flow from synthesis to GDS with the ECO stage and timing views, the
-hand-off views (`make handoff`), CI, and the project's floorplan, scan shift,
-four-state, SLVT, gating and power checks.
+1524ad1), the testbench with coverage, mutants and the gate rules bench, the
+constraints of both modes, the flow from synthesis to GDS with the ECO stage
+and timing views, the hand-off views (`make handoff`), CI, and the project's
+floorplan, scan shift, four-state, SLVT, gating, power and clock-tree checks.
 
-Open, from R12, each on `signoff/pending` with its figure and cause:
+Open aims that no check judges, each with its run:
 
-- static IR drop of 6.36% on VSS at `u_band2` (limit 3%): the V8 fix left the
-  M8 straps without their own vias to M9; commit d6fe6bb gives them aligned
-  arrays again, and no layout has been built with it yet
-- eight corner-spacing faults on M3 from the ECO stage's route (`routing`)
-- cell slew over 320 ps on 32 pins at SS, 5 at TT and 19 at FF, which the
-  ECO stage does not repair yet (`electrical`)
-- port-register skew at SS and TT (28 of 168 registers, up to 75 ps against
-  45.5 ps) and clock slew at TT (12 `cfg_clk` pins, up to 67.6 ps against
-  60 ps) (`clocks`)
-- the recorded figures in `runs/signoff.csv`, still those of R07 (`record`)
-
-The clock tree's mean insertion at SS is 489 ps by the clock-tree stage's
-estimate (R11) and 404 ps by the sign-off command (R12), and it needs 8,730
-hold buffers, against a usual 300 ps and an aim of fewer than 3,000. Every
-grouped register passes two clock gates in series (R09). The design is 1.6 times the planned 50,000 cells: one lane would
-be nearer, but it gives 8 clocks per grid point against the specification's
-4.0 (R01).
-
-Commits after 25d8ebb change the power grid (d6fe6bb) and the documents, so
-`make signoff` from the current commit builds a grid that no sign-off run
-has judged yet.
+- The clock tree's mean insertion at SS is 394 ps by the sign-off command's mean (R15), against the
+  300 ps that the review gave as usual at this size, because every grouped
+  register passes two clock gates in series and the ungated flops are padded
+  to match (R09, R13).
+- The final netlist has 4,661 hold buffers (R15), against an aim of fewer
+  than 3,000. R12 had 8,730.
+- The design is 1.6 times the planned 50,000 cells. One lane would be
+  nearer, but it gives 8 clocks per grid point against the specification's
+  4.0 (R01).
+- The gate rules bench, which catches the three mutants that change only
+  power, is an extra bench: it counts for coverage and mutants but not at a
+  release, and it is not run on the netlists (`tb/README.rst`).
 
 ## Targets and results
 
-Figures from R12 (`make signoff` from a clean clone of 25d8ebb) unless
-another run is named. Macro timing and power rest on the kit's typical-only
-views and are estimates.
+Figures from R15 (`make signoff` in a clean clone of 00ce123) unless another
+run is named. Macro timing and power rest on the kit's typical-only views and
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, setup | 909 ps, WNS >= 0 | +1.4 ps (func and shift) | R12 |
-| Hold at FF | WNS >= 0 | +8.0 ps | R12 |
-| Register-port clock | 5.0 ns | met in both modes | R12 |
-| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` | R12 |
-| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | from the mean clock arrival; **28 port registers** too far from it at SS | R12 |
-| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, 4 lockup latches | R11 |
-| Outline | 1.4:1, 56% at the start, frozen | 232.092 x 165.78 um, 56.0% at the floorplan | R11 |
-| Layers | M1 to M7 signals, M8 and M9 power | as specified, checked by `routing` and the floorplan check | R12 |
-| Static IR drop | at most 3% | **6.36%** (VSS, 44.5 mV at `u_band2`) | R12 |
-| SLVT share | at most 32% | 0% (LVT only) | R12 |
-| Flops behind clock gates | at least 90% | 97.7% | R12 |
-| Idle power | at most 15% of workload | 9.2% (2.68 of 29.25 mW) | R12 |
-| Autofocus power | at most 50% of workload | 48.0% (14.05 of 29.25 mW) | R12 |
-| Throughput | 4.0 clocks per point | 4.000 (`FIGURE clocks_per_point`) | R12 |
-| DRC | no class beyond a stock block's | no judged fault | R12 |
-| LVS, routing, antennas | clean | LVS clean; **8 corner-spacing faults** on M3; the kit has no antenna rules | R12 |
-| Size | about 50,000 cells | 79,367 at synthesis | R11 |
+| Main clock at SS, setup | 909 ps, WNS >= 0 | +14.8 ps (func); +439.2 ps in shift mode | R15 |
+| Hold | WNS >= 0 at SS, TT and FF | +8.1 ps at FF, worst corner | R15 |
+| Register-port clock | 5.0 ns | met in both modes | R15 |
+| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` | R15 |
+| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | from the mean clock arrival; worst port register 44.5 ps from it (limit 45.5 ps) | R15 |
+| Clock slew | at most 60 ps | 40.2 ps worst clock pin | R15 |
+| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, 4 lockup latches | R15 |
+| Outline | 1.4:1, 56% at the start, frozen | 232.092 x 165.78 um, 56.0% at the floorplan, 62.5% after routing | R15 |
+| Layers | M1 to M7 signals, M8 and M9 power | as specified, checked by `routing` and the floorplan check | R15 |
+| Static IR drop | at most 3% | 1.44% (10.1 mV) | R15 |
+| SLVT share | at most 32% | 0% (LVT only) | R15 |
+| Flops behind clock gates | at least 90% | 97.7% | R15 |
+| Idle power | at most 15% of workload | 9.2% (2.68 of 29.10 mW) | R15 |
+| Autofocus power | at most 50% of workload | 47.8% (13.92 of 29.10 mW) | R15 |
+| Throughput | 4.0 clocks per point | 4.000 (`FIGURE clocks_per_point`) | R15 |
+| DRC | no class beyond a stock block's | no judged fault (82 of 408 windows, as the command draws them) | R15 |
+| LVS, routing, antennas | clean | LVS clean; routing clean (no marker, open or short); the kit has no antenna rules | R15 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 with the gate rules bench, 29 and 18 with the design's own bench alone | R15 |
+| Size | about 50,000 cells | 79,357 at synthesis, 85,725 placed | R15 |
 
-Power of the testbench's three workloads at TT on the R12 netlist with its
+Cells of the final netlist by class (`scripts/cell_count.py`, R15):
+
+| Class | Cells |
+|---|---|
+| Logic | 63,011 |
+| Flops and latches | 14,772 |
+| Clock gates | 490 |
+| Clock buffers | 2,643 |
+| Hold buffers | 4,661 |
+| Port buffers | 148 |
+| Macros | 10 |
+| Taps and fillers | 430,854 |
+
+The clock tree, as the sign-off command measured it on R15:
+
+| Clock | Mean arrival at SS | at TT | at FF |
+|---|---|---|---|
+| `clk` | 393.6 ps | 288.2 ps | 229.4 ps |
+| `cfg_clk` | 201.6 ps | 146.8 ps | 116.2 ps |
+
+Sign-off gives a clock skew of 85.8 ps at SS, a worst clock-pin slew of 40.2 ps
+and 10.58 mW of clock-tree power in the workload.
+
+Power of the testbench's three workloads at TT on the R15 netlist with its
 extracted parasitics and the bench's activity (every pin annotated), written
 by `make power`. The ratios are against the workload's standard-cell power.
 
 | Group (mW at TT) | Workload | Idle | Autofocus |
 |---|---|---|---|
-| Clock tree (gates and clock buffers) | 10.61 | 2.04 | 5.31 |
-| Hold buffers | 0.73 | 0.01 | 0.42 |
-| Diffusion lanes (two) | 10.37 | 0.08 | 0.08 |
-| Shift estimator | 2.52 | 0.05 | 3.97 |
-| Pass scheduler and pass buffers | 2.40 | 0.04 | 0.65 |
+| Clock tree (gates and clock buffers) | 10.76 | 2.04 | 5.31 |
+| Hold buffers | 0.36 | 0.01 | 0.20 |
+| Diffusion lanes (two) | 10.38 | 0.08 | 0.08 |
+| Shift estimator | 2.51 | 0.05 | 3.96 |
+| Pass scheduler | 2.41 | 0.04 | 0.65 |
 | Confidence unit | 0.85 | 0.08 | 1.30 |
-| Row store | 0.64 | 0.13 | 0.94 |
+| Row store | 0.66 | 0.13 | 0.98 |
 | Phase splitter | 0.59 | 0.10 | 0.92 |
-| Other units | 0.55 | 0.14 | 0.47 |
-| **Standard cells** | **29.25** | **2.68 (9.2%)** | **14.05 (48.0%)** |
+| Other units | 0.59 | 0.14 | 0.52 |
+| **Standard cells** | **29.10** | **2.68 (9.2%)** | **13.92 (47.8%)** |
 | Macros (estimate, typical-only views) | 33.89 | 22.00 | 22.06 |
 
 
