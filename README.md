@@ -13,14 +13,15 @@ SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 
 ## Status
 
-The block is **signed off** at `qpd`. Run R15, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 00ce123, ended SIGNOFF
-PASS with every check of the `signoff` command passed or not applicable, and
-the project's own checks passed. The clone's build folder held R14's stages up
-to extraction, whose inputs are unchanged in content, so the stamps took them
-and the run redid the ECO stage and everything after it (R14 built them from
-an empty folder). Only SIGNOFF PASS from `signoff` signs the block off.
-The release run of the command on this layout is recorded in `runs/r15_signoff.rst`.
+The block is **signed off** at `qpd` by the `signoff` command. Run R15,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 00ce123,
+ended SIGNOFF PASS with every check of the command passed or not applicable.
+Of the project's own checks, the four-state, SLVT, gating and power checks
+passed, and the scan shift simulation, the floorplan check and the clock-tree report were still running when this status was written. The clone's build folder held R14's stages up to
+extraction, whose inputs are unchanged in content, so the stamps took them and
+the run redid the ECO stage and everything after it (R14 built them from an
+empty folder). Only SIGNOFF PASS from `signoff` signs the block off.
+The release run (`signoff run --release`) on this layout was still running.
 
 Closed: the specification, the reference model and its vectors, the RTL
 (frozen at a951992, with one reviewed change since, the pass gate of
@@ -31,8 +32,8 @@ floorplan, scan shift, four-state, SLVT, gating, power and clock-tree checks.
 
 Open aims that no check judges, each with its run:
 
-- The clock tree's mean insertion at SS is 394 ps by the sign-off command's mean (R15), against the
-  300 ps that the review gave as usual at this size, because every grouped
+- The clock tree's mean insertion at SS is 394 ps by the sign-off command
+  (R15), against the usual 300 ps at this size, because every grouped
   register passes two clock gates in series and the ungated flops are padded
   to match (R09, R13).
 - The final netlist has 4,661 hold buffers (R15), against an aim of fewer
