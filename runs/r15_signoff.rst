@@ -95,7 +95,20 @@ Coverage, lines / branches          99.7% / 96.0%         99.7% / 96.0%
 
 The own checks of ``make signoff`` ran beside the command: four-state on both
 netlists, SLVT (0%), gating (97.68% of flops) and power (autofocus 47.8% and
-idle 9.2% of the workload's standard-cell power) passed. The scan shift simulation, the floorplan check and the clock-tree report had not finished when this record was written.
+idle 9.2% of the workload's standard-cell power) passed. The scan shift simulation
+(8 chains, 257 bits compared in each, none wrong or unknown), the floorplan
+and scan check (0 failures) and the clock-tree report followed, and ``make
+signoff`` ended without error. ``make handoff RUN=R15`` then wrote the
+hand-off folder from this database without a tool error.
+
+The clock-tree report (``make clock-tree``) gives ``clk`` arrivals of 318.5,
+426.3 and 456.4 ps at SS (minimum, mean, maximum) and 187.7, 246.7 and
+267.0 ps at FF, 3,173 clock cells, and hold buffers ending on 63 macro input
+pins, 1,818 scan inputs, 543 functional D pins and 2,237 other inputs.
+
+.. image:: images/r15_clock_tree.png
+
+.. image:: images/r15_6_final.png
 
 The worst port register lies 1.0 ps inside its limit, so a later change to
 the tree or to the port registers' placement can break ``clocks`` again.

@@ -17,7 +17,9 @@ The block is **signed off** at `qpd` by the `signoff` command. Run R15,
 `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 00ce123,
 ended SIGNOFF PASS with every check of the command passed or not applicable.
 Of the project's own checks, the four-state, SLVT, gating and power checks
-passed, and the scan shift simulation, the floorplan check and the clock-tree report were still running when this status was written. The clone's build folder held R14's stages up to
+passed, as did the scan shift simulation (8 chains, every bit right), the
+floorplan and scan check (0 failures) and the clock-tree report, so `make
+signoff` ended without error. The clone's build folder held R14's stages up to
 extraction, whose inputs are unchanged in content, so the stamps took them and
 the run redid the ECO stage and everything after it (R14 built them from an
 empty folder). Only SIGNOFF PASS from `signoff` signs the block off.
@@ -94,7 +96,15 @@ The clock tree, as the sign-off command measured it on R15:
 | `cfg_clk` | 201.6 ps | 146.8 ps | 116.2 ps |
 
 Sign-off gives a clock skew of 85.8 ps at SS, a worst clock-pin slew of 40.2 ps
-and 10.58 mW of clock-tree power in the workload.
+and 10.58 mW of clock-tree power in the workload. The project's own report
+(`make clock-tree`, late arrivals at the register and macro clock pins) gives `clk` arrivals of 318.5 to 456.4 ps at
+SS (mean 426.3) and 187.7 to 267.0 ps at FF, 3,173 clock cells of 798 um²,
+12.75 levels from the port to a register on average, and a worst clock-pin
+slew at SS of 65.1 ps at a row-store macro (the limit of 60 ps applies at TT).
+Its hold buffers by the pins they end on: 63 at macro inputs, 1,818 on scan
+inputs, 543 on functional D pins and 2,237 on other logic inputs.
+
+![Clock tree of R15, by level](runs/images/r15_clock_tree.png)
 
 Power of the testbench's three workloads at TT on the R15 netlist with its
 extracted parasitics and the bench's activity (every pin annotated), written
