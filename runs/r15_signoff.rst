@@ -101,6 +101,27 @@ and scan check (0 failures) and the clock-tree report followed, and ``make
 signoff`` ended without error. ``make handoff RUN=R15`` then wrote the
 hand-off folder from this database without a tool error.
 
+Release run
+-----------
+
+``signoff run signoff/qpd.toml --release -j 8`` on the same build folder,
+with its own output folder, ended::
+
+    PASS  mutants      2 of 2 items passed, 1145 s
+            note: survivor 25 (all): rtl/pass_buffer.sv:155: u_pass_sched.g_pass[4].u_pass.north_read stuck at 1 in 'north_read | centre_read', in the logic of u_pass_sched.g_pass[4].u_pass.req_ce
+            note: survivor 98 (control): rtl/pass_sched.sv:110: u_cfg_sync.cfg_loaded stuck at 1 in 'cfg_loaded | init', in the logic of u_pass_sched.unit_en
+            note: survivor 110 (control): rtl/pass_sched.sv:495: 'busy & (passes >= 4'(k))' stuck at 1 in 'cfg_loaded | init | (busy & (passes >= 4'(k)))', in the logic of u_pass_sched.pass_open
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS qpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the mutants count the design's own bench alone (96.7% and
+90.0%), so the three faults that only the gate rules bench catches survive
+there, within the bars. ``record`` compared the run's figures with the ones
+that R15 wrote.
+
+Clock tree
+----------
+
 The clock-tree report (``make clock-tree``) gives ``clk`` arrivals of 318.5,
 426.3 and 456.4 ps at SS (minimum, mean, maximum) and 187.7, 246.7 and
 267.0 ps at FF, 3,173 clock cells, and hold buffers ending on 63 macro input

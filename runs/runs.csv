@@ -17,3 +17,4 @@ R12,25d8ebb,GDS with the ECO stage and sign-off run,+1.4 (signoff),0,+8.0 (signo
 R13,91b4e8b,sign-off run (cut off by a machine replacement),+14.8 (flow),,+8.0 (flow),0,0 router / 1 deck (M3.S.6),,
 R14,5f4f80c (routing at 930a5af),GDS with the ECO stage and sign-off run (clean clone),+14.8 (signoff),0,+8.1 (signoff),0,0 router / 5 routing check / 0 judged deck,12812,62.5%
 R15,00ce123,ECO stage with fresh checks and sign-off run (SIGNOFF PASS),+14.8 (signoff),0,+8.1 (signoff),0,0 router / 0 routing check / 0 judged deck,12812,62.5%
+R15 release,00ce123,signoff --release on the R15 layout (SIGNOFF PASS),+14.8 (signoff),0,+8.1 (signoff),0,0 router / 0 routing check / 0 judged deck,12812,62.5%

@@ -23,7 +23,11 @@ signoff` ended without error. The clone's build folder held R14's stages up to
 extraction, whose inputs are unchanged in content, so the stamps took them and
 the run redid the ECO stage and everything after it (R14 built them from an
 empty folder). Only SIGNOFF PASS from `signoff` signs the block off.
-The release run (`signoff run --release`) on this layout was still running.
+Release 1.0 is this layout: after R15, `signoff run signoff/qpd.toml
+--release` on the same build folder also ended SIGNOFF PASS (29 passed, the
+`record` check among them). The release commit is the last commit of the
+README that carries these figures. Its flow, constraints and RTL equal those
+of 00ce123, and the commits after 00ce123 change only records and documents.
 
 Closed: the specification, the reference model and its vectors, the RTL
 (frozen at a951992, with one reviewed change since, the pass gate of
