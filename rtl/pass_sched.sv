@@ -97,6 +97,8 @@ module pass_sched
     localparam int RES_LAG = (RES_LAG_PASSES > 4) ? RES_LAG_PASSES : 4;
 
     // Unit gate
+    // The group gates below sit on clk beside this gate and the pass gate,
+    // and take their enable as well, so that a register passes one gate.
     logic init;
     logic unit_en;
     logic unit_clk;
@@ -294,8 +296,8 @@ module pass_sched
     // written to the ring at most two clocks after its odd point, before the
     // next point shifts in, which the write buffer check below covers.
     clock_gate u_point_gate (
-        .clk     (unit_clk),
-        .en      (pt_valid),
+        .clk     (clk),
+        .en      (unit_en & pt_valid),
         .test_en (test_en),
         .gclk    (point_clk)
     );
@@ -379,15 +381,15 @@ module pass_sched
     end
 
     clock_gate u_ring_address_gate (
-        .clk     (unit_clk),
-        .en      (ring_address_en),
+        .clk     (clk),
+        .en      (unit_en & ring_address_en),
         .test_en (test_en),
         .gclk    (ring_address_clk)
     );
 
     clock_gate u_ring_data_gate (
-        .clk     (unit_clk),
-        .en      (ring_data_en),
+        .clk     (clk),
+        .en      (unit_en & ring_data_en),
         .test_en (test_en),
         .gclk    (ring_data_clk)
     );
@@ -416,8 +418,8 @@ module pass_sched
     end
 
     clock_gate u_ring_gate (
-        .clk     (unit_clk),
-        .en      (ring_capture),
+        .clk     (clk),
+        .en      (unit_en & ring_capture),
         .test_en (test_en),
         .gclk    (ring_clk)
     );
@@ -455,8 +457,8 @@ module pass_sched
         logic hold_clk;
 
         clock_gate u_hold_gate (
-            .clk     (pass_clk),
-            .en      (lane_out_valid[l]),
+            .clk     (clk),
+            .en      (pass_en & lane_out_valid[l]),
             .test_en (test_en),
             .gclk    (hold_clk)
         );
@@ -476,8 +478,9 @@ module pass_sched
         lag_fifo #(
             .DEPTH (LAG)
         ) u_fifo (
-            .clk       (pass_clk),
+            .clk       (clk),
             .unit_clk  (pass_clk),
+            .unit_en   (pass_en),
             .rst       (rst),
             .test_en   (test_en),
             .init      (init),
@@ -499,6 +502,7 @@ module pass_sched
         ) u_pass (
             .clk           (clk),
             .unit_clk      (pass_clk),
+            .unit_en       (pass_en),
             .rst           (rst),
             .test_en       (test_en),
             .init          (init),
@@ -565,15 +569,15 @@ module pass_sched
         end
 
         clock_gate u_address_gate (
-            .clk     (pass_clk),
-            .en      (address_en),
+            .clk     (clk),
+            .en      (pass_en & address_en),
             .test_en (test_en),
             .gclk    (address_clk)
         );
 
         clock_gate u_data_gate (
-            .clk     (pass_clk),
-            .en      (data_en),
+            .clk     (clk),
+            .en      (pass_en & data_en),
             .test_en (test_en),
             .gclk    (data_clk)
         );

@@ -285,7 +285,8 @@ module row_store (
 
     // Gate the unit and its register groups
     // The beat, write and capture registers have no load enable and take every
-    // edge of their gated clock, so their gate enables must stay as they are.
+    // edge of their gated clock, so each gate must open exactly when its own
+    // enable is set. The unit enable only qualifies the group gates.
     clock_gate u_unit_gate (
         .clk     (clk),
         .en      (unit_en),
@@ -293,23 +294,26 @@ module row_store (
         .gclk    (unit_clk)
     );
 
+    // Gate the groups beside the unit gate
+    // Each group gate sits on clk and takes the unit enable as well, so that
+    // a register passes one gate from the tree and needs no delay padding.
     clock_gate u_hold_gate (
-        .clk     (unit_clk),
-        .en      (slot_open),
+        .clk     (clk),
+        .en      (unit_en & slot_open),
         .test_en (test_en),
         .gclk    (hold_clk)
     );
 
     clock_gate u_write_gate (
-        .clk     (unit_clk),
-        .en      (write_load),
+        .clk     (clk),
+        .en      (unit_en & write_load),
         .test_en (test_en),
         .gclk    (write_clk)
     );
 
     clock_gate u_capture_gate (
-        .clk     (unit_clk),
-        .en      (capture),
+        .clk     (clk),
+        .en      (unit_en & capture),
         .test_en (test_en),
         .gclk    (capture_clk)
     );
