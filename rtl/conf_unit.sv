@@ -38,6 +38,7 @@ module conf_unit
     logic [EST_LAT-2:0] emit_seen;
     logic               fill;
     logic               unit_en;
+    logic               unit_clk;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -135,6 +136,13 @@ module conf_unit
     logic score_clk;
     logic out_clk;
 
+    clock_gate u_unit_gate (
+        .clk     (clk),
+        .en      (unit_en),
+        .test_en (test_en),
+        .gclk    (unit_clk)
+    );
+
     // Steps carry no advance notice, so the capture gate hangs off the
     // parent clock and opens on step_valid, which is a flop in row_store.
     clock_gate u_capture_gate (
@@ -144,89 +152,86 @@ module conf_unit
         .gclk    (capture_clk)
     );
 
-    // Gate the groups on the unit enable
-    // The unit has no registers of its own, so the unit enable qualifies each
-    // group gate on clk and no register passes two gates.
     clock_gate u_diff_gate (
-        .clk     (clk),
-        .en      (unit_en & diff_en),
+        .clk     (unit_clk),
+        .en      (diff_en),
         .test_en (test_en),
         .gclk    (diff_clk)
     );
 
     clock_gate u_part_gate (
-        .clk     (clk),
-        .en      (unit_en & diff_valid),
+        .clk     (unit_clk),
+        .en      (diff_valid),
         .test_en (test_en),
         .gclk    (part_clk)
     );
 
     clock_gate u_square_gate (
-        .clk     (clk),
-        .en      (unit_en & part_valid),
+        .clk     (unit_clk),
+        .en      (part_valid),
         .test_en (test_en),
         .gclk    (square_clk)
     );
 
     clock_gate u_column_gate (
-        .clk     (clk),
-        .en      (unit_en & square_valid),
+        .clk     (unit_clk),
+        .en      (square_valid),
         .test_en (test_en),
         .gclk    (column_clk)
     );
 
     clock_gate u_vertical_gate (
-        .clk     (clk),
-        .en      (unit_en & vertical_en),
+        .clk     (unit_clk),
+        .en      (vertical_en),
         .test_en (test_en),
         .gclk    (vertical_clk)
     );
 
     clock_gate u_horizontal_gate (
-        .clk     (clk),
-        .en      (unit_en & horizontal_en),
+        .clk     (unit_clk),
+        .en      (horizontal_en),
         .test_en (test_en),
         .gclk    (horizontal_clk)
     );
 
     clock_gate u_window_gate (
-        .clk     (clk),
-        .en      (unit_en & column_valid),
+        .clk     (unit_clk),
+        .en      (column_valid),
         .test_en (test_en),
         .gclk    (window_clk)
     );
 
     clock_gate u_vertical_score_gate (
-        .clk     (clk),
-        .en      (unit_en & vertical_score_en),
+        .clk     (unit_clk),
+        .en      (vertical_score_en),
         .test_en (test_en),
         .gclk    (vertical_score_clk)
     );
 
     clock_gate u_horizontal_score_gate (
-        .clk     (clk),
-        .en      (unit_en & horizontal_score_en),
+        .clk     (unit_clk),
+        .en      (horizontal_score_en),
         .test_en (test_en),
         .gclk    (horizontal_score_clk)
     );
 
     clock_gate u_guide_gate (
-        .clk     (clk),
-        .en      (unit_en & emit_seen[0]),
+        .clk     (unit_clk),
+        .en      (emit_seen[0]),
         .test_en (test_en),
         .gclk    (guide_clk)
     );
 
     clock_gate u_score_gate (
-        .clk     (clk),
-        .en      (unit_en & emit_seen[SCORE_AT-1]),
+        .clk     (unit_clk),
+        .en      (emit_seen[SCORE_AT-1]),
         .test_en (test_en),
         .gclk    (score_clk)
     );
 
     clock_gate u_out_gate (
-        .clk     (clk),
-        .en      (unit_en & emit_seen[EST_LAT-2]),
+        .clk     (unit_clk),
+        .en      (emit_seen[EST_LAT-2]),
         .test_en (test_en),
         .gclk    (out_clk)
     );

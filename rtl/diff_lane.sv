@@ -62,12 +62,10 @@ module diff_lane #(
     end
 
     // Gate each stage on the valid before it
-    // The stage gates sit on clk beside the root gate and take its enable as
-    // well, so that a register passes one gate from the tree.
     for (genvar i = 2; i <= STAGES; i++) begin : g_stage_gate
         clock_gate u_gate (
-            .clk     (clk),
-            .en      (en_unit & valid[i-1]),
+            .clk     (lane_clk),
+            .en      (valid[i-1]),
             .test_en (test_en),
             .gclk    (stage_clk[i])
         );

@@ -5,7 +5,6 @@ module lag_fifo #(
 ) (
     input  logic        clk,
     input  logic        unit_clk,
-    input  logic        unit_en,
     input  logic        rst,
     input  logic        test_en,
     input  logic        init,
@@ -27,7 +26,7 @@ module lag_fifo #(
     // Select the entry for the data of the next cycle
     // push_data follows push by one clock, so the entry enable is a flop and
     // can drive the entry's clock gate directly.
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
         if (rst) begin
             write_sel <= '0;
         end else begin
@@ -47,15 +46,13 @@ module lag_fifo #(
     end
 
     // Store each entry behind its own gate
-    // The entry gates sit on clk and take the pass enable as well, so that an
-    // entry passes one gate from the tree.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic        entry_clk;
         logic [31:0] entry;
 
         clock_gate u_entry_gate (
-            .clk     (clk),
-            .en      (unit_en & write_sel[i]),
+            .clk     (unit_clk),
+            .en      (write_sel[i]),
             .test_en (test_en),
             .gclk    (entry_clk)
         );

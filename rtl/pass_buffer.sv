@@ -5,7 +5,6 @@ module pass_buffer #(
 ) (
     input  logic        clk,
     input  logic        unit_clk,
-    input  logic        unit_en,
     input  logic        rst,
     input  logic        test_en,
     input  logic        init,
@@ -98,12 +97,9 @@ module pass_buffer #(
         end
     end
 
-    // Gate the groups beside the unit gate
-    // Each group gate sits on clk and takes the unit enable as well, so that
-    // a register passes one gate from the tree and needs no delay padding.
     clock_gate u_state_gate (
-        .clk     (clk),
-        .en      (unit_en & state_en),
+        .clk     (unit_clk),
+        .en      (state_en),
         .test_en (test_en),
         .gclk    (state_clk)
     );
@@ -280,8 +276,8 @@ module pass_buffer #(
     // Each gate enable is exactly the load strobe of its registers, so the
     // gates alone hold them and the registers have no load mux.
     clock_gate u_north_gate (
-        .clk     (clk),
-        .en      (unit_en & north_capture),
+        .clk     (unit_clk),
+        .en      (north_capture),
         .test_en (test_en),
         .gclk    (north_clk)
     );
@@ -291,8 +287,8 @@ module pass_buffer #(
     end
 
     clock_gate u_look_gate (
-        .clk     (clk),
-        .en      (unit_en & centre_capture),
+        .clk     (unit_clk),
+        .en      (centre_capture),
         .test_en (test_en),
         .gclk    (look_clk)
     );
@@ -305,8 +301,8 @@ module pass_buffer #(
     // current then holds pair q-1 at the even gather of pair q (its west
     // point) and pair q at the odd gather.
     clock_gate u_even_gate (
-        .clk     (clk),
-        .en      (unit_en & even_gather),
+        .clk     (unit_clk),
+        .en      (even_gather),
         .test_en (test_en),
         .gclk    (even_clk)
     );
@@ -318,8 +314,8 @@ module pass_buffer #(
 
     // Collect the south pair after its second point
     clock_gate u_odd_gate (
-        .clk     (clk),
-        .en      (unit_en & odd_gather),
+        .clk     (unit_clk),
+        .en      (odd_gather),
         .test_en (test_en),
         .gclk    (odd_clk)
     );

@@ -97,8 +97,6 @@ module pass_sched
     localparam int RES_LAG = (RES_LAG_PASSES > 4) ? RES_LAG_PASSES : 4;
 
     // Unit gate
-    // The group gates below sit on clk beside this gate and the pass gate,
-    // and take their enable as well, so that a register passes one gate.
     logic init;
     logic unit_en;
     logic unit_clk;
@@ -296,8 +294,8 @@ module pass_sched
     // written to the ring at most two clocks after its odd point, before the
     // next point shifts in, which the write buffer check below covers.
     clock_gate u_point_gate (
-        .clk     (clk),
-        .en      (unit_en & pt_valid),
+        .clk     (unit_clk),
+        .en      (pt_valid),
         .test_en (test_en),
         .gclk    (point_clk)
     );
@@ -381,15 +379,15 @@ module pass_sched
     end
 
     clock_gate u_ring_address_gate (
-        .clk     (clk),
-        .en      (unit_en & ring_address_en),
+        .clk     (unit_clk),
+        .en      (ring_address_en),
         .test_en (test_en),
         .gclk    (ring_address_clk)
     );
 
     clock_gate u_ring_data_gate (
-        .clk     (clk),
-        .en      (unit_en & ring_data_en),
+        .clk     (unit_clk),
+        .en      (ring_data_en),
         .test_en (test_en),
         .gclk    (ring_data_clk)
     );
@@ -418,8 +416,8 @@ module pass_sched
     end
 
     clock_gate u_ring_gate (
-        .clk     (clk),
-        .en      (unit_en & ring_capture),
+        .clk     (unit_clk),
+        .en      (ring_capture),
         .test_en (test_en),
         .gclk    (ring_clk)
     );
@@ -457,8 +455,8 @@ module pass_sched
         logic hold_clk;
 
         clock_gate u_hold_gate (
-            .clk     (clk),
-            .en      (pass_en & lane_out_valid[l]),
+            .clk     (pass_clk),
+            .en      (lane_out_valid[l]),
             .test_en (test_en),
             .gclk    (hold_clk)
         );
@@ -478,9 +476,8 @@ module pass_sched
         lag_fifo #(
             .DEPTH (LAG)
         ) u_fifo (
-            .clk       (clk),
+            .clk       (pass_clk),
             .unit_clk  (pass_clk),
-            .unit_en   (pass_en),
             .rst       (rst),
             .test_en   (test_en),
             .init      (init),
@@ -502,7 +499,6 @@ module pass_sched
         ) u_pass (
             .clk           (clk),
             .unit_clk      (pass_clk),
-            .unit_en       (pass_en),
             .rst           (rst),
             .test_en       (test_en),
             .init          (init),
@@ -569,15 +565,15 @@ module pass_sched
         end
 
         clock_gate u_address_gate (
-            .clk     (clk),
-            .en      (pass_en & address_en),
+            .clk     (pass_clk),
+            .en      (address_en),
             .test_en (test_en),
             .gclk    (address_clk)
         );
 
         clock_gate u_data_gate (
-            .clk     (clk),
-            .en      (pass_en & data_en),
+            .clk     (pass_clk),
+            .en      (data_en),
             .test_en (test_en),
             .gclk    (data_clk)
         );

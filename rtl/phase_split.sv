@@ -35,6 +35,7 @@ module phase_split (
     } beat_t;
 
     logic        unit_en;
+    logic        unit_clk;
     logic        accept;
     logic        beat_cell;
     logic        pop;
@@ -100,6 +101,14 @@ module phase_split (
         end
     end
 
+    // Unit gate
+    clock_gate u_unit_gate (
+        .clk     (clk),
+        .en      (unit_en),
+        .test_en (test_en),
+        .gclk    (unit_clk)
+    );
+
     // Group gates
     logic cell_clk;
     logic pair_clk;
@@ -108,47 +117,44 @@ module phase_split (
     logic low_clk;
     logic fifo_clk;
 
-    // Gate the groups on the unit enable
-    // The unit has no registers of its own, so the unit enable qualifies each
-    // group gate on clk and no register passes two gates.
     clock_gate u_cell_gate (
-        .clk     (clk),
-        .en      (unit_en & cell_valid),
+        .clk     (unit_clk),
+        .en      (cell_valid),
         .test_en (test_en),
         .gclk    (cell_clk)
     );
 
     clock_gate u_pair_gate (
-        .clk     (clk),
-        .en      (unit_en & cell_taken),
+        .clk     (unit_clk),
+        .en      (cell_taken),
         .test_en (test_en),
         .gclk    (pair_clk)
     );
 
     clock_gate u_read_gate (
-        .clk     (clk),
-        .en      (unit_en & read_back),
+        .clk     (unit_clk),
+        .en      (read_back),
         .test_en (test_en),
         .gclk    (read_clk)
     );
 
     clock_gate u_point_gate (
-        .clk     (clk),
-        .en      (unit_en & odd_pair),
+        .clk     (unit_clk),
+        .en      (odd_pair),
         .test_en (test_en),
         .gclk    (point_clk)
     );
 
     clock_gate u_low_gate (
-        .clk     (clk),
-        .en      (unit_en & even_point),
+        .clk     (unit_clk),
+        .en      (even_point),
         .test_en (test_en),
         .gclk    (low_clk)
     );
 
     clock_gate u_fifo_gate (
-        .clk     (clk),
-        .en      (unit_en & odd_point),
+        .clk     (unit_clk),
+        .en      (odd_point),
         .test_en (test_en),
         .gclk    (fifo_clk)
     );

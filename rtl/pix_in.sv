@@ -208,12 +208,9 @@ module pix_in (
         .gclk    (out_clk)
     );
 
-    // Gate the groups beside the unit gate
-    // Each group gate sits on clk and takes the unit enable as well, so that
-    // a register passes one gate from the tree and needs no delay padding.
     clock_gate u_skid_gate (
-        .clk     (clk),
-        .en      (unit_en & skid_en),
+        .clk     (unit_clk),
+        .en      (skid_en),
         .test_en (test_en),
         .gclk    (skid_clk)
     );

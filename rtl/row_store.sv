@@ -285,8 +285,7 @@ module row_store (
 
     // Gate the unit and its register groups
     // The beat, write and capture registers have no load enable and take every
-    // edge of their gated clock, so each gate must open exactly when its own
-    // enable is set. The unit enable only qualifies the group gates.
+    // edge of their gated clock, so their gate enables must stay as they are.
     clock_gate u_unit_gate (
         .clk     (clk),
         .en      (unit_en),
@@ -294,26 +293,23 @@ module row_store (
         .gclk    (unit_clk)
     );
 
-    // Gate the groups beside the unit gate
-    // Each group gate sits on clk and takes the unit enable as well, so that
-    // a register passes one gate from the tree and needs no delay padding.
     clock_gate u_hold_gate (
-        .clk     (clk),
-        .en      (unit_en & slot_open),
+        .clk     (unit_clk),
+        .en      (slot_open),
         .test_en (test_en),
         .gclk    (hold_clk)
     );
 
     clock_gate u_write_gate (
-        .clk     (clk),
-        .en      (unit_en & write_load),
+        .clk     (unit_clk),
+        .en      (write_load),
         .test_en (test_en),
         .gclk    (write_clk)
     );
 
     clock_gate u_capture_gate (
-        .clk     (clk),
-        .en      (unit_en & capture),
+        .clk     (unit_clk),
+        .en      (capture),
         .test_en (test_en),
         .gclk    (capture_clk)
     );

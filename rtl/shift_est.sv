@@ -106,11 +106,11 @@ module shift_est
 
     assign est_valid = emit[EST_LAT];
 
-    // Gate every stage
+    // Gate the unit and every stage
     // The stage registers have no load enable and take every edge of their
-    // gated clock, so each gate must open exactly when the valid flop of its
-    // stage is set. The unit enable only qualifies it, because it covers
-    // every stage valid a cycle later. With test_en high the function is lost.
+    // gated clock, so each group enable must stay exactly the valid flop of
+    // its stage. With test_en high the function is lost.
+    logic                    unit_clk;
     logic                    window_clk;
     logic                    diff_clk;
     logic                    hx_clk;
@@ -118,49 +118,53 @@ module shift_est
     logic                    out_clk;
     logic [ST_SHIFT:ST_COST] stage_clk;
 
-    // Gate the groups on the unit enable
-    // The unit has no registers of its own, so the unit enable qualifies each
-    // group gate on clk and no register passes two gates.
-    clock_gate u_window_gate (
+    clock_gate u_unit_gate (
         .clk     (clk),
-        .en      (unit_en & valid[ST_WINDOW]),
+        .en      (unit_en),
+        .test_en (test_en),
+        .gclk    (unit_clk)
+    );
+
+    clock_gate u_window_gate (
+        .clk     (unit_clk),
+        .en      (valid[ST_WINDOW]),
         .test_en (test_en),
         .gclk    (window_clk)
     );
 
     clock_gate u_diff_gate (
-        .clk     (clk),
-        .en      (unit_en & diff_en),
+        .clk     (unit_clk),
+        .en      (diff_en),
         .test_en (test_en),
         .gclk    (diff_clk)
     );
 
     clock_gate u_hx_gate (
-        .clk     (clk),
-        .en      (unit_en & valid[ST_HX]),
+        .clk     (unit_clk),
+        .en      (valid[ST_HX]),
         .test_en (test_en),
         .gclk    (hx_clk)
     );
 
     clock_gate u_vy_gate (
-        .clk     (clk),
-        .en      (unit_en & valid[ST_VY]),
+        .clk     (unit_clk),
+        .en      (valid[ST_VY]),
         .test_en (test_en),
         .gclk    (vy_clk)
     );
 
     for (genvar k = ST_COST; k <= ST_SHIFT; k++) begin : g_stage_gate
         clock_gate u_gate (
-            .clk     (clk),
-            .en      (unit_en & pair_en[k]),
+            .clk     (unit_clk),
+            .en      (pair_en[k]),
             .test_en (test_en),
             .gclk    (stage_clk[k])
         );
     end
 
     clock_gate u_out_gate (
-        .clk     (clk),
-        .en      (unit_en & emit[ST_OUT]),
+        .clk     (unit_clk),
+        .en      (emit[ST_OUT]),
         .test_en (test_en),
         .gclk    (out_clk)
     );

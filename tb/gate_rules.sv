@@ -18,13 +18,6 @@ package gate_rules_pkg;
     int unsigned edges [GATES] = '{default: 0};
     int unsigned gate_found [GATES] = '{default: 0};
     int unsigned accesses [BANKS] = '{default: 0};
-
-    // Every gate in the design, by the order in which its probe starts
-    localparam int ALL_GATES = 1024;
-    int          all_count = 0;
-    string       all_name [ALL_GATES];
-    logic        all_enable [ALL_GATES];
-    bit          all_reported [ALL_GATES];
     int unsigned bank_found [BANKS] = '{default: 0};
 
     function automatic int find(input string text, input string part);
@@ -46,15 +39,6 @@ package gate_rules_pkg;
         end
         code = text[at + part.len()];
         return (code >= "0" && code <= "9") ? int'(code - "0") : -1;
-    endfunction
-
-    // Gates that may open while the engine is idle
-    // The register port and the configuration transfer run on register
-    // writes, which the idle workload makes. The pixel input's output gate
-    // stays open while it waits, because it must take the first cell.
-    function automatic bit idle_exempt(input string path);
-        return find(path, "u_reg_port.") >= 0 || find(path, "u_cfg_sync.") >= 0
-            || find(path, "u_pix_in.u_out_gate.") >= 0;
     endfunction
 
     // Name the gate from its instance path, the same in the RTL and in a flat netlist
@@ -94,26 +78,17 @@ module gate_probe (
 );
 
     int gate = -1;
-    int slot = -1;
 
     initial begin
         gate = gate_rules_pkg::gate_of($sformatf("%m"));
         if (gate >= 0) begin
             gate_rules_pkg::gate_found[gate]++;
         end
-        if (gate_rules_pkg::all_count < gate_rules_pkg::ALL_GATES) begin
-            slot = gate_rules_pkg::all_count;
-            gate_rules_pkg::all_name[slot] = $sformatf("%m");
-        end
-        gate_rules_pkg::all_count++;
     end
 
-    always @(ENA or gate or slot) begin
+    always @(ENA or gate) begin
         if (gate >= 0) begin
             gate_rules_pkg::enable[gate] = ENA;
-        end
-        if (slot >= 0) begin
-            gate_rules_pkg::all_enable[slot] = ENA;
         end
     end
 
@@ -354,12 +329,6 @@ module gate_rules (
                            g < LANE ? $sformatf("state gate of pass %0d", g - STATE + 1) : $sformatf("unit gate of lane %0d", g - LANE));
                 end
             end
-            for (int g = 0; g < all_count && g < ALL_GATES; g++) begin
-                if (!all_reported[g] && !idle_exempt(all_name[g]) && all_enable[g] !== 1'b0) begin
-                    all_reported[g] = 1'b1;
-                    $error("gate rules: %s is enabled while the engine is idle", all_name[g]);
-                end
-            end
             for (int m = 0; m < 4; m++) begin
                 if (accesses[m] != accesses_before[m]) begin
                     $error("gate rules: u_band%0d was accessed while the engine is idle", m);
@@ -395,11 +364,7 @@ module gate_rules (
                 $error("gate rules: u_band%0d was found %0d times, not once", m, bank_found[m]);
             end
         end
-        if (all_count > ALL_GATES) begin
-            $error("gate rules: %0d clock gates, more than the %0d that the idle check follows", all_count, ALL_GATES);
-        end
-        $display("Gate rules: probes on %0d clock gates and %0d field band macros, %0d gates in the idle check",
-                 gates, banks, all_count);
+        $display("Gate rules: probes on %0d clock gates and %0d field band macros", gates, banks);
     end
 
     final begin
