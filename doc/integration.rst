@@ -22,35 +22,71 @@ Hand-off views
 that the manifest records). The target stops on any error that a tool reports,
 and leaves only ``handoff.partial/`` behind when it fails.
 
-============== ==========================================================
-File           Content
-============== ==========================================================
-6_final.gds    layout, with the kit's cell layouts merged in
-6_final.lef    abstract with the signal pins, the supply straps and the
-               obstructions
-6_final.v      netlist without supply pins
-6_final.spef   parasitics extracted from the routed layout
-qpd_ss.lib     timing model at SS, func mode
-qpd_ff.lib     timing model at FF, func mode
-qpd_func.sdc   constraints of the func mode, standing alone
-qpd_shift.sdc  constraints of the shift mode, standing alone
-MANIFEST       the files with their content, commit, run and SHA-256
-============== ==========================================================
+================= =======================================================
+File              Content
+================= =======================================================
+6_final.gds       layout, with the kit's cell layouts merged in
+6_final.lef       abstract with the signal pins, the supply straps and the
+                  obstructions
+6_final.v         netlist without supply pins
+6_final.spef      parasitics extracted from the routed layout
+qpd_ss.lib        timing model at SS, func mode
+qpd_ff.lib        timing model at FF, func mode
+qpd_func_ss.sdc   constraints of the func mode at SS, standing alone
+qpd_func_tt.sdc   constraints of the func mode at TT, standing alone
+qpd_func_ff.sdc   constraints of the func mode at FF, standing alone
+qpd_shift_ss.sdc  constraints of the shift mode at SS, standing alone
+qpd_shift_tt.sdc  constraints of the shift mode at TT, standing alone
+qpd_shift_ff.sdc  constraints of the shift mode at FF, standing alone
+MANIFEST          the files with their content, commit, run and SHA-256
+================= =======================================================
 
 Each timing model is written in its own session with one corner loaded and with
 no driving cell on the inputs, so that your own driver is not counted twice. Use
 the models for your timing, because their arcs already hold the block's clock
 insertion.
 
-The project's constraints take the clock arrival at the registers from the
-layout when they are read. The two SDC files give that arrival as numbers,
-measured at SS with the extracted parasitics, so they read with the netlist and
-the SPEF alone. On R07, read in a fresh session with the hand-off netlist and
-SPEF at SS, they gave exactly the slacks of the project's constraints on the
-database: setup WNS +25.3 ps and hold WNS +10.1 ps in func mode, +465.0 ps and
-+27.2 ps in shift mode, and the same slack at every port to within 0.001 ps.
-Because the numbers are those of SS, the files time the block correctly at SS
-only.
+Hand-off constraints
+--------------------
+
+The project's constraints count every port delay from the clock arrival at one
+register near the mean of the tree, and they take that arrival from the layout
+when they are read. The hand-off SDC files give it as a number instead, so they
+read with the netlist and the SPEF alone. Each file is written in a session of
+its own with only its corner's libraries loaded, and it times the block
+correctly at its own corner only. Read the SS file for setup and the FF file
+for hold, each with the libraries of the same corner. The SPEF serves all
+three corners, because the kit has one set of extraction rules.
+
+The constraints are handed off as one file per mode and corner, because the
+reference register lies inside the block and is not there when you time the
+block by its Liberty model, and because the project picks that register afresh
+at each corner.
+
+``make handoff-check`` (with the same ``BUILD=``) verifies the files against
+the manifest and then times each mode at SS, TT and FF on the hand-off netlist
+and SPEF, in a session of its own for each corner and set of constraints. It
+compares the worst setup and hold slack of each clock, of each port group
+(``pix_*``, ``dep_*``, ``reg_*`` and the scan ports) and of each port between
+the project's constraints and the hand-off file of that corner. The check
+fails if any of them differs by 0.5 ps or more, or if a slack is timed with
+one set of constraints and not with the other.
+
+On the R15 hand-off, ``make handoff-check`` passed in both modes at all three
+corners. Every slack that was timed with the hand-off files lay within 0.002 ps
+of the slack with the project's constraints.
+
+In shift mode the scan ports come out untimed with both sets of constraints.
+With ``scan_en`` at 1, OpenROAD disables the rising clock arc of the kit's ICG
+cells, so the flops behind clock gates, the last flop of every chain among
+them, see no rising edge in these sessions. The shift files are written in the
+same kind of session, so their reference registers are picked among the
+ungated flops. The sign-off command picks the same registers in shift mode as
+in func mode. On R15 their arrivals, as the func files give them, differ from
+those in the shift files by up to 9.1 ps (``cfg_clk``, late, at SS). This is
+small against the 10 ns shift period, but the shift files do not reproduce the
+sign-off timing exactly. You will see the same untimed scan ports if you time shift mode with
+the kit's Liberty in OpenROAD or OpenSTA.
 
 Pins
 ----
@@ -121,8 +157,8 @@ must be shorter than eight ``clk`` periods, because the error events cross into
 ``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
 mean arrival of the clock's rising edge at the block's registers, as the
 sign-off command measured it on R15 with the extracted parasitics, one corner
-at a time. Take the SDC that ``make handoff`` writes from the final database,
-not this table, for the port budgets.
+at a time. For the port delays, take the hand-off SDC of your corner, not this
+table.
 
 ======= ======== ======== =============== =============== ===============
 Clock   Func     Shift    Insertion at SS Insertion at TT Insertion at FF

@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_STAGE := $(BUILD)/handoff.partial
@@ -21,8 +21,12 @@ define HANDOFF_CONTENTS
 6_final.spef|parasitics extracted from the routed layout
 qpd_ss.lib|timing model at SS, func mode, no driving cell on the inputs
 qpd_ff.lib|timing model at FF, func mode, no driving cell on the inputs
-qpd_func.sdc|func mode constraints, port delays resolved at SS
-qpd_shift.sdc|shift mode constraints, port delays resolved at SS
+qpd_func_ss.sdc|func mode constraints, port delays resolved at SS
+qpd_func_tt.sdc|func mode constraints, port delays resolved at TT
+qpd_func_ff.sdc|func mode constraints, port delays resolved at FF
+qpd_shift_ss.sdc|shift mode constraints, port delays resolved at SS
+qpd_shift_tt.sdc|shift mode constraints, port delays resolved at TT
+qpd_shift_ff.sdc|shift mode constraints, port delays resolved at FF
 endef
 export HANDOFF_CONTENTS
 
@@ -31,6 +35,11 @@ define handoff_session
 @echo "handoff: $(2)"
 $(1) > $(BUILD)/handoff_$(3).log 2>&1 || { tail -20 $(BUILD)/handoff_$(3).log; echo "handoff: $(2) failed, see $(BUILD)/handoff_$(3).log"; exit 1; }
 @if grep -E '^(\[ERROR|Error)' $(BUILD)/handoff_$(3).log; then echo "handoff: $(2) reported errors, see $(BUILD)/handoff_$(3).log"; exit 1; fi
+endef
+
+# Write the stand-alone constraints of one mode at one corner
+define handoff_sdc
+$(call handoff_session,BUILD_DIR=$(BUILD) MODE=$(1) CORNER=$(2) HANDOFF_SDC=$(HANDOFF_STAGE)/qpd_$(1)_$(2).sdc THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,$(1) constraints at $(3),sdc_$(1)_$(2))
 endef
 
 # An existing final database is handed off as it stands. Without one, the
@@ -52,9 +61,13 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 	$(call handoff_session,BUILD_DIR=$(BUILD) CORNER=ff $(HANDOFF_OPENROAD) flow/views.tcl,timing model at FF,views_ff)
 	cp $(BUILD)/qpd_ss.lib $(BUILD)/qpd_ff.lib $(HANDOFF_STAGE)/
 
-# Write the stand-alone constraints of each mode
-	$(call handoff_session,BUILD_DIR=$(BUILD) MODE=func HANDOFF_SDC=$(HANDOFF_STAGE)/qpd_func.sdc THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,func constraints,sdc_func)
-	$(call handoff_session,BUILD_DIR=$(BUILD) MODE=shift HANDOFF_SDC=$(HANDOFF_STAGE)/qpd_shift.sdc THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,shift constraints,sdc_shift)
+# Write the stand-alone constraints of each mode, one corner a session
+	$(call handoff_sdc,func,ss,SS)
+	$(call handoff_sdc,func,tt,TT)
+	$(call handoff_sdc,func,ff,FF)
+	$(call handoff_sdc,shift,ss,SS)
+	$(call handoff_sdc,shift,tt,TT)
+	$(call handoff_sdc,shift,ff,FF)
 
 # Copy the layout, the netlist and the parasitics
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(HANDOFF_STAGE)/
@@ -67,9 +80,9 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 	{ \
 		echo "qpd_top hand-off from $(BUILD), run $(RUN), commit $$commit"; \
 		echo; \
-		printf '%-14s %-66s %-14s %s\n' File Content Commit Run; \
+		printf '%-17s %-66s %-14s %s\n' File Content Commit Run; \
 		while IFS='|' read -r file content; do \
-			printf '%-14s %-66s %-14s %s\n' "$$file" "$$content" "$$commit" "$(RUN)"; \
+			printf '%-17s %-66s %-14s %s\n' "$$file" "$$content" "$$commit" "$(RUN)"; \
 		done <<< "$$HANDOFF_CONTENTS"; \
 		echo; \
 		echo "SHA-256"; \
@@ -78,3 +91,8 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 	mv $(HANDOFF_STAGE) $(HANDOFF)
 	@echo "handoff: $(HANDOFF) written"
 	@cat $(HANDOFF)/MANIFEST
+
+# Time the hand-off against the project's constraints
+handoff-check:
+	@echo "handoff-check: $(HANDOFF)"
+	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/handoff_check THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) scripts/handoff_check.tcl
