@@ -64,7 +64,7 @@ $(BUILD)/place.hash: $(BUILD)/2_3_scan.odb FORCE
 $(BUILD)/stitch.hash: $(BUILD)/3_place.odb FORCE
 	$(call stamp,flow/stitch.tcl $(SETTINGS) $<)
 $(BUILD)/cts.hash: $(BUILD)/3_2_stitch.odb FORCE
-	$(call stamp,flow/cts.tcl flow/tree_balance.tcl flow/port_skew.tcl $(SETTINGS) $(SDC) $<)
+	$(call stamp,flow/cts.tcl flow/leaf_level.tcl flow/leaf_balance.tcl flow/port_skew.tcl flow/restitch.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/grt.hash: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE

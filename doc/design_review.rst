@@ -7,8 +7,10 @@ the plan. The table keeps each finding that held, what was done about it and wha
 covers it now. Findings DR-1 to DR-13 are those of the first review, R2-1 to R2-4
 those of the second reading, AR-n those of the review of the redesigned field
 band (see "Field band and pass schedule" in the specification), PG-n those of
-the review of the pass gate, and C-n the faults that the sign-off runs found
-in the layout.
+the review of the pass gate, C-n the faults that the sign-off runs found
+in the layout, T-n the findings on the release 1.0 layout, GL-n those of the
+review of the one-level gating, and TP-n those of the review of the tree
+plan.
 
 A row whose cover names a run or check that has not passed yet is open, and the
 README lists it.
@@ -169,3 +171,69 @@ C-7     high     The ECO stage stopped in routing with  SPEF extracted in its ow
 C-8     high     Autofocus power at 53.1% of the        Pass gate in the pass scheduler (RTL change   R08, R12 power check
                  workload's, above the 50% limit        after freeze, reviewed as PG-1 to PG-4)
 ======= ======== ====================================== ============================================ ==========================================
+
+Release 1.0 layout
+------------------
+
+These findings came from the release 1.0 layout (R15) and its tree diagnosis
+(R16). Each names the run that covers it.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+T-1     high     The clock tree drew 37% of the         A leaf level of one buffer below every gate,  R16 (diagnosis), R17 to R20 (trees),
+                 workload's cell power (10.58 mW), with the group gates hung straight on their unit  release 1.1 run
+                 two gates in series, two buffer levels gate, the tool building only the trunk, and
+                 below each, and 333 delay buffers      no delay chain in front of a gate; one gate
+                                                        level was tried and reverted (R17 to R19)
+T-2     medium   The worst setup path was launched      As T-1: no delay chain is left in front of    Release 1.1 run, worst five setup paths
+                 through twelve BUFx12f delay buffers   a gate, and the ungated registers sit on a
+                 (about 210 ps)                         short tree of their own
+T-3     medium   1,818 of the 4,661 hold buffers ended  The chains are ordered again once the tree    R17 to R19 at the clock-tree stage,
+                 on scan inputs                         is built, leaf by leaf, with a lockup latch   release 1.1 run
+                                                        where a shift would need hold buffers
+T-4     medium   The worst port register lay 44.5 ps    The port registers are brought within 10 ps   Release 1.1 run ``clocks``
+                 from the mean against 45.5 ps          of the mean on the estimates, half the
+                                                        earlier aim, to leave room for the drift to
+                                                        sign-off seen in R15
+T-5     medium   The hand-off constraints gave the port One constraint file per corner and mode in    ``make handoff-check`` on R15 and on the
+                 delays as SS figures, so an integrator the hand-off, each with the reference         release 1.1 database
+                 timing hold at FF read wrong budgets   arrivals of its own corner, and a check that
+                                                        each gives the project's own slacks
+======= ======== ====================================== ============================================ ==========================================
+
+Review of the one-level gating
+------------------------------
+
+The move of every group gate onto ``clk``, an RTL change after freeze that
+R17 and R18 were built on, was reviewed from the specification and the change
+alone. The review simulated one group in the old and the new form
+against each other with random enables, all reset values and ``test_en`` low
+and high (about 2,000 gated edges, no mismatch; a planted fault gave 1,221),
+and the old and the new lag FIFO side by side for 3,000 cycles. It found no
+fault in the RTL. Its findings were in the specification's text and in two
+comments. The change was then reverted, because the trial power of R18's
+tree showed that the group gates' clock pins on the always-running trunk
+raised idle power and took the autofocus ratio over 50% (R19). The findings
+below were fixed in the change and went with it.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+GL-1    medium   The clock tree section still described The clock tree section, the area and the RTL  Specification
+                 two gate levels and the delay chains,  freeze section were written again for the
+                 and the RTL freeze section named one   one-level form
+                 change only
+GL-2    low      The text gave every group gate the     The two exceptions, the confidence unit's     Specification, bench
+                 unit enable, but two gates on ``clk``  capture gate and the pixel input's output
+                 keep their own enable, and would lose  gate, are named with their reason
+                 the first step or cell with it
+GL-3    low      The pass gate paragraph left out the   Listed                                        Specification
+                 pass buffers' four capture gates
+GL-4    low      "No port reaches a gate's enable"      Written as no port of ``qpd_top``            Specification
+                 read as any module port
+GL-5    low      Comments in the estimator and the row  Reworded: the gate opens exactly with its     Code reading
+                 store still called each enable the     own enable, which the unit enable only
+                 valid flop alone                       qualifies
+======= ======== ====================================== ============================================ ==========================================
+

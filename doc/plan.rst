@@ -384,72 +384,90 @@ clock tree M4 to M7.
 Clock tree
 ----------
 
-The ``clk`` pin sits on the north edge above the centre column, so the
-farthest register corner is about 300 um of wire away. The tree has three
-parts:
+The ``clk`` pin sits on the north edge above the centre column, at x = 137 um
+on the 232 um die, so the farthest register corner is about 300 um of wire
+away. The tool builds a trunk from the pin to the unit gates, and the
+clock-tree stage builds everything below them, with no buffer between a unit
+gate and its group gates:
 
-============ ================================== ===================================
-Part         Cells                              Sinks
-============ ================================== ===================================
-Trunk        BUFx12f root, BUFx8 to BUFx12f     the 502 ungated flops and the unit
-                                                gate copies, over the whole core
-Unit nets    a unit gate copy, BUFx4 to BUFx12f the unit's own flops and its
-                                                group gate copies in one tile
-Leaf nets    a group gate copy, BUFx4 to        the registers of one group in one
-             BUFx12f                            tile, in clusters of 16 within 30 um
-============ ================================== ===================================
+========= ============================================ ==========================================
+Level     Cells                                        Sinks
+========= ============================================ ==========================================
+Trunk     BUFx12f root, an H-tree of BUFx8 and BUFx12f  the unit gate copies and the gates on the
+          built by the tool, three buffers deep         root clock, in clusters of up to four, and
+                                                       the ungated registers on a tree of their
+                                                       own
+Unit gate ICGx5 copies, each driving at most eight      the clock pins of its group gate copies
+          loads within 30 um                           and the leaf buffers of its own registers
+Group     ICGx3 copies (ICGx4 or ICGx5 where the        the leaf buffers of the copy's registers
+gate      balance asks), at most eight leaf buffers
+          each
+Leaf      one BUFx4 per cluster of at most 16 registers the registers, or a line-buffer macro's
+          within 30 um, at the cluster's centre         gate copy
+========= ============================================ ==========================================
 
-Each gate is copied into every tile of 22.8 x 20.2 um (the core in 10 columns
-and 8 rows) that holds at least eight of its sinks, and each copy is placed at
-the centre of its own sinks, so that no gated net spans more than a tile or
-two. Register-group gates are split first, then the unit gates over the group
-gate copies. Gates that clock a macro stay whole. The copies share their
-gate's enable, so the enable flop and the copies of one gate sit on the same
-parent net, and the gate clocks its copies about one gate and one leaf level
-before their registers. The tool balances the ungated flops and the units' own
-flops against the gated ones with BUFx12f delay buffers.
+Placement first copies each gate into every tile of 22.8 x 20.2 um (the core
+in 10 columns and 8 rows) that holds at least eight of its sinks, at the
+centre of its sinks, group gates first and then the unit gates over the group
+gate copies (``flow/split_gates.tcl``). The clock-tree stage then puts the
+registers of each gate copy into clusters of at most 16 within 30 um behind
+one BUFx4 each (``flow/leaf_level.tcl``), and copies again any gate that
+drives more than eight clock loads, over clusters of at most eight within
+30 um. Each of the four line-buffer macros gets a copy of its gate beside its
+clock pin. Every ICG size has the same 2.27 fF clock pin, so a larger gate
+costs area and leakage but does not load the net above it. Eight gate pins
+(18 fF) and their wire are within an ICGx5's drive at 60 ps of slew at SS, and
+a BUFx4 drives 16 register clock pins in a 30 um cluster.
+
+The tool builds only the nets of the two clock ports (``clock_tree_synthesis
+-clk_nets``) and leaves the gated nets as the stage made them. A grouped
+register then sees the port, about four trunk cells, the unit gate, the group
+gate and the leaf buffer, and a register of the unit itself one gate fewer.
+The unit gates stop the clock at their group gates' clock pins whenever the
+unit is idle, which is what keeps idle and autofocus power low. A one-level
+form, with every group gate on the root clock, was built and measured in
+R17 to R19 and given up for that reason.
 
 Wires are routed on M4 to M7 and estimated as M5 while the tree is built,
 whose resistance is less than half of the platform's clock estimate. A driver
 whose register or gate clock pins see more than 60 ps of slew at SS is
-upsized, and the largest size is split in two over its sinks. The bound was
-70 ps until R12, whose routed wires then gave 12 ``cfg_clk`` pins up to
-67.6 ps at TT against the 60 ps limit.
+upsized, and the largest size is split in two over its sinks.
 
-The tool's delay chains are sized by its own delay model, and the subtrees
-below them came out up to 90 ps apart at SS on the timer's estimates (R12's
-tree). The clock-tree stage therefore balances them on the timer's arrivals
-(``flow/tree_balance.tcl``): every cell fed from a delay chain heads a
-subtree, and a subtree whose registers' mean arrival lies more than 12 ps from
-the mean of all ``clk`` registers is moved up its chain (late) or gets one
-more BUFx12f ahead of it (early), for up to eight rounds; delay buffers left
-without load are removed. The registers on the pixel, depth and register
-ports must arrive within 5% of the period (45.5 ps) of the mean at SS and TT,
-because their budgets count from that mean. After the balance, a port
-register more than 20 ps from the mean gets a leaf buffer of its own, fed
-higher up its branch when late and from its own leaf net when early
-(``flow/port_skew.tcl``).
-
-From R12 to R13, whose placements report the same figures, the balance took
-the register arrivals at SS from 385 to 577 ps (mean 488.6) to 371 to 498 ps
-(mean 472.7), the worst port register from +88.8 to +19.4 ps of the mean, the
-hold misses before repair from -18.6 ns to -4.4 ns of total slack, and the
-hold buffers at the clock-tree stage from 8,348 to 4,446.
+The tool balances the trunk to the gates' clock pins and does not see the
+gates and the leaf buffer below each, whose delays follow their loads. The
+registers of a unit itself sit one gate higher than its grouped registers,
+and the ungated registers two gates and a leaf buffer higher. The clock-tree
+stage therefore balances the leaf nets on the timer's arrivals
+(``flow/leaf_balance.tcl``). A leaf net whose registers' mean arrival lies
+more than 25 ps ahead of the mean of all ``clk`` registers gets one more
+BUFx4 between its driver and its registers, and the gate above a late one is
+upsized, for up to four rounds. The registers on the pixel, depth and
+register ports must arrive within 5% of the period (45.5 ps) of the mean at
+SS and TT, because their budgets count from that mean. After the balance, a
+port register more than 10 ps from the mean gets a leaf buffer of its own,
+fed higher up its branch when late and from its own leaf net when early
+(``flow/port_skew.tcl``). The aim is 10 ps because R15's worst port register
+drifted from 20 ps on the estimates to 44.5 ps at sign-off.
 
 The macros are taken off the tree while it is built. Each macro on the root
-clock then gets its own BUFx4 beside its clock pin, fed from the tree buffer
-that makes the macro's clock arrive 70 to 110 ps ahead of the flops' mean at
-SS, aimed at 85 ps. This early clock gives the macro inputs most of their
-50 ps of hold without a delay cell on every bit, and the read data the same
-time back. The lead is larger than the hold time because the macros' long
-clock feed scales less than the flops' branches at FF. The four line-buffer
-macros stay behind their clock gate and get a subtree of it.
+clock then gets a BUFx8 feed buffer beside the trunk buffer that it taps, and
+the line-buffer macros' gate gets one ahead of its clock pin. The feed drives
+the long wire to its macro itself, so that a tap high in the trunk adds one
+pin and no wire there. The tap is chosen so that the macro's clock arrives 70
+to 110 ps ahead of the flops' mean at SS, aimed at 90 ps, with distance to
+the macro weighted at 0.3 ps per um. This early clock gives the macro inputs
+most of their 50 ps of hold without a delay cell on every bit, and the read
+data the same time back. The lead is larger than the hold time because the
+macros' long clock feed scales less than the flops' branches at FF.
 
-The tree's insertion is about 470 to 490 ps at SS on the estimates (R09,
-R11, R13), well above the 300 ps that a tree of this size reaches with one
-gate level, because every grouped register passes two gates in series and the
-ungated flops are padded to match. The balance moves subtrees towards the
-mean, not below it, so it does not shorten the tree.
+The targets at SS are a mean insertion of at most 330 ps by the sign-off
+command's measure (the point midway between early and late arrival), a
+spread of at most 70 ps over the register arrivals at the clock-tree stage,
+macros apart, and port registers within 35.5 ps of the mean at sign-off.
+R15's tree measured 472.7 ps late on the placement estimates and 393.6 ps by
+the sign-off command, so 330 ps corresponds to about 395 ps late on the
+estimates. Release 1.0's tree, with two gates in series and the delay chains
+that matched them, is described in R09 to R13 and diagnosed in R16.
 
 Scan
 ----
@@ -457,11 +475,23 @@ Scan
 Every flop is a scan flop (SDFHx1) except the four asynchronous flops of the
 reset synchronizers. The chains are stitched after placement, eight of them,
 balanced within one flop. Each chain takes one of eight strips of the die with
-equal flop counts, and walks it with the flops of each clock net kept together,
-so that most shifts pass between flops on one branch of the tree and need no
-hold buffer. SDFHx1 has only an inverted output, so
-each chain inverts at every flop. A chain never ends on the first flop of a
-synchronizer.
+equal flop counts. SDFHx1 has only an inverted output, so each chain inverts
+at every flop. A chain never ends on the first flop of a synchronizer.
+
+Once the tree is built, the clock-tree stage orders each chain again within
+its strip (``flow/restitch.tcl``). It walks the tree and finishes each leaf
+net before it leaves it, so that most shifts pass between flops of one leaf
+net. Each step is judged on the timer's FF arrivals, the capture's late
+arrival less the launch's early one, with the common part of their clock
+paths credited as the timer credits it. A shift whose capture clock comes
+later than the launch clock by more than the FF hold slack of a shift within
+one leaf net (about 18 ps), less the 15 ps margin of the hold repair, plus
+the 12 ps that one BUFx2 on SI gives at FF, gets a lockup latch (DLLx1),
+clocked like the launching flop and placed beside it, in place of hold
+buffers. A latch goes in only where two or more hold buffers would, because
+its clock pin toggles with the leaf net, while a hold buffer on SI toggles
+only with the data. The final chain order is
+in ``reports/scan_chains_cts.txt``, which the scan shift simulation reads.
 
 RTL freeze
 ----------

@@ -39,14 +39,28 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
 
-# Build the register tree
-# BUFx12 drives the trunk and BUFx4 to BUFx8 the branches. Leaf clusters of 16
-# sinks within 30 um keep the leaf slew low at the slow corner.
+# Build the leaf level below the gates
+# Each gate copy drives clusters of at most 16 registers within 30 um through
+# one BUFx4 each, the size that the trunk's leaves use too.
+set leaf_size 16
+set leaf_diameter 30
+set leaf_buffer BUFx4_ASAP7_75t_L
+set gate_master ICGx3_ASAP7_75t_L
+set gate_fanout 8
+source [file dirname [info script]]/leaf_level.tcl
+detailed_placement
+
+# Build the trunk
+# Only the nets of the clock ports are built, so the tool leaves the gated
+# nets as the leaf level made them. BUFx12 drives the trunk and BUFx4 to BUFx8
+# the branches. Leaf clusters of 16 sinks within 30 um keep the leaf slew low
+# at the slow corner.
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+set trunk_nets [list $root_net [[$block findBTerm cfg_clk] getNet]]
+clock_tree_synthesis -clk_nets [lmap net $trunk_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -balance_levels -repair_clock_nets -dont_use_dummy_load
+    -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -118,7 +132,7 @@ proc split_driver {inst} {
     }
     return 1
 }
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set clock_sinks [concat [sta::all_registers -clock_pins] \
         [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
     set slow {}
@@ -148,8 +162,8 @@ for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
 }
 
-# Balance the subtrees below the delay chains on the timer's arrivals, then
-# bring the port registers within 20 ps of the mean
+# Balance the leaf nets on the timer's arrivals, then bring the port
+# registers within 10 ps of the mean
 # Late clock arrival at a pin at SS, in ps
 proc arrival {pin} {
     set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
@@ -158,7 +172,7 @@ proc arrival {pin} {
     }
     return [expr {[dict get $times {clk ss rise}] * 1e12}]
 }
-source [file dirname [info script]]/tree_balance.tcl
+source [file dirname [info script]]/leaf_balance.tcl
 set flop_mean [clk_register_mean]
 source [file dirname [info script]]/port_skew.tcl
 estimate_parasitics -placement
@@ -205,11 +219,13 @@ set flop_mean [expr {$total / $count}]
 puts [format "cts: mean clock arrival %.1f ps at %d clk registers at SS" $flop_mean $count]
 
 # Hang the macros on the tree
-# Each macro clock pin on the root clock gets a BUFx4 beside it. Its source is
-# the ungated tree buffer whose output arrival, plus about 35 ps for the new
-# buffer and its wire, comes nearest to 85 ps ahead of the flops' mean, with
-# distance weighted at 0.5 ps per um. The line-buffer macros keep the subtree
-# of their clock gate, and the gate's own clock input is moved instead.
+# Each macro clock pin on the root clock gets a feed buffer, and the
+# line-buffer macros' gate gets one ahead of its clock input. A feed buffer
+# stands beside the tree buffer that it taps and drives the long wire to its
+# macro itself, so that a tap high in the tree adds one pin and no wire to the
+# trunk. The first tap is the ungated tree buffer whose output arrival, plus
+# about 45 ps for the feed and its wire, comes nearest to 85 ps ahead of the
+# flops' mean, with distance weighted at 0.3 ps per um.
 proc centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -222,39 +238,63 @@ proc output_of {inst} {
     }
     return NULL
 }
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc place_feed {feed net} {
+    global feed_master
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set bterm [lindex [$net getBTerms] 0]
+        set box [$bterm getBBox]
+    } else {
+        set box [[$driver getInst] getBBox]
+    }
+    $feed setLocation [$box xMin] [$box yMin]
+    $feed setPlacementStatus PLACED
+}
+proc add_feed {name net load} {
+    global block feed_master
+    set feed [odb::dbInst_create $block $feed_master $name]
+    set feed_net [odb::dbNet_create $block ${name}_net]
+    $feed_net setSigType CLOCK
+    $load disconnect
+    $load connect $feed_net
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    place_feed $feed $net
+    return [$feed findITerm A]
+}
 set candidates {}
 foreach inst $root_buffers {
     set output [output_of $inst]
     set time [arrival [get_pins [$inst getName]/[[$output getMTerm] getName]]]
     lappend candidates [list [$output getNet] $time {*}[centre $output]]
 }
-set target [expr {$flop_mean - 85.0 - 35.0}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set entries {}
-dict for {key net_name} $macro_clocks {
-    lassign $key name pin_name
-    set clock_pin [[$block findInst $name] findITerm $pin_name]
-    lassign [centre $clock_pin] x y
+# Cost of a tap, ps
+# A feed longer than 80 um breaks the clock slew limit at its macro, so a
+# farther tap is taken only when no nearer one exists.
+proc tap_cost {time wanted distance} {
+    expr {abs($time - $wanted) + 0.3 * $distance + ($distance > 80.0 ? 1000.0 : 0.0)}
+}
+proc first_tap {x y} {
+    global candidates flop_mean dbu
+    set target [expr {$flop_mean - 85.0 - 45.0}]
     set best ""
     foreach candidate $candidates {
         lassign $candidate net time bx by
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-        set cost [expr {abs($time - $target) + 0.5 * $distance}]
+        set cost [tap_cost $time $target $distance]
         if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $time $distance]
+            set best [list $cost $net]
         }
     }
-    lassign $best cost net time distance
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_[string map {. _ / _ \\ {}} $name]_$pin_name]
-    set leaf [odb::dbNet_create $block [$buffer getName]_net]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    $clock_pin connect $leaf
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set entries [$buffer findITerm A] [list $name/$pin_name]
-    puts [format "cts: %s/%s fed from %s (%.1f ps, %.1f um away)" $name $pin_name [$net getName] $time $distance]
+    return [lindex $best 1]
+}
+set entries {}
+dict for {key net_name} $macro_clocks {
+    lassign $key name pin_name
+    set clock_pin [[$block findInst $name] findITerm $pin_name]
+    set feed_name clkbuf_[string map {. _ / _ \\ {}} $name]_$pin_name
+    dict set entries [add_feed $feed_name [first_tap {*}[centre $clock_pin]] $clock_pin] [list $name/$pin_name]
 }
 
 # Find the clock gates, clones included, that drive the line-buffer macros
@@ -268,14 +308,22 @@ foreach band {0 1 2 3} {
         }
         set net [[$inst findITerm A] getNet]
     }
-    dict lappend entries [$inst findITerm CLK] u_field_band.u_band$band.u_macro/clk
+    set gate_clock [$inst findITerm CLK]
+    set feed_name clkbuf_[string map {. _ / _ \\ {}} [$inst getName]]
+    if {[$block findInst $feed_name] eq "NULL"} {
+        set entry [add_feed $feed_name [first_tap {*}[centre $gate_clock]] $gate_clock]
+    } else {
+        set entry [[$block findInst $feed_name] findITerm A]
+    }
+    dict lappend entries $entry u_field_band.u_band$band.u_macro/clk
 }
 global_connect
 detailed_placement
 
-# Move each entry along the tree until its macros lead the flops by 70 to 110 ps
-# A late entry moves to the input net of the buffer that drives it, one buffer
-# earlier. An early one moves to the nearest tree buffer that its net drives.
+# Move each feed until its macros lead the flops by 70 to 110 ps
+# A feed whose macros lead by the wrong amount moves to the tree buffer whose
+# output arrival is nearer by the error to the one it taps, with distance to
+# its macro weighted at 0.3 ps per um. The feed buffer moves with its tap.
 proc macro_lead {pins} {
     global flop_mean
     set lead ""
@@ -286,6 +334,15 @@ proc macro_lead {pins} {
         }
     }
     return $lead
+}
+proc tap_time {net} {
+    global candidates
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] eq $net} {
+            return [lindex $candidate 1]
+        }
+    }
+    return 0.0
 }
 set settled {}
 for {set round 1} {$round <= 8} {incr round} {
@@ -299,42 +356,35 @@ for {set round 1} {$round <= 8} {incr round} {
             continue
         }
         set net [$entry getNet]
-        set next NULL
-        if {$lead < 70.0} {
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && [lsearch -exact $root_buffers [$driver getInst]] >= 0} {
-                set next [[[$driver getInst] findITerm A] getNet]
-            }
-        } else {
-            lassign [centre $entry] x y
-            set nearest ""
-            foreach iterm [$net getITerms] {
-                if {$iterm eq $entry || ![$iterm isInputSignal] \
-                    || [lsearch -exact $root_buffers [$iterm getInst]] < 0} {
-                    continue
-                }
-                set output [output_of [$iterm getInst]]
-                lassign [centre $output] bx by
-                set distance [expr {abs($bx - $x) + abs($by - $y)}]
-                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                    set nearest [list $distance [$output getNet]]
-                }
-            }
-            if {$nearest ne ""} {
-                set next [lindex $nearest 1]
+        set wanted [expr {[tap_time $net] - (90.0 - $lead)}]
+        foreach iterm [[[[$entry getInst] findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [centre $iterm] x y
             }
         }
-        if {$next eq "NULL" || ([dict exists $settled $entry] && [lsearch -exact [dict get $settled $entry] $next] >= 0)} {
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate tap time bx by
+            set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+            set cost [tap_cost $time $wanted $distance]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $tap]
+            }
+        }
+        set next [lindex $best 1]
+        if {$next eq $net || ([dict exists $settled $entry] && [lsearch -exact [dict get $settled $entry] $next] >= 0)} {
             continue
         }
         dict lappend settled $entry $net
         $entry disconnect
         $entry connect $next
+        place_feed [$entry getInst] $next
         incr moved
     }
     if {$moved == 0} {
         break
     }
+    detailed_placement
 }
 
 # Report the macro clock lead
@@ -382,6 +432,9 @@ foreach path [find_timing_paths -path_delay max -scenes ss -to $enables -group_p
         [expr {$launch_time - $gate_time}] [get_full_name $launch] [get_full_name $gate_clock]]
 }
 close $gating
+
+# Order the scan chains on the built tree
+source [file dirname [info script]]/restitch.tcl
 
 # Report hold before repair
 set ::clock_tree_built 1

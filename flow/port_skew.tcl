@@ -1,13 +1,12 @@
 # Port registers near the flops' mean clock arrival
 #
-# Sourced by the clock-tree stage once the subtrees are balanced
-# (tree_balance.tcl), before the macros are hung.
+# Sourced by the clock-tree stage once the leaf nets are balanced
+# (leaf_balance.tcl), before the macros are hung.
 # The port budgets count from the mean arrival at the clk flops, and each
 # register on a pixel, depth or register port must sit within 5% of the period
-# of that mean at SS and TT (specification, clocking section). The tree builder
-# pads each copy of a unit gate on its own, so whole port groups came out up to
-# 88 ps late (R11) and 75 ps late after routing (R12). Balancing the subtrees
-# brought R12's tree to 29 ps at worst on estimates; this step takes the rest.
+# of that mean at SS and TT (specification, clocking section). Until R15 the
+# tree builder padded each gate copy on its own, and port groups came out up
+# to 88 ps late (R11); this step takes what the leaf balance leaves.
 #
 # A port register more than $port_skew_aim ps late at SS on placement
 # estimates is hung on a leaf buffer of its own: the registers of one leaf net
@@ -22,7 +21,9 @@
 # Expects: block, dbu, flop_mean (mean SS arrival at the clk flops, ps) and
 # the proc arrival {pin} of the clock-tree stage.
 
-set port_skew_aim 20.0
+# R15's worst port register moved from 20 ps on the estimates to 44.5 ps at
+# sign-off, so the aim leaves room for that drift inside 35.5 ps.
+set port_skew_aim 10.0
 
 # The registers that launch to or capture from a pixel, depth or register port
 proc port_registers {} {

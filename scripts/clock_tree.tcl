@@ -82,9 +82,9 @@ proc output_pin {inst} {
 proc driver_kind {inst} {
     set name [$inst getName]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        return [expr {[string match clksplit* $name] || [regexp {_r[0-9]+$} $name] ? "gate_copy" : "gate"}]
+        return [expr {[string match clksplit* $name] || [regexp {_[rm][0-9]+$} $name] ? "gate_copy" : "gate"}]
     }
-    return [expr {[string match delaybuf* $name] ? "delay_buffer" : "buffer"}]
+    return [expr {[regexp {^(delaybuf|clkpad)} $name] ? "delay_buffer" : "buffer"}]
 }
 
 # Group of a tree driver in the count table
@@ -97,8 +97,17 @@ proc driver_group {inst sinks} {
     if {[string match delaybuf* $name]} {
         return delay
     }
+    if {[string match clkleaf* $name]} {
+        return leaf
+    }
+    if {[string match clkpad* $name]} {
+        return pad
+    }
+    if {[string match portclk* $name]} {
+        return port
+    }
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        return [expr {[regexp {_r[0-9]+$} $name] ? "gate_copy" : "gate"}]
+        return [expr {[regexp {_[rm][0-9]+$} $name] ? "gate_copy" : "gate"}]
     }
     foreach iterm $sinks {
         set sink [$iterm getInst]
@@ -118,8 +127,8 @@ proc driver_group {inst sinks} {
 set dump {}
 set on_tree {}
 set sink_level {}
-set group_count {tree 0 delay 0 split 0 feed 0 gate 0 gate_copy 0 other 0}
-set group_area {tree 0.0 delay 0.0 split 0.0 feed 0.0 gate 0.0 gate_copy 0.0 other 0.0}
+set group_count {tree 0 delay 0 split 0 feed 0 gate 0 gate_copy 0 leaf 0 pad 0 port 0 other 0}
+set group_area {tree 0.0 delay 0.0 split 0.0 feed 0.0 gate 0.0 gate_copy 0.0 leaf 0.0 pad 0.0 port 0.0 other 0.0}
 foreach clock {clk cfg_clk} {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -170,7 +179,7 @@ foreach clock {clk cfg_clk} {
 # Count clock cells by name that no tree reaches
 set stray 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf|delaybuf|clksplit)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {^(clkbuf|delaybuf|clksplit|clkleaf|clkpad|portclk)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
         if {![dict exists $on_tree $inst]} {
             incr stray
         }
@@ -364,7 +373,10 @@ foreach {group label} {
     split "split copies (clksplit*)"
     feed "macro feed buffers (clkbuf_*)"
     gate "clock gates (ICG*)"
-    gate_copy "clock gate copies (*_r<n>)"
+    gate_copy "clock gate copies (*_r<n>, *_m<n>)"
+    leaf "leaf buffers (clkleaf*)"
+    pad "leaf pads (clkpad*)"
+    port "port-register buffers (portclk*)"
     other "other buffers"
 } {
     set count [dict get $group_count $group]

@@ -32,7 +32,11 @@ if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
     puts "power: parasitics from $::env(POWER_SPEF)"
 } else {
+    # Propagate the clocks first, because the estimate leaves out the nets of
+    # an ideal clock
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     puts "power: parasitics estimated from placement, no SPEF"
 }
