@@ -192,10 +192,10 @@ T-2     medium   The worst setup path was launched      As T-1: no delay chain i
 T-3     medium   1,818 of the 4,661 hold buffers ended  The chains are ordered again once the tree    R17 to R19 at the clock-tree stage,
                  on scan inputs                         is built, leaf by leaf, with a lockup latch   release 1.1 run
                                                         where a shift would need hold buffers
-T-4     medium   The worst port register lay 44.5 ps    The port registers are brought within 10 ps   Release 1.1 run ``clocks``
-                 from the mean against 45.5 ps          of the mean on the estimates, half the
-                                                        earlier aim, to leave room for the drift to
-                                                        sign-off seen in R15
+T-4     medium   The worst port register lay 44.5 ps    The port registers sit on the balanced leaf   Release 1.1 run ``clocks``
+                 from the mean against 45.5 ps          level; the port step keeps its 20 ps aim,
+                                                        since a 10 ps aim swung between early and
+                                                        late (R20)
 T-5     medium   The hand-off constraints gave the port One constraint file per corner and mode in    ``make handoff-check`` on R15 and on the
                  delays as SS figures, so an integrator the hand-off, each with the reference         release 1.1 database
                  timing hold at FF read wrong budgets   arrivals of its own corner, and a check that

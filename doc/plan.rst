@@ -444,10 +444,13 @@ BUFx4 between its driver and its registers, and the gate above a late one is
 upsized, for up to four rounds. The registers on the pixel, depth and
 register ports must arrive within 5% of the period (45.5 ps) of the mean at
 SS and TT, because their budgets count from that mean. After the balance, a
-port register more than 10 ps from the mean gets a leaf buffer of its own,
+port register more than 20 ps from the mean gets a leaf buffer of its own,
 fed higher up its branch when late and from its own leaf net when early
-(``flow/port_skew.tcl``). The aim is 10 ps because R15's worst port register
-drifted from 20 ps on the estimates to 44.5 ps at sign-off.
+(``flow/port_skew.tcl``). A pad moves a register by about 25 ps at SS, so a
+tighter aim swings between early and late: at 10 ps the step left a register
+35 ps late after five rounds (R20). R15's worst port register drifted from
+20 ps on the estimates to 44.5 ps at sign-off, so the 35.5 ps aim of this
+release rests on the new tree's smaller drift.
 
 The macros are taken off the tree while it is built. Each macro on the root
 clock then gets a BUFx8 feed buffer beside the trunk buffer that it taps, and

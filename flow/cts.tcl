@@ -163,7 +163,7 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 
 # Balance the leaf nets on the timer's arrivals, then bring the port
-# registers within 10 ps of the mean
+# registers within 20 ps of the mean
 # Late clock arrival at a pin at SS, in ps
 proc arrival {pin} {
     set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]

@@ -21,9 +21,9 @@
 # Expects: block, dbu, flop_mean (mean SS arrival at the clk flops, ps) and
 # the proc arrival {pin} of the clock-tree stage.
 
-# R15's worst port register moved from 20 ps on the estimates to 44.5 ps at
-# sign-off, so the aim leaves room for that drift inside 35.5 ps.
-set port_skew_aim 10.0
+# A pad moves a register by about 25 ps at SS, so an aim below half of that
+# swings from early to late (R20 B9: 35 ps after five rounds at a 10 ps aim).
+set port_skew_aim 20.0
 
 # The registers that launch to or capture from a pixel, depth or register port
 proc port_registers {} {
