@@ -489,11 +489,11 @@ arrival less the launch's early one, with the common part of their clock
 paths credited as the timer credits it. A shift whose capture clock comes
 later than the launch clock by more than the FF hold slack of a shift within
 one leaf net (about 18 ps), less the 15 ps margin of the hold repair, plus
-the 12 ps that one BUFx2 on SI gives at FF, gets a lockup latch (DLLx1),
-clocked like the launching flop and placed beside it, in place of hold
-buffers. A latch goes in only where two or more hold buffers would, because
-its clock pin toggles with the leaf net, while a hold buffer on SI toggles
-only with the data. The final chain order is
+5 ps, gets a lockup latch (DLLx1), clocked like the launching flop and placed
+beside it, in place of hold buffers. The 5 ps keeps the hold buffers on scan
+inputs under 600: at 12 ps, R20 had 77 latches and 880 such buffers. The bound
+goes no lower, because each latch is a clock pin that toggles with its leaf
+net, while a hold buffer on SI toggles only with the data. The final chain order is
 in ``reports/scan_chains_cts.txt``, which the scan shift simulation reads.
 
 RTL freeze

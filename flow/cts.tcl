@@ -239,6 +239,7 @@ proc output_of {inst} {
     return NULL
 }
 set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set near_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 proc place_feed {feed net} {
     global feed_master
     set driver [$net getFirstOutput]
@@ -252,7 +253,7 @@ proc place_feed {feed net} {
     $feed setPlacementStatus PLACED
 }
 proc add_feed {name net load} {
-    global block feed_master
+    global block feed_master near_master
     set feed [odb::dbInst_create $block $feed_master $name]
     set feed_net [odb::dbNet_create $block ${name}_net]
     $feed_net setSigType CLOCK
@@ -261,6 +262,22 @@ proc add_feed {name net load} {
     [$feed findITerm A] connect $net
     [$feed findITerm Y] connect $feed_net
     place_feed $feed $net
+
+    # Drive a macro's clock pin from a BUFx12f beside it
+    # A macro clock pin at the end of the feed's wire saw up to 164.5 ps of
+    # slew at SS (R20).
+    if {[[[$load getInst] getMaster] isBlock]} {
+        set near [odb::dbInst_create $block $near_master [string map {clkbuf_ clknear_} $name]]
+        set near_net [odb::dbNet_create $block [$near getName]_net]
+        $near_net setSigType CLOCK
+        $load disconnect
+        $load connect $near_net
+        [$near findITerm A] connect $feed_net
+        [$near findITerm Y] connect $near_net
+        set box [$load getBBox]
+        $near setLocation [$box xMin] [$box yMin]
+        $near setPlacementStatus PLACED
+    }
     return [$feed findITerm A]
 }
 set candidates {}

@@ -82,7 +82,7 @@ proc output_pin {inst} {
 proc driver_kind {inst} {
     set name [$inst getName]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        return [expr {[string match clksplit* $name] || [regexp {_[rm][0-9]+$} $name] ? "gate_copy" : "gate"}]
+        return [expr {[string match clksplit* $name] || [regexp {_[rms][0-9]+$} $name] ? "gate_copy" : "gate"}]
     }
     return [expr {[regexp {^(delaybuf|clkpad)} $name] ? "delay_buffer" : "buffer"}]
 }
@@ -107,7 +107,10 @@ proc driver_group {inst sinks} {
         return port
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        return [expr {[regexp {_[rm][0-9]+$} $name] ? "gate_copy" : "gate"}]
+        return [expr {[regexp {_[rms][0-9]+$} $name] ? "gate_copy" : "gate"}]
+    }
+    if {[string match clknear* $name]} {
+        return feed
     }
     foreach iterm $sinks {
         set sink [$iterm getInst]
@@ -179,7 +182,7 @@ foreach clock {clk cfg_clk} {
 # Count clock cells by name that no tree reaches
 set stray 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf|delaybuf|clksplit|clkleaf|clkpad|portclk)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {^(clkbuf|clknear|delaybuf|clksplit|clkleaf|clkpad|portclk)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
         if {![dict exists $on_tree $inst]} {
             incr stray
         }
@@ -373,7 +376,7 @@ foreach {group label} {
     split "split copies (clksplit*)"
     feed "macro feed buffers (clkbuf_*)"
     gate "clock gates (ICG*)"
-    gate_copy "clock gate copies (*_r<n>, *_m<n>)"
+    gate_copy "clock gate copies (*_r, *_m, *_s<n>)"
     leaf "leaf buffers (clkleaf*)"
     pad "leaf pads (clkpad*)"
     port "port-register buffers (portclk*)"
