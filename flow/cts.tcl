@@ -95,8 +95,18 @@ proc split_driver {inst} {
             lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
-    if {[llength $sinks] < 2} {
+    if {[llength $sinks] == 0} {
         return 0
+    }
+
+    # Move a driver of one far sink beside it
+    # The wire then hangs on the stronger driver above (R20: a unit gate copy
+    # gave 131.9 ps of slew at its one group gate).
+    if {[llength $sinks] == 1} {
+        lassign [lindex $sinks 0] iterm x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        return 1
     }
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
@@ -156,7 +166,7 @@ for {set round 1} {$round <= 10} {incr round} {
             replace_cell $cell [dict get $larger $master]
             puts "cts:   $name resized to [dict get $larger $master]"
         } elseif {[split_driver [sta::sta_to_db_inst $cell]]} {
-            puts "cts:   $name ($master) split in two"
+            puts "cts:   $name ($master) split in two or moved to its sink"
         }
     }
     estimate_parasitics -placement

@@ -1,0 +1,60 @@
+R20 Leaf level below two gate levels
+====================================
+
+Clock-tree stage on release 1.0's own placement (the RTL of release 1.0, R15's
+``3_2_stitch.odb``), run by hand with ``BUILD_DIR`` pointing at a scratch
+folder, 8 threads. After R19 the RTL went back to two gate levels, and the
+tree was built so that the second level costs one gate delay and nothing
+more: each group gate copy hangs directly on its unit gate copy, every gate
+copy drives its registers through one leaf BUFx4, and the tool builds only
+the trunk to the 83 unit gates and gates on the root clock. With 83 gate
+sinks in place of 463, the tool's trunk is three buffers deep instead of six::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 83 sinks.
+    [INFO CTS-0013]     Maximum number of buffers in the clock path: 3.
+
+Two forms were run:
+
+- B8: unit gate copies drove all their group gate copies, up to several
+  dozen clock pins of 2.27 fF each. Slow pins began at 787 ps of slew and
+  six rounds of mending left 156 ps. The run then stopped with a Tcl error
+  (STA-0341), because ``flow/cts.tcl`` was edited in the checkout while the
+  run was reading it. Later runs read from a clone of their own.
+- B9: every gate copy that drives more than eight clock loads is copied
+  again over clusters of at most eight within 30 um (65 copies), and every
+  gate that drives gates is an ICGx5.
+
+================================== ============== ============== ==============
+Figure at SS (flow estimate)       R13 (rel. 1.0) R19 B7 (one    R20 B9 (two
+                                                  level)         levels)
+================================== ============== ============== ==============
+Register mean before the balance   about 473 ps   391.6 ps       385.6 ps
+Register mean after the balance    472.7 ps       390.9 ps       390.0 ps
+Clock cells (tree, gates, leaves)  3,173 (R15)    not counted    2,293
+Lockup latches (scan order)        4              57             77
+Hold buffers, clock-tree stage     4,446          4,610          5,410
+Setup / hold after repair          +11.0 / +14.6  not read       -1.3 / +14.7 ps
+================================== ============== ============== ==============
+
+The second gate level costs no insertion here, because the shallower trunk
+gives back what the gate takes. Three faults remained:
+
+- The port step at a 10 ps aim swung between early and late and left the
+  worst port register 35.1 ps late after five rounds, since its pad moves a
+  register by about 25 ps. The aim went back to 20 ps.
+- The feed buffer of a root-clock macro stood at its tap and drove the macro's
+  clock pin at the end of up to 80 um of wire: 164.5 ps of slew at SS at
+  ``u_row_store.u_row3.u_macro/clk``. A BUFx12f now stands beside each such
+  macro behind its feed.
+- 880 hold buffers ended on scan inputs, with latches only above a 14.9 ps
+  step. The lockup bound came down to 5 ps beyond the repair margin.
+
+Hold buffers of B9 by the pins they end on (``scripts/clock_tree.tcl``): 811 at
+macro inputs, 880 on scan inputs, 508 on functional D pins, 3,211 on other
+inputs (1,775 of them at inverter inputs behind flop outputs). The macro
+leads ranged from 19.6 to 154.8 ps, and the macros that lead by less than
+50 ps take hold buffers on every input. These trees were not routed.
+
+The release run R21 builds from a clean checkout with these fixes. B10, the
+same clock-tree stage on this placement at that commit, ran beside it to
+judge the fixes before routing.
