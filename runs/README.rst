@@ -34,3 +34,10 @@ Records
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R15, which the ``record`` check of later runs compares with.
+- ``r16_tree_diagnosis.rst``: release 1.0's clock tree broken down by part,
+  power, cells and insertion
+- ``r17_one_gate_level.rst``: one gate level with the tool's own tree
+- ``r18_leaf_level.rst``: a leaf level below the gates, the trunk by the tool
+- ``r19_leaf_balance.rst``: the leaf balance, the scan order on the tree, and
+  the trial power that ended one gate level
+- ``r20_two_level_leaf_tree.rst``: the leaf level below two gate levels

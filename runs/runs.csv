@@ -18,3 +18,8 @@ R13,91b4e8b,sign-off run (cut off by a machine replacement),+14.8 (flow),,+8.0 (
 R14,5f4f80c (routing at 930a5af),GDS with the ECO stage and sign-off run (clean clone),+14.8 (signoff),0,+8.1 (signoff),0,0 router / 5 routing check / 0 judged deck,12812,62.5%
 R15,00ce123,ECO stage with fresh checks and sign-off run (SIGNOFF PASS),+14.8 (signoff),0,+8.1 (signoff),0,0 router / 0 routing check / 0 judged deck,12812,62.5%
 R15 release,00ce123,signoff --release on the R15 layout (SIGNOFF PASS),+14.8 (signoff),0,+8.1 (signoff),0,0 router / 0 routing check / 0 judged deck,12812,62.5%
+R16,80110b7,diagnosis of the R15 clock tree (no build),,,,,,,
+R17,f34a311,clock tree (one gate level; tool's tree),-5.3,-5.3,+14.9,,,,
+R18 B2,f34a311 RTL (flow of c32fd2d in progress),clock tree (leaf level; tool builds the trunk),-6.1,-6.1,+13.4,,,,
+R19 B5,f34a311 RTL (flow of c32fd2d in progress),clock tree (leaf balance; scan order on the tree),-9.4,-9.4,+13.8,,,,
+R20 B9,release 1.0 RTL (flow of 518905a in progress),clock tree (two gate levels on the leaf level),-1.3,-1.3,+14.7,,,,

@@ -13,21 +13,31 @@ SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 
 ## Status
 
-The block is **signed off** at `qpd` by the `signoff` command. Run R15,
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 00ce123,
-ended SIGNOFF PASS with every check of the command passed or not applicable.
-Of the project's own checks, the four-state, SLVT, gating and power checks
-passed, as did the scan shift simulation (8 chains, every bit right), the
-floorplan and scan check (0 failures) and the clock-tree report, so `make
-signoff` ended without error. The clone's build folder held R14's stages up to
-extraction, whose inputs are unchanged in content, so the stamps took them and
-the run redid the ECO stage and everything after it (R14 built them from an
-empty folder). Only SIGNOFF PASS from `signoff` signs the block off.
-Release 1.0 is this layout: after R15, `signoff run signoff/qpd.toml
---release` on the same build folder also ended SIGNOFF PASS (29 passed, the
-`record` check among them). The release commit is the last commit of the
-README that carries these figures. Its flow, constraints and RTL equal those
-of 00ce123, and the commits after 00ce123 change only records and documents.
+Release 1.0 (commit ebec71d) is **signed off** at `qpd` by the `signoff`
+command. Run R15, `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 00ce123, ended SIGNOFF PASS with every check of the command passed or
+not applicable, and every own check passed (four-state, SLVT, gating, power,
+scan shift on 8 chains, floorplan and scan check, clock-tree report).
+`signoff run signoff/qpd.toml --release` on the same build folder then also
+ended SIGNOFF PASS (29 passed, the `record` check among them). The flow,
+constraints and RTL of ebec71d equal those of 00ce123. Only SIGNOFF PASS from
+`signoff` signs the block off. Every figure below is release 1.0's (R15)
+unless another run is named.
+
+Release 1.1 rebuilds the clock tree for power and insertion and is not yet
+signed off. R16 diagnosed release 1.0's tree, R17 to R19 tried one gate
+level and gave it up for its idle and autofocus power, and R20 judged the
+new tree at the clock-tree stage. The release run R21, `make signoff` from a
+clean checkout of a96466c, is under way; its figures are not in this README
+yet.
+
+To rebuild a release, check out its commit and run `make signoff` with an
+empty `build/`:
+
+| Release | Commit | Run | Result |
+|---|---|---|---|
+| 1.0 | ebec71d | R15 | SIGNOFF PASS, own checks passed |
+| 1.1 | a96466c | R21 | under way |
 
 Closed: the specification, the reference model and its vectors, the RTL
 (frozen at a951992, with one reviewed change since, the pass gate of
@@ -145,7 +155,8 @@ The test command is `make -j3 ci`, which `.ci/run` runs.
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement in `build/qpd/` |
 | `make gds views` | the rest: stitching, clock tree, routing, fill, GDS, LEF, SPEF and the SS and FF timing views |
 | `make signoff` | everything above with the ECO stage, the full `signoff` run, and the project's own checks side by side |
-| `make handoff` | the hand-off folder with its manifest: GDS, LEF, netlist, SPEF, Liberty at SS and FF, an SDC for each mode |
+| `make handoff` | the hand-off folder with its manifest: GDS, LEF, netlist, SPEF, Liberty at SS and FF, an SDC for each mode and corner |
+| `make handoff-check` | each hand-off SDC against the project's constraints, slack by slack, at SS, TT and FF |
 | `make clock-tree` | the clock tree's figures and a picture of it, from the final database |
 | `make cases` | the test vectors in `tests/cases/`, from the reference model |
 
