@@ -220,6 +220,7 @@ proc spread {values style {mean_style ""}} {
 # Collect the late clock arrival at each register clock pin
 sta::worst_slack_cmd max
 set arrivals {}
+set flop_arrivals {}
 set register_levels {}
 foreach pin [sta::all_registers -clock_pins] {
     set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
@@ -231,6 +232,15 @@ foreach pin [sta::all_registers -clock_pins] {
         }
     }
     set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        foreach clock {clk cfg_clk} {
+            foreach corner {ss ff} {
+                if {[dict exists $times [list $clock $corner rise]]} {
+                    dict lappend flop_arrivals "$clock $corner" [expr {[dict get $times [list $clock $corner rise]] * 1e12}]
+                }
+            }
+        }
+    }
     if {[dict exists $sink_level $iterm] && [lindex [dict get $sink_level $iterm] 0] eq "clk"} {
         lappend register_levels [lindex [dict get $sink_level $iterm] 1]
     }
@@ -363,6 +373,17 @@ foreach clock {clk cfg_clk} {
         set times [expr {[dict exists $arrivals "$clock $corner"] ? [dict get $arrivals "$clock $corner"] : {}}]
         lassign [spread $times %.1f] count early mean late
         puts $file [format "%-8s %-6s %9d %8s %8s %8s" $clock $corner $count $early $mean $late]
+    }
+}
+puts $file ""
+puts $file "Insertion delay at the flop and latch clock pins, macros apart (ps)"
+puts $file [format "%-8s %-6s %9s %8s %8s %8s %8s" clock corner registers minimum mean maximum spread]
+foreach clock {clk cfg_clk} {
+    foreach corner {ss ff} {
+        set times [expr {[dict exists $flop_arrivals "$clock $corner"] ? [dict get $flop_arrivals "$clock $corner"] : {}}]
+        lassign [spread $times %.1f] count early mean late
+        set width [expr {$count > 0 ? [format %.1f [expr {$late - $early}]] : "-"}]
+        puts $file [format "%-8s %-6s %9d %8s %8s %8s %8s" $clock $corner $count $early $mean $late $width]
     }
 }
 puts $file ""
