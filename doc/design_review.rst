@@ -237,3 +237,45 @@ GL-5    low      Comments in the estimator and the row  Reworded: the gate opens
                  valid flop alone                       qualifies
 ======= ======== ====================================== ============================================ ==========================================
 
+Review of the tree plan
+-----------------------
+
+The tree plan in the specification's clock tree section was reviewed from the
+requirements and the specification alone, in its one-level form of R19. The
+review worked a gate's enable timing, a port register, a macro's lead and
+hold, a scan shift and the idle power through it, with delays and pin loads
+from the kit's Liberty and wire figures as estimates. It found no fault in the
+enable budget (about 590 ps to spare at SS) or in the macro-input hold at SS.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+TP-1    high     A BUFx4 leaf with 16 registers and a   The slow-pin step upsizes any leaf above      R20 B10 (worst clock-pin slew 59.2 ps
+                 30 um cluster reaches 71 ps of slew    60 ps at SS on the estimates; the leaves of   at SS after mending), release 1.1
+                 at SS by the Liberty tables            this design load less than the worst case     ``clocks``
+TP-2    high     The ungated registers come out about   The leaf balance pads them; the plan now      R19, R20 (balance rounds)
+                 90 ps early, since the tool balances   says so
+                 them to the gates' clock pins
+TP-3    medium   The 0.833 ratio from estimates to      R15's estimates used the same M5 clock model, Release 1.1 run (sign-off against the
+                 sign-off was taken from a tree whose   so the ratio carries; the release run gives   estimate)
+                 estimates may differ                   the new tree's own ratio
+TP-4    medium   A port register 11 ps early gets a     The aim went back to 20 ps, half a pad's      R20 B9 and B10, release 1.1 ``clocks``
+                 pad of about 40 ps and lands late      delay less a margin, and the step converged
+TP-5    medium   The macro lead is set against the      Macro inputs whose launching nets are early   Release 1.1 hold at FF
+                 flops' mean, not the launching         get hold buffers from the repair; the lead
+                 registers of each macro                keeps them few where it reaches 70 ps
+TP-6    medium   A shift across far-apart branches has  The chain order judges each step on the       R19 to R21 (restitch reports)
+                 OCV on its non-common path that a      timer's arrivals with the common path
+                 fixed bound misses                     credited, as the timer does
+TP-7    low      Upsizing an ICG above a late net can   Accepted: the late side holds within the      R20 B10 (late nets after four rounds)
+                 make it later at light loads           aim for all but a few dozen nets
+TP-8    low      One gate level puts about 480 gate     Measured in R19 (idle 2.69 mW of clock,       R19, and the reversal to two gate levels
+                 clock pins on the running trunk, and   autofocus 52.8%); the RTL went back to two
+                 the power table was R15's              gate levels
+TP-9    low      The port-register limit was given      Given once, against the mean of each clock    Specification
+                 twice
+TP-10   low      The line-buffer macros' gate had no    Each line-buffer macro gets a gate copy and   R20 B10
+                 copy per macro, so one feed could not  a BUFx12f beside it, with a feed of its own
+                 set four leads
+======= ======== ====================================== ============================================ ==========================================
+

@@ -441,32 +441,36 @@ stage therefore balances the leaf nets on the timer's arrivals
 (``flow/leaf_balance.tcl``). A leaf net whose registers' mean arrival lies
 more than 25 ps ahead of the mean of all ``clk`` registers gets one more
 BUFx4 between its driver and its registers, and the gate above a late one is
-upsized, for up to four rounds. The registers on the pixel, depth and
-register ports must arrive within 5% of the period (45.5 ps) of the mean at
-SS and TT, because their budgets count from that mean. After the balance, a
+upsized, for up to four rounds. The registers on the pixel and depth ports
+must arrive within 5% of the period (45.5 ps) of the mean of the ``clk``
+registers at SS and TT, and those on the register port within 5% of its
+period of the ``cfg_clk`` mean, because their budgets count from that mean.
+After the balance, a
 port register more than 20 ps from the mean gets a leaf buffer of its own,
 fed higher up its branch when late and from its own leaf net when early
 (``flow/port_skew.tcl``). A pad moves a register by about 25 ps at SS, so a
 tighter aim swings between early and late: at 10 ps the step left a register
-35 ps late after five rounds (R20). R15's worst port register drifted from
-20 ps on the estimates to 44.5 ps at sign-off, so the 35.5 ps aim of this
-release rests on the new tree's smaller drift.
+35 ps late after five rounds (R20).
 
 The macros are taken off the tree while it is built. Each macro on the root
-clock then gets a BUFx8 feed buffer beside the trunk buffer that it taps, and
-the line-buffer macros' gate gets one ahead of its clock pin. The feed drives
-the long wire to its macro itself, so that a tap high in the trunk adds one
-pin and no wire there. The tap is chosen so that the macro's clock arrives 70
-to 110 ps ahead of the flops' mean at SS, aimed at 90 ps, with distance to
-the macro weighted at 0.3 ps per um. This early clock gives the macro inputs
+clock then gets a BUFx8 feed buffer beside the trunk buffer that it taps,
+which drives the wire to a BUFx12f beside the macro's clock pin, and each
+line-buffer macro's gate copy gets a feed ahead of its clock pin. A tap high
+in the trunk thus adds one pin and no wire there, and the macro's pin sees a
+sharp edge. The tap is chosen so that the macro's clock arrives 70 to 110 ps
+ahead of the flops' mean at SS, aimed at 90 ps, with distance to the macro
+weighted at 0.3 ps per um and no feed longer than 80 um. Where no tap within
+80 um is early enough, the macro leads by less (18 to 53 ps for six of the
+eleven macro clock pins in R20), and its inputs take hold buffers. This early clock gives the macro inputs
 most of their 50 ps of hold without a delay cell on every bit, and the read
 data the same time back. The lead is larger than the hold time because the
 macros' long clock feed scales less than the flops' branches at FF.
 
-The targets at SS are a mean insertion of at most 330 ps by the sign-off
-command's measure (the point midway between early and late arrival), a
-spread of at most 70 ps over the register arrivals at the clock-tree stage,
-macros apart, and port registers within 35.5 ps of the mean at sign-off.
+The aims of release 1.1 at SS are a mean insertion of at most 330 ps by the
+sign-off command's measure (the point midway between early and late
+arrival), a spread of at most 70 ps over the register arrivals at the
+clock-tree stage, macros apart, and port registers within 35.5 ps of the
+mean at sign-off, 10 ps inside the specification's limit.
 R15's tree measured 472.7 ps late on the placement estimates and 393.6 ps by
 the sign-off command, so 330 ps corresponds to about 395 ps late on the
 estimates. Release 1.0's tree, with two gates in series and the delay chains
