@@ -55,6 +55,48 @@ inputs (1,775 of them at inverter inputs behind flop outputs). The macro
 leads ranged from 19.6 to 154.8 ps, and the macros that lead by less than
 50 ps take hold buffers on every input. These trees were not routed.
 
-The release run R21 builds from a clean checkout with these fixes. B10, the
-same clock-tree stage on this placement at that commit, ran beside it to
-judge the fixes before routing.
+B10 ran the clock-tree stage of commit a96466c, the release commit, on the
+same placement, beside the release run R21, to judge the fixes before
+routing. It also moves a driver with one far sink beside that sink, since B9
+left a unit gate copy, already the largest ICG, with 131.9 ps of slew at the
+clock pin of its one group gate. The project's clock-tree report on B10's
+clock-tree database (placement estimates)::
+
+    Insertion delay at the flop and latch clock pins, macros apart (ps)
+    clock    corner registers  minimum     mean  maximum   spread
+    clk      ss         14483    359.5    392.0    445.0     85.5
+    clk      ff         14483    201.8    220.3    251.5     49.7
+
+    Worst clock-pin slew at SS 65.3 ps at scan_lockup_2_28/CLK
+
+    Hold buffers (hold*) by the pins at the end of their chains
+    macro input pins            560       560        40.82
+    scan-in (SI) pins           725       826        52.85
+    functional D pins           433       539        31.57
+    other                      2571      1979       187.43
+
+================================== ============== ============== ==============
+Figure (flow estimate)             R13 (rel. 1.0) R20 B9         R20 B10
+================================== ============== ============== ==============
+Register mean at SS                472.7 ps       391.0 ps       392.0 ps
+Register spread at SS, macros      127.7 ps       91.6 ps        85.5 ps
+apart
+Clock cells                        3,173 (R15)    2,293          2,235
+Gate instances (gates and copies)  489 (R15)      557            557
+Lockup latches                     4              77             266
+Port registers, worst after step   19.4 ps        35.1 ps        19.5 ps
+Hold buffers, clock-tree stage     4,446          5,410          4,289
+of them on scan inputs             1,818 (R15)    880            725
+Setup / hold after repair          +11.0 / +14.6  -1.3 / +14.7   +8.0 / +14.3
+================================== ============== ============== ==============
+
+B10 meets the insertion aim on the estimates (R15's ratio of 0.833 from the
+estimates to the sign-off measure gives about 327 ps). It misses the 70 ps
+spread, the 3,000 hold buffers and the 600 on scan inputs at this stage.
+The spread comes from leaf nets that stay late after the balance, since a
+larger gate does not speed a lightly loaded one. Six of the eleven macro
+clock pins lead by 18 to 53 ps, as no tap within 80 um of them is earlier, and
+their inputs take 560 hold buffers. The release run went ahead with this
+tree, because each remaining miss is an aim of this release and not a limit
+of the specification, and the next fixes (longer feeds now that a BUFx12f
+sits at each macro, a finer balance step) need another clock-tree run.
