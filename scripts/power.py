@@ -21,7 +21,7 @@ SCOPE = "power_bench/bench/dut"
 
 UNIT = re.compile(r"(g_lane\[\d+\]\.u_lane|u_\w+?)\.")
 FLOP = re.compile(r"(ASYNC_)?(DFF|SDF)")
-CLOCK_TREE = re.compile(r"(clkbuf|clkload|delaybuf|clksplit)")
+CLOCK_TREE = re.compile(r"(clkbuf|clkload|delaybuf|clksplit|clkleaf|clkpad|clknear|portclk)")
 CLOCK_NET = re.compile(r"^clknet_(leaf_)?[\d_]+")
 ROW = re.compile(r"^\s*([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+(\S+)$")
 HEADER = re.compile(r"^\s*(Internal\s+Switching\s+Leakage\s+Total|Power\s+Power\s+Power\s+Power \(Watts\)|-+)$")
