@@ -100,3 +100,45 @@ their inputs take 560 hold buffers. The release run went ahead with this
 tree, because each remaining miss is an aim of this release and not a limit
 of the specification, and the next fixes (longer feeds now that a BUFx12f
 sits at each macro, a finer balance step) need another clock-tree run.
+
+Trial power of B10
+------------------
+
+``scripts/power.py`` on B10's clock-tree database (placement estimates, TT,
+the bench's activity, every pin annotated) gave, in mW of standard cells:
+
+=============================== ========== ========== ==========
+Standard cells, mW at TT        Workload   Idle       Autofocus
+=============================== ========== ========== ==========
+R15 (final, SPEF)               29.10      2.68       13.92
+R19 B5, one gate level (trial)  23.83      3.32       12.58
+R20 B10, two levels (trial)     23.66      2.24       11.85
+Ratio to the workload, B10      \-         9.5%       50.1%
+=============================== ========== ========== ==========
+
+The trial ends ``TRIAL FAIL``: the autofocus ratio is 50.1%, over the
+specification's 50%. The clock cells of B10, by name, from the same run:
+
+=================================== ====== ======== ====== =========
+Cells (mW at TT)                    Count  Workload Idle   Autofocus
+=================================== ====== ======== ====== =========
+Leaf buffers (clkleaf)              1,290  2.036    0.013  0.933
+Gates and gate copies (ICG)         557    1.307    0.071  0.513
+Tool's leaf level of the trunk      64     0.702    0.702  0.702
+Leaf pads (clkpad)                  219    0.533    0.094  0.371
+Trunk and macro feeds (clkbuf)      37     0.389    0.389  0.389
+BUFx12f beside the macros           7      0.143    0.143  0.143
+Splits, delay buffers, port buffers 57     0.225    0.154  0.195
+Lockup latches                      266    0.100    0.013  0.053
+Clock cells in all                  2,497  5.455    1.579  3.299
+=================================== ====== ======== ====== =========
+
+The clock cells draw 5.46 mW in the workload, about half of R15's 10.76 mW,
+and 1.58 mW in idle against 2.04 mW. The workload fell by 5.4 mW and
+autofocus by 2.1 mW, so the ratio rose from R15's 47.8%. Power that runs in
+every workload counts against the autofocus ratio, and the largest part of it
+is the tool's last trunk level: 64 buffers at 0.70 mW, which drive the gates'
+clock pins in clusters of up to four over up to 94 um of wire. Taking about
+0.5 mW of such power away would bring the ratio to 49%. B11 tried the tool's
+clustering of the gate pins at 40 um in place of 94 um (its own choice).
+
