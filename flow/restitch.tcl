@@ -433,17 +433,32 @@ dict for {index chain} $stitched {
     }
 
     # Start at the scan_in port and walk each clock domain in turn
+    # The clk tree goes last, because scan_out is timed on clk in func mode
+    # and a chain that ends on a cfg_clk flop makes a crossing there (R21).
     set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
     set walk_place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set walk_last {}
     set walk_order {}
-    dict set children {} $roots
-    walk_node {}
+    set other_roots {}
+    set clk_roots {}
+    foreach root $roots {
+        if {[dict get $flop [lindex [dict get $subtree $root] 0] domain] eq "clk"} {
+            lappend clk_roots $root
+        } else {
+            lappend other_roots $root
+        }
+    }
+    foreach root [concat $other_roots $clk_roots] {
+        walk_node $root
+    }
     if {[lsort $walk_order] ne [lsort $names]} {
         error "restitch: the walk of chain $index covers [llength $walk_order] of [llength $names] flops"
     }
     if {[dict exists $second_of [lindex $walk_order end]]} {
         error "restitch: chain $index ends on synchronizer stage [lindex $walk_order end]"
+    }
+    if {[llength $clk_roots] > 0 && [dict get $flop [lindex $walk_order end] domain] ne "clk"} {
+        error "restitch: chain $index ends on [lindex $walk_order end], off the clk domain"
     }
     dict set orders $index $walk_order
     puts "restitch: chain $index ordered, [llength $walk_order] flops"
