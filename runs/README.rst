@@ -41,3 +41,5 @@ R15, which the ``record`` check of later runs compares with.
 - ``r19_leaf_balance.rst``: the leaf balance, the scan order on the tree, and
   the trial power that ended one gate level
 - ``r20_two_level_leaf_tree.rst``: the leaf level below two gate levels
+- ``r21_signoff.rst``: the first release 1.1 run, which failed on the scan chain
+  ends and the ECO's corner spacing

@@ -23,3 +23,4 @@ R17,f34a311,clock tree (one gate level; tool's tree),-5.3,-5.3,+14.9,,,,
 R18 B2,f34a311 RTL (flow of c32fd2d in progress),clock tree (leaf level; tool builds the trunk),-6.1,-6.1,+13.4,,,,
 R19 B5,f34a311 RTL (flow of c32fd2d in progress),clock tree (leaf balance; scan order on the tree),-9.4,-9.4,+13.8,,,,
 R20 B9,release 1.0 RTL (flow of 518905a in progress),clock tree (two gate levels on the leaf level),-1.3,-1.3,+14.7,,,,
+R21,a96466c,sign-off run from a clean clone (SIGNOFF FAIL: crossings; routing and drc corner spacing from the ECO),+18.8 (signoff),0,+7.8 (signoff),0,0 router / 14 routing check / 2 judged deck,12408,61.4%
