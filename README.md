@@ -27,9 +27,14 @@ unless another run is named.
 Release 1.1 rebuilds the clock tree for power and insertion and is not yet
 signed off. R16 diagnosed release 1.0's tree, R17 to R19 tried one gate
 level and gave it up for its idle and autofocus power, and R20 judged the
-new tree at the clock-tree stage. The release run R21, `make signoff` from a
-clean checkout of a96466c, is under way; its figures are not in this README
-yet.
+new tree at the clock-tree stage. The first release run, R21 (`make signoff`
+from a clean clone of a96466c), ended SIGNOFF FAIL on three checks: two scan
+chains ended on `cfg_clk` flops, which made a crossing at `scan_out`
+(fixed in 1174399), and the ECO stage left 14 corner-spacing faults on M2
+and M3 and two M3.S.6 deck faults. Every own check of R21 passed, and its
+tree met the clock-power, idle, insertion and port-register aims (table
+below). The second release run, R22 from a clean clone of 1174399, is under
+way.
 
 To rebuild a release, check out its commit and run `make signoff` with an
 empty `build/`:
@@ -37,7 +42,21 @@ empty `build/`:
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | ebec71d | R15 | SIGNOFF PASS, own checks passed |
-| 1.1 | a96466c | R21 | under way |
+| 1.1 candidate | a96466c | R21 | SIGNOFF FAIL (crossings, routing, drc), own checks passed |
+| 1.1 candidate | 1174399 | R22 | under way |
+
+Release 1.1's aims against R21 (`make signoff`, clean clone of a96466c):
+
+| Aim of release 1.1 | R15 (1.0) | R21 |
+|---|---|---|
+| Clock-tree power in the workload, at most 8.5 mW (sign-off) | 10.58 mW | 5.08 mW |
+| Standard-cell power in idle, at most 2.2 mW (`make power`) | 2.68 mW | 2.12 mW |
+| Mean `clk` insertion at SS, at most 330 ps (sign-off) | 393.6 ps | 323.4 ps |
+| Spread of register arrivals at SS, macros apart, at most 70 ps (clock-tree stage) | 127.7 ps | 85.5 ps (missed) |
+| Hold buffers, at most 3,000, of them at most 600 on scan inputs | 4,661; 1,818 | 4,449; 747 (missed) |
+| Worst port register from the mean, at most 35.5 ps | 44.5 ps | 27.1 ps |
+| Setup at SS, hold at FF and TT, at least 0 | +14.8, +8.1, +14.6 ps | +18.8, +7.8, +14.4 ps |
+| Idle and autofocus ratios, gating, SLVT, IR drop | pass | pass (autofocus 49.8%, IR 2.16%) |
 
 Closed: the specification, the reference model and its vectors, the RTL
 (frozen at a951992, with one reviewed change since, the pass gate of
