@@ -58,6 +58,35 @@ arrivals of 210.2 to 404.0 ps at SS (mean 349.1, macros included) and a
 worst clock-pin slew of 64.9 ps at SS (the limit applies at TT, where
 sign-off found 47.6 ps).
 
+Clock tree by part
+------------------
+
+``scripts/clock_breakdown.tcl`` on R21's final database with its SPEF and the
+SAIF files of its ``make power`` run, against R16's figures for R15 (mW at TT;
+insertion late at SS, mean over the ``clk`` registers):
+
+=================================== ======= ====== ====== ====== ====== ====== ======
+Part                                R15                   R21
+----------------------------------- --------------------- ---------------------------
+\                                   Wkld    Idle   ps     Wkld   Idle   AF     ps
+=================================== ======= ====== ====== ====== ====== ====== ======
+Port (modelled driver and wire)     \-      \-     46.9   \-     \-     \-     45.1
+Trunk above the gates               0.244   0.244  117.8  0.891  0.891  0.891  179.9
+Delay chains and port pads          2.657   1.194  96.8   0.075  0.068  0.082  3.0
+Unit gates                          0.177   0.036  33.3   0.800  0.072  0.307  42.8
+Below the unit gates                2.866   0.059  56.8   0.793  0.046  0.327  8.3
+Group gates                         0.411   0.001  24.7   0.521  0.002  0.215  28.0
+Below the group gates               3.958   0.013  47.0   1.679  0.003  0.896  38.5
+Macro feeds and ungated branches    0.457   0.457  3.2    0.369  0.369  0.369  3.4
+``clk`` tree                        10.769  2.004  426.4  5.128  1.450  3.088  349.1
+=================================== ======= ====== ====== ====== ====== ====== ======
+
+In R21 the macro feeds fall in the trunk part, and the leaf pads below the
+gates that they pad. The delay chains and the two buffer levels below every
+gate are gone. The trunk is now the largest part of the insertion and, with
+the unit gates' clock pins, most of the idle clock power: 0.89 mW over 62
+buffers that reach 148 unit gate copies over the whole core.
+
 Worst paths
 -----------
 
