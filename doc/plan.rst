@@ -390,21 +390,19 @@ away. The tool builds a trunk from the pin to the unit gates, and the
 clock-tree stage builds everything below them, with no buffer between a unit
 gate and its group gates:
 
-========= ============================================ ==========================================
-Level     Cells                                        Sinks
-========= ============================================ ==========================================
-Trunk     BUFx12f root, an H-tree of BUFx8 and BUFx12f  the unit gate copies and the gates on the
-          built by the tool, three buffers deep         root clock, in clusters of up to four, and
-                                                       the ungated registers on a tree of their
-                                                       own
-Unit gate ICGx5 copies, each driving at most eight      the clock pins of its group gate copies
-          loads within 30 um                           and the leaf buffers of its own registers
-Group     ICGx3 copies (ICGx4 or ICGx5 where the        the leaf buffers of the copy's registers
-gate      balance asks), at most eight leaf buffers
-          each
-Leaf      one BUFx4 per cluster of at most 16 registers the registers, or a line-buffer macro's
-          within 30 um, at the cluster's centre         gate copy
-========= ============================================ ==========================================
+========== ============================================== ==============================================
+Level      Cells                                          Sinks
+========== ============================================== ==============================================
+Trunk      BUFx12f root, an H-tree of BUFx8 and BUFx12f   the unit gate copies and the gates on the root
+           built by the tool, three buffers deep          clock, in clusters of up to four, and the
+                                                          ungated registers on a tree of their own
+Unit gate  ICGx5 copies, each driving at most eight loads the clock pins of its group gate copies and
+           within 30 um                                   the leaf buffers of its own registers
+Group gate ICGx3 copies (ICGx4 or ICGx5 where the balance the leaf buffers of the copy's registers
+           asks), at most eight leaf buffers each
+Leaf       one BUFx4 per cluster of at most 16 registers  the registers, or a line-buffer macro's gate
+           within 30 um, at the cluster's centre          copy
+========== ============================================== ==============================================
 
 Placement first copies each gate into every tile of 22.8 x 20.2 um (the core
 in 10 columns and 8 rows) that holds at least eight of its sinks, at the

@@ -32,8 +32,6 @@ Records
 - ``r15_signoff.rst``: the ECO stage with fresh rule checks, and its sign-off
   run
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run,
-R15, which the ``record`` check of later runs compares with.
 - ``r16_tree_diagnosis.rst``: release 1.0's clock tree broken down by part,
   power, cells and insertion
 - ``r17_one_gate_level.rst``: one gate level with the tool's own tree
@@ -43,3 +41,6 @@ R15, which the ``record`` check of later runs compares with.
 - ``r20_two_level_leaf_tree.rst``: the leaf level below two gate levels
 - ``r21_signoff.rst``: the first release 1.1 run, which failed on the scan chain
   ends and the ECO's corner spacing
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run,
+R15, which the ``record`` check of later runs compares with.

@@ -1,5 +1,5 @@
 R17 One gate level with the tool's own tree
-==========================================
+===========================================
 
 ``make cts`` on the RTL with one gate level (commit f34a311), 8 threads, with
 the clock-tree stage of release 1.0 otherwise unchanged. The run asked how

@@ -1,5 +1,5 @@
 R18 Leaf level below the gates, trunk by the tool
-================================================
+=================================================
 
 The clock-tree stage of R17's placement (same database, commit f34a311 RTL),
 run by hand with ``BUILD_DIR`` pointing at a scratch folder, 8 threads. The

@@ -1,5 +1,5 @@
 R21 Release 1.1 candidate: sign-off fails on the scan chain ends and the ECO's corner spacing
-==========================================================================================
+=============================================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit a96466c with
 an empty build folder, 8 threads, from 05:45 to 08:35. The clock-tree stage
@@ -33,25 +33,24 @@ chains, the floorplan and scan check (0 failures), and the clock-tree report.
 Figures against release 1.0
 ---------------------------
 
-================================================ ================ ================
-Figure                                           R15 (release 1.0) R21
-================================================ ================ ================
-Clock-tree power in the workload (``clock_power``) 10.58 mW        5.08 mW
-Standard-cell power, workload / idle / autofocus 29.10 / 2.68 /   23.49 / 2.12 /
-(``make power``)                                 13.92 mW         11.71 mW
-Idle and autofocus ratios                        9.2%, 47.8%      9.0%, 49.8%
-Mean ``clk`` insertion at SS (``clock_latency``)   393.6 ps         323.4 ps
-Worst port register from the mean                44.5 ps          27.1 ps
-Clock skew, clock-pin slew (sign-off)            85.8 ps, 40.2 ps 86.6 ps, 47.6 ps
-Setup at SS, hold at FF and TT (func)            +14.8, +8.1,     +18.8, +7.8,
-                                                 +14.6 ps         +14.4 ps
-Static IR drop                                   1.44%            2.16%
-Total power (sign-off, macros estimated)         88.14 mW         82.68 mW
-Cells placed, clock cells                        85,725, 3,173    84,839, 2,235
-Hold buffers in the final netlist                4,661            4,449
-of them on scan inputs, at macro inputs          1,818, 63        747, 560
-Lockup latches                                   4                about 266
-================================================ ================ ================
+=============================================================== ===================== =====================
+Figure                                                          R15 (release 1.0)     R21
+=============================================================== ===================== =====================
+Clock-tree power in the workload (``clock_power``)              10.58 mW              5.08 mW
+Standard-cell power, workload, idle, autofocus (``make power``) 29.10, 2.68, 13.92 mW 23.49, 2.12, 11.71 mW
+Idle and autofocus ratios                                       9.2%, 47.8%           9.0%, 49.8%
+Mean ``clk`` insertion at SS (``clock_latency``)                393.6 ps              323.4 ps
+Worst port register from the mean                               44.5 ps               27.1 ps
+Clock skew, clock-pin slew (sign-off)                           85.8 ps, 40.2 ps      86.6 ps, 47.6 ps
+Setup at SS, hold at FF and TT (func)                           +14.8, +8.1, +14.6 ps +18.8, +7.8, +14.4 ps
+Static IR drop                                                  1.44%                 2.16%
+Total power (sign-off, macros estimated)                        88.14 mW              82.68 mW
+Cells placed, clock cells                                       85,725, 3,173         84,839, 2,235
+Hold buffers in the final netlist                               4,661                 4,449
+of them on scan inputs, at macro inputs                         1,818, 63             747, 560
+Register spread at SS, macros apart (final)                     not measured          92.8 ps
+Lockup latches                                                  4                     about 266
+=============================================================== ===================== =====================
 
 The clock-tree report on the final database with its SPEF gives ``clk``
 arrivals of 210.2 to 404.0 ps at SS (mean 349.1, macros included) and a
