@@ -31,7 +31,6 @@ Records
   sign-off run
 - ``r15_signoff.rst``: the ECO stage with fresh rule checks, and its sign-off
   run
-
 - ``r16_tree_diagnosis.rst``: release 1.0's clock tree broken down by part,
   power, cells and insertion
 - ``r17_one_gate_level.rst``: one gate level with the tool's own tree
