@@ -26,6 +26,13 @@ The sign-off command ended::
   and its last pass routed 26 nets with no check after it. This is the fault
   of R12 and R14 (review finding C-7) on a new layout.
 
+``make handoff RUN=R21`` wrote the hand-off with six constraint files, and
+``make handoff-check`` then failed on six slacks: the func-mode setup slack of
+``scan_out[2]`` and ``scan_out[3]`` at SS, TT and FF (for example 282.8 ps with
+the project's constraints against 629.6 ps with the hand-off file at SS), the
+ports behind the same two ``cfg_clk`` chain ends. Every other slack of both
+modes at the three corners agreed within 0.002 ps.
+
 Every own check passed: four-state on both netlists, SLVT 0%, gating 97.68%,
 power (idle 9.0%, autofocus 49.8% of the workload), scan shift on all 8
 chains, the floorplan and scan check (0 failures), and the clock-tree report.
