@@ -433,8 +433,10 @@ dict for {index chain} $stitched {
     }
 
     # Start at the scan_in port and walk each clock domain in turn
-    # The clk tree goes last, because scan_out is timed on clk in func mode
-    # and a chain that ends on a cfg_clk flop makes a crossing there (R21).
+    # The clk tree goes first
+    # scan_in and scan_out are both timed on clk in func mode, and a chain that
+    # starts or ends on a cfg_clk flop makes a crossing at its port (R21 ended
+    # two chains so, R22 started them so).
     set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
     set walk_place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set walk_last {}
@@ -448,17 +450,37 @@ dict for {index chain} $stitched {
             lappend other_roots $root
         }
     }
-    foreach root [concat $other_roots $clk_roots] {
+    foreach root [concat $clk_roots $other_roots] {
         walk_node $root
     }
     if {[lsort $walk_order] ne [lsort $names]} {
         error "restitch: the walk of chain $index covers [llength $walk_order] of [llength $names] flops"
     }
+
+    # Close the chain in the clk domain
+    # The last leaf group of clk flops ahead of the cfg_clk flops moves to the
+    # end, so that the cfg_clk flops sit in the middle of the chain. A group
+    # never starts on a synchronizer's second stage, which stays behind its
+    # first.
+    set cut [lsearch -exact [lmap name $walk_order {dict get $flop $name domain}] cfg_clk]
+    if {$cut > 1} {
+        set start [expr {$cut - 1}]
+        set leaf [dict get $flop [lindex $walk_order $start] leaf]
+        while {$start > 1 && [dict get $flop [lindex $walk_order [expr {$start - 1}]] leaf] eq $leaf} {
+            incr start -1
+        }
+        while {$start > 1 && [lindex $walk_order $start] in $seconds} {
+            incr start -1
+        }
+        set walk_order [concat [lrange $walk_order 0 [expr {$start - 1}]] [lrange $walk_order $cut end] \
+            [lrange $walk_order $start [expr {$cut - 1}]]]
+    }
     if {[dict exists $second_of [lindex $walk_order end]]} {
         error "restitch: chain $index ends on synchronizer stage [lindex $walk_order end]"
     }
-    if {[llength $clk_roots] > 0 && [dict get $flop [lindex $walk_order end] domain] ne "clk"} {
-        error "restitch: chain $index ends on [lindex $walk_order end], off the clk domain"
+    if {[llength $clk_roots] > 0 && ([dict get $flop [lindex $walk_order end] domain] ne "clk"
+            || [dict get $flop [lindex $walk_order 0] domain] ne "clk")} {
+        error "restitch: chain $index starts on [lindex $walk_order 0] or ends on [lindex $walk_order end], off the clk domain"
     }
     dict set orders $index $walk_order
     puts "restitch: chain $index ordered, [llength $walk_order] flops"
