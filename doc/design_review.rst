@@ -181,24 +181,24 @@ These findings came from the release 1.0 layout (R15) and its tree diagnosis
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-T-1     high     The clock tree drew 37% of the         A leaf level of one buffer below every gate,  R16 (diagnosis), R17 to R20 (trees),
-                 workload's cell power (10.58 mW), with the group gates hung straight on their unit  release 1.1 run
-                 two gates in series, two buffer levels gate, the tool building only the trunk, and
+T-1     high     The clock tree drew 37% of the         A leaf level of one buffer below every gate, R16 (diagnosis), R17 to R20 (trees), R21
+                 workload's cell power (10.58 mW), with the group gates hung straight on their unit  (5.08 mW of clock power); the release run
+                 two gates in series, two buffer levels gate, the tool building only the trunk, and  is open
                  below each, and 333 delay buffers      no delay chain in front of a gate; one gate
                                                         level was tried and reverted (R17 to R19)
-T-2     medium   The worst setup path was launched      As T-1: no delay chain is left in front of    Release 1.1 run, worst five setup paths
-                 through twelve BUFx12f delay buffers   a gate, and the ungated registers sit on a
-                 (about 210 ps)                         short tree of their own
-T-3     medium   1,818 of the 4,661 hold buffers ended  The chains are ordered again once the tree    R17 to R19 at the clock-tree stage,
-                 on scan inputs                         is built, leaf by leaf, with a lockup latch   release 1.1 run
-                                                        where a shift would need hold buffers
-T-4     medium   The worst port register lay 44.5 ps    The port registers sit on the balanced leaf   Release 1.1 run ``clocks``
+T-2     medium   The worst setup path was launched      As T-1; the ungated registers keep a tree of R21: the worst path passes seven delay
+                 through twelve BUFx12f delay buffers   their own, which the tool still pads         buffers, +18.8 ps; open
+                 (about 210 ps)
+T-3     medium   1,818 of the 4,661 hold buffers ended  The chains are ordered again once the tree   R21: 747 of 4,449 (aim 600 of 3,000); open
+                 on scan inputs                         is built, leaf by leaf, with a lockup latch
+                                                        where a shift would need two hold buffers
+T-4     medium   The worst port register lay 44.5 ps    The port registers sit on the balanced leaf  R21 ``clocks``: 27.1 ps
                  from the mean against 45.5 ps          level; the port step keeps its 20 ps aim,
                                                         since a 10 ps aim swung between early and
                                                         late (R20)
-T-5     medium   The hand-off constraints gave the port One constraint file per corner and mode in    ``make handoff-check`` on R15 and on the
-                 delays as SS figures, so an integrator the hand-off, each with the reference         release 1.1 database
-                 timing hold at FF read wrong budgets   arrivals of its own corner, and a check that
+T-5     medium   The hand-off constraints gave the port One constraint file per corner and mode in   ``make handoff-check``: R15 within 0.002
+                 delays as SS figures, so an integrator the hand-off, each with the reference        ps; R21 failed on the two ``scan_out``
+                 timing hold at FF read wrong budgets   arrivals of its own corner, and a check that ports behind its ``cfg_clk`` chain ends
                                                         each gives the project's own slacks
 ======= ======== ====================================== ============================================ ==========================================
 
@@ -250,31 +250,31 @@ enable budget (about 590 ps to spare at SS) or in the macro-input hold at SS.
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-TP-1    high     A BUFx4 leaf with 16 registers and a   The slow-pin step upsizes any leaf above      R20 B10 (worst clock-pin slew 59.2 ps
-                 30 um cluster reaches 71 ps of slew    60 ps at SS on the estimates; the leaves of   at SS after mending), release 1.1
-                 at SS by the Liberty tables            this design load less than the worst case     ``clocks``
-TP-2    high     The ungated registers come out about   The leaf balance pads them; the plan now      R19, R20 (balance rounds)
+TP-1    high     A BUFx4 leaf with 16 registers and a   The slow-pin step upsizes any leaf above 60  R20 B10 (59.2 ps after mending), R21
+                 30 um cluster reaches 71 ps of slew at ps at SS on the estimates; the leaves of     ``clocks`` (47.6 ps)
+                 SS by the Liberty tables               this design load less than the worst case
+TP-2    high     The ungated registers come out about   The leaf balance pads them; the plan now     R19, R20 (balance rounds)
                  90 ps early, since the tool balances   says so
                  them to the gates' clock pins
-TP-3    medium   The 0.833 ratio from estimates to      R15's estimates used the same M5 clock model, Release 1.1 run (sign-off against the
-                 sign-off was taken from a tree whose   so the ratio carries; the release run gives   estimate)
-                 estimates may differ                   the new tree's own ratio
-TP-4    medium   A port register 11 ps early gets a     The aim went back to 20 ps, half a pad's      R20 B9 and B10, release 1.1 ``clocks``
-                 pad of about 40 ps and lands late      delay less a margin, and the step converged
-TP-5    medium   The macro lead is set against the      Macro inputs whose launching nets are early   Release 1.1 hold at FF
-                 flops' mean, not the launching         get hold buffers from the repair; the lead
+TP-3    medium   The 0.833 ratio from estimates to      R15's estimates used the same M5 clock       R21: 392.0 ps on the estimates, 323.4 ps
+                 sign-off was taken from a tree whose   model, so the ratio carries; the release run at sign-off (0.825)
+                 estimates may differ                   gives the new tree's own ratio
+TP-4    medium   A port register 11 ps early gets a pad The aim went back to 20 ps, and the step     R20 B9 and B10, R21 ``clocks`` (27.1 ps)
+                 of about 40 ps and lands late          converged
+TP-5    medium   The macro lead is set against the      Macro inputs whose launching nets are early  R21 hold at FF (+7.8 ps), 560 hold buffers
+                 flops' mean, not the launching         get hold buffers from the repair; the lead   at macro inputs
                  registers of each macro                keeps them few where it reaches 70 ps
-TP-6    medium   A shift across far-apart branches has  The chain order judges each step on the       R19 to R21 (restitch reports)
-                 OCV on its non-common path that a      timer's arrivals with the common path
+TP-6    medium   A shift across far-apart branches has  The chain order judges each step on the      R19 to R21 (chain order reports), R21 scan
+                 OCV on its non-common path that a      timer's arrivals with the common path        shift
                  fixed bound misses                     credited, as the timer does
-TP-7    low      Upsizing an ICG above a late net can   Accepted: the late side holds within the      R20 B10 (late nets after four rounds)
-                 make it later at light loads           aim for all but a few dozen nets
-TP-8    low      One gate level puts about 480 gate     Measured in R19 (idle 2.69 mW of clock,       R19, and the reversal to two gate levels
-                 clock pins on the running trunk, and   autofocus 52.8%); the RTL went back to two
+TP-7    low      Upsizing an ICG above a late net can   Accepted: the late side holds within the aim R20 B10 (late nets after four rounds)
+                 make it later at light loads           for all but a few dozen nets
+TP-8    low      One gate level puts about 480 gate     Measured in R19 (idle 2.69 mW of clock,      R19, R21 power (idle 2.12 mW, autofocus
+                 clock pins on the running trunk, and   autofocus 52.8%); the RTL went back to two   49.8%)
                  the power table was R15's              gate levels
-TP-9    low      The port-register limit was given      Given once, against the mean of each clock    Specification
+TP-9    low      The port-register limit was given      Given once, against the mean of each clock   Specification
                  twice
-TP-10   low      The line-buffer macros' gate had no    Each line-buffer macro gets a gate copy and   R20 B10
+TP-10   low      The line-buffer macros' gate had no    Each line-buffer macro gets a gate copy and  R20 B10
                  copy per macro, so one feed could not  a BUFx12f beside it, with a feed of its own
                  set four leads
 ======= ======== ====================================== ============================================ ==========================================
