@@ -40,6 +40,8 @@ Records
 - ``r20_two_level_leaf_tree.rst``: the leaf level below two gate levels
 - ``r21_signoff.rst``: the first release 1.1 run, which failed on the scan chain
   ends and the ECO's corner spacing
+- ``r22_chain_start.rst``: the second release 1.1 run, stopped once its chains
+  were seen to start on ``cfg_clk`` flops
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R15, which the ``record`` check of later runs compares with.
