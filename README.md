@@ -33,8 +33,13 @@ chains ended on `cfg_clk` flops, which made a crossing at `scan_out`
 (fixed in 1174399), and the ECO stage left 14 corner-spacing faults on M2
 and M3 and two M3.S.6 deck faults. Every own check of R21 passed, and its
 tree met the clock-power, idle, insertion and port-register aims (table
-below). The second release run, R22 from a clean clone of 1174399, is under
-way.
+below). The second run, R22 from a clean clone of 1174399, started
+those chains on `cfg_clk` flops instead, which made the same crossing at
+`scan_in`, and was stopped in its ECO stage. Commit f24f88b starts and ends
+every chain in the `clk` domain. R23, `make signoff` at f24f88b with the
+stages up to scan stitching taken from R22's build folder by their content
+stamps, is under way. A release needs a run from an empty build folder, so
+release 1.1 stays open whatever R23 gives.
 
 To rebuild a release, check out its commit and run `make signoff` with an
 empty `build/`:
@@ -43,7 +48,8 @@ empty `build/`:
 |---|---|---|---|
 | 1.0 | ebec71d | R15 | SIGNOFF PASS, own checks passed |
 | 1.1 candidate | a96466c | R21 | SIGNOFF FAIL (crossings, routing, drc), own checks passed |
-| 1.1 candidate | 1174399 | R22 | under way |
+| 1.1 candidate | 1174399 | R22 | stopped in the ECO stage (chains start on `cfg_clk` flops) |
+| 1.1 candidate | f24f88b | R23 | under way (stages to stitching from R22) |
 
 Release 1.1's aims against R21 (`make signoff`, clean clone of a96466c):
 
