@@ -42,6 +42,8 @@ Records
   ends and the ECO's corner spacing
 - ``r22_chain_start.rst``: the second release 1.1 run, stopped once its chains
   were seen to start on ``cfg_clk`` flops
+- ``r23_chain_ends_clk.rst``: the run with every chain starting and ending in
+  the ``clk`` domain
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R15, which the ``record`` check of later runs compares with.

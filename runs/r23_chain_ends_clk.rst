@@ -1,0 +1,23 @@
+R23 Chains that start and end in the clk domain
+===============================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit f24f88b,
+8 threads, from 09:30. The build folder held R22's stages up to scan
+stitching, whose inputs are unchanged in content, so the stamps took them and
+the run began at the clock-tree stage. It is therefore not a release run,
+which needs an empty build folder.
+
+The clock-tree stage gave R21's figures (register mean 391.9 ps, 4,289 hold
+buffers, +8.0 ps of setup and +14.3 ps of hold after repair), and the chain
+order put 266 lockup latches in, two of them at the domain changes of chains
+2 and 3, which now start and end on ``clk`` flops. Global routing gave +8.3 ps
+of setup and +15.0 ps of hold, with no overflow. Detailed routing took
+2,449 s and ended with no marker. The ECO stage began at +24.1 ps of setup
+and +3.6 ps of hold, split one net of 64 sinks, added 19 cells and routed 110
+nets with no marker. Its fresh rule check then found 25 markers on those nets
+(993 over the die, the rest the false tile-edge markers), and its second pass
+routed 34 nets again and ended at +24.0 ps of setup and +7.4 ps of hold at
+FF, with 4 markers on one net left for the third pass.
+
+At the time of this record the third ECO pass, the final stage and the
+sign-off run had not ended, so the run has no sign-off result here.
