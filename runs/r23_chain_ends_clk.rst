@@ -19,5 +19,10 @@ nets with no marker. Its fresh rule check then found 25 markers on those nets
 routed 34 nets again and ended at +24.0 ps of setup and +7.4 ps of hold at
 FF, with 4 markers on one net left for the third pass.
 
-At the time of this record the third ECO pass, the final stage and the
-sign-off run had not ended, so the run has no sign-off result here.
+The third pass routed 43 nets again, and its own check found 7 markers on 5
+of them (``net2695``, ``net3140``, ``net3450``, ``net3655``, ``net3870``), which
+no further pass takes up: the stage ends after three passes. It ended at
++24.2 ps of setup and +7.5 ps of hold at FF, and the final stage began at
+11:11. As in R21, the sign-off command's routing and deck checks are likely
+to find corner-spacing faults at those nets. The sign-off run had not ended
+at the time of this record, so the run has no sign-off result here.
