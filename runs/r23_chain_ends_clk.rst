@@ -24,5 +24,13 @@ of them (``net2695``, ``net3140``, ``net3450``, ``net3655``, ``net3870``), which
 no further pass takes up: the stage ends after three passes. It ended at
 +24.2 ps of setup and +7.5 ps of hold at FF, and the final stage began at
 11:11. As in R21, the sign-off command's routing and deck checks are likely
-to find corner-spacing faults at those nets. The sign-off run had not ended
-at the time of this record, so the run has no sign-off result here.
+to find corner-spacing faults at those nets. The sign-off command then
+ended::
+
+    SIGNOFF FAIL qpd (not signed off): 26 passed; failed: routing, drc;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``crossings`` passed, so the chain fix holds, and ``slack``, ``clocks``,
+``electrical``, ``power`` and ``ir`` passed too. ``routing`` and ``drc``
+failed on corner spacing after the ECO, as in R21. The own checks were still
+running when this record was written.

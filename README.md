@@ -40,7 +40,8 @@ every chain in the `clk` domain. R23, `make signoff` at f24f88b with the
 stages up to scan stitching taken from R22's build folder by their content
 stamps, reached its final stage with +24.2 ps of setup and +7.5 ps of hold
 in the flow, but its ECO stage ended its three passes with 7 markers on 5
-nets, so its sign-off is likely to fail routing as R21's did (R23 record).
+nets, and its sign-off ended SIGNOFF FAIL on routing and drc only (26
+passed, `crossings` among them).
 A release needs a run from an empty build folder, and the ECO stage needs
 passes until its fresh check is clean, so release 1.1 stays open.
 
@@ -52,7 +53,7 @@ empty `build/`:
 | 1.0 | ebec71d | R15 | SIGNOFF PASS, own checks passed |
 | 1.1 candidate | a96466c | R21 | SIGNOFF FAIL (crossings, routing, drc), own checks passed |
 | 1.1 candidate | 1174399 | R22 | stopped in the ECO stage (chains start on `cfg_clk` flops) |
-| 1.1 candidate | f24f88b | R23 | sign-off not ended at this commit (stages to stitching from R22) |
+| 1.1 candidate | f24f88b | R23 | SIGNOFF FAIL (routing, drc: ECO corner spacing), 26 passed; stages to stitching from R22 |
 
 Release 1.1's aims against R21 (`make signoff`, clean clone of a96466c):
 
