@@ -72,7 +72,7 @@ $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/extract.hash: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,flow/extract.tcl $(SETTINGS) $<)
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.spef FORCE
-	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_pass.tcl flow/eco_check.tcl flow/eco_sites.txt $(SETTINGS) $(SDC) $(BUILD)/5_2_route.odb $<)
+	$(call stamp,flow/eco.tcl flow/eco_sites.txt $(SETTINGS) $(SDC) $(BUILD)/5_2_route.odb $<)
 $(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,flow/final.tcl $(SETTINGS) $(SDC) $<)
 
@@ -109,16 +109,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 $(BUILD)/5_2_route.spef: $(BUILD)/extract.hash
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/5_2_extract.log | { grep -E '^(extract|Error)|ERROR' || true; }
 
-# ECO on the routed database: hold and setup mending, with every untouched
-# net held as it was routed
+# ECO on the routed database: hold, slew and setup mending, then a full
+# detailed route from the kept guides
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log | { grep -E '^(eco|Error)|ERROR' || true; }
-	for pass in 2 3; do \
-	    ECO_PASS=$$pass $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(BUILD)/5_3_eco_check$$pass.log \
-	        | { grep -E '^(eco|Error)|ERROR' || true; } || exit 1; \
-	    ECO_PASS=$$pass $(OPENROAD) flow/eco_pass.tcl 2>&1 | tee $(BUILD)/5_3_eco_pass$$pass.log \
-	        | { grep -E '^(eco|Error)|ERROR' || true; } || exit 1; \
-	done
 
 $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log | { grep -E '^(final|Error)|ERROR' || true; }

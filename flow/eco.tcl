@@ -156,7 +156,10 @@ for {set round 1} {$round <= 3 && [sta::worst_slack -scene ss -max] < 0} {incr r
 # Repair hold
 # Hold repair may not cost setup. With -allow_setup_violations it put two
 # buffers on pix_valid, whose path then missed setup by 55 ps once routed.
-repair_timing -hold -hold_margin 8
+# The margin leaves room for the full route below, which changes every wire:
+# the sign-off command's closing notes give slack within 7 ps after such a
+# route on another block.
+repair_timing -hold -hold_margin 12
 
 # Legalize the new cells around the locked old ones
 set locked {}
@@ -174,73 +177,26 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Note the outlines of new and moved cells, in buckets of 5 um
-# Wires on M1 and M2 may run over a site that was free when they were routed,
-# and then short the pins of a cell placed there.
-set bucket 5000
-set footprints [dict create]
-proc note_footprint {x1 y1 x2 y2} {
-    global bucket footprints
-    set margin 100
-    set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-    for {set i [expr {[lindex $box 0] / $bucket}]} {$i <= [lindex $box 2] / $bucket} {incr i} {
-        for {set j [expr {[lindex $box 1] / $bucket}]} {$j <= [lindex $box 3] / $bucket} {incr j} {
-            dict lappend footprints $i,$j $box
-        }
-    }
-}
-proc on_footprint {x1 y1 x2 y2} {
-    global bucket footprints
-    for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
-        for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
-            if {![dict exists $footprints $i,$j]} {
-                continue
-            }
-            foreach box [dict get $footprints $i,$j] {
-                lassign $box a b c d
-                if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-# Rip up the wires of every net on a new, moved or resized instance
-set ripped {}
+# Count the new, moved and resized instances
+# Every wire is routed again below, so none is ripped up here.
+set changed_insts 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set place [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
-        continue
-    }
-    set box [$inst getBBox]
-    note_footprint [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            lappend ripped [$net getName]
-        }
+    if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+        incr changed_insts
     }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $places]}]
-puts "eco: $added cells added, [llength $ripped] nets ripped up"
+puts "eco: $added cells added, $changed_insts instances new, moved or resized"
 
-# Rip up the nets at sign-off's deck faults
+# Block sign-off's deck faults
 # The detailed router does not know the deck's corner-to-corner rules (M3.S.6
-# and the like), so it reports no marker where sign-off finds one. Every net
-# with a wire on the fault's layer within 30 nm of a place in
-# flow/eco_sites.txt is routed again, and the place gets a small blockage for
-# this route only, so that the corner pair cannot form there again. The reach
-# takes both wires of a pair and leaves the next tracks held: with 100 nm, a
-# long neighbour was routed again too (R14) and gained five corner-spacing
-# faults against held wires, which only a fresh session's check sees.
+# and the like), so it reports no marker where sign-off finds one. Each place
+# in flow/eco_sites.txt gets a small blockage for the route below only, so
+# that the corner pair cannot form there again. The nets with a wire on the
+# fault's layer within 30 nm of a place are named, to show whether the list
+# belongs to this layout.
 set units [$block getDbUnitsPerMicron]
 set sites {}
 set channel [open flow/eco_sites.txt]
@@ -287,7 +243,6 @@ if {[llength $sites] > 0} {
             }
         }
         if {$near} {
-            odb::dbWire_destroy $wire
             lappend site_nets [$net getName]
         }
     }
@@ -305,7 +260,7 @@ foreach site $sites {
         puts "eco: WARNING deck fault $place matches no wire, so the list does not belong to this layout"
     }
 }
-puts "eco: [llength $sites] deck faults, [llength $site_nets] nets ripped up there: $site_nets"
+puts "eco: [llength $sites] deck faults, [llength $site_nets] nets there: $site_nets"
 
 # Block each fault's place for this route
 set site_blockages {}
@@ -318,12 +273,48 @@ foreach site $sites {
 }
 global_route -end_incremental
 
-# Route the changed nets
-# The first pass runs here; up to two more run in sessions of their own
-# (flow/eco_pass.tcl) while the rule check names nets.
-set pass 1
-set again {}
-source [file dirname [info script]]/eco_route.tcl
+# Route every net again
+# The stage first routed only the changed nets, with every other net held as
+# fixed special wiring, and checked the result in passes of their own. The
+# router does not check corner spacing against special wiring, so each pass
+# left faults against held wires: sign-off found 14 corner-spacing faults on
+# M2 and M3 after three passes in R21 and 18 in R23, with 5 corner-to-corner
+# deck faults, all on nets that those passes had routed, while the fresh
+# checks between passes rose from 25 markers to 34 (R23). Every wire is now
+# destroyed and the detailed router routes the whole block again from the
+# guides, which global routing kept for the unchanged nets and made for the
+# changed ones, with the settings of the detailed routing stage. It then sees
+# every wire as its own and checks every rule that it knows against all of
+# them, as in that stage, whose nets sign-off's routing check has passed.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets destroyed"
+set start [clock seconds]
+detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 -or_seed 42 -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+foreach blockage $site_blockages {
+    odb::dbObstruction_destroy $blockage
+}
+global_connect
+
+# Stop on any marker left
+set markers 0
+if {[file exists $reports/5_3_eco_drc.rpt]} {
+    set channel [open $reports/5_3_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "eco: $markers routing markers after detailed route"
+write_db $build/5_3_eco.odb
+if {$markers > 0} {
+    error "eco: $markers routing markers remain, see $reports/5_3_eco_drc.rpt"
+}
 
 # Time the new wires
 # The database is written first, because the extraction drops the patches.
