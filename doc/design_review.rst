@@ -161,13 +161,14 @@ C-6     medium   41 ports reached logic unbuffered, and Every port buffered befo
                  sign-off's                             the ECO stage splits nets whose far sinks
                                                         pass 290 ps at SS on the extracted wires
                                                         (the estimates count no via resistance)
-C-7     high     The ECO stage stopped in routing with  SPEF extracted in its own session, untouched  R10, R12, R13, R14, R15
-                 940,041 markers                        nets held as special wiring during the
-                                                        route, the router's rule check over the die
-                                                        after each pass, and the nets that it names
-                                                        routed again; from R15 each further pass
-                                                        checks afresh, since the routing session
-                                                        misses corner spacing against held wires
+C-7     high     The ECO stage stopped in routing with  SPEF extracted in its own session; from      R10, R12 to R15, R24, R25
+                 940,041 markers; later its passes left R10 to R23 the changed nets were routed
+                 corner-spacing faults against held     with the rest held as special wiring and
+                 wires (R21: 14, R23: 18 and 5 deck     checked in further passes, which the
+                 faults)                                router left with corner spacing against
+                                                        held wires; from 0d6cfd2 the edits are
+                                                        followed by one detailed route of every
+                                                        net from the kept guides (R24, R25)
 C-8     high     Autofocus power at 53.1% of the        Pass gate in the pass scheduler (RTL change   R08, R12 power check
                  workload's, above the 50% limit        after freeze, reviewed as PG-1 to PG-4)
 ======= ======== ====================================== ============================================ ==========================================

@@ -44,6 +44,8 @@ Records
   were seen to start on ``cfg_clk`` flops
 - ``r23_chain_ends_clk.rst``: the run with every chain starting and ending in
   the ``clk`` domain
+- ``r24_eco_full_route.rst``: the ECO stage with one full detailed route,
+  tried on R23's layout
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R15, which the ``record`` check of later runs compares with.
