@@ -182,19 +182,19 @@ These findings came from the release 1.0 layout (R15) and its tree diagnosis
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-T-1     high     The clock tree drew 37% of the         A leaf level of one buffer below every gate, R16 (diagnosis), R17 to R20 (trees), R21
-                 workload's cell power (10.58 mW), with the group gates hung straight on their unit  (5.08 mW of clock power); the release run
-                 two gates in series, two buffer levels gate, the tool building only the trunk, and  is open
+T-1     high     The clock tree drew 37% of the         A leaf level of one buffer below every gate, R16 (diagnosis), R17 to R20 (trees), R21,
+                 workload's cell power (10.58 mW), with the group gates hung straight on their unit  R25 (release 1.1: 5.08 mW of clock power,
+                 two gates in series, two buffer levels gate, the tool building only the trunk, and  323.5 ps mean insertion)
                  below each, and 333 delay buffers      no delay chain in front of a gate; one gate
                                                         level was tried and reverted (R17 to R19)
-T-2     medium   The worst setup path was launched      As T-1; the ungated registers keep a tree of R21: the worst path passes seven delay
-                 through twelve BUFx12f delay buffers   their own, which the tool still pads         buffers, +18.8 ps; open
+T-2     medium   The worst setup path was launched      As T-1; the ungated registers keep a tree of R21, R25: the worst path passes seven
+                 through twelve BUFx12f delay buffers   their own, which the tool still pads         delay buffers, +23.2 ps; open
                  (about 210 ps)
-T-3     medium   1,818 of the 4,661 hold buffers ended  The chains are ordered again once the tree   R21: 747 of 4,449 (aim 600 of 3,000); open
-                 on scan inputs                         is built, leaf by leaf, with a lockup latch
+T-3     medium   1,818 of the 4,661 hold buffers ended  The chains are ordered again once the tree   R21: 747 of 4,449; R25: 749 of 4,522 (aim
+                 on scan inputs                         is built, leaf by leaf, with a lockup latch  600 of 3,000); open
                                                         where a shift would need two hold buffers
-T-4     medium   The worst port register lay 44.5 ps    The port registers sit on the balanced leaf  R21 ``clocks``: 27.1 ps
-                 from the mean against 45.5 ps          level; the port step keeps its 20 ps aim,
+T-4     medium   The worst port register lay 44.5 ps    The port registers sit on the balanced leaf  R21 and R25 ``clocks``: 27.1 and 27.7 ps
+                 from the mean against 45.5 ps          level; the port step keeps its 20 ps aim,    at SS
                                                         since a 10 ps aim swung between early and
                                                         late (R20)
 T-5     medium   The hand-off constraints gave the port One constraint file per corner and mode in   ``make handoff-check``: R15 within 0.002

@@ -10,9 +10,9 @@ given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
 The outline, the pins and the supply straps have been frozen since run R07,
 and their figures below come from its layout. The drop and the clock figures
-come from run R15, the layout that the README's status describes. From R12
-on, every port meets one buffer inside the block, and R13 balanced the clock
-tree again.
+come from run R25, release 1.1, the layout that the README's status describes. From R12
+on, every port meets one buffer inside the block, and release 1.1 (R25)
+rebuilt the clock tree.
 
 Hand-off views
 --------------
@@ -144,9 +144,9 @@ above it or with your own M9 straps on the same tracks. The block's static drop
 was computed with each M9 strap held at the supply over its whole length, and a
 strap fed only at its ends will drop more.
 
-The block's own static drop is 1.44% (10.1 mV) in R15, at the workload's power. The
+The block's own static drop is 2.16% (15.1 mV) in R25, at the workload's power. The
 specification's limit of 3% is shared between the levels, because their drops
-add, so your grid may drop at most 1.56% of the supply up to the block's
+add, so your grid may drop at most 0.84% of the supply up to the block's
 straps.
 
 Clocks
@@ -156,18 +156,18 @@ Clocks
 must be shorter than eight ``clk`` periods, because the error events cross into
 ``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
 mean arrival of the clock's rising edge at the block's registers, as the
-sign-off command measured it on R15 with the extracted parasitics, one corner
+sign-off command measured it on R25 with the extracted parasitics, one corner
 at a time. For the port delays, take the hand-off SDC of your corner, not this
 table.
 
 ======= ======== ======== =============== =============== ===============
 Clock   Func     Shift    Insertion at SS Insertion at TT Insertion at FF
 ======= ======== ======== =============== =============== ===============
-clk     909 ps   10 ns    393.6 ps        288.2 ps        229.4 ps
-cfg_clk 5.0 ns   10 ns    201.6 ps        146.8 ps        116.2 ps
+clk     909 ps   10 ns    323.5 ps        234.5 ps        184.4 ps
+cfg_clk 5.0 ns   10 ns    198.7 ps        143.7 ps        112.9 ps
 ======= ======== ======== =============== =============== ===============
 
-The sign-off command gives a clock skew of 85.8 ps at SS. It drives the clock
+The sign-off command gives a clock skew of 86.5 ps at SS. It drives the clock
 pins through a BUFx2 and counts from the edge at that buffer's input. The
 timing models leave the driver to you.
 
@@ -193,8 +193,8 @@ scan_in, scan_out in shift mode                clk     2.5 ns     10 ns
 ============================================== ======= ========== ===========
 
 The block keeps the rest of the period less 27 ps of setup uncertainty. The
-registers at the ports lie within 44.5 ps of the mean at SS in R15, against
-a limit of 45.5 ps (5% of the period).
+registers at the ports lie within 27.7 ps of the mean at SS and 18.7 ps at
+TT in R25, against a limit of 45.5 ps (5% of the period).
 
 Resets
 ------

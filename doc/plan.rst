@@ -334,11 +334,11 @@ Macros (estimate)                     33.89     22.00         22.06
 The autofocus window is shorter than the workload's for the same stripe, so
 the front-end units show more power in autofocus than with passes.
 
-On the release 1.1 tree (R21, the same workloads and method) the standard
-cells draw 23.49 mW in the workload, 2.12 mW in idle (9.0%) and 11.71 mW in
-autofocus (49.8%). Of that, every clock cell together (gates, trunk, leaf
-buffers and pads, by ``scripts/clock_breakdown.tcl``) draws 5.18, 1.50 and
-3.14 mW. The clock power that runs in every workload, the trunk and the unit
+On the release 1.1 tree (R25, the release run, with the same workloads and
+method) the standard cells draw 23.51 mW in the workload, 2.12 mW in idle
+(9.0%) and 11.71 mW in autofocus (49.8%). Of that, every clock cell together
+(gates, trunk, leaf buffers and pads, by ``scripts/clock_breakdown.tcl``)
+draws 5.18, 1.50 and 3.14 mW. The clock power that runs in every workload, the trunk and the unit
 gates' clock pins, weighs on the autofocus ratio, which passes by 0.2 points.
 
 Floorplan

@@ -46,6 +46,8 @@ Records
   the ``clk`` domain
 - ``r24_eco_full_route.rst``: the ECO stage with one full detailed route,
   tried on R23's layout
+- ``r25_signoff.rst``: release 1.1, signed off from a clean clone with an
+  empty build folder
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
-R15, which the ``record`` check of later runs compares with.
+R25, which the ``record`` check of later runs compares with.

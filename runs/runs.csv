@@ -27,3 +27,4 @@ R21,a96466c,sign-off run from a clean clone (SIGNOFF FAIL: crossings; routing an
 R22,1174399,ECO stage (stopped; chains started on cfg_clk flops),-54.1 (global route),-70.1,+15.0 (global route),0,0 router,,
 R23,f24f88b (stages to stitching from R22),sign-off run (SIGNOFF FAIL: routing and drc corner spacing from the ECO),+24.0 (flow),0,+7.4 (flow),0,0 router,,
 R24,0d6cfd2 (ECO stage on R23's routed database),sign-off routing drc and timing only (SIGNOFF PARTIAL: 10 passed),+23.2 (signoff),0,+11.2 (signoff),0,0 router / 0 routing check / 0 judged deck,,
+R25,0d6cfd2,release 1.1: sign-off run from a clean clone with an empty build folder (SIGNOFF PASS; --release SIGNOFF PASS),+23.2 (signoff),0,+11.2 (signoff),0,0 router / 0 routing check / 0 judged deck,12415,

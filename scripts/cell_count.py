@@ -10,7 +10,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re
 CLASSES = (
     ("port buffers", lambda master, name: re.match(r"(input|output)\d+$", name)),
     ("hold buffers", lambda master, name: name.startswith("hold")),
-    ("clock buffers", lambda master, name: re.match(r"(clkbuf|clkload|delaybuf|clksplit)", name)),
+    ("clock buffers", lambda master, name: re.match(r"(clkbuf|clkload|delaybuf|clksplit|clkleaf|clkpad|clknear|portclk)", name)),
     ("clock gates", lambda master, name: master.startswith("ICG")),
     ("flops and latches", lambda master, name: re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", master)),
     ("taps and fill", lambda master, name: re.match(r"(TAPCELL|FILLER|DECAP)", master)),
