@@ -199,8 +199,9 @@ T-4     medium   The worst port register lay 44.5 ps    The port registers sit o
                                                         late (R20)
 T-5     medium   The hand-off constraints gave the port One constraint file per corner and mode in   ``make handoff-check``: R15 within 0.002
                  delays as SS figures, so an integrator the hand-off, each with the reference        ps; R21 failed on the two ``scan_out``
-                 timing hold at FF read wrong budgets   arrivals of its own corner, and a check that ports behind its ``cfg_clk`` chain ends
-                                                        each gives the project's own slacks
+                 timing hold at FF read wrong budgets   arrivals of its own corner, and a check that ports behind its ``cfg_clk`` chain ends;
+                                                        each gives the project's own slacks          R25 within 0.001 ps at SS, TT and FF in
+                                                                                                     both modes
 ======= ======== ====================================== ============================================ ==========================================
 
 Review of the one-level gating

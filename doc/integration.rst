@@ -74,7 +74,8 @@ one set of constraints and not with the other.
 
 On the R15 hand-off, ``make handoff-check`` passed in both modes at all three
 corners. Every slack that was timed with the hand-off files lay within 0.002 ps
-of the slack with the project's constraints.
+of the slack with the project's constraints. On the R25 hand-off (release 1.1)
+it passed again, every timed slack within 0.001 ps.
 
 In shift mode the scan ports come out untimed with both sets of constraints.
 With ``scan_en`` at 1, OpenROAD disables the rising clock arc of the kit's ICG

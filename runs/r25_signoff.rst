@@ -154,9 +154,35 @@ group gate of the same unit (excerpt)::
 Hand-off
 --------
 
-``make handoff RUN=R25`` and then ``make handoff-check`` run on the
-final database after the ``--release`` run; their result follows in a later
-commit of this record.
+``make handoff RUN=R25`` wrote the hand-off from the final database after
+the ``--release`` run: GDS, abstract, netlist, SPEF, the timing models at SS
+and FF (each written in a session with its corner alone), and a constraint
+file for each mode and corner. Its manifest names the commit as
+``0d6cfd2-dirty``, because the clone's ``runs/signoff.csv`` had been
+rewritten by the run's ``--record``; no other file differed. ``make
+handoff-check`` then timed every port slack of both modes at SS, TT and FF
+with the project's constraints and with each hand-off file, and ended::
+
+    func  SS     167 ports       largest setup difference 0.000 ps (dep_data[8]), hold 0.000 ps (scan_out[2])
+    func  TT     167 ports       largest setup difference -0.001 ps (reg_rdata[13]), hold 0.000 ps (scan_out[7])
+    func  FF     167 ports       largest setup difference 0.000 ps (scan_out[7]), hold 0.000 ps (scan_out[7])
+    shift SS     167 ports       largest setup difference 0.000 ps (scan_out[7]), hold 0.000 ps (reg_rdata[5])
+    shift TT     167 ports       largest setup difference 0.001 ps (pix_valid), hold 0.000 ps (scan_out[2])
+    shift FF     167 ports       largest setup difference -0.001 ps (pix_eof), hold 0.000 ps (scan_out[7])
+    handoff-check: 672 slacks are untimed with both sets of constraints
+    handoff-check: PASS, every timed slack within 0.001 ps of the project's constraints (limit 0.5 ps)
+
+The 672 slacks untimed with both sets of constraints were not broken down
+in this run. The integration notes give one cause: in shift mode OpenROAD
+disables the rising arc of the clock gates with ``scan_en`` at 1, so the
+scan ports behind them come out untimed.
+
+CI
+--
+
+``.ci/run`` with an empty HOME and a bare environment, on a clean clone of
+5609961 (the flow of 0d6cfd2 with R24's record), passed in 18 minutes on
+CPUs 2 to 11 beside the hand-off.
 
 What was not reached
 --------------------

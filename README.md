@@ -20,7 +20,10 @@ not applicable), with every own check passed (four-state, SLVT, gating,
 power, scan shift on 8 chains, floorplan and scan check, clock-tree report),
 and `make signoff` exited 0. `signoff run signoff/qpd.toml --release` on the
 same build folder then also ended SIGNOFF PASS (29 passed, `record` among
-them). Only SIGNOFF PASS from `signoff` signs the block off. Every figure
+them). `make handoff RUN=R25` then wrote the hand-off, and `make
+handoff-check` passed on it: every timed port slack of both modes at SS, TT
+and FF within 0.001 ps of the project's constraints. Only SIGNOFF PASS from
+`signoff` signs the block off. Every figure
 below is release 1.1's (R25) unless another run is named; the commits after
 0d6cfd2 change records, documents and the cell-count report only.
 
