@@ -54,7 +54,7 @@ Cell area (sign-off)                                            12,812 um2      
 Cells in the final netlist, clock cells                         85,725, 3,173         84,926, 2,235
 Hold buffers in the final netlist                               4,661                 4,522
 of them on scan inputs, at macro inputs                         1,818, 63             749, 560
-Register spread at SS, macros apart (final database)            not measured          92.7 ps
+Register spread at SS, macros apart, tree stage and final       127.7 ps (stage only) 85.5 ps, 92.7 ps
 Lockup latches                                                  4                     266
 =============================================================== ===================== =====================
 
@@ -192,9 +192,10 @@ most 2.2 mW), mean insertion (at most 330 ps), port registers (at most
 35.5 ps) and slack are met. Two are missed after the attempts R17 to R21:
 
 - Register spread at SS, macros apart, aim 70 ps: 92.7 ps on the final
-  database. The tree stage is R21's, whose spread there was 85.5 ps; it was
-  not measured again on R25's tree stage. Leaf nets that stay late after the
-  leaf balance set it (R20).
+  database, and 85.5 ps at the clock-tree stage (``scripts/clock_tree.tcl``
+  on R25's ``4_cts.odb`` with placement estimates, run after the hand-off:
+  359.5 to 445.0 ps, mean 392.0 ps, as in R20 B10 and R21). Leaf nets that
+  stay late after the leaf balance set it (R20).
 - Hold buffers, aim 3,000 of which 600 on scan inputs: 4,522, of which 749 on
   scan inputs and 560 at macro inputs. The macros that lead the registers
   by less than 50 ps take the macro inputs' share, and unlatched shift steps

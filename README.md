@@ -58,7 +58,7 @@ Release 1.1's aims (R25 against R15):
 | Clock-tree power in the workload, at most 8.5 mW (sign-off) | 10.58 mW | 5.08 mW |
 | Standard-cell power in idle, at most 2.2 mW (`make power`) | 2.68 mW | 2.12 mW |
 | Mean `clk` insertion at SS, at most 330 ps (sign-off) | 393.6 ps | 323.5 ps |
-| Spread of register arrivals at SS, macros apart, at most 70 ps | 127.7 ps (clock-tree stage) | 92.7 ps final; 85.5 ps at the clock-tree stage of the same tree (R21) (missed) |
+| Spread of register arrivals at SS, macros apart, at most 70 ps | 127.7 ps (clock-tree stage) | 92.7 ps final; 85.5 ps at the clock-tree stage (missed) |
 | Hold buffers, at most 3,000, of them at most 600 on scan inputs | 4,661; 1,818 | 4,522; 749 (missed) |
 | Worst port register from the mean, at most 35.5 ps, SS and TT | 44.5 ps | 27.7 ps at SS, 18.7 ps at TT |
 | Setup at SS, hold at FF and TT, at least 0, both modes | +14.8, +8.1, +14.6 ps | +23.2, +11.2, +16.8 ps |
@@ -74,8 +74,8 @@ shift, four-state, SLVT, gating, power and clock-tree checks.
 
 Open aims that no check judges, each with its run:
 
-- Register spread at SS, macros apart: 92.7 ps on the final database
-  against the aim of 70 ps (R25). Leaf nets that stay late after the leaf
+- Register spread at SS, macros apart: 85.5 ps at the clock-tree stage and
+  92.7 ps on the final database against the aim of 70 ps (R25). Leaf nets that stay late after the leaf
   balance set it (R20).
 - The final netlist has 4,522 hold buffers, 749 of them on scan inputs and
   560 at macro inputs (R25), against aims of 3,000 and 600: the macros that
