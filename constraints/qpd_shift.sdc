@@ -8,8 +8,18 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold the test inputs in shift, which opens every clock gate
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Test inputs
+# The tester holds scan_mode at 1 for the whole test. The logic does not read
+# it, so the case analysis only states the tester's setting.
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en is left free. Every clock gate takes its test enable from scan_en,
+# and with SE held at 1 the timer drops the rising CLK to GCLK arc of the
+# kit's ICG cells, which leaves every gated flop and the lockup latches behind
+# the gates without a clock in this mode. Free, it keeps those arcs, so every
+# flop and lockup latch of every chain is clocked here. The tester switches
+# scan_en between shift and capture, so its paths to the SE pins of the flops
+# and gates are timed against the scan port budget below. The timer then times
+# each flop's SI path (shift) and its D path (capture at the tester's rate).
 
 # Functional data pins of the flops by clock
 set data_pins {clk {} cfg_clk {}}
@@ -41,9 +51,9 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan ports
-set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# Scan ports, the scan enable among them
+set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -67,10 +77,15 @@ set_output_delay {*}$outside -max 2250 $register_out
 set_output_delay {*}$outside -min 0 $register_out
 
 # Functional paths between the clocks
-# Every scan flop takes SI while scan_en is 1, so the D paths that cross
-# between clk and cfg_clk carry nothing in this mode. Their hold checks are
-# cut, and the chains' own crossings, from SI to SI through the lockup
-# latches, keep theirs.
+# The D paths between clk and cfg_clk are the design's crossings: each ends in
+# a two-flop synchronizer or in the configuration transfer register, and the
+# functional mode times them as asynchronous (a bound, no hold). They carry
+# data only in a capture cycle, where the tester pulses both clocks from one
+# source; a value captured across them is not relied on by a test pattern
+# (see the integration notes, scan section). Their hold checks are cut here as
+# in the functional mode, and their setup stays timed. The chains' own steps
+# between the clocks, from a lockup latch to the SI pin of the next flop, are
+# not D pins and keep their hold checks.
 set_false_path -hold -from [get_clocks clk] -to [dict get $data_pins cfg_clk]
 # The same holds in the other direction.
 set_false_path -hold -from [get_clocks cfg_clk] -to [dict get $data_pins clk]
