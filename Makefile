@@ -60,21 +60,21 @@ $(BUILD)/pdn.hash: $(BUILD)/2_1_floorplan.odb FORCE
 $(BUILD)/scan.hash: $(BUILD)/2_2_pdn.odb FORCE
 	$(call stamp,flow/scan.tcl $(SETTINGS) $<)
 $(BUILD)/place.hash: $(BUILD)/2_3_scan.odb FORCE
-	$(call stamp,flow/place.tcl flow/split_gates.tcl $(SETTINGS) $(SDC) $<)
+	$(call stamp,flow/place.tcl flow/split_gates.tcl flow/spares.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/stitch.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,flow/stitch.tcl $(SETTINGS) $<)
+	$(call stamp,flow/stitch.tcl flow/spares.tcl $(SETTINGS) $<)
 $(BUILD)/cts.hash: $(BUILD)/3_2_stitch.odb FORCE
-	$(call stamp,flow/cts.tcl flow/leaf_level.tcl flow/leaf_balance.tcl flow/port_skew.tcl flow/restitch.tcl $(SETTINGS) $(SDC) $<)
+	$(call stamp,flow/cts.tcl flow/leaf_level.tcl flow/leaf_balance.tcl flow/port_skew.tcl flow/restitch.tcl flow/spares.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/grt.hash: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,flow/route.tcl $(SETTINGS) $(SDC) $<)
+	$(call stamp,flow/route.tcl flow/spares.tcl $(SETTINGS) $(SDC) $<)
 $(BUILD)/route.hash: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,flow/detail_route.tcl $(SETTINGS) $<)
+	$(call stamp,flow/detail_route.tcl flow/spares.tcl $(SETTINGS) $<)
 $(BUILD)/extract.hash: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,flow/extract.tcl $(SETTINGS) $<)
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.spef FORCE
-	$(call stamp,flow/eco.tcl flow/eco_sites.txt $(SETTINGS) $(SDC) $(BUILD)/5_2_route.odb $<)
+	$(call stamp,flow/eco.tcl flow/eco_sites.txt flow/spares.tcl $(SETTINGS) $(SDC) $(BUILD)/5_2_route.odb $<)
 $(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,flow/final.tcl $(SETTINGS) $(SDC) $<)
+	$(call stamp,flow/final.tcl flow/spares.tcl $(SETTINGS) $(SDC) $<)
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.hash
@@ -149,6 +149,20 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
+# Scan timing of the final layout in both modes at FF and TT
+# Every register and lockup latch must be clocked and every chain step timed
+# in shift mode. The reports give each chain step's hold and setup by class.
+.PHONY: scan-timing
+SCAN_TIMING := $(foreach mode,shift func,$(foreach corner,ff tt,$(BUILD)/reports/6_scan_timing_$(mode)_$(corner).txt))
+scan-timing: $(SCAN_TIMING)
+$(BUILD)/reports/6_scan_timing_%.txt: $(BUILD)/6_final.odb scripts/scan_timing.tcl constraints/qpd_func.sdc constraints/qpd_shift.sdc
+	@mkdir -p $(dir $@)
+	DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		OUT=$@.partial THREADS=2 $(OPENROAD) scripts/scan_timing.tcl > $(BUILD)/scan_timing_$*.log 2>&1 \
+		|| { tail -5 $(BUILD)/scan_timing_$*.log; rm -f $@.partial; exit 1; }
+	@grep '^scan_timing' $(BUILD)/scan_timing_$*.log
+	mv $@.partial $@
+
 # Test vectors from the reference model (generated, committed)
 .PHONY: cases model function early ci signoff own-checks
 cases:
@@ -181,7 +195,7 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	status=0; \
 	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd $(SIGNOFF_ARGS) > build/signoff_qpd.log 2>&1 & command=$$!; \
-	$(MAKE) -k own-checks scan-shift check clock-tree || status=1; \
+	$(MAKE) -k own-checks scan-shift check clock-tree scan-timing || status=1; \
 	wait $$command || status=1; \
 	cat build/signoff_qpd.log; \
 	exit $$status

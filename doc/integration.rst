@@ -271,6 +271,34 @@ each pin from outside the edge, on M4 from the east and west and on M5 from the
 north and south. Place the block unrotated. A rotation by 90 degrees turns its
 straps and its edge pins against the kit's preferred directions.
 
+Engineering changes
+-------------------
+
+The block carries spare cells, so that a logic fault found after the base
+layers are made can be mended by new metal alone. Clusters of 19 spare cells
+stand on a grid of about 19 by 18 um over the core, and beside each bit of the
+revision lies a tie cell of the other value. ``6_final_spares.csv`` in the
+hand-off, which the manifest names, lists every spare by instance, cell, x and
+y of its lower-left corner in um from the block's origin, and orientation.
+Belinda-QPD specification, section Spare cells and metal-only changes, gives
+the clusters' contents and the procedure.
+
+The low byte of ``ID`` is the revision (0x01). Every metal-only change moves
+at least one of its bits, so you can read ``ID`` to tell which metal version a
+die carries.
+
+A metal-only change alters the block's layout on V1 to M7 only. It must keep
+the M1 pad of every V1 via inside the M1 of its cell pin, so that the M1 mask
+stays as the base layers made it. The outline, the pins, the supply straps and the place of every cell
+stay, and so does the abstract. The GDS, the netlist, the SPEF, the timing
+models and the hand-off constraints are new, and you must time the block again
+with them. The spares that a change uses leave the list, and a revision tie
+that it frees joins it.
+
+Release 1.1 (R25) has no spares and takes its revision from a constant, so it
+cannot take such a change. Release 1.2 (R28) is the first built with the
+spares. No metal-only change has been made to the block.
+
 Estimates
 ---------
 

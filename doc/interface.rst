@@ -91,7 +91,7 @@ Registers
 ======= ========= ==== =========== ==================================================
 Address Name      Kind Default     Fields
 ======= ========= ==== =========== ==================================================
-0x00    ID        RO   0x51504401  block identifier and version
+0x00    ID        RO   0x51504401  [31:8] identifier 0x515044, [7:0] revision 0x01
 0x04    WIDTH     RW   256         [8:0] quad cells per row, a multiple of 4, 16 to 256
 0x08    HEIGHT    RW   3072        [12:0] quad rows, even, 12 to 8190
 0x0C    PASSES    RW   8           [3:0] diffusion passes; 9 to 15 act as 8

@@ -271,8 +271,9 @@ complete committed set.
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, every clock gate
 passes the clock, and eight chains of equal length (within one flop) shift at
 100 MHz. A chain that passes from one clock domain to the other does so through a
-lockup latch. The reset synchronizers' asynchronous flops are the only flops
-outside the chains.
+lockup latch. The reset synchronizers' asynchronous flops and the unused spare
+flops (see Spare cells and metal-only changes) are the only flops outside the
+chains.
 
 Clock gating
 ------------
@@ -388,6 +389,327 @@ the stack of the rail beneath it. Each macro is reached by a pair of
 M5 straps just inside its side edges, joined to M8. Signals use M2 to M7, and the
 clock tree M4 to M7.
 
+Spare cells and metal-only changes
+----------------------------------
+
+A logic fault that is found after the base layers are made can be mended in
+metal alone only if the cells that the change needs are already on the die.
+The block therefore carries clusters of spare cells spread over the core, and
+it takes its revision from tie cells that a change of metal can swap.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Each cluster holds 19 LVT cells, 17 for logic and two ties, all of types that
+the design already uses:
+
+========= ===== ========== ==============================================================
+Cell      Count Width (um) Use in a change
+========= ===== ========== ==============================================================
+INVx1     4     0.162      inversion, or an AND with a NAND
+NAND2x1   2     0.324      NAND, or an AND with an inverter
+NOR2x1    2     0.324      NOR, an OR with an inverter, or an inverter with one input low
+AOI21x1   2     0.432      and-or term, a NAND with ``B`` low, or a NOR with ``A2`` high
+OAI21x1   2     0.432      or-and term, a NAND with ``A2`` low, or a NOR with ``B`` high
+XOR2x2    1     0.594      XOR, or an inverter with ``B`` on the TIEHI
+BUFx2     2     0.270      drive, or delay for hold
+SDFHx1    1     1.350      an added register
+ICGx3     1     1.080      an added clock gate
+TIEHIx1   1     0.162      a constant 1 for a change
+TIELOx1   1     0.162      holds every input of the cluster
+========= ===== ========== ==============================================================
+
+A cluster takes 7.560 um of row (2.041 um²), laid in three abutting rows of at
+most 2.7 um, and its cells step over any tap cell in their way. Three short
+rows let a cluster stand in the 10 um channels between band macros. The
+cluster's TIELOx1 drives all 35 spare inputs of the cluster, the clock, data,
+scan and enable pins of the flop and the gate included. The kit's Liberty gives
+TIELOx1 no capacitance or fanout limit and the constraints set no maximum
+fanout, so these nets break no electrical limit. The TIEHIx1 output is left
+free for a change to use, and no spare output is connected. The spare flop and
+the gate thus have no clock and no timing path.
+
+The instances are named ``spare_<column>_<row>_<cell>_<n>``, after the column
+and row of the grid point that the cluster belongs to, both counted from 0.
+``<n>`` counts each cell type within the cluster from 1, so
+``spare_03_05_NAND2x1_2`` is the second NAND2x1 of the cluster at column 3,
+row 5. The tie-low net is ``spare_<column>_<row>_low``.
+
+The placement stage creates the clusters after the tie splitting and the port
+buffers, so the tie splitting never sees them, and fixes them (FIRM) before
+global placement. Every spare except the flop and the gate is dont_touch, and
+so is each tie-low net. The flop and the gate are left free, because a
+dont_touch flop stops the tree builder. The stitcher and the clock-tree
+scripts skip every instance whose name begins with ``spare_``. The project's
+gating, scan and floorplan checks leave the spares out of their counts and
+report them apart, so the gating ratio counts the design's own flops only. No
+stage removes, resizes, moves or stitches a spare. From placement on, each
+stage checks every spare against the list that placement writes
+(``3_place_spares.csv``): the same cell, place, orientation and fixed status,
+every input on a tie-low net and no load. A stage stops on any difference.
+The power figures include the spares, which are cells of the netlist. The
+final stage writes the list of spares (``6_final_spares.csv``), which the
+hand-off carries.
+
+Cluster placement
+~~~~~~~~~~~~~~~~~
+
+The 227.772 x 161.460 um core is divided evenly into 12 columns by 9 rows
+(18.98 x 17.94 um), and a cluster stands at the centre of each. A cluster is
+kept out of the following areas, measured from the macro's edge:
+
+* every macro with a 2.5 um halo, which takes in the strip in front of the pin
+  edge where the macro pins' escapes and the router's access to them lie (the
+  flow also keeps out that strip, 2.5 um deep and 2 um past each end, which
+  lies inside the halo),
+* the corridor of the clock trunk, within 8 um in x of the mean of the
+  ``clk`` and ``cfg_clk`` pins (x = 135.900 and 135.516 um on the die) and
+  north of the core's middle, to keep fixed cells off the trunk's path from
+  the clock pins to the core's centre. In R27 it moved only the five clusters
+  of column 7 from the middle row northwards.
+
+A cluster that falls in one of them is tried at offsets of up to 10 um along
+each axis, in steps of 1 um in x and four rows in y, nearest first. Its grid
+point is dropped when none fits.
+
+The channels between the macros are closed by the core's edge and run 42 to
+47 um deep, so a cluster kept out of the whole channel would leave its far end
+more than 25 um from any spare. Clusters therefore stand inside the 18 um and
+10 um channels and the 12 um strip east of ``u_band2``, beside the halos.
+
+The spares must take 1% to 2% of the standard-cell area. R25's final netlist
+has 12,415 um² of standard cells, which allows 124 to 248 um², or 61 to 121
+clusters of 2.041 um². In the placement stage of R27, 94 clusters were placed
+and 14 of the 108 grid points dropped, and the 1,794 spare cells, the
+``spare_rev`` ties included, took 192.2 um², 1.61% of the other cells' area.
+The starting utilization of the section Floorplan and the floorplan script's
+stop above 56.5% are judged on the synthesized cells and the macros, before
+the spares exist. The spares add about 0.5 points of the core, and no limit of
+the specification judges the placed utilization.
+
+Every row position must lie within 25 um of a cluster's centre, so that a
+change finds its cells next to the logic that it mends. The placement stage
+measures the straight distance from every row position, sampled each um along
+every row, to the nearest cluster centre, and it stops above 25 um. The
+largest distance in R27 was 14.3 um, at x = 2.2 um, y = 36.5 um. This check
+guarantees one cluster, while the added wire runs in x and y, out and back,
+and a larger change needs several clusters. On the full grid every row
+position has two clusters within 25 um of wire in x and y, and four within
+28 um. Moved and dropped points lower these counts near the macros, where the
+wide buses run. A change therefore finds its own clusters in the Map step and
+is judged by timing before it is routed.
+
+Revision
+~~~~~~~~
+
+``ID[7:0]`` is the revision, and ``ID[31:8]`` the block identifier 0x515044
+(Belinda-QPD interface, Registers). The register port builds the revision from
+eight tie cells of the kit, ``u_rev_tie_0`` to ``u_rev_tie_7``: a
+TIEHIx1_ASAP7_75t_L for bit 0 and a TIELOx1_ASAP7_75t_L for bits 7 to 1, so
+``ID`` reads 0x51504401 as before. Synthesis keeps each tie as a cell, which
+gives each bit a net of its own into the read multiplexer, and the placement
+stage stops unless it finds all eight, each with its own loads. The placement
+stage sets them and their nets dont_touch before the tie splitting, so that
+they keep their loads. After global placement it puts each of them at the
+centre of its bit's loads, abuts a tie of the other value
+(``spare_rev_<bit>``, output free, dont_touch) and fixes both. The
+``spare_rev`` ties are spares like the clusters' cells: the spare list and
+every stage's spare check include them, and they count in the spare area.
+
+A revision change moves a bit's net from its tie to the neighbour, which is a
+change of metal alone. Both ties and the bit's net are dont_touch, so the
+change clears and sets it again as the Reconnect step below does for a
+cluster. The pair then stands the other way round. The free tie of that bit
+is ``u_rev_tie_<bit>``, which the change's spare list carries in place of
+``spare_rev_<bit>``, and a later change can move the bit back. The RTL patch
+of such a change swaps the cell of ``u_rev_tie_<bit>``, while the layout
+drives the bit from ``spare_rev_<bit>``. Equivalence then compares the tie
+cells by their Liberty function (constant outputs), not by instance name, and
+the change's gate-level simulation reads ``ID``.
+
+Every metal-only change moves at least one revision bit, so that ``ID`` tells
+each metal version of the die apart. Its patch changes the value that the
+testbench expects, and the ``ID`` row of Belinda-QPD interface is updated in
+the repository to give the revision of each release.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Only a release built with the spares can take a metal-only change. Release 1.1
+has none, and release 1.2 (R28) is the first built with them. In ASAP7 the
+base layers are the cells' own layers up to M1 (active, gate, contacts and the
+M1 inside each cell), and a metal-only change keeps every cell where it is. It
+rewires signals on V1 and M2 to M7, with clocks on M4 to M7 as before. The
+power grid stays as it is: the M1 and M2 rails, the via stacks, the macro
+straps on M5 and the straps on M8 and M9. M1 carries no routed wire. In R25's
+DEF all 249,364 M1 shapes of signal nets are the lower pads of V1 vias, drawn
+on the cell pins that the vias land on.
+
+The M1 mask is made with the base layers, so every V1 pad must lie inside the
+M1 of the pin that it lands on. The merged M1 mask then stays the same,
+whatever vias a change adds or removes. Sign-off's ``base_layers`` compares
+cells and their places and cannot see a pad that reaches past a pin, and M1
+cannot be listed in ``layers``, because every new pad is an M1 shape. A change
+is therefore judged by an XOR of its GDS against the release GDS on every
+layer up to and including M1 and on V7 to M9, which must show no difference.
+
+Because the router also moves wires of nets that the change does not touch,
+the clock nets among them, every mask from V1 to M7 can change. Holding some
+of these masks as well would need the held nets turned into special wiring in
+a scratch session read from the DEF, the changed nets routed there and their
+wiring spliced back. The flow has no script for that.
+
+A change runs in these steps:
+
+=========== ===================================================================
+Step        Action
+=========== ===================================================================
+Start       The release commit, rebuilt by make in a build folder of the
+            change's own, so that the release database stays as it is. Its
+            ``6_final.v`` must match the SHA-256 in the hand-off manifest, and
+            its GDS must show no difference from the hand-off GDS in an XOR
+            on every layer. The GDS is not compared by hash, because its
+            header carries the time at which it was written.
+Patch       The RTL change, and any test change, is a patch in ``eco/`` that
+            make applies to a copy. The synthesized copy is the netlist that
+            equivalence compares with.
+Map         No tool computes the patch. You map the changed logic onto
+            spares from the spare list by the rules below, and write the
+            edits as odb commands in the change's script, which lists every
+            load that it moves.
+Reconnect   After ``global_route -start_incremental``, dont_touch is cleared
+            on each used spare and on the tie-low net of each cluster used,
+            because odb refuses to connect or disconnect a pin of a
+            dont_touch instance or net (ODB-0369, ODB-0370, ODB-0372). Each
+            used spare input moves from its tie-low net to its new net, and
+            the functional loads move from their old driver to the spare.
+            Scan inputs (``SI``) stay on their driver. The change then sets
+            dont_touch again on the tie-low nets and the unused spares. No
+            cell is created, removed, resized or moved, and the fillers stay.
+Time        The changed paths are timed at SS and FF with the release's
+            extracted parasitics on the untouched nets and global-route
+            estimates on the changed ones. A negative setup or hold slack
+            stops the change before routing.
+Route       ``odb::dbWire_destroy`` on every touched net, the tie-low nets
+            included, then ``global_route -end_incremental`` and
+            ``detailed_route`` on the flow's layers. If spacing faults remain,
+            every net is routed again in detail from the kept guides, as the
+            flow's ECO stage has done since R24. This changes the parasitics
+            of every path, so it is a last resort, and full timing at every
+            corner follows it before the Write step.
+Write       The database, DEF, netlists, GDS and SPEF, the spare list without
+            the used spares and the scan chain report where a flop joined a
+            chain. The change checks its spares against the new list and
+            then writes the hand-off (``make handoff BUILD=``).
+Compare     The XOR of the change's GDS against the release GDS, on every
+            layer up to and including M1 and on V7 to M9.
+Sign-off    A configuration of its own, with the same limits, its own targets
+            and the ``[frozen]`` table below.
+=========== ===================================================================
+
+Sign-off's ``[frozen]`` table holds unchanged whatever it names. Its ``keep``
+lists the kinds, and its ``layers`` the metal, that a metal-only change must
+not touch:
+
+=========== ========================================= ==========================================
+Key         Value                                     Reason
+=========== ========================================= ==========================================
+start       the rebuilt release's ``6_final.odb``     the layout whose base layers are made
+keep        ``placement``, ``base_layers``            no cell moved, added or removed, fill too
+keep        ``clock_tree``                            the tree's cells, places and sinks
+keep        ``ports``, ``pins``, ``outline``          the abstract and the pins stay valid
+layers      ``V7``, ``M8``, ``V8``, ``M9``            the supply straps and their vias
+except      each spare flop or gate put on a clock    ``clock_tree`` counts each as a new or
+            net, and each register moved behind an    moved sink
+            added gate, by name
+=========== ========================================= ==========================================
+
+``logic`` is kept only for a change that leaves the function alone, such as a
+spare buffer that splits a net. It admits sizes, buffers, inverter pairs,
+cloned gates and swaps of like pins and nothing else, so every change of
+function fails it. The function is judged by equivalence with the synthesized
+patch instead. Sign-off's equivalence matches registers whose names differ,
+so the added register keeps its spare name in the layout and needs no pairing
+entry. The grid's shapes on M2 to M7 lie on layers that may change, and the
+grid and drop checks judge them there.
+
+The four usual kinds of change work out as follows:
+
+======================== ================================================== ==========
+Change                   Spares and nets                                    ``except``
+======================== ================================================== ==========
+Inverted control bit     an INVx1 of the cluster nearest the bit's driver,  none
+                         ahead of the root of the bit's buffer tree
+AND term on a 16-bit bus 16 NAND functions and 16 inverters from three      none
+                         clusters, six terms per cluster, the term's enable
+                         buffered through a BUFx2 in each cluster
+Flop on a leaf clock net an SDFHx1 within 30 um of the leaf's BUFx4, its    the flop
+                         ``CLK`` on the leaf net, ``SE`` on ``scan_en``,
+                         ``D`` behind a reset gate of the same cluster,
+                         ``SI`` and ``QN`` joined to a chain
+Revision change          ``spare_rev_<bit>`` for each bit that changes      none
+======================== ================================================== ==========
+
+An inverter goes beside the bit's driver, because an INVx1 cannot drive a bit
+that fans out over a unit. A gate enable must still come straight from a flop
+(see Clock gating), so its inverter goes ahead of the enable flop's ``D``, in
+the part of the cone where the reset does not yet act, and the flop must still
+reset to the value that the section Clock gating requires. A configuration
+bit is inverted after its ``clk``-side copy (``cfg_*`` in ``cfg_sync``),
+never between the transfer register and that copy, to keep logic off the
+crossing.
+
+A cluster gives six AND terms from its two NAND2x1, two AOI21x1 and two
+OAI21x1, with the four INVx1, the XOR2x2 and a NOR2x1 as inverters. Where each
+bit's complement already exists, a NOR function of the complement and one
+shared inverted enable forms the term in one stage.
+
+The added flop resets synchronously, so its leaf must be clocked during reset.
+The leaf is either ungated or behind gates whose enable flops all reset to 1,
+the unit gate included. Its clock pin lies within 30 um of the leaf's BUFx4,
+the radius of the leaf's own registers. The leaf then drives 17 registers
+against the 16 of the tree plan, so its slew at SS is timed before routing
+against the 60 ps of the section Clock tree. A leaf that carries port
+registers is avoided, or its skew is timed before routing against the limits
+of that section. An SDFHx1 has no reset pin and only an inverted output, and
+the gate ahead of ``D`` takes up both. ``D = NAND2(d, rst_n)`` gives
+``QN = d`` with a reset to 0, and ``D = NOR2(d, rst)`` gives ``QN = d`` with a
+reset to 1. Where only the other polarity of the reset runs near the leaf, a spare
+INVx1 inverts it, which adds no stage to the path of ``d``.
+
+The flop joins the chain of its own strip, beside a flop of the same leaf net,
+when that chain is one of the shorter ones, so that the chains stay within one
+flop. Otherwise it joins the nearest shorter chain, and that shift's hold at
+FF is timed before routing and mended with spare BUFx2, because the clusters
+hold no lockup latch. Joining a chain inverts that chain's output. An added
+clock gate takes its enable straight from a flop, and the registers that move
+behind it are named in ``except``.
+
+Since no cell can be added in metal, a hold miss on a changed path is mended
+with spare BUFx2 in series, and a setup miss only by a nearer choice of
+spares. The mix also limits what a change can be. Each cluster has one SDFHx1,
+so a register change of n bits needs n clusters, and a 16-bit stage needs more
+clusters than lie near any bus. An AND or an OR takes two cells and two stages
+unless the complement form applies, and no spare is faster than LVT, so a
+change on a setup-critical path may have no metal-only form.
+
+The flow does not yet provide the change itself. No metal-only change has
+been run, so its time and how far its routing spreads are not known. No
+script or make target carries out the steps above, and no sign-off
+configuration for a change exists. Nothing yet times a change before routing,
+compares its GDS with the release's by XOR, rewrites the scan chain report
+when a spare flop joins a chain, puts a freed revision tie on the spare list,
+or names the leaves near each cluster that are clocked during reset. Whether
+a rebuild from the release commit reproduces its netlist and layout has not
+been tried, and the manifest holds no hash of the release database, so until
+it has, the release's build folder must be kept with its hand-off. Whether the
+router keeps every V1 pad inside its pin has not been checked on any layout.
+On R27's placed database, OpenROAD's ``check_setup`` lists the clock pins of
+the 94 spare flops as unclocked. No layout with spares has been through
+sign-off's early check, so it is not known whether its constrained check
+accepts them, and no check has been seen to fail with a spare input left
+floating.
+
 Clock tree
 ----------
 
@@ -484,8 +806,9 @@ that matched them, is described in R09 to R13 and diagnosed in R16.
 Scan
 ----
 
-Every flop is a scan flop (SDFHx1) except the four asynchronous flops of the
-reset synchronizers. The chains are stitched after placement, eight of them,
+Every flop of the logic is a scan flop (SDFHx1) except the four asynchronous
+flops of the reset synchronizers. The spare flops are SDFHx1 too, but stay out
+of the chains until a change uses one. The chains are stitched after placement, eight of them,
 balanced within one flop. Each chain takes one of eight strips of the die with
 equal flop counts. SDFHx1 has only an inverted output, so each chain inverts
 at every flop. A chain never ends on the first flop of a synchronizer.
@@ -513,8 +836,12 @@ on it, and the placed and globally routed timing of the full design called for
 no RTL change. From then on, an RTL change needs a reason from a report, a
 review or a failing test, given in its commit message and its run record.
 
-One change has followed the freeze: the pass gate in the pass scheduler
-(see Clock gating). Its reason is the autofocus power of R05 to R07, 53.1% of
+Two changes have followed the freeze. The first is the pass gate in the pass
+scheduler (see Clock gating). Its reason is the autofocus power of R05 to R07, 53.1% of
 the workload's against the specification's 50%, and the breakdown of that power
 by unit in R08, which found the scheduler's unit clock and its pass-only
-registers running through every autofocus stripe. The outline stays frozen.
+registers running through every autofocus stripe. The second is the
+revision of ``ID`` in tie cells (see Spare cells and metal-only changes), for
+release 1.2. Synthesis folds a constant ``ID`` into the read multiplexer, so no
+step of the flow can find a net for each bit afterwards, and the bits must
+reach synthesis as cells. The outline stays frozen.

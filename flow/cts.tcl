@@ -486,10 +486,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set start [clock seconds]
 repair_timing -setup -setup_margin 10 -repair_tns 100
+time_scan_enable
 repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 puts "cts: timing repair took [expr {[clock seconds] - $start}] s"
+# Check the spares
+source [file dirname [info script]]/spares.tcl
+spare_check $build/3_place_spares.csv cts
 write_db $build/4_cts.odb
 
 # Report timing at SS for setup and at FF for hold

@@ -23,6 +23,9 @@ if {[file exists $reports/5_2_route_drc.rpt]} {
     close $channel
 }
 puts "route: $markers routing markers after detailed route"
+# Check the spares
+source [file dirname [info script]]/spares.tcl
+spare_check $build/3_place_spares.csv route
 write_db $build/5_2_route.odb
 if {$markers > 0} {
     error "route: $markers routing markers remain, see $reports/5_2_route_drc.rpt"

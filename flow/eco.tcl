@@ -159,6 +159,7 @@ for {set round 1} {$round <= 3 && [sta::worst_slack -scene ss -max] < 0} {incr r
 # The margin leaves room for the full route below, which changes every wire:
 # the sign-off command's closing notes give slack within 7 ps after such a
 # route on another block.
+time_scan_enable
 repair_timing -hold -hold_margin 12
 
 # Legalize the new cells around the locked old ones
@@ -311,6 +312,9 @@ if {[file exists $reports/5_3_eco_drc.rpt]} {
     close $channel
 }
 puts "eco: $markers routing markers after detailed route"
+# Check the spares
+source [file dirname [info script]]/spares.tcl
+spare_check $build/3_place_spares.csv eco
 write_db $build/5_3_eco.odb
 if {$markers > 0} {
     error "eco: $markers routing markers remain, see $reports/5_3_eco_drc.rpt"

@@ -23,6 +23,11 @@ check_placement -verbose
 # repair, and it is run to show that.
 check_antennas -report_file $reports/6_antennas.rpt
 
+# Check and list the spares
+source [file dirname [info script]]/spares.tcl
+spare_check $build/3_place_spares.csv final
+spare_write $build/6_final_spares.csv
+
 # Write the database, the DEF and the netlists
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

@@ -140,6 +140,7 @@ print(f"image: read {len(names)} cells and {len(nets)} nets from {layout_def}")
 left_out = re.compile(r"(FILLER|DECAP|TAPCELL)", re.IGNORECASE)
 flow_cell = re.compile(r"(clk|delaybuf|hold|input|output|tie|scan_lockup)", re.IGNORECASE)
 OTHER = "other"
+SPARE = "spare cells"
 unit = [None] * len(names)
 drawn = [True] * len(names)
 macros = []
@@ -149,6 +150,8 @@ for index, (name, master) in enumerate(zip(names, masters)):
     elif master.startswith("fake"):
         drawn[index] = False
         macros.append(index)
+    elif name.startswith("spare_"):
+        unit[index] = SPARE
     elif flow_cell.match(name) or master.upper().startswith("TIE"):
         unit[index] = OTHER
     elif re.match(r"[ug]_[^.]*\.", name):
@@ -200,10 +203,11 @@ order = [
 spare = [0x843c39, 0x6b6ecf, 0x8ca252, 0xbd9e39, 0xad494a, 0xa55194, 0x5254a3, 0x9c9ede]
 counts = collections.Counter(value for value in unit if value is not None)
 colours = {value: colour for value, colour in order if value in counts}
-for number, value in enumerate(sorted(value for value in counts if value not in colours and value != OTHER)):
+for number, value in enumerate(sorted(value for value in counts if value not in colours and value not in (OTHER, SPARE))):
     colours[value] = spare[number % len(spare)]
-legend = list(colours) + [OTHER]
+legend = list(colours) + [OTHER] + ([SPARE] if SPARE in counts else [])
 colours[OTHER] = 0xc8c8c8
+colours[SPARE] = 0x000000
 layout = pya.Layout()
 layout.dbu = 1.0 / units_per_micron
 top = layout.create_cell("qpd_top")

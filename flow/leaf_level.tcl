@@ -46,7 +46,7 @@ set gate_count 0
 set macro_copies 0
 set largest 0
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} {
         continue
     }
     set net [[$gate findITerm GCLK] getNet]
@@ -146,7 +146,7 @@ set gate_splits 0
 set lower {}
 set upper {}
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} {
         continue
     }
     set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
@@ -197,7 +197,7 @@ foreach gate [concat $lower $upper] {
 # Size every gate that drives gates to ICGx5
 set upsized 0
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} {
         continue
     }
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {

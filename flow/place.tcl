@@ -13,6 +13,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Give every constant load its own tie cell
+source [file dirname [info script]]/spares.tcl
+revision_hold
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 
@@ -26,10 +28,30 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts "place: [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
 
+# Place the spare clusters
+# Clusters on an even grid of at most 20 um, centred in the core, keep every
+# row position within 25 um of one. A cluster is moved by up to 10 um off a
+# macro with a 2.5 um halo, the 2.5 um strip in front of a macro's pin edge
+# and the clock trunk's corridor, and dropped if no place is found. The
+# channels between macros are closed by the core edge and run 42 to 47 um
+# deep, so clusters stand in them, clear of the pins.
+spare_rows
+set dropped [spare_clusters 20.0 10.0 2.5 2.5 8.0]
+lassign [spare_reach] reach reach_x reach_y
+puts [format "place: %d spare clusters, %d grid points dropped, every row position within %.1f um of one (worst at %.1f %.1f)" \
+    [llength $spare_clusters] $dropped $reach $reach_x $reach_y]
+if {$reach > 25.0} {
+    error "place: a row position lies [format %.1f $reach] um from the nearest spare cluster, over 25 um"
+}
+
 # Spread the cells with timing weights
 set start [clock seconds]
 global_placement -timing_driven -density 0.60
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Fix the revision ties at their loads
+spare_rows
+revision_place
 
 # Split the clock gates by region
 # A gate whose registers spread over the block needs a deep subtree of its own,
@@ -61,6 +83,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
+spare_write $build/3_place_spares.csv
+spare_check $build/3_place_spares.csv place
 write_db $build/3_place.odb
 write_def $build/3_place.def
 
@@ -100,3 +124,14 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "place: %d cells, %.1f um2 of cells and taps, utilization %.1f%%" \
     $cells $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+set spare_area 0.0
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr spares
+    }
+}
+puts [format "place: %d spare cells, %.1f um2, %.2f%% of the other cells' area" \
+    $spares $spare_area [expr {100.0 * $spare_area / ($cell_area - $spare_area)}]]

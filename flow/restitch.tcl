@@ -128,7 +128,7 @@ proc shift_step {launch capture corner} {
 set tree {}
 set flop {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set name [$inst getName]

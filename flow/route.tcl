@@ -41,6 +41,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # extracted wires, which was 16 ps on a scan-port path in R07.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
+time_scan_enable
 repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
@@ -59,4 +60,7 @@ foreach {scene side} {ss max ff min} {
         [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side] $scene]
 }
 write_guides $build/5_1_route.guide
+# Check the spares
+source [file dirname [info script]]/spares.tcl
+spare_check $build/3_place_spares.csv route
 write_db $build/5_1_grt.odb

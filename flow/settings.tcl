@@ -93,3 +93,16 @@ proc read_libraries {corners} {
         }
     }
 }
+
+# Time scan_en for hold in the repairing sessions
+# The shift mode leaves scan_en free, and its paths to the SE pins then need
+# hold repair like any other. The functional constraints hold it at 0, so a
+# session that repairs hold lifts that, gives scan_en the shift mode's input
+# delays and cuts its setup checks, which the functional period would misjudge.
+proc time_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max 2500 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -123,7 +123,7 @@ set split_tile_y [expr {[$core dy] / double($split_rows)}]
 set gate_heights {}
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend gates [list $inst [gate_height $inst]]
     }
 }

@@ -67,7 +67,7 @@ proc centre {inst} {
 set clock_roots {}
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set domain [clock_root [[$inst findITerm CLK] getNet]]
@@ -407,5 +407,8 @@ if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
     error "stitch: [tcl::mathop::+ {*}$lengths] flops in chains, $flop_count scan flops"
 }
 
+# Check the spares
+source [file dirname [info script]]/spares.tcl
+spare_check $build/3_place_spares.csv stitch
 write_db $build/3_2_stitch.odb
 write_def $build/3_2_stitch.def

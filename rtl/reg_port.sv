@@ -33,7 +33,7 @@ module reg_port (
     localparam logic [5:0] ADDR_STATUS = 6'd10;
     localparam logic [5:0] ADDR_ERROR = 6'd11;
 
-    localparam logic [31:0] BLOCK_ID = 32'h5150_4401;
+    localparam logic [23:0] BLOCK_ID = 24'h51_5044;
     localparam logic [8:0] WIDTH_DEFAULT = 9'd256;
     localparam logic [12:0] HEIGHT_DEFAULT = 13'd3072;
     localparam logic [3:0] PASSES_DEFAULT = 4'd8;
@@ -48,6 +48,7 @@ module reg_port (
     logic         commit_write;
     logic         error_write;
     logic [31:0]  read_data;
+    logic [7:0]   revision;
 
     logic         work_load;
     logic         work_gate_en;
@@ -74,11 +75,24 @@ module reg_port (
     assign commit_write = take_write & (index == ADDR_COMMIT);
     assign error_write = take_write & (index == ADDR_ERROR);
 
+    // Take the revision from tie cells
+    // Each bit of ID[7:0] is its own tie cell, so that a change of metal alone
+    // can move a bit to the tie of the other value that the layout places
+    // beside it.
+    TIEHIx1_ASAP7_75t_L u_rev_tie_0 (.H(revision[0]));
+    TIELOx1_ASAP7_75t_L u_rev_tie_1 (.L(revision[1]));
+    TIELOx1_ASAP7_75t_L u_rev_tie_2 (.L(revision[2]));
+    TIELOx1_ASAP7_75t_L u_rev_tie_3 (.L(revision[3]));
+    TIELOx1_ASAP7_75t_L u_rev_tie_4 (.L(revision[4]));
+    TIELOx1_ASAP7_75t_L u_rev_tie_5 (.L(revision[5]));
+    TIELOx1_ASAP7_75t_L u_rev_tie_6 (.L(revision[6]));
+    TIELOx1_ASAP7_75t_L u_rev_tie_7 (.L(revision[7]));
+
     // Select read data
     always_comb begin
         read_data = '0;
         case (index)
-            ADDR_ID:     read_data = BLOCK_ID;
+            ADDR_ID:     read_data = {BLOCK_ID, revision};
             ADDR_WIDTH:  read_data[8:0] = width;
             ADDR_HEIGHT: read_data[12:0] = height;
             ADDR_PASSES: read_data[3:0] = passes;

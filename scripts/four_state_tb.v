@@ -195,6 +195,12 @@ module four_state_tb;
         reg_req = 1'b0;
         $display("four_state: reg_ack %b reg_rdata %h after a read of ID", reg_ack, reg_rdata);
 
+        // Check the identifier and its revision ties
+        if (reg_ack !== 1'b1 || reg_rdata !== 32'h5150_4401) begin
+            $display("four_state: FAIL ID read %h with reg_ack %b, expected 51504401", reg_rdata, reg_ack);
+            cfg_failures = cfg_failures + 1;
+        end
+
         // Let the engine run idle
         repeat (RUN_CYCLES) @(negedge clk);
         $display("four_state: ran %0d clk and %0d cfg_clk edges from the reset", clk_edges, cfg_edges);
