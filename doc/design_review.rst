@@ -9,8 +9,9 @@ those of the second reading, AR-n those of the review of the redesigned field
 band (see "Field band and pass schedule" in the specification), PG-n those of
 the review of the pass gate, C-n the faults that the sign-off runs found
 in the layout, T-n the findings on the release 1.0 layout, GL-n those of the
-review of the one-level gating, and TP-n those of the review of the tree
-plan.
+review of the one-level gating, TP-n those of the review of the tree
+plan, S-n those of the reading of release 1.1, RV-n those of the review of
+the revision change and EC-n those of the review of the spare plan.
 
 A row whose cover names a run or check that has not passed yet is open, and the
 README lists it.
@@ -281,3 +282,92 @@ TP-10   low      The line-buffer macros' gate had no    Each line-buffer macro g
                  set four leads
 ======= ======== ====================================== ============================================ ==========================================
 
+
+Release 1.1 reading
+-------------------
+
+These findings came from a reading of the release 1.1 records (R25): the
+README, the R25 record with its worst paths and pictures, the constraints of
+both modes, this table and the integration notes. R26 measured the first of
+them on R25's final database before any layout change.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+S-1     high     Shift mode held scan_en at 1, and the  The shift constraints leave scan_en free     R26 (R25's database: 14,429 registers
+                 timer then drops the rising CLK to     with the scan port budget and hold only      unclocked and 14,677 of 15,038 chain steps
+                 GCLK arc of the kit's ICG cells, so    scan_mode. The repairing sessions of the     untimed before, none after), R28 (release
+                 the gated flops, their lockups and the flow time scan_en for hold, and make scan-   1.2)
+                 scan ports were untimed in shift mode  timing fails on an unclocked register or an
+                                                        untimed chain step
+S-2     medium   No spare cells, and the revision was a Spare clusters and one tie per revision bit  Specification (spare cells and metal-only
+                 constant folded into the read          with its opposite beside it, and the plan    changes), RV-n and EC-n below, R27, R28
+                 multiplexer                            and metal-only procedure in the
+                                                        specification
+S-3     medium   The release 1.1 manifest named         The release's hand-off is made from a fresh  R28 hand-off
+                 0d6cfd2-dirty, since --record rewrote  clean clone of the release commit on the
+                 runs/signoff.csv                       release run's build folder, so its files
+                                                        equal the commit's
+S-4     low      make handoff-check counted 672 slacks  The check prints the untimed slacks by class R28 hand-off check
+                 untimed in both sets without a         with a written reason, and fails on a class
+                 breakdown                              without one
+S-5     low      The autofocus ratio passed by 0.2      Judged at the clock-tree stage of R27 and on R27, R28 power
+                 points, and any layout change could    the release run, and recovered at its cause
+                 take it over                           if it moves
+======= ======== ====================================== ============================================ ==========================================
+
+
+Review of the revision change
+-----------------------------
+
+The change that takes ``ID[7:0]`` from eight tie cells was reviewed by one
+reviewer who had only the specification and the change. The reviewer read no
+other file and ran no tool.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+RV-1    medium   The RTL freeze section still named one The revision ties are entered as the second  Specification (RTL freeze)
+                 change after the freeze, and gave no   change, with the reason that no flow step
+                 reason in its form for this one        can find a net for a folded constant
+RV-2    medium   Synthesis could merge the seven        Synthesis keeps the eight ties (no pass      R27 and R28 synthesis and placement logs;
+                 TIELOx1 instances, which have no       shares unknown cells), and the placement     the stop was seen on a database without
+                 inputs, so bits 1 to 7 would share one stage stops unless it finds eight ties, each the ties
+                 net                                    with its own loaded net
+RV-3    medium   Tie splitting replaces every tie of    The placement stage sets the ties and their  R27, R28 (ties kept through placement,
+                 its cell, and the flat names carry the nets dont_touch before the tie splitting,    spare checks from placement to final)
+                 register port's prefix                 found by their full names, and every stage's
+                                                        spare check covers the spare_rev ties and
+                                                        the ties' fixed places
+RV-4    medium   Equivalence across a revision change   The specification states the RTL patch of a  Specification (spare cells and metal-only
+                 was not defined, since the layout then revision change, that equivalence compares   changes); no change has been run
+                 drives the bit from spare_rev while    the ties by their Liberty function, and that
+                 the RTL patch swaps the cell of        the change's gate-level simulation reads ID
+                 u_rev_tie
+RV-5    medium   A four-state run could pass with       The project's four-state check now fails     Four-state check, seen to fail on a
+                 ID[7:0] unknown if a tie model were    unless the ID read returns 0x51504401 with   netlist with bit 1's tie swapped (ID read
+                 missing, since a != compare does not   every bit known. The locked testbench        51504403); R28
+                 fire on X                              compares with != and stays as it is, a
+                                                        listed weakness
+RV-6    low      The revision was held twice, in        BLOCK_ID holds only the upper 24 bits        RTL
+                 BLOCK_ID[7:0] and in the ties
+RV-7    low      The LVT tie cells were not named in    Named in full; LVT is the only flavour that  Specification
+                 the specification                      the flow and the views read
+RV-8    low      No generated mutant swaps a tie, and   Not changed: the bench runs on both netlists Gatesim and four-state check in R28; the
+                 the revision bits never toggle         in gatesim and reads ID there, and the four- missing tie mutants are listed
+                                                        state check reads it on both netlists. The
+                                                        register port is judged on lines and
+                                                        branches, so the constant bits need no
+                                                        exclusion. No hand-written tie mutants were
+                                                        added
+RV-9    medium   The specification gave no register map The interface's register table gives ID's    Belinda-QPD interface (Registers),
+                 entry for ID                           fields, and the specification cites it       specification
+RV-10   low      It was unclear whether the spare_rev   Stated: they are on the spare list, in every Specification
+                 ties are spares, and which tie of a    stage's check and in the spare area, and
+                 pair is free after a change            after a change the free tie is
+                                                        u_rev_tie_<bit>
+RV-11   note     No fault in the metal-only change      None                                         Specification
+                 itself, given RV-2 and RV-3
+RV-12   note     No fault in function, other registers, None                                         Bench (R27 commit), gatesim in R28
+                 reset or unknown values of the change
+======= ======== ====================================== ============================================ ==========================================

@@ -8,6 +8,7 @@ import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 CLASSES = (
+    ("spare cells", lambda master, name: name.startswith("spare_")),
     ("port buffers", lambda master, name: re.match(r"(input|output)\d+$", name)),
     ("hold buffers", lambda master, name: name.startswith("hold")),
     ("clock buffers", lambda master, name: re.match(r"(clkbuf|clkload|delaybuf|clksplit|clkleaf|clkpad|clknear|portclk)", name)),

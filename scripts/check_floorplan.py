@@ -19,6 +19,7 @@ RAIL_LAYERS = ["M1", "M2"]
 NORTH_PORTS = r"clk|rst_n|cfg_clk|cfg_rst_n|reg_.*"
 MIRRORED = {"north": {"N", "FN"}, "south": {"FS", "S"}}
 CHAINS = 8
+SPARE_CLUSTER = re.compile(r"spare_(\d+_\d+)_")
 SYNC_FIRST = r"(^|\.)meta(\\?\[\d+\\?\])?\$"
 
 failures = []
@@ -134,6 +135,69 @@ def read_chains(path):
     return chains
 
 
+def read_spare_list(path):
+    """Return {instance: cell} from the placement stage's spare list."""
+    spares = {}
+    with open(path) as text:
+        lines = text.read().splitlines()
+    if not lines or lines[0].split(",") != ["instance", "cell", "x_um", "y_um", "orientation"]:
+        raise ValueError(f"{path}: no header line")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 5 or not fields[0].startswith("spare_"):
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+        spares[fields[0]] = fields[1]
+    return spares
+
+
+def check_spares(path, spares, nets, directions, net_of):
+    """Hold the spare cells to the placement list, their tie-low nets and unloaded outputs."""
+    if not os.path.exists(path):
+        check(False, f"spare list {path} found")
+    else:
+        try:
+            listed = read_spare_list(path)
+        except ValueError as error:
+            check(False, f"spare list readable ({error})")
+        else:
+            differ = sorted(name for name in set(listed) | set(spares) if listed.get(name) != spares.get(name))
+            check(listed and not differ,
+                  f"{len(spares)} spare cells in the layout, {len(listed)} in {os.path.basename(path)} "
+                  f"({len(differ)} differ{': ' + differ[0] if differ else ''})")
+
+    # Inputs on the cluster's tie-low net, outputs on no load
+    pins = {}
+    for (master, pin), direction in directions.items():
+        if direction in ("INPUT", "OUTPUT"):
+            pins.setdefault(master, {})[pin] = direction
+    faults = []
+    for name, master in sorted(spares.items()):
+        cluster = SPARE_CLUSTER.match(name)
+        low = f"spare_{cluster.group(1)}_low" if cluster else None
+        for pin, direction in sorted(pins.get(master, {}).items()):
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and (low is None or net != low):
+                faults.append(f"{name}/{pin} on {net or 'no net'}, not {low or 'a cluster tie-low net'}")
+            elif direction == "OUTPUT" and net is not None:
+                others = [(instance, other) for instance, other in nets.get(net, []) if (instance, other) != (name, pin)]
+                if master.startswith("TIELO") and net == low:
+                    others = [(instance, other) for instance, other in others
+                              if not instance.startswith(f"spare_{cluster.group(1)}_")
+                              or pins.get(spares.get(instance), {}).get(other) != "INPUT"]
+                if others:
+                    faults.append(f"{name}/{pin} drives {' '.join(others[0])}")
+    for low in sorted({f"spare_{match.group(1)}_low" for match in map(SPARE_CLUSTER.match, spares) if match}):
+        tie = [instance for instance, pin in nets.get(low, [])
+               if spares.get(instance, "").startswith("TIELO") and pins[spares[instance]].get(pin) == "OUTPUT"]
+        if len(tie) != 1:
+            faults.append(f"{low} driven by {len(tie)} spare tie-low cells")
+    flops = sum(master.startswith("SDFH") for master in spares.values())
+    gates = sum(master.startswith("ICG") for master in spares.values())
+    check(spares and not faults, f"{len(spares)} spare cells ({flops} scan flops, {gates} clock gates) with every input "
+                                 f"on their cluster's tie-low net and no output load "
+                                 f"({len(faults)} faults{': ' + faults[0] if faults else ''})")
+
+
 def check_chains(path, components, nets, directions, net_of):
     if not os.path.exists(path):
         check(False, f"scan chain list {path} found")
@@ -154,14 +218,17 @@ def check_chains(path, components, nets, directions, net_of):
         for kind, _, name in elements:
             if kind == "flop":
                 listed.setdefault(name, []).append(chain)
-    scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH")}
+    spares = {name for name in components if name.startswith("spare_")}
+    scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH") and name not in spares}
     twice = sorted(name for name, found in listed.items() if len(found) > 1)
     missing = sorted(scan_flops - set(listed))
-    strange = sorted(set(listed) - scan_flops)
+    strange = sorted(set(listed) - scan_flops - spares)
     check(not twice and not missing and not strange,
-          f"every SDFH flop in exactly one chain ({len(scan_flops)} flops, {len(missing)} left out, "
+          f"every SDFH flop but the spares in exactly one chain ({len(scan_flops)} flops, {len(missing)} left out, "
           f"{len(twice)} twice, {len(strange)} not SDFH flops of the layout"
           f"{': ' + (missing + twice + strange)[0] if missing or twice or strange else ''})")
+    chained = sorted(set(listed) & spares)
+    check(not chained, f"no spare flop in the chain list ({len(chained)} found{': ' + chained[0] if chained else ''})")
 
     # Driver of a net, a cell output ahead of a port
     def driver(net):
@@ -251,6 +318,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains", help="chain list (default: reports/scan_chains.txt beside the DEF)")
+    parser.add_argument("--spares", help="spare list (default: 3_place_spares.csv beside the DEF)")
     arguments = parser.parse_args()
 
     # Read the views
@@ -405,15 +473,21 @@ def main():
             net = net_of.get((instance, "A"))
         return False
 
-    flops = [(name, value[0]) for name, value in components.items() if re.match(r"(S?DFF|SDF|DFF)", value[0])]
+    # Spare cells, left out of the flop and gate counts
+    spares = {name: value[0] for name, value in components.items() if name.startswith("spare_")}
+    check_spares(arguments.spares or os.path.join(os.path.dirname(arguments.layout), "3_place_spares.csv"),
+                 spares, design["nets"], directions, net_of)
+
+    flops = [(name, value[0]) for name, value in components.items()
+             if re.match(r"(S?DFF|SDF|DFF)", value[0]) and name not in spares]
     plain = [name for name, master in flops if not master.startswith("SDFH")]
     asynchronous = [name for name, master in flops if master.startswith("DFFASRHQN")]
     check(all("release_q" in name for name in asynchronous),
           f"{len(asynchronous)} asynchronous flops, all in reset synchronizers")
     check(len(plain) == len(asynchronous),
-          f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops "
+          f"{len(flops) - len(plain)} of {len(flops)} flops, spares apart, are scan flops "
           f"({len(plain) - len(asynchronous)} others left{': ' + next(iter(set(plain) - set(asynchronous)), '') if len(plain) > len(asynchronous) else ''})")
-    gates = [name for name, value in components.items() if value[0].startswith("ICG")]
+    gates = [name for name, value in components.items() if value[0].startswith("ICG") and name not in spares]
     loose = [name for name, master in flops if master.startswith("SDFH")
              and not reaches_scan_enable(net_of.get((name, "SE")))]
     loose += [name for name in gates if not reaches_scan_enable(net_of.get((name, "SE")))]

@@ -12,6 +12,7 @@ FLOP = re.compile(r"(ASYNC_)?(DFF|SDF)")
 MINIMUM = 0.90
 REPEATER = re.compile(r"(BUF|INV|HB|CKINV)")
 GATE = re.compile(r"ICGx\w*_ASAP7_75t_\w+")
+SPARE_CLUSTER = re.compile(r"spare_(\d+_\d+)_")
 
 
 def prefix(name):
@@ -50,7 +51,26 @@ def main():
         print(f"gating: ERROR no LEF pin data for {', '.join(sorted(unknown)[:5])}")
         return 2
 
-    flops = sorted(name for name, (master, _) in design.instances.items() if FLOP.match(master))
+    # Leave out the spare flops and gates, once their clock pins are seen tied low
+    spares = sorted(name for name, (master, _) in design.instances.items()
+                    if name.startswith("spare_") and (FLOP.match(master) or GATE.fullmatch(master)))
+    clocked = []
+    for name in spares:
+        cluster = SPARE_CLUSTER.match(name)
+        net = design.instances[name][1].get("CLK")
+        tie = drivers.get(net, ("port", None))[0]
+        if not cluster or net != f"spare_{cluster.group(1)}_low" or tie == "port" \
+                or not design.instances[tie][0].startswith("TIELO"):
+            clocked.append(f"{name} clock from {net or 'no net'}")
+    spare_flops = sum(1 for name in spares if FLOP.match(design.instances[name][0]))
+    print(f"gating: {spare_flops} spare flip-flops and {len(spares) - spare_flops} spare clock gates left out, "
+          f"{len(spares) - len(clocked)} of them with the clock pin on their cluster's tie-low net")
+    if clocked:
+        print(f"gating: FAIL {len(clocked)} spare cells are clocked: {', '.join(clocked[:5])}")
+        return 1
+
+    flops = sorted(name for name, (master, _) in design.instances.items()
+                   if FLOP.match(master) and not name.startswith("spare_"))
     if not flops:
         print("gating: ERROR no flip-flops found")
         return 2
@@ -92,14 +112,14 @@ def main():
     count = sum(len(names) for names in ungated.values())
     share = 1 - count / len(flops)
     latches = sum(1 for master, _ in design.instances.values() if re.match(r"D[HL]Lx", master))
-    print(f"gating: {len(flops) - count} of {len(flops)} flip-flops behind {len(gates)} clock gates, "
+    print(f"gating: {len(flops) - count} of {len(flops)} flip-flops, spares left out, behind {len(gates)} clock gates, "
           f"up to {deepest} repeaters deep ({latches} latches not counted)")
     if ungated:
         print("gating: ungated flip-flops by module prefix")
         for (module, root), names in sorted(ungated.items(), key=lambda item: -len(item[1])):
             print(f"  {len(names):6d}  {module:24s} clock from {root}  (e.g. {names[0]})")
     verdict = share >= MINIMUM
-    print(f"gating: {'PASS' if verdict else 'FAIL'} {100 * share:.2f}% of flip-flops gated "
+    print(f"gating: {'PASS' if verdict else 'FAIL'} {100 * share:.2f}% of the design's flip-flops gated, spares left out "
           f"(at least {100 * MINIMUM:.0f}%)")
     return 0 if verdict else 1
 

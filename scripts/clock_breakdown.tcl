@@ -40,13 +40,26 @@ read_sdc $root/constraints/qpd_func.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner ss $::env(SPEF)
 read_spef -corner tt $::env(SPEF)
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 1000} {
-    fail "parasitics of $::env(SPEF) not annotated: $annotation"
-}
-puts "clock_breakdown: read $::env(DB) and $::env(SPEF), $unannotated unannotated drivers"
-
 set block [ord::get_db_block]
+
+# Check the annotation, spare outputs on no net apart
+# Every unconnected spare output counts as an unannotated driver.
+set open_outputs 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+            incr open_outputs
+        }
+    }
+}
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated - $open_outputs > 1000} {
+    fail "parasitics of $::env(SPEF) not annotated ($open_outputs spare outputs on no net): $annotation"
+}
+puts "clock_breakdown: read $::env(DB) and $::env(SPEF), $unannotated unannotated drivers, $open_outputs of them spare outputs on no net"
 
 proc output_pin {inst} {
     foreach iterm [$inst getITerms] {
@@ -95,6 +108,9 @@ foreach clock {clk cfg_clk} {
         foreach iterm [input_loads $net] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            if {[string match spare_* [$inst getName]]} {
+                fail "spare [$inst getName]/[[$iterm getMTerm] getName] is on the $clock tree"
+            }
             set output ""
             if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set output [output_pin $inst]
@@ -115,6 +131,15 @@ foreach clock {clk cfg_clk} {
     }
 }
 puts "clock_breakdown: [dict size $cells] cells on the clk and cfg_clk trees"
+
+# Spare clock gates, which no tree reaches
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [is_gate $inst]} {
+        lappend spare_gates $inst
+    }
+}
+puts "clock_breakdown: [llength $spare_gates] spare clock gates, on no tree"
 
 # Whether a cell's subtree, down to the next clock gate, holds a gate, a macro
 # feed or a macro pin
@@ -222,9 +247,12 @@ dict for {inst part} $part_of {
 }
 close $list_file
 
-# Clock cells by name or master that no tree reaches
+# Clock cells by name or master that no tree reaches, spares apart
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        continue
+    }
     if {([regexp {^(clkbuf|clkload|delaybuf|clksplit|portclk)} $name] || [is_gate $inst]) \
         && ![dict exists $part_of $inst]} {
         fail "$name ([[$inst getMaster] getName]) is on no clock tree and falls in no part"
@@ -337,7 +365,7 @@ puts "clock_breakdown: arrivals at $register_count clk register pins"
 # Power of each clock cell at TT for each activity
 set power {}
 set timing_name {}
-dict for {inst info} $cells {
+foreach inst [concat [dict keys $cells] $spare_gates] {
     dict set timing_name $inst [get_full_name [sta::find_instance [$inst getName]]]
 }
 set design {}
@@ -356,7 +384,7 @@ foreach {label path} $activities {
         dict set design $label $row [list $internal $switching $leakage $total]
     }
     set file [file join [file dirname $report_path] clock_breakdown_$label.instances]
-    report_power -instances [lmap inst [dict keys $cells] {sta::find_instance [$inst getName]}] -scene tt -digits 9 > $file
+    report_power -instances [lmap inst [dict keys $timing_name] {sta::find_instance [$inst getName]}] -scene tt -digits 9 > $file
     set seen 0
     set stream [open $file]
     while {[gets $stream line] >= 0} {
@@ -371,8 +399,8 @@ foreach {label path} $activities {
             fail "$label: $name is missing from the instance report $file"
         }
     }
-    if {$seen != [dict size $cells]} {
-        fail "$label: $seen of [dict size $cells] clock cells in the instance report $file"
+    if {$seen != [dict size $timing_name]} {
+        fail "$label: $seen of [dict size $timing_name] clock cells and spare gates in the instance report $file"
     }
     puts "clock_breakdown: $label read from $path, $annotated pins annotated"
 }
@@ -429,6 +457,15 @@ foreach {key label} {clock "clk tree" all "clk and cfg_clk trees"} {
     }
     puts $out $line
 }
+set line [format "%-38s %6d" "spare clock gates, on no tree" [llength $spare_gates]]
+foreach activity [dict keys $activities] {
+    set values {0.0 0.0 0.0}
+    foreach inst $spare_gates {
+        set values [lmap a $values b [dict get $power $activity [dict get $timing_name $inst]] {expr {$a + $b}}]
+    }
+    append line [format " %9.3f %9.3f %9.3f %9.3f" {*}[lmap v [concat $values [tcl::mathop::+ {*}$values]] {expr {$v * 1e3}}]]
+}
+puts $out $line
 foreach activity [dict keys $activities] {
     foreach row {Clock Total} {
         puts $out [format "report_power %s row %-5s %s: %.3f mW" $activity $row "(int sw leak total)" \

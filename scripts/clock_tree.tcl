@@ -128,6 +128,7 @@ proc driver_group {inst sinks} {
 # Buffers, inverters and clock gates are drivers of the tree. Every other
 # input pin on a tree net is a sink and ends the walk.
 set dump {}
+set spares_reached {}
 set on_tree {}
 set sink_level {}
 set group_count {tree 0 delay 0 split 0 feed 0 gate 0 gate_copy 0 leaf 0 pad 0 port 0 other 0}
@@ -151,6 +152,9 @@ foreach clock {clk cfg_clk} {
             lappend sinks $iterm
             lappend places {*}[sink_location $iterm]
             set sink [$iterm getInst]
+            if {[string match spare_* [$sink getName]]} {
+                lappend spares_reached "[$sink getName]/[[$iterm getMTerm] getName] on $clock"
+            }
             set master [[$sink getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             set output ""
@@ -178,10 +182,30 @@ foreach clock {clk cfg_clk} {
     }
     puts "clock_tree: walked the $clock tree"
 }
+if {[llength $spares_reached] > 0} {
+    puts stderr "clock_tree: [llength $spares_reached] spare pins on a clock tree: [join [lrange $spares_reached 0 4] {, }]"
+    exit 1
+}
 
-# Count clock cells by name that no tree reaches
+# Count the spare gates and flops, which have no clock
+set spare_count {gate 0 flop 0}
+set spare_area {gate 0.0 flop 0.0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match spare_* [$inst getName]] || ![regexp {^(ICG|SDF|DFF)} [$master getName] -> kind]} {
+        continue
+    }
+    set kind [expr {$kind eq "ICG" ? "gate" : "flop"}]
+    dict incr spare_count $kind
+    dict set spare_area $kind [expr {[dict get $spare_area $kind] + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Count clock cells by name that no tree reaches, spares apart
 set stray 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[regexp {^(clkbuf|clknear|delaybuf|clksplit|clkleaf|clkpad|portclk)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
         if {![dict exists $on_tree $inst]} {
             incr stray
@@ -217,12 +241,18 @@ proc spread {values style {mean_style ""}} {
         [format $style [lindex $values end]]]
 }
 
-# Collect the late clock arrival at each register clock pin
+# Collect the late clock arrival at each register clock pin, spares apart
 sta::worst_slack_cmd max
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} {
+        lappend register_pins $pin
+    }
+}
 set arrivals {}
 set flop_arrivals {}
 set register_levels {}
-foreach pin [sta::all_registers -clock_pins] {
+foreach pin $register_pins {
     set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
     foreach clock {clk cfg_clk} {
         foreach corner {ss ff} {
@@ -251,7 +281,7 @@ foreach key {"clk ss" "clk ff"} {
         exit 1
     }
 }
-puts "clock_tree: arrivals at [llength [sta::all_registers -clock_pins]] register clock pins"
+puts "clock_tree: arrivals at [llength $register_pins] register clock pins, spares apart"
 
 # Levels above the macro clock pins on clk
 set macro_levels {}
@@ -262,8 +292,12 @@ dict for {iterm entry} $sink_level {
 }
 
 # Find the worst clock-pin slew
-set clock_pins [concat [sta::all_registers -clock_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+set clock_pins $register_pins
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+    if {![string match spare_* [get_full_name $pin]]} {
+        lappend clock_pins $pin
+    }
+}
 set worst_slew 0.0
 set worst_pin ""
 set slow_pins 0
@@ -410,7 +444,10 @@ foreach {group label} {
     set total_area [expr {$total_area + $area}]
 }
 puts $file [format "%-32s %7d %12.2f" total $total_count $total_area]
-puts $file "Clock cells by name that no tree reaches: $stray"
+puts $file "Clock cells by name that no tree reaches, spares apart: $stray"
+puts $file [format "Spare cells on no clock (spare_*): %d clock gates, %d flops, %.2f um2" \
+    [dict get $spare_count gate] [dict get $spare_count flop] \
+    [expr {[dict get $spare_area gate] + [dict get $spare_area flop]}]]
 puts $file ""
 puts $file [format "Worst clock-pin slew at SS %.1f ps at %s" $worst_slew $worst_pin]
 puts $file "Register, macro and gate clock pins above 70 ps: $slow_pins of [llength $clock_pins]"

@@ -8,9 +8,41 @@ import re
 import subprocess
 import sys
 
+import netlist as reader
+
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODELS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SPARE_CLUSTER = re.compile(r"spare_(\d+_\d+)_")
+
+
+def spare_loads(path):
+    """Return the spare cells, the spare flops and the spare outputs that drive a load."""
+    design = reader.read_verilog(path)
+    directions = reader.pin_directions()
+    uses = {}
+    for port in design.ports:
+        for bit in ([f"{port}[{index}]" for index in design.widths[port]] if port in design.widths else [port]):
+            uses.setdefault(bit, []).append(("port", port))
+    for name, (master, pins) in design.instances.items():
+        for pin, net in pins.items():
+            uses.setdefault(net, []).append((name, pin))
+    spares = sorted(name for name in design.instances if name.startswith("spare_"))
+    flops = [name for name in spares if re.match(r"(SDF|DFF)", design.instances[name][0])]
+    faults = []
+    for name in spares:
+        master, pins = design.instances[name]
+        cluster = SPARE_CLUSTER.match(name)
+        for pin, net in sorted(pins.items()):
+            if directions.get((master, pin)) != "OUTPUT":
+                continue
+            loads = [use for use in uses[net] if use != (name, pin)]
+            if master.startswith("TIELO") and cluster and net == f"spare_{cluster.group(1)}_low":
+                loads = [(other, other_pin) for other, other_pin in loads
+                         if not other.startswith(f"spare_{cluster.group(1)}_")]
+            if loads:
+                faults.append(f"{name}/{pin} drives {' '.join(loads[0])}")
+    return spares, flops, faults
 
 
 def main():
@@ -30,11 +62,31 @@ def main():
         return 2
     os.makedirs(arguments.work, exist_ok=True)
 
+    # Check that no spare output has a load
+    # A spare flop is clocked from its tie-low net and stays unknown all
+    # through the run, so a load on it would carry an unknown into the design.
+    with open(arguments.netlist) as source:
+        text = source.read()
+    if "spare_" in text:
+        try:
+            spares, flops, faults = spare_loads(arguments.netlist)
+        except reader.NetlistError as error:
+            print(f"four_state: ERROR {error}")
+            return 2
+    else:
+        spares, flops, faults = [], [], []
+    if faults:
+        print(f"four_state: FAIL {len(faults)} spare outputs drive a load: {', '.join(faults[:5])}")
+        return 1
+    if spares:
+        print(f"four_state: {len(spares)} spare cells, {len(flops)} of them flops that are never clocked, "
+              f"no spare output with a load", flush=True)
+    else:
+        print("four_state: no spare cells in the netlist", flush=True)
+
     # Map every flavour onto the RVT models
     # The kit has Verilog models of its RVT cells only. The flavours share
     # their functions, so a copy of the netlist is renamed.
-    with open(arguments.netlist) as source:
-        text = source.read()
     text, renamed = re.subn(r"\b(\w+_ASAP7_75t_)(L|SL)\b", r"\1R", text)
     text, physical = re.subn(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
     print(f"four_state: {renamed} cells mapped to the RVT models, {physical} cells without pins left out", flush=True)

@@ -27,6 +27,7 @@ qpd_func_ff.sdc|func mode constraints, port delays resolved at FF
 qpd_shift_ss.sdc|shift mode constraints, port delays resolved at SS
 qpd_shift_tt.sdc|shift mode constraints, port delays resolved at TT
 qpd_shift_ff.sdc|shift mode constraints, port delays resolved at FF
+6_final_spares.csv|spare cells: instance, cell, location in um and orientation
 endef
 export HANDOFF_CONTENTS
 
@@ -42,6 +43,12 @@ define handoff_sdc
 $(call handoff_session,BUILD_DIR=$(BUILD) MODE=$(1) CORNER=$(2) HANDOFF_SDC=$(HANDOFF_STAGE)/qpd_$(1)_$(2).sdc THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,$(1) constraints at $(3),sdc_$(1)_$(2))
 endef
 
+# Stages whose stamps name the sources of the final database
+HANDOFF_STAMPS := synth floorplan pdn scan place stitch cts grt route extract eco final
+
+# Columns of the final stage's spare cell list
+SPARES_HEADER := instance,cell,x_um,y_um,orientation
+
 # An existing final database is handed off as it stands. Without one, the
 # flow builds it first.
 handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
@@ -49,6 +56,44 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
 		test -s $(BUILD)/$$file || { echo "handoff: $(BUILD)/$$file is missing or empty"; exit 1; }; \
 	done
+
+# Check the build's sources against the checkout
+# The manifest names the checkout's commit, so every committed file that a
+# stage stamp hashes must have the same content here. The numbered stage
+# inputs in the stamps are build products and are not in the commit.
+	@sources=0; \
+	for stage in $(HANDOFF_STAMPS); do \
+		stamp=$(BUILD)/$$stage.hash; \
+		test -s $$stamp || { echo "handoff: $$stamp is missing"; exit 1; }; \
+		while IFS= read -r line; do \
+			if [[ -z $$line ]]; then \
+				continue; \
+			elif [[ $$line =~ ^([A-Z_]+)=(.*)$$ ]]; then \
+				name=$${BASH_REMATCH[1]}; \
+				[[ $${!name-} == "$${BASH_REMATCH[2]}" ]] || { echo "handoff: $$stamp has $$line, here $$name=$${!name-}"; exit 1; }; \
+			elif [[ $$line =~ ^[0-9a-f]{64}\ \ (.+)$$ ]]; then \
+				path=$${BASH_REMATCH[1]}; \
+				if git ls-files --error-unmatch -- "$$path" > /dev/null 2>&1; then \
+					sha256sum --check --status <<< "$$line" || { echo "handoff: $$path differs from the file that $$stamp hashes"; exit 1; }; \
+					sources=$$((sources + 1)); \
+				elif [[ $$(basename "$$path") != [1-6]_* ]]; then \
+					echo "handoff: $$path, hashed in $$stamp, is not in the commit"; exit 1; \
+				fi; \
+			else \
+				echo "handoff: cannot read '$$line' in $$stamp"; exit 1; \
+			fi; \
+		done < $$stamp; \
+	done; \
+	echo "handoff: $$sources hashes of committed files in the stage stamps of $(BUILD) match the checkout"
+
+# Check the spare cell list
+	@spares=$(BUILD)/6_final_spares.csv; \
+	test -f $$spares || { echo "handoff: $$spares is missing"; exit 1; }; \
+	awk -F, -v header=$(SPARES_HEADER) ' \
+		NR == 1 { if ($$0 != header) { print "handoff: " FILENAME " does not begin with " header; failed = 1; exit 1 } next } \
+		NF != 5 || $$3 !~ /^-?[0-9.]+$$/ || $$4 !~ /^-?[0-9.]+$$/ { print "handoff: cannot read line " NR " of " FILENAME; failed = 1; exit 1 } \
+		{ count++ } \
+		END { if (failed) exit 1; if (count == 0) { print "handoff: " FILENAME " lists no spare cell"; exit 1 } print "handoff: " count " spare cells in " FILENAME }' $$spares
 	rm -rf $(HANDOFF) $(HANDOFF_STAGE)
 	mkdir -p $(HANDOFF_STAGE)
 
@@ -69,20 +114,21 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 	$(call handoff_sdc,shift,tt,TT)
 	$(call handoff_sdc,shift,ff,FF)
 
-# Copy the layout, the netlist and the parasitics
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(HANDOFF_STAGE)/
+# Copy the layout, the netlist, the parasitics and the spare cells
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final_spares.csv $(HANDOFF_STAGE)/
 
 # List the files
 # The commit is that of the checkout that wrote the hand-off, marked dirty if
 # the work tree differs from it.
-	@commit=$$(git rev-parse --short HEAD); \
-	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
+	@commit=$$(git rev-parse --short HEAD) || { echo "handoff: the checkout has no commit"; exit 1; }; \
+	status=$$(git status --porcelain) || { echo "handoff: git status failed"; exit 1; }; \
+	if [ -n "$$status" ]; then commit=$$commit-dirty; fi; \
 	{ \
 		echo "qpd_top hand-off from $(BUILD), run $(RUN), commit $$commit"; \
 		echo; \
-		printf '%-17s %-66s %-14s %s\n' File Content Commit Run; \
+		printf '%-19s %-66s %-14s %s\n' File Content Commit Run; \
 		while IFS='|' read -r file content; do \
-			printf '%-17s %-66s %-14s %s\n' "$$file" "$$content" "$$commit" "$(RUN)"; \
+			printf '%-19s %-66s %-14s %s\n' "$$file" "$$content" "$$commit" "$(RUN)"; \
 		done <<< "$$HANDOFF_CONTENTS"; \
 		echo; \
 		echo "SHA-256"; \

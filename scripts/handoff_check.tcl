@@ -10,7 +10,35 @@ set groups {
     pixel {pix_*}
     depth {dep_*}
     register {reg_*}
-    scan {scan_in* scan_out*}
+    scan {scan_in* scan_out* scan_en}
+}
+
+# Classes of slack untimed with both sets of constraints
+# Each class names its ports, modes and sides, a fact of the netlist or the
+# constraints that every member must show, and its reason. A slack that is
+# untimed with both sets and fits no class fails the check.
+set classes {
+    unread {
+        ports {reg_addr[0] reg_addr[1] scan_mode}
+        modes {func shift}
+        sides {setup hold}
+        fact unconnected
+        reason "Unread inputs with no connection in the netlist. The register port ignores bits 1:0 of its byte address, and the logic does not read scan_mode."
+    }
+    constant {
+        ports {scan_en}
+        modes {func}
+        sides {setup hold}
+        fact constant
+        reason "set_case_analysis holds scan_en at 0 in func mode, as the tester leaves it, so its arcs are disabled."
+    }
+    reset_hold {
+        ports {rst_n cfg_rst_n}
+        modes {func shift}
+        sides {hold}
+        fact setup_timed
+        reason "Hold is cut from both resets, because each synchronizer releases its reset on its own clock. The setup side keeps its set_max_delay bound."
+    }
 }
 
 foreach name {HANDOFF_DIR CHECK_DIR THREADS} {
@@ -114,11 +142,21 @@ if {[info exists ::env(CHECK_SOURCE)]} {
         lappend ports [get_full_name $object] -to
     }
     set port_slacks {}
+    set port_facts {}
     foreach {port direction} $ports {
         if {$port in $clock_ports} {
             continue
         }
         dict set port_slacks $port [worst_slacks $direction [get_ports $port]]
+
+        # Count the path ends that the port reaches, and read its case value
+        set object [get_ports $port]
+        if {$direction eq "-from"} {
+            set reach [llength [get_fanout -from $object -endpoints_only -flat -trace_arcs all]]
+        } else {
+            set reach [llength [get_fanin -to $object -startpoints_only -flat -trace_arcs all]]
+        }
+        dict set port_facts $port [list $reach [sta::pin_case_logic_value [sta::get_port_pin $object]]]
     }
     set port_slacks [dict create {*}[lsort -stride 2 -index 0 $port_slacks]]
     foreach {group patterns} $groups {
@@ -141,7 +179,7 @@ if {[info exists ::env(CHECK_SOURCE)]} {
         lappend lines [list group $group $setup $hold]
     }
     dict for {port slacks} $port_slacks {
-        lappend lines [list port $port {*}$slacks]
+        lappend lines [list port $port {*}$slacks {*}[dict get $port_facts $port]]
     }
 
     # Write the figures
@@ -153,6 +191,20 @@ if {[info exists ::env(CHECK_SOURCE)]} {
     close $file
     puts "handoff-check: [llength $lines] figures written to $::env(CHECK_FIGURES)"
     exit 0
+}
+
+# Check the class table
+dict for {class rule} $classes {
+    foreach key {ports modes sides fact reason} {
+        if {![dict exists $rule $key] || [string trim [dict get $rule $key]] eq ""} {
+            puts stderr "handoff-check: class $class has no $key"
+            exit 1
+        }
+    }
+    if {[dict get $rule fact] ni {unconnected constant setup_timed}} {
+        puts stderr "handoff-check: class $class has an unknown fact [dict get $rule fact]"
+        exit 1
+    }
 }
 
 # Check the files against the manifest
@@ -181,20 +233,25 @@ foreach name $inputs {
         puts stderr "handoff-check: $name is not in $manifest"
         exit 1
     }
+}
+
+# Hash every file that the manifest lists
+dict for {name expected} $hashes {
     if {![file readable $handoff/$name]} {
         puts stderr "handoff-check: cannot read $handoff/$name"
         exit 1
     }
     set hash [lindex [exec sha256sum $handoff/$name] 0]
-    if {$hash ne [dict get $hashes $name]} {
+    if {$hash ne $expected} {
         puts stderr "handoff-check: $handoff/$name differs from its hash in the manifest"
         exit 1
     }
 }
-puts "handoff-check: [llength $inputs] files of $handoff match the manifest"
+puts "handoff-check: [dict size $hashes] files of $handoff match the manifest"
 
 # Time every mode and corner with both sets of constraints
 set figures {}
+set facts {}
 foreach mode $modes {
     foreach corner $corners {
         foreach source {project handoff} {
@@ -232,21 +289,32 @@ foreach mode $modes {
                 exit 1
             }
             set values {}
+            set port_facts {}
             foreach line [lrange $lines 0 end-1] {
-                if {[llength $line] != 4 || [lindex $line 0] ni {clock group port}} {
+                set kind [lindex $line 0]
+                set size [expr {$kind eq "port" ? 6 : 4}]
+                if {[llength $line] != $size || $kind ni {clock group port}} {
                     puts stderr "handoff-check: cannot parse '$line' in $stem.txt"
                     exit 1
                 }
-                lassign $line kind name setup hold
-                foreach value [list $setup $hold] {
-                    if {$value ne "none" && ![string is double -strict $value]} {
+                lassign $line kind name setup hold reach value
+                foreach slack [list $setup $hold] {
+                    if {$slack ne "none" && ![string is double -strict $slack]} {
                         puts stderr "handoff-check: cannot parse '$line' in $stem.txt"
                         exit 1
                     }
                 }
+                if {$kind eq "port" && (![string is digit -strict $reach] || $value ni {0 1 X})} {
+                    puts stderr "handoff-check: cannot parse '$line' in $stem.txt"
+                    exit 1
+                }
                 dict set values "$kind $name" [list $setup $hold]
+                if {$kind eq "port"} {
+                    dict set port_facts $name [list $reach $value]
+                }
             }
             dict set figures $mode $corner $source $values
+            dict set facts $mode $corner $source $port_facts
             puts "handoff-check: [dict size $values] figures in [expr {[clock seconds] - $started}] s"
         }
     }
@@ -275,10 +343,37 @@ proc show {value} {
     return $text
 }
 
+# Class of a port slack untimed with both sets, or none
+proc untimed_class {mode name side reach value setup_timed} {
+    global classes
+    dict for {class rule} $classes {
+        if {$name ni [dict get $rule ports] || $mode ni [dict get $rule modes] || $side ni [dict get $rule sides]} {
+            continue
+        }
+        switch [dict get $rule fact] {
+            unconnected {
+                set fits [expr {$reach == 0}]
+            }
+            constant {
+                set fits [expr {$value in {0 1}}]
+            }
+            setup_timed {
+                set fits $setup_timed
+            }
+        }
+        if {$fits} {
+            return $class
+        }
+    }
+    return none
+}
+
 # Compare the slacks and print the table
 set failures {}
 set largest 0.0
 set untimed 0
+set untimed_counts {}
+set untimed_items {}
 set row "%-5s %-6s %-15s %10s %10s %8s %10s %10s %8s"
 puts ""
 puts "Worst slack in ps with the project's constraints and with the hand-off file"
@@ -292,6 +387,8 @@ foreach mode $modes {
                 lappend failures "$mode $corner: $item only in the hand-off file's timing"
             }
         }
+        set project_facts [dict get $facts $mode $corner project]
+        set given_facts [dict get $facts $mode $corner handoff]
         set port_worst {0.0 - 0.0 -}
         set port_count 0
         dict for {item project_slacks} $project {
@@ -314,6 +411,21 @@ foreach mode $modes {
                 }
                 if {$before eq "none" && $after eq "none"} {
                     incr untimed
+                    set class none
+                    if {[lindex $item 0] eq "port"} {
+                        set port [lindex $item 1]
+                        lassign [dict get $project_facts $port] reach value
+                        if {[dict get $given_facts $port] ne [list $reach $value]} {
+                            lappend failures "$mode $corner: $port has path ends and case value {$reach $value} with the project's constraints, {[dict get $given_facts $port]} with the hand-off file"
+                        }
+                        set setup_timed [expr {[lindex $project_slacks 0] ne "none" && [lindex $given_slacks 0] ne "none"}]
+                        set class [untimed_class $mode $port $name $reach $value $setup_timed]
+                    }
+                    if {$class eq "none"} {
+                        lappend failures "$mode $corner: $item $name untimed with both sets of constraints and in no class"
+                    }
+                    dict incr untimed_counts [list $mode $class $name]
+                    dict lappend untimed_items [list $mode $class] [lindex $item 1]
                 }
                 if {[lindex $item 0] eq "port"} {
                     if {$delta eq "inf" || abs($delta) >= abs([lindex $port_worst [expr {2 * $side}]])} {
@@ -335,13 +447,40 @@ foreach mode $modes {
 }
 puts ""
 
+# Print the untimed slacks by class
+set row "%-5s %-11s %6s %6s  %s"
+puts "Slacks untimed with both sets of constraints, by class, counted over SS, TT and FF"
+puts [format $row Mode Class Setup Hold Ports]
+foreach mode $modes {
+    foreach class [concat [dict keys $classes] none] {
+        if {![dict exists $untimed_items [list $mode $class]]} {
+            continue
+        }
+        set counts {}
+        foreach side {setup hold} {
+            set key [list $mode $class $side]
+            lappend counts [expr {[dict exists $untimed_counts $key] ? [dict get $untimed_counts $key] : 0}]
+        }
+        set items [lsort -dictionary -unique [dict get $untimed_items [list $mode $class]]]
+        puts [format $row $mode $class {*}$counts [join $items]]
+    }
+}
+puts ""
+dict for {class rule} $classes {
+    puts "$class: [dict get $rule reason]"
+}
+if {[llength [dict filter $untimed_items key {* none}]] > 0} {
+    puts "none: no class and no reason, so each of these slacks fails the check"
+}
+puts ""
+
 # Report the verdict
 puts "handoff-check: $untimed slacks are untimed with both sets of constraints"
 if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "handoff-check: $failure"
     }
-    puts "handoff-check: FAIL, [llength $failures] slacks differ by $limit ps or more"
+    puts "handoff-check: FAIL, [llength $failures] findings listed above"
     exit 1
 }
 puts "handoff-check: PASS, every timed slack within [format %.3f $largest] ps of the project's constraints (limit $limit ps)"

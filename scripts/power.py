@@ -17,6 +17,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 WORKLOADS = ("workload", "idle", "autofocus")
 LIMITS = {"idle": 0.15, "autofocus": 0.50}
 MIN_ANNOTATED = 0.95
+SPARE_DYNAMIC_W = 1e-9
 SCOPE = "power_bench/bench/dut"
 
 UNIT = re.compile(r"(g_lane\[\d+\]\.u_lane|u_\w+?)\.")
@@ -100,7 +101,7 @@ def rebase_saif(path, start_ps):
 
 
 def attribute(path):
-    """Return the breakdown group of every cell of the netlist."""
+    """Return the breakdown group of every cell of the netlist, and the spare outputs that have no net."""
     try:
         design = read_verilog(path)
         directions = pin_directions()
@@ -109,6 +110,10 @@ def attribute(path):
     drivers = {}
     loads = collections.defaultdict(list)
     outputs = collections.defaultdict(list)
+    spares = {name for name in design.instances if name.startswith("spare_")}
+    open_outputs = sum(1 for name in spares for (master, pin), direction in directions.items()
+                       if master == design.instances[name][0] and direction == "OUTPUT"
+                       and pin not in design.instances[name][1])
     for name, (master, pins) in design.instances.items():
         for pin, net in pins.items():
             direction = directions.get((master, pin), directions.get((master, re.sub(r"\[\d+\]$", "", pin))))
@@ -151,13 +156,16 @@ def attribute(path):
         return [drivers[net] for pin, net in pins.items()
                 if net in drivers and net not in outputs[name] and pin not in ("CLK", "SE", "SI")]
 
-    pending = [name for name, (master, _) in design.instances.items() if name not in units and not FLOP.match(master)]
+    pending = [name for name, (master, _) in design.instances.items()
+               if name not in units and name not in spares and not FLOP.match(master)]
     pending = vote(pending, fanout)
-    pending = vote([name for name in design.instances if name not in units], fanin)
+    pending = vote([name for name in design.instances if name not in units and name not in spares], fanin)
 
     groups = {}
     for name, (master, _) in design.instances.items():
-        if master.startswith("fake"):
+        if name in spares:
+            groups[name] = "spare cells"
+        elif master.startswith("fake"):
             groups[name] = "macros"
         elif master.startswith("ICG") or CLOCK_TREE.match(name):
             groups[name] = "clock tree"
@@ -165,14 +173,16 @@ def attribute(path):
             groups[name] = "hold buffers"
         else:
             groups[name] = units.get(name, "top level")
-    print(f"power: {len(groups)} cells in {len(set(groups.values()))} groups, {len(pending)} of them only at the top level",
-          flush=True)
-    return groups
+    print(f"power: {len(groups)} cells in {len(set(groups.values()))} groups, {len(pending)} of them only at the top level, "
+          f"{len(spares)} spare cells with {open_outputs} outputs on no net", flush=True)
+    return groups, open_outputs
 
 
 def breakdown(path, groups, total):
     """Sum the instance report of one run by group and return {group: [internal, switching, leakage, total]}."""
     sums = collections.defaultdict(lambda: [0.0] * 4)
+    sums["spare cells"] = [0.0] * 4
+    busy_spares = []
     seen = set()
     with open(path) as report:
         for number, line in enumerate(report, 1):
@@ -189,6 +199,8 @@ def breakdown(path, groups, total):
                     raise Failure(f"{path}: {name} draws power and is not in the netlist")
                 continue
             seen.add(name)
+            if groups[name] == "spare cells" and values[0] + values[1] > SPARE_DYNAMIC_W:
+                busy_spares.append((values[0] + values[1], name))
             for index, value in enumerate(values):
                 sums[groups[name]][index] += value
     missing = len(groups) - len(seen)
@@ -197,7 +209,7 @@ def breakdown(path, groups, total):
     summed = sum(values[3] for values in sums.values())
     if abs(summed - total) > 0.005 * total:
         raise Failure(f"{path}: the cells add up to {summed:.6e} W and the Total row is {total:.6e} W")
-    return dict(sums)
+    return dict(sums), sorted(busy_spares, reverse=True)
 
 
 def simulate(workload, binary, work, timeout):
@@ -224,7 +236,7 @@ def simulate(workload, binary, work, timeout):
     return saif
 
 
-def analyse(workload, saif, groups, arguments, work):
+def analyse(workload, saif, groups, open_outputs, arguments, work):
     """Run report_power on one workload's activity and return its figures in watts."""
     environment = dict(os.environ, FLOW_HOME=FLOW_HOME, POWER_NETLIST=os.path.abspath(arguments.netlist),
                        POWER_ODB=os.path.abspath(arguments.odb) if arguments.odb else "",
@@ -242,8 +254,12 @@ def analyse(workload, saif, groups, arguments, work):
     unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
     if not nets or not unannotated:
         raise Failure(f"{workload}: no parasitic annotation report, see {log}")
-    if int(unannotated.group(1)) > 0.01 * int(nets.group(1)):
-        raise Failure(f"{workload}: {unannotated.group(1)} of {nets.group(1)} nets have no parasitics, see {log}")
+
+    # Spare outputs on no net count as unannotated drivers, and are taken off
+    if int(unannotated.group(1)) - open_outputs > 0.01 * int(nets.group(1)):
+        raise Failure(f"{workload}: {int(unannotated.group(1)) - open_outputs} of {nets.group(1)} nets have no parasitics "
+                      f"({unannotated.group(1)} unannotated drivers, {open_outputs} of them spare outputs on no net), "
+                      f"see {log}")
 
     # Activity
     annotated = re.search(r"^Annotated (\d+) pin activities", text, re.M)
@@ -268,7 +284,7 @@ def analyse(workload, saif, groups, arguments, work):
     # Power of each group of cells
     if not re.search(r"^power: \d+ instances reported", text, re.M):
         raise Failure(f"{workload}: no instance report, see {log}")
-    figures["groups"] = breakdown(environment["POWER_INSTANCES"], groups, figures["total"])
+    figures["groups"], figures["busy spares"] = breakdown(environment["POWER_INSTANCES"], groups, figures["total"])
     if abs(figures["groups"].get("macros", [0] * 4)[3] - figures["macros"]) > 0.01 * figures["macros"]:
         raise Failure(f"{workload}: the macro group differs from the Macro row, see {log}")
     return figures
@@ -298,13 +314,14 @@ def main():
         print(f"power: TT Liberty of flavours {' '.join(flavours)}", flush=True)
 
         # Copy the netlist without physical cells
+        # Spare ties have no pin connected and stay, because they leak.
         with open(arguments.netlist) as source:
             text = source.read()
-        text, physical = re.subn(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
+        text, physical = re.subn(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
         netlist = os.path.join(work, "netlist.v")
         with open(netlist, "w") as copy:
             copy.write(f"// Generated by scripts/power.py from {arguments.netlist}\n{text}")
-        print(f"power: {physical} cells without pins left out of the simulation", flush=True)
+        print(f"power: {physical} physical cells left out of the simulation", flush=True)
 
         # Write cell models from Liberty
         # Yosys skips the clock gates, whose function is a statetable, so
@@ -320,7 +337,7 @@ def main():
 
         # Group the cells by unit
         print("power: grouping the cells by unit", flush=True)
-        groups = attribute(netlist)
+        groups, open_outputs = attribute(netlist)
 
         # Build the bench around the netlist
         # Gate optimisation is off, because with tracing on the bench stops
@@ -343,8 +360,8 @@ def main():
             saifs = dict(zip(WORKLOADS, pool.map(lambda name: simulate(name, binary, work, arguments.timeout),
                                                  WORKLOADS)))
             print("power: analysing with openroad", flush=True)
-            figures = dict(zip(WORKLOADS, pool.map(lambda name: analyse(name, saifs[name], groups, arguments, work),
-                                                   WORKLOADS)))
+            figures = dict(zip(WORKLOADS, pool.map(lambda name: analyse(name, saifs[name], groups, open_outputs,
+                                                                        arguments, work), WORKLOADS)))
     except Failure as error:
         print(f"power: ERROR {error}")
         return 2
@@ -372,6 +389,17 @@ def judge(figures, title, path):
         if share < MIN_ANNOTATED:
             lines.append(f"FAIL {workload} has activity on {100 * share:.1f}% of pins (at least 95%)")
             passed = False
+
+    # Spares only leak, so a spare with internal or switching power is connected to the design
+    for workload in WORKLOADS:
+        spares = figures[workload]["groups"]["spare cells"]
+        busy = figures[workload]["busy spares"]
+        worst = f" ({busy[0][1]} {1e9 * busy[0][0]:.1f} nW)" if busy else ""
+        verdict = not busy
+        passed = passed and verdict
+        lines.append(f"{'PASS' if verdict else 'FAIL'} {workload} spare cells {1e6 * spares[2]:.3f} uW leakage, "
+                     f"{1e6 * (spares[0] + spares[1]):.4f} uW internal and switching, {len(busy)} cells above "
+                     f"{1e9 * SPARE_DYNAMIC_W:.0f} nW{worst}")
     for workload, limit in LIMITS.items():
         ratio = figures[workload]["cells"] / figures["workload"]["cells"]
         verdict = ratio <= limit
@@ -387,11 +415,11 @@ def judge(figures, title, path):
 
 def table(figures, title):
     """Return the breakdown of the three runs as lines of text, in mW."""
-    # Clock tree first, then the units by workload power, then the macros
+    # Clock tree first, then the units by workload power, the spares and the macros
     rows = figures["workload"]["groups"]
-    units = sorted((name for name in rows if name not in ("clock tree", "hold buffers", "macros")),
+    units = sorted((name for name in rows if name not in ("clock tree", "hold buffers", "spare cells", "macros")),
                    key=lambda name: -rows[name][3])
-    order = ["clock tree", "hold buffers"] + units + ["macros"]
+    order = ["clock tree", "hold buffers"] + units + ["spare cells", "macros"]
     missing = [name for name in order for workload in WORKLOADS if name not in figures[workload]["groups"]]
     if missing:
         raise Failure(f"group {missing[0]} is missing from one of the runs")

@@ -17,6 +17,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODELS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 8
+SPARE_CLUSTER = re.compile(r"spare_(\d+_\d+)_")
 CLOCK_TO_Q_NS = 0.02
 
 
@@ -45,6 +46,29 @@ def read_chains(path):
 
 def verilog_name(name):
     return name.replace("\\", "")
+
+
+def spare_faults(design, chained):
+    """Return the spare scan flops and the faults that put one into a chain."""
+    uses = {}
+    for port in design.ports:
+        for bit in ([f"{port}[{index}]" for index in design.widths[port]] if port in design.widths else [port]):
+            uses[bit] = uses.get(bit, 0) + 1
+    for master, pins in design.instances.values():
+        for net in pins.values():
+            uses[net] = uses.get(net, 0) + 1
+    spares = sorted(name for name, (master, _) in design.instances.items()
+                    if name.startswith("spare_") and master.startswith("SDFH"))
+    faults = [f"{name} in the chain list" for name in spares if name in chained]
+    for name in spares:
+        pins = design.instances[name][1]
+        cluster = SPARE_CLUSTER.match(name)
+        low = f"spare_{cluster.group(1)}_low" if cluster else "a cluster tie-low net"
+        if pins.get("SI") != low:
+            faults.append(f"{name}/SI on {pins.get('SI', 'no net')}, not {low}")
+        if "QN" in pins and uses.get(pins["QN"], 0) > 1:
+            faults.append(f"{name}/QN drives {pins['QN']}")
+    return spares, faults
 
 
 def cut_chain(text, elements):
@@ -126,11 +150,30 @@ def main():
     text, physical = re.subn(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;", "", text, flags=re.M)
     print(f"scan_shift: {renamed} cell references mapped to the RVT models, {physical} physical cells left out",
           flush=True)
-    scan_flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
-    if scan_flops != sum(lengths.values()):
-        print(f"scan_shift: FAIL {scan_flops} scan flops in the netlist, {sum(lengths.values())} in the chains")
+
+    # Check the chain list against the netlist, spare flops apart
+    try:
+        design = netlist.read_verilog(arguments.netlist)
+    except netlist.NetlistError as error:
+        return fail(str(error))
+    chained = {verilog_name(name) for elements in chains.values() for kind, _, name in elements if kind == "flop"}
+    spares, faults = spare_faults(design, chained)
+    if faults:
+        print(f"scan_shift: FAIL {len(faults)} faults on {len(spares)} spare scan flops, which belong to no chain")
+        print("\n".join(f"scan_shift:   {fault}" for fault in faults[:10]))
         return 1
-    print(f"scan_shift: {scan_flops} scan flops in the netlist, all in the chain list", flush=True)
+    print(f"scan_shift: {len(spares)} spare scan flops in no chain, SI on their cluster's tie-low net, "
+          f"QN unconnected", flush=True)
+    scan_flops = {name for name, (master, _) in design.instances.items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
+    missing = sorted(scan_flops - chained)
+    strange = sorted(chained - scan_flops)
+    if missing or strange or len(scan_flops) != sum(lengths.values()):
+        print(f"scan_shift: FAIL {len(scan_flops)} scan flops in the netlist, {sum(lengths.values())} in the chains, "
+              f"{len(missing)} in no chain, {len(strange)} listed and not in the netlist"
+              f"{': ' + (missing + strange)[0] if missing or strange else ''}")
+        return 1
+    print(f"scan_shift: {len(scan_flops)} scan flops in the netlist, spares apart, all in the chain list", flush=True)
     if arguments.selftest:
         try:
             text, target, source = cut_chain(text, chains[0])
