@@ -371,3 +371,127 @@ RV-11   note     No fault in the metal-only change      None                    
 RV-12   note     No fault in function, other registers, None                                         Bench (R27 commit), gatesim in R28
                  reset or unknown values of the change
 ======= ======== ====================================== ============================================ ==========================================
+
+Review of the spare plan
+------------------------
+
+The spare plan and the metal-only procedure in the specification were
+reviewed by one reviewer who had only the requirements and the
+specification. The review worked four changes through the plan (EC-C1 to
+EC-C4) and found the faults below. The specification was then corrected; the
+rows name what the flow still does not provide. No metal-only change has been
+run.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+EC-1    high     Reconnect is refused: odb will not     Reconnect clears dont_touch on each used     Specification (Spare cells and metal-only
+                 connect or disconnect pins of          spare and its tie-low net (on both ties and  changes, Reconnect step; Revision); open:
+                 dont_touch spares or tie-low nets      the bit net for a revision), edits, then     no change script
+                 (ODB-0369, ODB-0370, ODB-0372), so     sets it again. Clearing was seen to allow
+                 every case stops at its first edit     the edit
+EC-2    high     Moving every load of a flop's QN also  Only functional loads move, SI pins stay on  Specification (Spare cells and metal-only
+                 moves the next flop's SI, which puts a their driver, and the change script lists    changes, Map and Reconnect steps); open:
+                 spare gate into the scan chain         every load it moves                          no change script
+EC-3    high     The added flop resets synchronously,   The leaf must be ungated or behind gates     Specification (Spare cells and metal-only
+                 so on a leaf gated off during reset it whose enable flops all reset to 1, unit gate changes); open: no report names such
+                 leaves reset unknown                   included                                     leaves near each cluster, four-state run
+                                                                                                     of a change
+EC-4    high     A V1 pad reaching past its pin changes Every V1 pad must lie inside its pin's M1.   Open: no XOR script, pads not yet checked
+                 the M1 mask, while base_layers         The change's GDS is XORed against the        on any layout
+                 compares only cells and places         release GDS on layers up to M1 and V7 to M9,
+                                                        with no difference allowed
+EC-5    medium   A rebuilt GDS cannot match the         Start from the release commit rebuilt by     Open: rebuild untried, manifest has no
+                 manifest's hash (its header holds the  make. The netlist is checked by SHA-256, the database hash
+                 write time), and the release database  GDS by XOR. The release build folder is kept
+                 is not in the hand-off                 until a rebuild is shown to reproduce
+EC-6    medium   Six AND terms per cluster need a sixth NOR2x1 with one input low listed as          Specification (Spare cells and metal-only
+                 inverter that the table lacked         inverter. NOR forms of AOI21 and OAI21       changes, Spare clusters and Metal-only
+                                                        listed. One-stage NOR of the complement and  changes)
+                                                        an inverted enable given
+EC-7    medium   The 25 um straight-line check          Full-grid reach given as wire length (two    Specification (Spare cells and metal-only
+                 guarantees one cluster, but a change   clusters within 25 um, four within 28 um).   changes, Cluster placement); open: no per-
+                 needs several and its wire runs in x   Near macros the Map step finds clusters and  change reach count
+                 and y                                  pre-route timing judges the detour
+EC-8    medium   "One of the shorter chains" may lie in Own strip's chain beside a same-leaf flop if Open: no chain report rewrite, no pre-
+                 another strip, with no lockup latch in that chain is shorter. Otherwise nearest     route timing script
+                 the mix, and the chain report is not   shorter chain, its FF shift hold timed
+                 rewritten                              before routing, BUFx2 for hold. Chain report
+                                                        rewritten
+EC-9    medium   The spare flop has only QN, and its    D = NAND2(d, rst_n) gives QN = d, reset to   Specification (Spare cells and metal-only
+                 inversion and reset were not worked    0. D = NOR2(d, rst) gives QN = d, reset to   changes, Metal-only changes)
+                 out                                    1. A spare INVx1 on the reset side covers
+                                                        the other polarity
+EC-10   medium   A flop 25 um beyond the farthest       Clock pin within 30 um of the leaf BUFx4.    Specification (Spare cells and metal-only
+                 register can sit over 40 um from the   The 17-sink slew at SS is timed before       changes); open: no pre-route timing script
+                 leaf BUFx4, which was sized for 16     routing, and port-register leaves are
+                 sinks within 30 um                     avoided or skew-timed before routing
+EC-11   medium   Spare flops contradict two sentences   Both sentences amended. Stitcher and tree    Specification (scan, clocks and resets);
+                 on flops and chains, and may count as  scripts skip spare_*. Gating, scan and       R27: sign-off's early run on the stitched
+                 ungated, unclocked or unconstrained    floorplan checks leave spares out.           layout with spares passed constrained, sdc
+                                                        check_setup on R27's placed database lists   and exceptions, and the gating and scan
+                                                        94 spare CLK pins as unclocked               checks leave spares out; R28
+EC-12   medium   94 clusters take utilization to        None needed. The stop is judged on           Specification (Spare cells and metal-only
+                 56.53%, over the 56.5% stop            synthesized cells and macros before the      changes, Cluster placement)
+                                                        spares exist. Spares add about 0.5 points,
+                                                        and no specification limit judges placed
+                                                        utilization
+EC-13   medium   R26's figures were placeholders        Filled from the placement stage of R27: 94   Specification (Spare cells and metal-only
+                                                        clusters, 14 points dropped, 1,794 spare     changes, Cluster placement); R27 placement
+                                                        cells, 192.2 um2, 1.61% of the other cells,  log
+                                                        reach 14.3 um
+EC-14   low      "17 LVT cells" against a table of 19   19 cells, 17 for logic and two ties, in the  Specification (Spare cells and metal-only
+                 (the integration notes said 21)        specification and the integration notes      changes, Spare clusters); integration
+                                                                                                     notes (Engineering changes)
+EC-15   low      "A sixth of 108 grid points" does not  Estimate dropped. R27's count of 94 placed   Specification (Spare cells and metal-only
+                 give 94 clusters                       and 14 dropped is given                      changes, Cluster placement)
+EC-16   low      The pin-edge keep-out's reference and  Keep-outs measured from the macro edge. The  Specification (Spare cells and metal-only
+                 the move distance were unclear         pin-edge strip lies wholly inside the 2.5 um changes, Cluster placement)
+                                                        halo. Move up to 10 um along each axis, 1 um
+                                                        in x, four rows in y
+EC-17   medium   An INVx1 cannot drive a unit-wide bit, Inverter beside the driver, ahead of its     Specification (Spare cells and metal-only
+                 an inverter after an enable flop       buffer tree. For an enable, ahead of the     changes, Metal-only changes)
+                 breaks the gating rule, and one before flop's D with its reset value checked. A
+                 the clk-side copy sits on a crossing   configuration bit after its clk-side copy
+EC-18   low      Tie equivalence, the spare list after  Ties compared by Liberty function. The freed Open: no change run through equivalence,
+                 a swap, the delivered interface value, u_rev_tie joins the spare list. ID row       no script records the swap
+                 and changes that leave ID unchanged    updated per release. Every metal-only change
+                                                        moves a revision bit
+EC-19   low      35-load tie-low nets against fanout    TIELOx1 has no Liberty capacitance or fanout Specification (Spare cells and metal-only
+                 limits, and tie splitting of cluster   limit and the constraints set no maximum     changes, Spare clusters)
+                 ties                                   fanout. Clusters are created after the tie
+                                                        splitting
+EC-20   medium   No timing before routing, and the      Time step after Reconnect, on release        Open: no pre-route timing script
+                 fallback reroutes every net            parasitics and global-route estimates,
+                                                        stopping on negative slack. Full reroute
+                                                        only as a last resort, then full timing
+                                                        before Write
+EC-21   low      The trunk corridor gave no cfg_clk     Pin x given (135.900 and 135.516 um),        Specification (Spare cells and metal-only
+                 position and no reason                 corridor centred on their mean, its purpose  changes, Cluster placement)
+                                                        stated. In R27 it moved only five clusters
+                                                        of column 7
+EC-22   medium   The added register has a spare name    None needed. Sign-off's equivalence matches  Open: no change run through equivalence
+                 and the patch's register an RTL name   renamed registers, so the spare keeps its
+                                                        name and needs no pairing entry
+EC-23   low      A spare clock gate moves existing      except names the registers moved behind an   Specification (Spare cells and metal-only
+                 sinks that except did not name         added gate. The gate's enable comes straight changes, Metal-only changes, frozen table)
+                                                        from a flop
+EC-24   note     The mix limits multi-bit register      Limits stated beside the cases. No cells     Specification (Spare cells and metal-only
+                 changes, two-stage AND and OR, and     added, to keep the area                      changes, Metal-only changes)
+                 speed
+EC-25   note     The name suffix's starting value was   n counts each cell type in a cluster from 1. Specification (Spare cells and metal-only
+                 unclear                                The example is the second NAND2x1            changes, Spare clusters)
+EC-C1   case     Inverted control bit: as reviewed,     Works as now written: dont_touch cleared, SI Open: no change script or pre-route timing
+                 stops at the first reconnect and       left on its driver, inverter at the driver,
+                 inverts the scan chain                 enable and crossing rules given. Not run
+EC-C2   case     AND term on a 16-bit bus: as reviewed, Works as now written: six terms per cluster, Open: no change script, reach count or
+                 five inverters per cluster and a       three clusters. Near macros a fourth cluster pre-route timing
+                 blocked reconnect                      or a longer detour may be needed, judged by
+                                                        pre-route timing. Not run
+EC-C3   case     Flop on a leaf clock net: as reviewed, Works on paper with a leaf clocked in reset  Open: chain report rewrite, leaf report,
+                 does not work (reset, QN, reach,       within 30 um. Cannot sign off until the      pre-route timing
+                 chain, pairing)                        chain report is rewritten. Not run
+EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        Open: no script records the swap;
+                 but its ties and bit net are           cleared and set again and the freed tie on   equivalence untried
+                 dont_touch, which the review missed    the spare list. Not run
+======= ======== ====================================== ============================================ ==========================================

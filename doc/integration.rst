@@ -22,24 +22,25 @@ Hand-off views
 that the manifest records). The target stops on any error that a tool reports,
 and leaves only ``handoff.partial/`` behind when it fails.
 
-================= =======================================================
-File              Content
-================= =======================================================
-6_final.gds       layout, with the kit's cell layouts merged in
-6_final.lef       abstract with the signal pins, the supply straps and the
-                  obstructions
-6_final.v         netlist without supply pins
-6_final.spef      parasitics extracted from the routed layout
-qpd_ss.lib        timing model at SS, func mode
-qpd_ff.lib        timing model at FF, func mode
-qpd_func_ss.sdc   constraints of the func mode at SS, standing alone
-qpd_func_tt.sdc   constraints of the func mode at TT, standing alone
-qpd_func_ff.sdc   constraints of the func mode at FF, standing alone
-qpd_shift_ss.sdc  constraints of the shift mode at SS, standing alone
-qpd_shift_tt.sdc  constraints of the shift mode at TT, standing alone
-qpd_shift_ff.sdc  constraints of the shift mode at FF, standing alone
-MANIFEST          the files with their content, commit, run and SHA-256
-================= =======================================================
+================== =======================================================
+File               Content
+================== =======================================================
+6_final.gds        layout, with the kit's cell layouts merged in
+6_final.lef        abstract with the signal pins, the supply straps and the
+                   obstructions
+6_final.v          netlist without supply pins
+6_final.spef       parasitics extracted from the routed layout
+qpd_ss.lib         timing model at SS, func mode
+qpd_ff.lib         timing model at FF, func mode
+qpd_func_ss.sdc    constraints of the func mode at SS, standing alone
+qpd_func_tt.sdc    constraints of the func mode at TT, standing alone
+qpd_func_ff.sdc    constraints of the func mode at FF, standing alone
+qpd_shift_ss.sdc   constraints of the shift mode at SS, standing alone
+qpd_shift_tt.sdc   constraints of the shift mode at TT, standing alone
+qpd_shift_ff.sdc   constraints of the shift mode at FF, standing alone
+6_final_spares.csv spare cells: instance, cell, place in um and orientation
+MANIFEST           the files with their content, commit, run and SHA-256
+================== =======================================================
 
 Each timing model is written in its own session with one corner loaded and with
 no driving cell on the inputs, so that your own driver is not counted twice. Use
@@ -77,17 +78,20 @@ corners. Every slack that was timed with the hand-off files lay within 0.002 ps
 of the slack with the project's constraints. On the R25 hand-off (release 1.1)
 it passed again, every timed slack within 0.001 ps.
 
-In shift mode the scan ports come out untimed with both sets of constraints.
-With ``scan_en`` at 1, OpenROAD disables the rising clock arc of the kit's ICG
-cells, so the flops behind clock gates, the last flop of every chain among
-them, see no rising edge in these sessions. The shift files are written in the
-same kind of session, so their reference registers are picked among the
-ungated flops. The sign-off command picks the same registers in shift mode as
-in func mode. On R15 their arrivals, as the func files give them, differ from
-those in the shift files by up to 9.1 ps (``cfg_clk``, late, at SS). This is
-small against the 10 ns shift period, but the shift files do not reproduce the
-sign-off timing exactly. You will see the same untimed scan ports if you time shift mode with
-the kit's Liberty in OpenROAD or OpenSTA.
+In shift mode ``scan_en`` is free, with the scan port budget, and only
+``scan_mode`` is held at 1. Every clock gate then passes its clock, so every
+flop and lockup latch is clocked and the scan ports and ``scan_en`` are timed
+with both sets of constraints (release 1.1 held ``scan_en`` at 1, which left
+the gated flops and the scan ports untimed in shift mode). A slack that is
+untimed with both sets is listed by class with its reason: an unread input
+(``reg_addr[1:0]``, ``scan_mode``), ``scan_en`` held at 0 in func mode, and the
+hold of the two resets, whose setup keeps its bound.
+
+Before it writes anything, ``make handoff`` checks that every committed file
+that the build's stage stamps hash has the same content in the checkout, and
+it stops on the first that differs. Make the hand-off from a clean checkout of
+the release commit, so that the manifest names that commit without
+``-dirty``. ``make handoff-check`` hashes every file that the manifest lists.
 
 Pins
 ----
@@ -190,7 +194,7 @@ dep_valid, dep_data, dep_sof, dep_eol, dep_eof clk     455 ps     909 ps
 reg_req, reg_we, reg_addr, reg_wdata           cfg_clk 2.25 ns    5.0 ns
 reg_ack, reg_rdata                             cfg_clk 2.25 ns    5.0 ns
 scan_in, scan_out in func mode                 clk     455 ps     909 ps
-scan_in, scan_out in shift mode                clk     2.5 ns     10 ns
+scan_in, scan_out, scan_en in shift mode       clk     2.5 ns     10 ns
 ============================================== ======= ========== ===========
 
 The block keeps the rest of the period less 27 ps of setup uncertainty. The

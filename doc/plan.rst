@@ -713,7 +713,7 @@ floating.
 Clock tree
 ----------
 
-The ``clk`` pin sits on the north edge above the centre column, at x = 137 um
+The ``clk`` pin sits on the north edge above the centre column, at x = 135.9 um
 on the 232 um die, so the farthest register corner is about 300 um of wire
 away. The tool builds a trunk from the pin to the unit gates, and the
 clock-tree stage builds everything below them, with no buffer between a unit
