@@ -48,6 +48,10 @@ Records
   tried on R23's layout
 - ``r25_signoff.rst``: release 1.1, signed off from a clean clone with an
   empty build folder
+- ``r26_shift_timing.rst``: shift-mode timing of every scan flop, measured
+  on release 1.1's database with the old and the new shift constraints
+- ``r27_spares_trial.rst``: the spare clusters and revision ties, judged at
+  placement and the clock tree against R25 and without the clusters
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R25, which the ``record`` check of later runs compares with.

@@ -1,5 +1,5 @@
 R27 Spare cells and revision ties, judged at placement and the clock tree
-========================================================================
+=========================================================================
 
 R27 ran the flow with the spare clusters and the revision ties from
 synthesis through the clock-tree stage, in a scratch clone of the working
@@ -84,11 +84,28 @@ Without them the mean still rose 7 ps over R25, which is the new placement
 alone. At R25's ratio of sign-off to estimate (0.825), R27 would read about
 337 ps at sign-off against the aim of 330 ps.
 
-Power on the tree stage's estimates (``scripts/power.py`` with the database,
-no SPEF): workload 23.96 mW of standard cells, idle 2.235 mW (9.3%),
-autofocus 11.86 mW (49.5%). The spares draw 1.8 uW of leakage and nothing
-else. These figures are not comparable with R25's, which come from the
-routed parasitics, and no such run was made on R25's tree stage.
+Power at TT on the tree stage's estimates (``scripts/power.py`` with the
+database and no SPEF), run on R27 and, for the comparison, on R25's tree
+stage (mW of standard cells):
+
+==================================== ============= =============
+Run                                  R25           R27
+==================================== ============= =============
+Workload                             23.66         23.96
+Idle                                 2.235 (9.4%)  2.235 (9.3%)
+Autofocus                            11.85 (50.1%) 11.86 (49.5%)
+Clock tree in the workload           5.35          5.60
+Clock tree in idle and autofocus     1.60, 3.28    1.59, 3.25
+Spare cells                          none          0.0018 (leakage)
+==================================== ============= =============
+
+On the same footing the layout with spares is no worse in either ratio: R25's
+own tree stage reads 50.1% for autofocus, over the limit, and R25 ended at
+49.8% on its routed parasitics. The clock tree of R27 draws 0.25 mW more in
+the workload, for its 134 more clock cells; idle and autofocus clock power
+are the same. Both read idle at 2.235 mW on the estimates, above the 2.2 mW
+aim, which R25 met on its routed parasitics (2.12 mW). The spares draw 1.8 uW
+of leakage and no internal or switching power.
 
 Not run in R27: routing, the ECO stage and sign-off. Release 1.2 (R28) is the
 deciding run.

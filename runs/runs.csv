@@ -28,3 +28,5 @@ R22,1174399,ECO stage (stopped; chains started on cfg_clk flops),-54.1 (global r
 R23,f24f88b (stages to stitching from R22),sign-off run (SIGNOFF FAIL: routing and drc corner spacing from the ECO),+24.0 (flow),0,+7.4 (flow),0,0 router,,
 R24,0d6cfd2 (ECO stage on R23's routed database),sign-off routing drc and timing only (SIGNOFF PARTIAL: 10 passed),+23.2 (signoff),0,+11.2 (signoff),0,0 router / 0 routing check / 0 judged deck,,
 R25,0d6cfd2,release 1.1: sign-off run from a clean clone with an empty build folder (SIGNOFF PASS; --release SIGNOFF PASS),+23.2 (signoff),0,+11.2 (signoff),0,0 router / 0 routing check / 0 judged deck,12415,
+R26,da53f86 (on R25's database),shift-mode timing only (scripts/scan_timing.tcl): SE hold -7.5 at FF with the new shift constraints,,,-7.5 (shift; func +11.2),,,,
+R27,8ea599b (trial clone),clock tree with spares (mean clk insertion 408.5 ps on estimates),-10.0,-10.0,+12.5,,,12166,60.3%
