@@ -294,12 +294,14 @@ them on R25's final database before any layout change.
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-S-1     high     Shift mode held scan_en at 1, and the  The shift constraints leave scan_en free     R26 (R25's database: 14,429 registers
-                 timer then drops the rising CLK to     with the scan port budget and hold only      unclocked and 14,677 of 15,038 chain steps
+S-1     high     Shift mode held scan_en at 1, and      The shift constraints leave scan_en free     R26 (R25's database: 14,429 registers
+                 OpenSTA then drops the rising CLK to   with the scan port budget and hold only      unclocked and 14,677 of 15,038 chain steps
                  GCLK arc of the kit's ICG cells, so    scan_mode. The repairing sessions of the     untimed before, none after), R28 (release
                  the gated flops, their lockups and the flow time scan_en for hold, and make scan-   1.2)
-                 scan ports were untimed in shift mode  timing fails on an unclocked register or an
-                                                        untimed chain step
+                 scan ports were unclocked in the       timing fails on an unclocked register or an
+                 flow's and the hand-off's sessions;    untimed chain step
+                 sign-off clocked them (R26), but
+                 scan_en's own paths were untimed
 S-2     medium   No spare cells, and the revision was a Spare clusters and one tie per revision bit  Specification (spare cells and metal-only
                  constant folded into the read          with its opposite beside it, and the plan    changes), RV-n and EC-n below, R27, R28
                  multiplexer                            and metal-only procedure in the

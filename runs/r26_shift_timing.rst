@@ -108,5 +108,16 @@ chain step untimed. It failed on R25 with the old constraints::
     scan_timing: FAIL shift at tt, 14429 registers unclocked, 14677 chain steps untimed
     scan_timing: shift at ff, 0 unclocked, 141 unconstrained, 15038 steps, 0 untimed steps
 
+The sign-off command itself did not leave the gated flops unclocked with the
+old constraints. R25's sign-off report of shift-mode hold at FF lists paths
+into gated flops, the worst into ``g_lane[0].u_lane.carry[58]`` (+11.2 ps),
+which sits behind the lane's gates; the command's timing notes say that it
+times the registers behind an ICG whose SE is held at 1. The registers were
+unclocked in OpenROAD and OpenSTA sessions that read the project's shift
+constraints with the kit's Liberty: the flow's own reports, the hand-off's
+shift files and an integrator's timing. What sign-off could not see with the
+old constraints was the ``scan_en`` paths, held constant there, whose SE hold
+misses above came to light only with ``scan_en`` free.
+
 Not run: sign-off's own timing of the new shift constraints on R25 (its
 figures come with R28), and the SS corner of this script.
