@@ -52,6 +52,8 @@ Records
   on release 1.1's database with the old and the new shift constraints
 - ``r27_spares_trial.rst``: the spare clusters and revision ties, judged at
   placement and the clock tree against R25 and without the clusters
+- ``r29_sparse_spares.rst``: fewer, larger spare clusters, judged at the
+  clock tree against R25 and R28
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R25, which the ``record`` check of later runs compares with.
