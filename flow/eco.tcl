@@ -115,14 +115,18 @@ puts "eco: [dict size $slew_nets] nets above $slew_aim ps at SS, $slew_buffers s
 
 # Delay the early captures of failing setup paths
 # The tree's balance can clock two neighbouring register groups of one lane
-# 190 ps apart, more than resizing can win back. The failing clock pins of
-# each leaf net move behind one BUFx4 of their own at their centre, for up to
-# three rounds while setup fails.
+# 190 ps apart, more than resizing can win back. The clock pins of each leaf
+# net that miss setup by the margin move behind one BUFx4 of their own at
+# their centre, for up to three rounds. The margin covers the gap between
+# this stage's parasitics and sign-off's: R28's worst path, from pix_valid to
+# a port register, read +2.9 ps here and -3.6 ps at sign-off.
+set skew_margin 10.0
 set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set skew_buffers 0
-for {set round 1} {$round <= 3 && [sta::worst_slack -scene ss -max] < 0} {incr round} {
+for {set round 1} {$round <= 3 && [sta::worst_slack -scene ss -max] < $skew_margin} {incr round} {
     set groups {}
-    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -sort_by_slack -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -sort_by_slack \
+        -slack_max $skew_margin] {
         set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_property $path endpoint]] \
             -filter "is_clock == 1"]
         if {[llength $clock_pin] == 1} {

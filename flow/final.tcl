@@ -15,7 +15,34 @@ set_propagated_clock [all_clocks]
 # Fillers only, because decap cells added after routing can break the spacing
 # to wires on M1.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Connect every supply pin
+# global_connect leaves dont_touch cells alone, so the spares' supply pins have
+# stayed on no net since the placement stage made them. Their dont_touch is
+# lifted for the connection and set again.
+set untouched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend untouched $inst
+    }
+}
 global_connect
+foreach inst $untouched {
+    $inst setDoNotTouch 1
+}
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies > 0} {
+    error "final: $open_supplies supply pins on no net"
+}
+puts "final: every supply pin connected, [llength $untouched] dont_touch cells among them"
 check_placement -verbose
 
 # Check antennas

@@ -135,5 +135,19 @@ reason = "the cfg_clk reset pin, captured by its synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.release_q"]
+modes = ["shift"]
+reason = "the clk reset pin in shift mode, where scan_en is free and the tester holds the pin high, captured by the same synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_rst_cfg.release_q"]
+modes = ["shift"]
+reason = "the cfg_clk reset pin in shift mode, where scan_en is free and the tester holds the pin high, captured by the same synchronizer"
+
+[[crossing]]
+scheme = "reset"
 from = ["cfg_rst"]
 reason = "the cfg_clk domain's reset, synchronized into clk to clear the copy handshake"
