@@ -52,6 +52,8 @@ Records
   on release 1.1's database with the old and the new shift constraints
 - ``r27_spares_trial.rst``: the spare clusters and revision ties, judged at
   placement and the clock tree against R25 and without the clusters
+- ``r28_signoff.rst``: the release 1.2 run, which failed on the spares'
+  supply pins, the shift-mode reset crossings and 3.6 ps of setup
 - ``r29_sparse_spares.rst``: fewer, larger spare clusters, judged at the
   clock tree against R25 and R28
 

@@ -31,3 +31,4 @@ R25,0d6cfd2,release 1.1: sign-off run from a clean clone with an empty build fol
 R26,da53f86 (on R25's database),shift-mode timing only (scripts/scan_timing.tcl): SE hold -7.5 at FF with the new shift constraints,,,-7.5 (shift; func +11.2),,,,
 R27,8ea599b (trial clone),clock tree with spares (mean clk insertion 408.5 ps on estimates),-10.0,-10.0,+12.5,,,12166,60.3%
 R29,b9681ce with a 25 um grid and 21-cell clusters (scratch clone),clock tree (mean clk insertion 405.2 ps on estimates; spread 66.4 ps),-3.9,-9.7,+14.8,,,12135,60.2%
+R28,b9681ce,release 1.2 run from a clean clone with an empty build folder (SIGNOFF FAIL: crossings grid ir slack),-3.6 (signoff),-3.6,+8.4 (signoff),0,0 router / 0 routing check / 0 judged deck,12685,
