@@ -56,6 +56,8 @@ Records
   supply pins, the shift-mode reset crossings and 3.6 ps of setup
 - ``r29_sparse_spares.rst``: fewer, larger spare clusters, judged at the
   clock tree against R25 and R28
+- ``r30_signoff.rst``: release 1.2 with R28's fixes, signed off on R28's
+  routed layout, with its hand-off
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
-R25, which the ``record`` check of later runs compares with.
+R30, which the ``record`` check of later runs compares with.

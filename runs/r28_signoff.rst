@@ -2,8 +2,8 @@ R28 Release 1.2 run: sign-off fails on four checks
 ===================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b9681ce
-with an empty build folder, 8 threads on CPUs 0 to 7, from 18:31 to about
-22:00 (placement to R27's figures to the digit). The flow built the layout
+with an empty build folder, 8 threads on CPUs 0 to 7, from 18:31 to
+21:49 (placement to R27's figures to the digit). The flow built the layout
 with 94 spare clusters and the revision ties, routed clean (0 markers after
 detailed routing and after the ECO stage's full route) and wrote the GDS.
 The command ended::

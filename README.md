@@ -9,82 +9,111 @@ diffusion on two lanes run at 1.1 GHz. This repository takes the block from its
 SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 `qpd_top` with ten SRAM macros.
 
-![Routed layout, cells coloured by unit](runs/images/r25_6_final.png)
+![Routed layout of R30, cells coloured by unit, spare clusters in black](runs/images/r30_6_final.png)
 
 ## Status
 
-Release 1.1 (commit 0d6cfd2) is **signed off** at `qpd` by the `signoff`
-command. Run R25, `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-0d6cfd2 with an empty build folder, ended SIGNOFF PASS (28 passed, the rest
-not applicable), with every own check passed (four-state, SLVT, gating,
-power, scan shift on 8 chains, floorplan and scan check, clock-tree report),
-and `make signoff` exited 0. `signoff run signoff/qpd.toml --release` on the
-same build folder then also ended SIGNOFF PASS (29 passed, `record` among
-them). `make handoff RUN=R25` then wrote the hand-off, and `make
-handoff-check` passed on it: every timed port slack of both modes at SS, TT
-and FF within 0.001 ps of the project's constraints. Only SIGNOFF PASS from
-`signoff` signs the block off. Every figure
-below is release 1.1's (R25) unless another run is named; the commits after
-0d6cfd2 change records, documents and the cell-count report only.
+Release 1.2 (commit a1620ab) passes sign-off at `qpd`, but it has not yet
+been built from an empty build folder, as a release requires. Run R30, `make
+signoff SIGNOFF_ARGS=--record` in a clean clone of a1620ab, ended SIGNOFF
+PASS (28 passed, the rest not applicable), every own check passed (four-state,
+SLVT, gating, power, scan shift on 8 chains, floorplan and scan check,
+clock-tree report, scan timing), and `make signoff` exited 0. Its build folder
+held R28's stages through routing and extraction (commit b9681ce, the same
+content for those stages, taken by the content stamps), so only the ECO stage
+and what follows ran afresh. `signoff run signoff/qpd.toml --release` on the same build folder then ended SIGNOFF PASS (29 passed, `record` among them), and `runs/signoff.csv` comes from R30. `make handoff RUN=R30` and `make
+handoff-check` from a fresh clean clone of a1620ab passed: the manifest names
+a1620ab without `-dirty`, and every timed port slack of both modes at SS, TT
+and FF lies within 0.001 ps of the project's constraints. Only SIGNOFF PASS
+from `signoff` signs the block off. Every figure below is R30's unless
+another run is named.
 
-Release 1.1 rebuilds the clock tree of release 1.0 for power and insertion
-(R16 to R21; the tree plan is in the specification's clocking section): a
-leaf level below every gate, group gates hung straight on their unit gate
-copy, the tool building only the trunk, a leaf balance in place of delay
-chains, and the scan chains ordered again on the built tree. Its ECO stage
-ends with one detailed route of every net from the kept guides (R24), since
-routing only the changed nets against held wires left corner-spacing faults
-(R21, R23).
+R28, the run of b9681ce from an empty build folder, failed sign-off on the
+spares' supply pins (grid, ir), the reset crossings in shift mode and 3.6 ps
+of setup. Commit a1620ab mends all three, and R30 judged it on R28's routed
+layout. The make signoff of a1620ab from an empty build folder, then
+`--release` and the hand-off on it, are the open step of release 1.2.
 
-Release 1.0 (commit ebec71d, run R15) stays buildable from its commit.
+Release 1.2 adds to release 1.1:
+
+- shift-mode constraints that clock every scan flop and lockup latch, with
+  `scan_en` free and timed into every SE pin, and `make scan-timing`, which
+  gives each chain step's hold and setup by class and fails on an unclocked
+  register or an untimed step (R26: 14,429 registers unclocked in OpenSTA on
+  release 1.1's layout with the old constraints, none with the new);
+- hold repair of the `scan_en` paths in the flow, so that the flow and
+  sign-off judge the same shift paths (shift hold at FF +8.6 ps in both, R30);
+- 94 spare clusters of 19 LVT cells on a grid of at most 20 um (every row
+  position within 14.3 um of one), fixed before global placement, checked by
+  every stage and listed in the hand-off, and `ID[7:0]` from eight tie cells,
+  each with a tie of the other value beside it, so that a change of metal
+  alone can set the revision (specification: spare cells and metal-only
+  changes; no metal-only change has been run);
+- a hand-off made from a clean checkout of the release commit, which checks
+  the build's stamps against the checkout, and a hand-off check that breaks
+  the untimed slacks down by class.
 
 To rebuild a release, check out its commit and run `make signoff` with an
-empty `build/`, then `signoff run signoff/qpd.toml --release`. R25 took 3 h 11
-min on 8 threads (about 18 minutes of it held stopped beside another run), and the
-`--release` run 18 min.
+empty `build/`, then `signoff run signoff/qpd.toml --release`, then `make
+handoff` and `make handoff-check` from a clean checkout of the same commit on
+that build folder. Releases 1.0 and 1.1 build from their commits as before
+(their own `handoff.mk`). R25 took 3 h 11 min on 8 threads, R28 3 h 18 min,
+and a `--release` run 18 to 34 min.
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | ebec71d | R15 | SIGNOFF PASS, own checks passed |
-| 1.1 candidate | a96466c | R21 | SIGNOFF FAIL (crossings, routing, drc), own checks passed |
-| 1.1 candidate | 1174399 | R22 | stopped in the ECO stage (chains start on `cfg_clk` flops) |
-| 1.1 candidate | f24f88b | R23 | SIGNOFF FAIL (routing, drc: ECO corner spacing), 26 passed; stages to stitching from R22 |
 | 1.1 | 0d6cfd2 | R25 | SIGNOFF PASS (28 passed; `--release` 29 passed), own checks passed |
+| 1.2 candidate | b9681ce | R28 | SIGNOFF FAIL (grid, ir, crossings, slack), 24 passed, own checks passed; empty build folder |
+| 1.2 | a1620ab | R30 | SIGNOFF PASS (28 passed; `--release` 29 passed), own checks passed; stages through routing from R28; hand-off and its check passed |
 
-Release 1.1's aims (R25 against R15):
+Release 1.1's figures against release 1.2 (R25 against R30, sign-off unless
+named):
 
-| Aim of release 1.1 | R15 (1.0) | R25 (1.1) |
+| Figure and its aim | R25 (1.1) | R30 (1.2) |
 |---|---|---|
-| Clock-tree power in the workload, at most 8.5 mW (sign-off) | 10.58 mW | 5.08 mW |
-| Standard-cell power in idle, at most 2.2 mW (`make power`) | 2.68 mW | 2.12 mW |
-| Mean `clk` insertion at SS, at most 330 ps (sign-off) | 393.6 ps | 323.5 ps |
-| Spread of register arrivals at SS, macros apart, at most 70 ps | 127.7 ps (clock-tree stage) | 92.7 ps final; 85.5 ps at the clock-tree stage (missed) |
-| Hold buffers, at most 3,000, of them at most 600 on scan inputs | 4,661; 1,818 | 4,522; 749 (missed) |
-| Worst port register from the mean, at most 35.5 ps, SS and TT | 44.5 ps | 27.7 ps at SS, 18.7 ps at TT |
-| Setup at SS, hold at FF and TT, at least 0, both modes | +14.8, +8.1, +14.6 ps | +23.2, +11.2, +16.8 ps |
-| Idle and autofocus ratios, gating, SLVT, IR drop | pass | pass (autofocus 49.8%, IR 2.16%) |
+| Setup at SS, hold at FF and TT, at least 0, both modes | +23.2, +11.2, +16.8 ps | +6.9, +8.6, +17.7 ps |
+| Clock-tree power in the workload, at most 8.5 mW | 5.08 mW | 5.33 mW |
+| Standard-cell power in idle, at most 2.2 mW (`make power`) | 2.12 mW | 2.12 mW |
+| Autofocus ratio, at most 50% (`make power`) | 49.8% | 49.2% |
+| Mean `clk` insertion at SS, at most 330 ps | 323.5 ps | 338.7 ps (missed) |
+| Worst port register from the mean, at most 35.5 ps | 27.7 ps | 34.2 ps |
+| Spread of register arrivals at SS, macros apart, at most 70 ps | 92.7 ps | 72.9 ps (missed) |
+| Hold buffers, at most 3,000, of them at most 600 on scan inputs | 4,522; 749 | 5,021; 771 (missed) |
+| Spare cells, 1% to 2% of the cell area | none | 1,794 cells, 192.2 um², 1.61% |
+| Registers unclocked, chain steps untimed in shift mode (OpenSTA) | 14,429; 14,677 (R26) | 0; 0 |
 
 Closed: the specification, the reference model and its vectors, the RTL
-(frozen at a951992, with one reviewed change since, the pass gate of
-1524ad1), the testbench with coverage, mutants and the gate rules bench, the
-constraints of both modes, the flow from synthesis to GDS with the ECO stage
-and timing views, the hand-off views and their constraints at each corner
-(`make handoff`, `make handoff-check`), CI, and the project's floorplan, scan
-shift, four-state, SLVT, gating, power and clock-tree checks.
+(frozen at a951992, with two reviewed changes since, the pass gate of 1524ad1
+and the revision ties of release 1.2), the testbench with coverage, mutants
+and the gate rules bench, the constraints of both modes, the flow from
+synthesis to GDS with the spares and the ECO stage, the hand-off views and
+their constraints at each corner (`make handoff`, `make handoff-check`), CI,
+and the project's floorplan, scan shift, scan timing, four-state, SLVT,
+gating, power and clock-tree checks.
 
-Open aims that no check judges, each with its run:
+Open, each with its run:
 
-- Register spread at SS, macros apart: 85.5 ps at the clock-tree stage and
-  92.7 ps on the final database against the aim of 70 ps (R25). Leaf nets that stay late after the leaf
-  balance set it (R20).
-- The final netlist has 4,522 hold buffers, 749 of them on scan inputs and
-  560 at macro inputs (R25), against aims of 3,000 and 600: the macros that
-  lead the registers by less than 50 ps, and unlatched shift steps of up to
-  7.9 ps at FF (R20, R25).
-- The autofocus ratio passes by 0.2 points (49.8%), because the trunk and
-  the unit gates' clock pins run in every workload (R21, R25).
-- The worst setup path still starts behind seven BUFx12f delay buffers that
-  the tool puts ahead of the ungated registers' tree (R21, R25).
+- Release 1.2 from an empty build folder: `make signoff` of a1620ab in a
+  clean clone with an empty `build/`, then `--release` and the hand-off on it.
+  R30 rests on R28's stages through routing.
+- Mean `clk` insertion at SS is 338.7 ps against the aim of 330 ps. On the
+  tree stage's estimates the spare clusters add 9.5 ps and the new placement
+  7 ps (R27); fewer, larger clusters took back 3.3 ps (R29), which is within
+  what a new placement moves by itself. Two attempts are recorded, not three.
+- Hold buffers are 5,021, 771 of them on scan inputs and 661 at macro inputs
+  whose clocks lead by up to 69.6 ps (aims 3,000 and 600). R29's sparser
+  clusters had 336 fewer at the tree stage.
+- Register spread at SS is 72.9 ps against the aim of 70 ps (92.7 ps in
+  release 1.1); R29 reached 66.4 ps at the tree stage.
+- The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
+  with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
+  register lies 34.2 ps from the mean, of 35.5 ps.
+- No metal-only change has been run. The flow has no change script, no
+  change sign-off configuration, no GDS comparison of the base layers and no
+  rewrite of the chain report (review rows EC-n).
+- The locked testbench compares `ID` with `!=`, which an unknown value would
+  pass; the project's four-state check reads `ID` with every bit known.
 - The design is 1.6 times the planned 50,000 cells. One lane would be
   nearer, but it gives 8 clocks per grid point against the specification's
   4.0 (R01).
@@ -96,81 +125,83 @@ Open aims that no check judges, each with its run:
 
 ## Targets and results
 
-Figures from R25 (`make signoff` in a clean clone of 0d6cfd2 with an empty
-build folder) unless another run is named. Macro timing and power rest on the
+Figures from R30 (`make signoff` in a clean clone of a1620ab, stages
+through routing from R28) unless another run is named. Macro timing and power rest on the
 kit's typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, setup | 909 ps, WNS >= 0 | +23.2 ps (func); +439.3 ps in shift mode | R25 |
-| Hold | WNS >= 0 at SS, TT and FF | +11.2 ps at FF, +16.8 ps at TT, +22.6 ps at SS | R25 |
-| Register-port clock | 5.0 ns | met in both modes | R25 |
-| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` | R25 |
-| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | from the mean clock arrival; worst port register 27.7 ps from it at SS (limit 45.5 ps) | R25 |
-| Clock slew | at most 60 ps | 47.0 ps worst clock pin at TT | R25 |
-| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, 266 lockup latches | R25 |
-| Outline | 1.4:1, 56% at the start, frozen | 232.092 x 165.78 um, 56.0% at the floorplan | R25 |
-| Layers | M1 to M7 signals, M8 and M9 power | as specified, checked by `routing` and the floorplan check | R25 |
-| Static IR drop | at most 3% | 2.16% (15.1 mV) | R25 |
-| SLVT share | at most 32% | 0% (LVT only) | R25 |
-| Flops behind clock gates | at least 90% | 97.7% | R25 |
-| Idle power | at most 15% of workload | 9.0% (2.12 of 23.51 mW) | R25 |
-| Autofocus power | at most 50% of workload | 49.8% (11.71 of 23.51 mW) | R25 |
-| Throughput | 4.0 clocks per point | 4 (`FIGURE clocks_per_point`) | R25 |
-| DRC | no class beyond a stock block's | no judged fault (82 of 408 windows, as the command draws them) | R25 |
-| LVS, routing, antennas | clean | LVS clean; routing clean; the kit has no antenna rules | R25 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% with the design's own bench alone | R25 |
-| Size | about 50,000 cells | 79,357 at synthesis, 84,926 in the final netlist | R25 |
+| Main clock at SS, setup | 909 ps, WNS >= 0 | +6.9 ps (func); +443.9 ps in shift mode | R30 |
+| Hold | WNS >= 0 at SS, TT and FF | +8.6 ps at FF, +17.7 ps at TT, +19.2 ps at SS, both modes | R30 |
+| Register-port clock | 5.0 ns | met in both modes | R30 |
+| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` | R30 |
+| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | from the mean clock arrival; worst port register 34.2 ps from it at SS (limit 45.5 ps) | R30 |
+| Clock slew | at most 60 ps | 49.5 ps worst clock pin at TT | R30 |
+| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, 312 lockup latches; every flop clocked and every chain step timed in shift mode | R30 |
+| Outline | 1.4:1, 56% at the start, frozen | 232.092 x 165.78 um, 56.0% at the floorplan (spares not counted) | R30 |
+| Layers | M1 to M7 signals, M8 and M9 power | as specified, checked by `routing` and the floorplan check | R30 |
+| Static IR drop | at most 3% | 2.16% (15.1 mV) | R30 |
+| SLVT share | at most 32% | 0% (LVT only) | R30 |
+| Flops behind clock gates | at least 90% | 97.7%, spare flops left out | R30 |
+| Idle power | at most 15% of workload | 8.9% (2.12 of 23.80 mW) | R30 |
+| Autofocus power | at most 50% of workload | 49.2% (11.72 of 23.80 mW) | R30 |
+| Throughput | 4.0 clocks per point | 4 (`FIGURE clocks_per_point`) | R30 |
+| DRC | no class beyond a stock block's | no judged fault (82 of 408 windows, as the command draws them) | R30 |
+| LVS, routing, antennas | clean | LVS clean; routing clean; the kit has no antenna rules | R30 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% with the design's own bench alone | R30 |
+| Size | about 50,000 cells | 79,656 at synthesis, 87,529 in the final netlist (1,794 spares) | R30 |
 
-Cells of the final netlist by class (`scripts/cell_count.py`, R25):
+Cells of the final netlist by class (`scripts/cell_count.py`, R30):
 
 | Class | Cells |
 |---|---|
-| Logic | 62,977 |
-| Flops and latches | 15,034 |
-| Clock gates | 557 |
-| Clock buffers | 1,678 |
-| Hold buffers | 4,522 |
+| Logic | 63,117 |
+| Flops and latches | 15,080 |
+| Clock gates | 569 |
+| Clock buffers | 1,800 |
+| Hold buffers | 5,021 |
 | Port buffers | 148 |
+| Spare cells | 1,794 |
 | Macros | 10 |
-| Taps and fillers | 444,502 |
+| Taps and fillers | 435,145 |
 
-The clock tree, as the sign-off command measured it on R25 (mean arrival, as
+The clock tree, as the sign-off command measured it on R30 (mean arrival, as
 its `clocks` check gives it):
 
 | Clock | Mean arrival at SS | at TT | at FF |
 |---|---|---|---|
-| `clk` | 323.5 ps | 234.5 ps | 184.4 ps |
-| `cfg_clk` | 198.7 ps | 143.7 ps | 112.9 ps |
+| `clk` | 338.7 ps | 244.5 ps | 191.7 ps |
+| `cfg_clk` | 198.2 ps | 143.7 ps | 113.0 ps |
 
-Sign-off gives a clock skew of 86.5 ps at SS, a worst clock-pin slew of 47.0 ps
-and 5.08 mW of clock-tree power in the workload. The project's own report
+Sign-off gives a clock skew of 67.8 ps at SS, a worst clock-pin slew of 49.5 ps
+and 5.33 mW of clock-tree power in the workload. The project's own report
 (`make clock-tree`, late arrivals at the register and macro clock pins) gives
-`clk` arrivals of 210.4 to 403.8 ps at SS (mean 349.2; 311.1 to 403.8 ps for
-the flops and latches alone) and 120.9 to 228.6 ps at FF, 2,235 clock cells
-of 352 um², 7.14 levels from the port to a register on average, and a worst
-clock-pin slew at SS of 64.7 ps (the limit of 60 ps applies at TT). Its hold
-buffers by the pins they end on: 560 at macro inputs, 749 on scan inputs,
-466 on functional D pins and 2,747 on other logic inputs.
+`clk` arrivals of 289.6 to 401.4 ps at SS (mean 365.1; 328.5 to 401.4 ps for
+the flops and latches alone, a spread of 72.9 ps) and 161.9 to 234.8 ps at FF,
+2,371 clock cells of 369 um², 7.27 levels from the port to a register on
+average, and a worst clock-pin slew at SS of 65.1 ps (the limit of 60 ps
+applies at TT). Its hold buffers by the pins they end on: 661 at macro inputs,
+771 on scan inputs, 457 on functional D pins and 3,132 on other logic inputs.
+The 94 spare flops and 94 spare gates are on no clock.
 
-![Clock tree of R25, by level](runs/images/r25_clock_tree.png)
+![Clock tree of R30, by level](runs/images/r30_clock_tree.png)
 
-Power of the testbench's three workloads at TT on the R25 netlist with its
+Power of the testbench's three workloads at TT on the R30 netlist with its
 extracted parasitics and the bench's activity (every pin annotated), written
 by `make power`. The ratios are against the workload's standard-cell power.
 
 | Group (mW at TT) | Workload | Idle | Autofocus |
 |---|---|---|---|
-| Clock tree (gates and clock buffers) | 5.17 | 1.48 | 3.12 |
-| Hold buffers | 0.33 | 0.01 | 0.21 |
-| Diffusion lanes (two) | 10.40 | 0.08 | 0.08 |
-| Shift estimator | 2.52 | 0.05 | 3.97 |
-| Pass scheduler | 2.44 | 0.04 | 0.66 |
-| Confidence unit | 0.85 | 0.08 | 1.31 |
-| Row store | 0.65 | 0.13 | 0.95 |
-| Phase splitter | 0.60 | 0.10 | 0.92 |
-| Other units | 0.55 | 0.14 | 0.48 |
-| **Standard cells** | **23.51** | **2.12 (9.0%)** | **11.71 (49.8%)** |
+| Clock tree (gates and clock buffers) | 5.41 | 1.46 | 3.08 |
+| Hold buffers | 0.37 | 0.01 | 0.27 |
+| Diffusion lanes (two) | 10.43 | 0.08 | 0.08 |
+| Shift estimator | 2.52 | 0.05 | 3.98 |
+| Pass scheduler | 2.43 | 0.04 | 0.67 |
+| Confidence unit | 0.85 | 0.09 | 1.30 |
+| Row store | 0.64 | 0.14 | 0.94 |
+| Phase splitter | 0.59 | 0.11 | 0.91 |
+| Other units and spares (spares 0.002, leakage) | 0.56 | 0.15 | 0.49 |
+| **Standard cells** | **23.80** | **2.12 (8.9%)** | **11.72 (49.2%)** |
 | Macros (estimate, typical-only views) | 33.89 | 22.00 | 22.06 |
 
 
@@ -190,9 +221,10 @@ The test command is `make -j3 ci`, which `.ci/run` runs.
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement in `build/qpd/` |
 | `make gds views` | the rest: stitching, clock tree, routing, fill, GDS, LEF, SPEF and the SS and FF timing views |
 | `make signoff` | everything above with the ECO stage, the full `signoff` run, and the project's own checks side by side |
-| `make handoff` | the hand-off folder with its manifest: GDS, LEF, netlist, SPEF, Liberty at SS and FF, an SDC for each mode and corner |
+| `make handoff` | the hand-off folder with its manifest: GDS, LEF, netlist, SPEF, Liberty at SS and FF, an SDC for each mode and corner, the spare list |
 | `make handoff-check` | each hand-off SDC against the project's constraints, slack by slack, at SS, TT and FF |
 | `make clock-tree` | the clock tree's figures and a picture of it, from the final database |
+| `make scan-timing` | each scan chain step's hold and setup by class in both modes at FF and TT, and the registers without a clock |
 | `make cases` | the test vectors in `tests/cases/`, from the reference model |
 
 A stage reruns when the content of its inputs changes, not their dates.
