@@ -300,7 +300,7 @@ with them. The spares that a change uses leave the list, and a revision tie
 that it frees joins it.
 
 Release 1.1 (R25) has no spares and takes its revision from a constant, so it
-cannot take such a change. Release 1.2 (R28) is the first built with the
+cannot take such a change. Release 1.2 (R28, R30) is the first built with the
 spares. No metal-only change has been made to the block.
 
 Estimates

@@ -536,7 +536,7 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 Only a release built with the spares can take a metal-only change. Release 1.1
-has none, and release 1.2 (R28) is the first built with them. In ASAP7 the
+has none, and release 1.2 (R28, R30) is the first built with them. In ASAP7 the
 base layers are the cells' own layers up to M1 (active, gate, contacts and the
 M1 inside each cell), and a metal-only change keeps every cell where it is. It
 rewires signals on V1 and M2 to M7, with clocks on M4 to M7 as before. The
