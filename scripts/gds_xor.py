@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+"""GDS XOR against a release layout."""
+
+import argparse
+import collections
+import os
+import sys
+import time
+
+import klayout.db as db
+
+# ASAP7 layer names
+# Numbers and names follow the kit's KLayout layer properties. Poly (9/0) comes
+# from the connectivity of the kit's KLayout technology and V0 label (29/0) from
+# its LEF/DEF layer map, because neither is in the layer properties.
+LAYER_NAMES = {
+    1: "well", 2: "fin", 3: "P_SUB", 7: "Gate", 8: "Dummy", 9: "poly", 10: "GCut", 11: "Active",
+    12: "Nselect", 13: "Pselect", 16: "LIG", 17: "LISD", 18: "V0", 19: "M1", 29: "V0 label",
+    20: "M2", 21: "V1", 25: "V2", 30: "M3", 35: "V3", 40: "M4", 45: "V4", 50: "M5", 55: "V5",
+    60: "M6", 65: "V6", 70: "M7", 75: "V7", 80: "M8", 85: "V8", 90: "M9", 95: "V9",
+    88: "SDT", 97: "SLVT", 98: "LVT", 99: "SRAMDRC", 100: "BOUNDARY", 101: "TEXT", 110: "SRAMVT",
+    235: "Die Area",
+}
+PURPOSES = {0: "", 2: " label", 3: " net", 4: " blockage", 251: " pin"}
+
+# Base layer numbers: the front end up to M1 with its marker layers, then V7 to M9
+FRONT_END = {1, 2, 3, 7, 8, 9, 10, 11, 12, 13, 16, 17, 18, 19, 29, 88, 97, 98, 99, 100, 110}
+TOP_GRID = {75, 80, 85, 90}
+BASE_NUMBERS = FRONT_END | TOP_GRID
+
+# Layers that the kit's LVT cell layouts draw
+DRAWN = {(1, 0), (1, 251), (2, 0), (3, 251), (7, 0), (10, 0), (11, 0), (12, 0), (13, 0),
+         (16, 0), (17, 0), (18, 0), (19, 0), (19, 251), (88, 0), (98, 0), (100, 0)}
+
+# The block's power grid draws V7 to M9, so a base comparison without them
+# would judge no grid at all.
+GRID = {(75, 0), (80, 0), (85, 0), (90, 0)}
+
+
+class CheckError(Exception):
+    pass
+
+
+class Parser(argparse.ArgumentParser):
+    def error(self, message):
+        self.print_usage(sys.stderr)
+        print(f"gds_xor: FAIL {message}", flush=True)
+        sys.exit(1)
+
+
+def say(message):
+    print(f"gds_xor: {message}", flush=True)
+
+
+def layer_name(key):
+    number, datatype = key
+    if number in LAYER_NAMES and datatype in PURPOSES:
+        return LAYER_NAMES[number] + PURPOSES[datatype]
+    return f"{LAYER_NAMES.get(number, 'layer')} {number}/{datatype}"
+
+
+def read_layout(role, path):
+    """Read one layout and return it with its single top cell."""
+    if not os.path.isfile(path):
+        raise CheckError(f"{role} {path} does not exist")
+    if not os.access(path, os.R_OK) or os.path.getsize(path) == 0:
+        raise CheckError(f"{role} {path} is empty or unreadable")
+    start = time.time()
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise CheckError(f"{role} {path} cannot be read: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        names = ", ".join(cell.name for cell in tops) or "none"
+        raise CheckError(f"{role} {path} has {len(tops)} top cells ({names}), expected one")
+    say(f"read {role} {path}: top cell {tops[0].name}, {layout.cells()} cells, "
+        f"dbu {layout.dbu:g} um, {time.time() - start:.1f} s")
+    return layout, tops[0]
+
+
+def layer_indexes(layout):
+    """Return {(layer, datatype): index} of the layers that hold shapes."""
+    found = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if any(not cell.shapes(index).is_empty() for cell in layout.each_cell()):
+            found[(info.layer, info.datatype)] = index
+    return found
+
+
+def multiplicity(layout, top):
+    """Return how often each cell is placed in the flat layout of the top cell."""
+    placed = collections.Counter({top.cell_index(): 1})
+    for cell_index in layout.each_cell_top_down():
+        count = placed[cell_index]
+        if count == 0:
+            continue
+        for instance in layout.cell(cell_index).each_inst():
+            placed[instance.cell_index] += count * instance.size()
+    return placed
+
+
+def flat_count(layout, placed, index):
+    if index is None:
+        return 0
+    return sum(count * layout.cell(cell_index).shapes(index).size()
+               for cell_index, count in placed.items() if count)
+
+
+def flat_texts(top, index):
+    """Return the multiset of texts on a layer as (string, x, y) in the top cell."""
+    texts = collections.Counter()
+    if index is None:
+        return texts
+    shapes = top.begin_shapes_rec(index)
+    shapes.shape_flags = db.Shapes.STexts
+    while not shapes.at_end():
+        text = shapes.shape().text.transformed(shapes.trans())
+        texts[(text.string, text.x, text.y)] += 1
+        shapes.next()
+    return texts
+
+
+def has_texts(layout, index):
+    if index is None:
+        return False
+    for cell in layout.each_cell():
+        for _ in cell.shapes(index).each(db.Shapes.STexts):
+            return True
+    return False
+
+
+def xor_layer(reference, reference_top, reference_index, candidate, candidate_top, candidate_index,
+              dbu, tile, threads):
+    """Return the XOR of one layer's polygons as a flat region in the given dbu."""
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.tile_size(tile, tile)
+    processor.input("reference", reference, reference_top.cell_index(), reference_index)
+    processor.input("candidate", candidate, candidate_top.cell_index(), candidate_index)
+    difference = db.Region()
+    processor.output("difference", difference)
+    processor.queue("_output(difference, reference ^ candidate)")
+    processor.execute("GDS XOR")
+    return difference.merged()
+
+
+def main():
+    parser = Parser(description="XOR of a candidate GDS against a reference GDS, layer by layer")
+    parser.add_argument("--reference", required=True, help="release GDS")
+    parser.add_argument("--candidate", required=True, help="GDS to judge")
+    parser.add_argument("--report", required=True, help="per-layer table to write")
+    parser.add_argument("--layers", choices=["base", "all"], default="base",
+                        help="base: every layer up to and including M1, and V7 to M9; all: every layer in either file")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--tile", type=float, default=20.0, help="tile edge in um")
+    parser.add_argument("--examples", type=int, default=3, help="differences listed per layer")
+    arguments = parser.parse_args()
+
+    lines = [
+        "GDS XOR",
+        f"reference  {arguments.reference}",
+        f"candidate  {arguments.candidate}",
+        f"layers     {arguments.layers}",
+    ]
+    try:
+        passed = compare(arguments, lines)
+    except CheckError as error:
+        lines.append(f"result     FAIL: {error}")
+        passed = None
+        say(f"FAIL {error}")
+    except Exception as error:
+        lines.append(f"result     FAIL: {type(error).__name__}: {error}")
+        passed = None
+        say(f"FAIL {type(error).__name__}: {error}")
+
+    # Write the report, even for a failed check
+    try:
+        directory = os.path.dirname(os.path.abspath(arguments.report))
+        os.makedirs(directory, exist_ok=True)
+        with open(arguments.report, "w") as report:
+            report.write("\n".join(lines) + "\n")
+        say(f"report {arguments.report}")
+    except OSError as error:
+        say(f"FAIL cannot write the report: {error}")
+        return 1
+    return 0 if passed else 1
+
+
+def compare(arguments, lines):
+    start = time.time()
+    if arguments.threads < 1 or arguments.tile <= 0:
+        raise CheckError("--threads and --tile must be positive")
+    reference, reference_top = read_layout("reference", arguments.reference)
+    candidate, candidate_top = read_layout("candidate", arguments.candidate)
+    lines.append(f"top cell   {reference_top.name}")
+    if reference_top.name != candidate_top.name:
+        raise CheckError(f"top cells differ: {reference_top.name} in the reference, "
+                         f"{candidate_top.name} in the candidate")
+
+    # Choose the layers
+    reference_layers = layer_indexes(reference)
+    candidate_layers = layer_indexes(candidate)
+    present = set(reference_layers) | set(candidate_layers)
+    if arguments.layers == "base":
+        keys = {key for key in present if key[0] in BASE_NUMBERS}
+        required = DRAWN | GRID
+    else:
+        keys = set(present)
+        required = DRAWN
+    missing = sorted(key for key in required if key not in present)
+    if missing:
+        names = ", ".join(f"{layer_name(key)} ({key[0]}/{key[1]})" for key in missing)
+        raise CheckError(f"neither file has {names}, which every build of the block draws")
+    keys = sorted(keys | required)
+    skipped = sorted(present - set(keys))
+    say(f"comparing {len(keys)} layers ({arguments.layers}), {arguments.threads} threads, "
+        f"{arguments.tile:g} um tiles")
+
+    # Count the flat shapes from the cell placements
+    reference_placed = multiplicity(reference, reference_top)
+    candidate_placed = multiplicity(candidate, candidate_top)
+
+    # XOR every layer in the finer of the two grids
+    dbu = min(reference.dbu, candidate.dbu)
+    rows = []
+    examples = []
+    failed = []
+    for key in keys:
+        layer_start = time.time()
+        reference_index = reference_layers.get(key)
+        candidate_index = candidate_layers.get(key)
+        reference_shapes = flat_count(reference, reference_placed, reference_index)
+        candidate_shapes = flat_count(candidate, candidate_placed, candidate_index)
+
+        # Polygons by XOR
+        if reference_index is None:
+            reference_index = reference.layer(db.LayerInfo(*key))
+        if candidate_index is None:
+            candidate_index = candidate.layer(db.LayerInfo(*key))
+        difference = xor_layer(reference, reference_top, reference_index,
+                               candidate, candidate_top, candidate_index,
+                               dbu, arguments.tile, arguments.threads)
+        area = difference.area() * dbu * dbu
+        polygons = difference.count()
+
+        # Texts by string and place
+        text_changes = 0
+        if has_texts(reference, reference_index) or has_texts(candidate, candidate_index):
+            reference_texts = flat_texts(reference_top, reference_index)
+            candidate_texts = flat_texts(candidate_top, candidate_index)
+            scale_reference = reference.dbu / dbu
+            scale_candidate = candidate.dbu / dbu
+            if scale_reference != 1 or scale_candidate != 1:
+                reference_texts = collections.Counter({(s, round(x * scale_reference), round(y * scale_reference)): n
+                                                       for (s, x, y), n in reference_texts.items()})
+                candidate_texts = collections.Counter({(s, round(x * scale_candidate), round(y * scale_candidate)): n
+                                                       for (s, x, y), n in candidate_texts.items()})
+            changed = (reference_texts - candidate_texts) + (candidate_texts - reference_texts)
+            text_changes = sum(changed.values())
+            for (string, x, y), _ in list(changed.items())[:arguments.examples]:
+                examples.append(f"{layer_name(key)} {key[0]}/{key[1]}: text {string} at "
+                                f"({x * dbu:.3f}, {y * dbu:.3f}) in one file only")
+
+        for polygon in list(difference.each())[:arguments.examples]:
+            box = polygon.bbox()
+            examples.append(f"{layer_name(key)} {key[0]}/{key[1]}: {polygon.area() * dbu * dbu:.5f} um2 "
+                            f"at ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}; {box.right * dbu:.3f}, {box.top * dbu:.3f})")
+
+        verdict = "same" if polygons == 0 and text_changes == 0 else "DIFFERENT"
+        if verdict != "same":
+            failed.append(layer_name(key))
+        rows.append((layer_name(key), f"{key[0]}/{key[1]}", str(reference_shapes), str(candidate_shapes),
+                     f"{area:.5f}", str(polygons), str(text_changes), verdict))
+        say(f"{layer_name(key):14s} {key[0]:>3d}/{key[1]:<3d} shapes {reference_shapes:>9d} {candidate_shapes:>9d}  "
+            f"xor {area:.5f} um2 in {polygons} polygons, {text_changes} texts  "
+            f"{verdict}  {time.time() - layer_start:.1f} s")
+
+    # Per-layer table
+    header = ("Layer", "GDS", "Reference shapes", "Candidate shapes", f"XOR area (um2)",
+              "XOR polygons", "Text changes", "Result")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    lines.append("")
+    for row in [header] + rows:
+        lines.append("  ".join(cell.ljust(width) if column in (0, 1, 7) else cell.rjust(width)
+                               for column, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    if skipped:
+        lines.append("")
+        lines.append("Not compared: " + ", ".join(f"{layer_name(key)} ({key[0]}/{key[1]})" for key in skipped))
+    if examples:
+        lines.append("")
+        lines.append("First differences:")
+        lines.extend(f"  {example}" for example in examples)
+    lines.append("")
+    elapsed = time.time() - start
+    if failed:
+        lines.append(f"result     FAIL: {len(failed)} of {len(rows)} layers differ ({', '.join(failed)})")
+        say(f"FAIL {len(failed)} of {len(rows)} layers differ: {', '.join(failed)} ({elapsed:.0f} s)")
+        return False
+    lines.append(f"result     PASS: {len(rows)} layers match")
+    say(f"PASS {len(rows)} layers match ({elapsed:.0f} s)")
+    return True
+
+
+if __name__ == "__main__":
+    sys.exit(main())
