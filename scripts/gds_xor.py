@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import itertools
 import os
 import sys
 import time
@@ -261,11 +262,11 @@ def compare(arguments, lines):
                                                        for (s, x, y), n in candidate_texts.items()})
             changed = (reference_texts - candidate_texts) + (candidate_texts - reference_texts)
             text_changes = sum(changed.values())
-            for (string, x, y), _ in list(changed.items())[:arguments.examples]:
+            for string, x, y in itertools.islice(changed, arguments.examples):
                 examples.append(f"{layer_name(key)} {key[0]}/{key[1]}: text {string} at "
                                 f"({x * dbu:.3f}, {y * dbu:.3f}) in one file only")
 
-        for polygon in list(difference.each())[:arguments.examples]:
+        for polygon in itertools.islice(difference.each(), arguments.examples):
             box = polygon.bbox()
             examples.append(f"{layer_name(key)} {key[0]}/{key[1]}: {polygon.area() * dbu * dbu:.5f} um2 "
                             f"at ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}; {box.right * dbu:.3f}, {box.top * dbu:.3f})")
