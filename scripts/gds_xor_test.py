@@ -47,7 +47,7 @@ def build_reference(cells_path, path, top_name="qpd_top", with_cells=True):
             width = max(width, x)
     width = max(width, 2.0)
 
-    # Draw a V7 to M9 strap and an M2 wire
+    # Draw grid shapes on V7 to M9 and an M2 wire
     for layer, box in (((80, 0), db.DBox(0, 0.3, width, 0.5)), ((90, 0), db.DBox(0.4, 0, 0.8, 4 * ROW)),
                        ((75, 0), db.DBox(0.5, 0.35, 0.6, 0.45)), ((85, 0), db.DBox(0.5, 0.35, 0.6, 0.45)),
                        ((20, 0), db.DBox(0, 0.9, width, 0.918))):
