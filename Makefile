@@ -185,7 +185,7 @@ early: $(BUILD)/3_2_stitch.odb
 
 # Continuous integration: the README's test command
 # Run it as make -j3 ci, so that the RTL checks run beside the flow.
-ci: model function early check
+ci: model function early check gds-xor-test
 
 # Full sign-off from a clean checkout: the design to GDS, the command, and
 # the project's own checks
