@@ -58,6 +58,11 @@ Records
   clock tree against R25 and R28
 - ``r30_signoff.rst``: release 1.2 with R28's fixes, signed off on R28's
   routed layout, with its hand-off
+- ``r31_signoff.rst``: release 1.2 from an empty build folder, with its
+  hand-off, the same layout as R30
+- ``r33_spare_pitch.rst``: spare grids of 26 to 30 um, stopped at placement
+  by the reach rule
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
-R30, which the ``record`` check of later runs compares with.
+R31 (the same figures as R30), which the ``record`` check of later runs
+compares with.

@@ -34,3 +34,4 @@ R29,b9681ce with a 25 um grid and 21-cell clusters (scratch clone),clock tree (m
 R28,b9681ce,release 1.2 run from a clean clone with an empty build folder (SIGNOFF FAIL: crossings grid ir slack),-3.6 (signoff),-3.6,+8.4 (signoff),0,0 router / 0 routing check / 0 judged deck,12685,
 R30,a1620ab (stages through routing from R28),release 1.2 sign-off run (SIGNOFF PASS; --release SIGNOFF PASS),+6.9 (signoff),0,+8.6 (signoff),0,0 router / 0 routing check / 0 judged deck,12685,
 R33,e5e813b with grids of 26 to 30 um and 29-cell clusters (scratch clone),placement stage reach check only (every grid stopped: farthest row position 32.8 to 39.9 um),,,,,,,
+R31,e5e813b,release 1.2 from a clean clone with an empty build folder (SIGNOFF PASS; --release SIGNOFF PASS; same layout as R30),+6.9 (signoff),0,+8.6 (signoff),0,0 router / 0 routing check / 0 judged deck,12685,

@@ -9,30 +9,29 @@ diffusion on two lanes run at 1.1 GHz. This repository takes the block from its
 SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 `qpd_top` with ten SRAM macros.
 
-![Routed layout of R30, cells coloured by unit, spare clusters in black](runs/images/r30_6_final.png)
+![Routed layout of R31 (byte for byte R30's picture), cells coloured by unit, spare clusters in black](runs/images/r30_6_final.png)
 
 ## Status
 
-Release 1.2 (commit a1620ab) passes sign-off at `qpd`, but it has not yet
-been built from an empty build folder, as a release requires. Run R30, `make
-signoff SIGNOFF_ARGS=--record` in a clean clone of a1620ab, ended SIGNOFF
-PASS (28 passed, the rest not applicable), every own check passed (four-state,
-SLVT, gating, power, scan shift on 8 chains, floorplan and scan check,
-clock-tree report, scan timing), and `make signoff` exited 0. Its build folder
-held R28's stages through routing and extraction (commit b9681ce, the same
-content for those stages, taken by the content stamps), so only the ECO stage
-and what follows ran afresh. `signoff run signoff/qpd.toml --release` on the same build folder then ended SIGNOFF PASS (29 passed, `record` among them), and `runs/signoff.csv` comes from R30. `make handoff RUN=R30` and `make
-handoff-check` from a fresh clean clone of a1620ab passed: the manifest names
-a1620ab without `-dirty`, and every timed port slack of both modes at SS, TT
-and FF lies within 0.001 ps of the project's constraints. Only SIGNOFF PASS
-from `signoff` signs the block off. Every figure below is R30's unless
-another run is named.
+Release 1.2 is commit e5e813b, signed off from an empty build folder. Run
+R31, `make signoff SIGNOFF_ARGS=--record` in a clean clone of e5e813b with an
+empty `build/`, ended SIGNOFF PASS (28 passed, the rest not applicable),
+every own check passed (four-state, SLVT, gating, power, scan shift on 8
+chains, floorplan and scan check, clock-tree report, scan timing), and `make
+signoff` exited 0. `signoff run signoff/qpd.toml --release` on the same build
+folder then ended SIGNOFF PASS (29 passed, `record` among them), and
+`runs/signoff.csv` comes from R31, whose `--record` wrote the same content as
+R30's.
+`make handoff RUN=R31` and `make handoff-check` from a fresh clean clone of
+e5e813b passed: the manifest names e5e813b without `-dirty`, and every timed
+port slack of both modes at SS, TT and FF lies within 0.001 ps of the
+project's constraints. Only SIGNOFF PASS from `signoff` signs the block off.
 
-R28, the run of b9681ce from an empty build folder, failed sign-off on the
-spares' supply pins (grid, ir), the reset crossings in shift mode and 3.6 ps
-of setup. Commit a1620ab mends all three, and R30 judged it on R28's routed
-layout. The make signoff of a1620ab from an empty build folder, then
-`--release` and the hand-off on it, are the open step of release 1.2.
+R31 repeated R30 exactly, which had taken R28's stages through routing:
+every stage printed the same figures, the hand-off files other than the GDS
+and SPEF have the same SHA-256, the SPEF differs only in its date line, and
+`make gds-xor` found all 41 layers of the two GDS files equal. Every figure
+below is therefore R31's (and R30's) unless another run is named.
 
 Release 1.2 adds to release 1.1:
 
@@ -42,13 +41,17 @@ Release 1.2 adds to release 1.1:
   register or an untimed step (R26: 14,429 registers unclocked in OpenSTA on
   release 1.1's layout with the old constraints, none with the new);
 - hold repair of the `scan_en` paths in the flow, so that the flow and
-  sign-off judge the same shift paths (shift hold at FF +8.6 ps in both, R30);
+  sign-off judge the same shift paths (shift hold at FF +8.6 ps in both, R31);
 - 94 spare clusters of 19 LVT cells on a grid of at most 20 um (every row
   position within 14.3 um of one), fixed before global placement, checked by
   every stage and listed in the hand-off, and `ID[7:0]` from eight tie cells,
   each with a tie of the other value beside it, so that a change of metal
   alone can set the revision (specification: spare cells and metal-only
-  changes; no metal-only change has been run);
+  changes);
+- `make gds-xor`, an XOR of a layout against a release GDS on the base
+  layers (up to M1, and V7 to M9) or on every layer, which `make
+  gds-xor-test` shows failing on a cell moved by one site and on an added M1
+  shape;
 - a hand-off made from a clean checkout of the release commit, which checks
   the build's stamps against the checkout, and a hand-off check that breaks
   the untimed slacks down by class.
@@ -58,19 +61,20 @@ empty `build/`, then `signoff run signoff/qpd.toml --release`, then `make
 handoff` and `make handoff-check` from a clean checkout of the same commit on
 that build folder. Releases 1.0 and 1.1 build from their commits as before
 (their own `handoff.mk`). R25 took 3 h 11 min on 8 threads, R28 3 h 18 min,
-and a `--release` run 18 to 34 min.
+R31 3 h 35 min, and a `--release` run 18 to 34 min.
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | ebec71d | R15 | SIGNOFF PASS, own checks passed |
 | 1.1 | 0d6cfd2 | R25 | SIGNOFF PASS (28 passed; `--release` 29 passed), own checks passed |
 | 1.2 candidate | b9681ce | R28 | SIGNOFF FAIL (grid, ir, crossings, slack), 24 passed, own checks passed; empty build folder |
-| 1.2 | a1620ab | R30 | SIGNOFF PASS (28 passed; `--release` 29 passed), own checks passed; stages through routing from R28; hand-off and its check passed |
+| 1.2 on R28's stages | a1620ab | R30 | SIGNOFF PASS (28 passed; `--release` 29 passed), own checks passed; stages through routing from R28; hand-off and its check passed |
+| 1.2 | e5e813b | R31 | SIGNOFF PASS (28 passed; `--release` 29 passed), own checks passed; empty build folder; hand-off and its check passed |
 
-Release 1.1's figures against release 1.2 (R25 against R30, sign-off unless
+Release 1.1's figures against release 1.2 (R25 against R31, sign-off unless
 named):
 
-| Figure and its aim | R25 (1.1) | R30 (1.2) |
+| Figure and its aim | R25 (1.1) | R31 (1.2) |
 |---|---|---|
 | Setup at SS, hold at FF and TT, at least 0, both modes | +23.2, +11.2, +16.8 ps | +6.9, +8.6, +17.7 ps |
 | Clock-tree power in the workload, at most 8.5 mW | 5.08 mW | 5.33 mW |
@@ -94,13 +98,12 @@ gating, power and clock-tree checks.
 
 Open, each with its run:
 
-- Release 1.2 from an empty build folder: `make signoff` of a1620ab in a
-  clean clone with an empty `build/`, then `--release` and the hand-off on it.
-  R30 rests on R28's stages through routing.
-- Mean `clk` insertion at SS is 338.7 ps against the aim of 330 ps. On the
-  tree stage's estimates the spare clusters add 9.5 ps and the new placement
-  7 ps (R27); fewer, larger clusters took back 3.3 ps (R29), which is within
-  what a new placement moves by itself. Two attempts are recorded, not three.
+- Mean `clk` insertion at SS is 338.7 ps against the aim of 330 ps, after
+  three layouts of the spare clusters. On the tree stage's estimates the
+  clusters add 9.5 ps and the new placement 7 ps (R27). A 25 um grid of 60
+  clusters took back 3.3 ps at the tree stage (R29), within what a new
+  placement moves by itself, and grids of 26 to 30 um left rows over 25 um
+  from any cluster (R33). The best sign-off figure is R31's.
 - Hold buffers are 5,021, 771 of them on scan inputs and 661 at macro inputs
   whose clocks lead by up to 69.6 ps (aims 3,000 and 600). R29's sparser
   clusters had 336 fewer at the tree stage.
@@ -109,9 +112,14 @@ Open, each with its run:
 - The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
-- No metal-only change has been run. The flow has no change script, no
-  change sign-off configuration, no GDS comparison of the base layers and no
-  rewrite of the chain report (review rows EC-n).
+- No metal-only change has been run on release 1.2. The flow has no change
+  script, no change sign-off configuration and no rewrite of the chain report
+  (review rows EC-n).
+- The routed layout's V1 pads reach past their pins' M1: 118,270 of 256,361
+  pads in R30, by 18 x 11 nm at a pin's end (a scratch count on the GDS, not
+  a project script). Any reroute therefore changes the M1 mask, and a
+  metal-only change fails the base-layer XOR until the pads are kept inside
+  the pins (review row EC-4).
 - The locked testbench compares `ID` with `!=`, which an unknown value would
   pass; the project's four-state check reads `ID` with every bit known.
 - The design is 1.6 times the planned 50,000 cells. One lane would be
@@ -125,33 +133,33 @@ Open, each with its run:
 
 ## Targets and results
 
-Figures from R30 (`make signoff` in a clean clone of a1620ab, stages
-through routing from R28) unless another run is named. Macro timing and power rest on the
+Figures from R31 (`make signoff` in a clean clone of e5e813b with an empty
+build folder) unless another run is named. Macro timing and power rest on the
 kit's typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, setup | 909 ps, WNS >= 0 | +6.9 ps (func); +443.9 ps in shift mode | R30 |
-| Hold | WNS >= 0 at SS, TT and FF | +8.6 ps at FF, +17.7 ps at TT, +19.2 ps at SS, both modes | R30 |
-| Register-port clock | 5.0 ns | met in both modes | R30 |
-| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` | R30 |
-| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | from the mean clock arrival; worst port register 34.2 ps from it at SS (limit 45.5 ps) | R30 |
-| Clock slew | at most 60 ps | 49.5 ps worst clock pin at TT | R30 |
-| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, 312 lockup latches; every flop clocked and every chain step timed in shift mode | R30 |
-| Outline | 1.4:1, 56% at the start, frozen | 232.092 x 165.78 um, 56.0% at the floorplan (spares not counted) | R30 |
-| Layers | M1 to M7 signals, M8 and M9 power | as specified, checked by `routing` and the floorplan check | R30 |
-| Static IR drop | at most 3% | 2.16% (15.1 mV) | R30 |
-| SLVT share | at most 32% | 0% (LVT only) | R30 |
-| Flops behind clock gates | at least 90% | 97.7%, spare flops left out | R30 |
-| Idle power | at most 15% of workload | 8.9% (2.12 of 23.80 mW) | R30 |
-| Autofocus power | at most 50% of workload | 49.2% (11.72 of 23.80 mW) | R30 |
-| Throughput | 4.0 clocks per point | 4 (`FIGURE clocks_per_point`) | R30 |
-| DRC | no class beyond a stock block's | no judged fault (82 of 408 windows, as the command draws them) | R30 |
-| LVS, routing, antennas | clean | LVS clean; routing clean; the kit has no antenna rules | R30 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% with the design's own bench alone | R30 |
-| Size | about 50,000 cells | 79,656 at synthesis, 87,529 in the final netlist (1,794 spares) | R30 |
+| Main clock at SS, setup | 909 ps, WNS >= 0 | +6.9 ps (func); +443.9 ps in shift mode | R31 |
+| Hold | WNS >= 0 at SS, TT and FF | +8.6 ps at FF, +17.7 ps at TT, +19.2 ps at SS, both modes | R31 |
+| Register-port clock | 5.0 ns | met in both modes | R31 |
+| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` | R31 |
+| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | from the mean clock arrival; worst port register 34.2 ps from it at SS (limit 45.5 ps) | R31 |
+| Clock slew | at most 60 ps | 49.5 ps worst clock pin at TT | R31 |
+| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, 312 lockup latches; every flop clocked and every chain step timed in shift mode | R31 |
+| Outline | 1.4:1, 56% at the start, frozen | 232.092 x 165.78 um, 56.0% at the floorplan (spares not counted) | R31 |
+| Layers | M1 to M7 signals, M8 and M9 power | as specified, checked by `routing` and the floorplan check | R31 |
+| Static IR drop | at most 3% | 2.16% (15.1 mV) | R31 |
+| SLVT share | at most 32% | 0% (LVT only) | R31 |
+| Flops behind clock gates | at least 90% | 97.7%, spare flops left out | R31 |
+| Idle power | at most 15% of workload | 8.9% (2.12 of 23.80 mW) | R31 |
+| Autofocus power | at most 50% of workload | 49.2% (11.72 of 23.80 mW) | R31 |
+| Throughput | 4.0 clocks per point | 4 (`FIGURE clocks_per_point`) | R31 |
+| DRC | no class beyond a stock block's | no judged fault (82 of 408 windows, as the command draws them) | R31 |
+| LVS, routing, antennas | clean | LVS clean; routing clean; the kit has no antenna rules | R31 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% with both benches; 96.7% and 90.0% by the design's own bench alone, which is what binds at a release | R31 |
+| Size | about 50,000 cells | 79,656 at synthesis, 87,529 in the final netlist (1,794 spares) | R31 |
 
-Cells of the final netlist by class (`scripts/cell_count.py`, R30):
+Cells of the final netlist by class (`scripts/cell_count.py`, R31):
 
 | Class | Cells |
 |---|---|
@@ -165,7 +173,7 @@ Cells of the final netlist by class (`scripts/cell_count.py`, R30):
 | Macros | 10 |
 | Taps and fillers | 435,145 |
 
-The clock tree, as the sign-off command measured it on R30 (mean arrival, as
+The clock tree, as the sign-off command measured it on R31 (mean arrival, as
 its `clocks` check gives it):
 
 | Clock | Mean arrival at SS | at TT | at FF |
@@ -184,9 +192,9 @@ applies at TT). Its hold buffers by the pins they end on: 661 at macro inputs,
 771 on scan inputs, 457 on functional D pins and 3,132 on other logic inputs.
 The 94 spare flops and 94 spare gates are on no clock.
 
-![Clock tree of R30, by level](runs/images/r30_clock_tree.png)
+![Clock tree of R31 (byte for byte R30's picture), by level](runs/images/r30_clock_tree.png)
 
-Power of the testbench's three workloads at TT on the R30 netlist with its
+Power of the testbench's three workloads at TT on the R31 netlist with its
 extracted parasitics and the bench's activity (every pin annotated), written
 by `make power`. The ratios are against the workload's standard-cell power.
 
