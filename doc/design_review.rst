@@ -296,24 +296,24 @@ Finding Severity Failing case                           Fix or reason for none  
 ======= ======== ====================================== ============================================ ==========================================
 S-1     high     Shift mode held scan_en at 1, and      The shift constraints leave scan_en free     R26 (R25's database: 14,429 registers
                  OpenSTA then drops the rising CLK to   with the scan port budget and hold only      unclocked and 14,677 of 15,038 chain steps
-                 GCLK arc of the kit's ICG cells, so    scan_mode. The repairing sessions of the     untimed before, none after), R28 and R30
+                 GCLK arc of the kit's ICG cells, so    scan_mode. The repairing sessions of the     untimed before, none after), R28 and R31
                  the gated flops, their lockups and the flow time scan_en for hold, and make scan-   (none unclocked, every step timed, shift
                  scan ports were unclocked in the       timing fails on an unclocked register or an  hold at FF +8.6 ps in the flow and at
                  flow's and the hand-off's sessions;    untimed chain step                           sign-off)
                  sign-off clocked them (R26), but
                  scan_en's own paths were untimed
 S-2     medium   No spare cells, and the revision was a Spare clusters and one tie per revision bit  Specification (spare cells and metal-only
-                 constant folded into the read          with its opposite beside it, and the plan    changes), RV-n and EC-n below, R27 to R30
+                 constant folded into the read          with its opposite beside it, and the plan    changes), RV-n and EC-n below, R27 to R31
                  multiplexer                            and metal-only procedure in the              (spares in the layout and the hand-off; no
                                                         specification                                metal-only change run)
-S-3     medium   The release 1.1 manifest named         The release's hand-off is made from a fresh  R30 hand-off, made from a clean clone of
-                 0d6cfd2-dirty, since --record rewrote  clean clone of the release commit on the     a1620ab: the manifest names a1620ab
+S-3     medium   The release 1.1 manifest named         The release's hand-off is made from a fresh  R31 hand-off, made from a clean clone of
+                 0d6cfd2-dirty, since --record rewrote  clean clone of the release commit on the     e5e813b: the manifest names e5e813b
                  runs/signoff.csv                       release run's build folder, so its files
                                                         equal the commit's
-S-4     low      make handoff-check counted 672 slacks  The check prints the untimed slacks by class R30 hand-off check: 54 untimed slacks in
+S-4     low      make handoff-check counted 672 slacks  The check prints the untimed slacks by class R31 hand-off check: 54 untimed slacks in
                  untimed in both sets without a         with a written reason, and fails on a class  three classes
                  breakdown                              without one
-S-5     low      The autofocus ratio passed by 0.2      Judged at the clock-tree stage of R27 and on R27, R28 and R30 power: autofocus 49.2%
+S-5     low      The autofocus ratio passed by 0.2      Judged at the clock-tree stage of R27 and on R27, R28 and R31 power: autofocus 49.2%
                  points, and any layout change could    the release run, and recovered at its cause
                  take it over                           if it moves
 ======= ======== ====================================== ============================================ ==========================================

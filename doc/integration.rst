@@ -10,9 +10,9 @@ given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
 The outline, the pins and the supply straps have been frozen since run R07,
 and their figures below come from its layout. The drop and the clock figures
-come from run R30, release 1.2, the layout that the README's status describes. From R12
+come from run R31, release 1.2, the layout that the README's status describes. From R12
 on, every port meets one buffer inside the block, release 1.1 (R25)
-rebuilt the clock tree, and release 1.2 (R30) added the spare cells.
+rebuilt the clock tree, and release 1.2 (R31) added the spare cells.
 
 Hand-off views
 --------------
@@ -149,7 +149,7 @@ above it or with your own M9 straps on the same tracks. The block's static drop
 was computed with each M9 strap held at the supply over its whole length, and a
 strap fed only at its ends will drop more.
 
-The block's own static drop is 2.16% (15.1 mV) in R30, at the workload's power. The
+The block's own static drop is 2.16% (15.1 mV) in R31, at the workload's power. The
 specification's limit of 3% is shared between the levels, because their drops
 add, so your grid may drop at most 0.84% of the supply up to the block's
 straps.
@@ -161,7 +161,7 @@ Clocks
 must be shorter than eight ``clk`` periods, because the error events cross into
 ``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
 mean arrival of the clock's rising edge at the block's registers, as the
-sign-off command measured it on R30 with the extracted parasitics, one corner
+sign-off command measured it on R31 with the extracted parasitics, one corner
 at a time. For the port delays, take the hand-off SDC of your corner, not this
 table.
 
@@ -199,7 +199,7 @@ scan_in, scan_out, scan_en in shift mode       clk     2.5 ns     10 ns
 
 The block keeps the rest of the period less 27 ps of setup uncertainty. The
 registers at the ports lie within 34.2 ps of the mean at the worst corner in
-R30, against a limit of 45.5 ps (5% of the period).
+R31, against a limit of 45.5 ps (5% of the period).
 
 Resets
 ------
