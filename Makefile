@@ -148,6 +148,7 @@ check: $(BUILD)/3_2_stitch.odb
 include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/metal_eco.mk
 
 # Scan timing of the final layout in both modes at FF and TT
 # Every register and lockup latch must be clocked and every chain step timed
