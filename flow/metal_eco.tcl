@@ -153,6 +153,20 @@ foreach move $moves {
     }
     puts "metal_eco: net [$net getName] moved from $old_name/$old_pin to $new_name/$new_pin, loads $listed"
 }
+
+# Hold freed pins on nets of their own
+if {[info exists held_pins]} {
+    foreach {name pin net_name} $held_pins {
+        set inst [$block findInst $name]
+        set net [odb::dbNet_create $block $net_name]
+        $inst setDoNotTouch 0
+        [$inst findITerm $pin] connect $net
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        lappend touched $net
+        puts "metal_eco: $name/$pin held on net $net_name"
+    }
+}
 compare_cells "after reconnect"
 
 # Stop before routing on a negative slack
@@ -174,13 +188,54 @@ foreach net $touched {
 puts "metal_eco: wires of [llength $touched] nets destroyed: [lmap net $touched {$net getName}]"
 global_route -end_incremental -congestion_report_file $reports/metal_eco_congestion.rpt
 
+# Draw the wiring that the change lists
+# detailed_route routes every net again in its first pass, which needs about
+# 30 GB on this block (R30's ECO stage), so a change of a few short nets may
+# list its wiring instead: a layer, then points, tech vias and patches (RECT
+# and four offsets from the last point) in order. The router checks none of
+# it, and sign-off's routing and deck checks judge it.
+set start [clock seconds]
+set tech [[ord::get_db] getTech]
+if {[info exists drawn_wires]} {
+    foreach {name steps} $drawn_wires {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [lsearch -exact $touched $net] < 0} {
+            error "metal_eco: drawn net $name is not a touched net"
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [$tech findLayer [lindex $steps 0]] ROUTED
+        set steps [lrange $steps 1 end]
+        while {[llength $steps] > 0} {
+            set step [lindex $steps 0]
+            if {[string is integer -strict $step]} {
+                $encoder addPoint $step [lindex $steps 1]
+                set steps [lrange $steps 2 end]
+            } elseif {$step eq "RECT"} {
+                $encoder addRect {*}[lrange $steps 1 4]
+                set steps [lrange $steps 5 end]
+            } else {
+                set via [$tech findVia $step]
+                if {$via eq "NULL"} {
+                    error "metal_eco: no tech via $step"
+                }
+                $encoder addTechVia $via
+                set steps [lrange $steps 1 end]
+            }
+        }
+        $encoder end
+        puts "metal_eco: wiring of $name drawn, not checked by the router"
+    }
+}
+
 # Route in detail with the flow's settings
 # The router can stop with DRT-1231 on a pin of a net that the change did not
 # touch. The wires of the nets named in the message are then destroyed as
 # well, and the route is run once more.
-set start [clock seconds]
 set route_args [list -output_drc $reports/metal_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
+if {[info exists drawn_wires]} {
+    puts "metal_eco: detailed route skipped, the change lists its wiring"
+} elseif {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
@@ -205,7 +260,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
     puts "metal_eco: DRT-1231, wires of [llength $access_nets] more nets destroyed, routing again"
     detailed_route {*}$route_args
 }
-puts "metal_eco: detailed route took [expr {[clock seconds] - $start}] s"
+puts "metal_eco: routing took [expr {[clock seconds] - $start}] s"
 
 # Count the markers
 set markers 0
@@ -214,7 +269,7 @@ if {[file exists $reports/metal_eco_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-puts "metal_eco: $markers routing markers after detailed route"
+puts "metal_eco: $markers routing markers"
 
 # Check that every touched net reaches each of its pins
 set path [odb::dbWirePath]
@@ -302,7 +357,7 @@ dict for {name line} $spares {
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
             if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"
-                || ![string match TIELO* [[[$net getFirstOutput] getInst] getMaster] getName]]} {
+                || ![string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
                 lappend faults "$name/[[$iterm getMTerm] getName] not tied low"
             }
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
