@@ -381,8 +381,8 @@ The spare plan and the metal-only procedure in the specification were
 reviewed by one reviewer who had only the requirements and the
 specification. The review worked four changes through the plan (EC-C1 to
 EC-C4) and found the faults below. The specification was then corrected; the
-rows name what the flow still does not provide. No metal-only change has been
-run.
+rows name what the flow still does not provide. Revision 0x03 (R32) is the
+only metal-only change that has been run.
 
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
@@ -399,10 +399,10 @@ EC-3    high     The added flop resets synchronously,   The leaf must be ungated
                  so on a leaf gated off during reset it whose enable flops all reset to 1, unit gate changes); open: no report names such
                  leaves reset unknown                   included                                     leaves near each cluster, four-state run
                                                                                                      of a change
-EC-4    high     A V1 pad reaching past its pin changes Every V1 pad must lie inside its pin's M1.   Open: no XOR script, pads not yet checked
-                 the M1 mask, while base_layers         The change's GDS is XORed against the        on any layout
-                 compares only cells and places         release GDS on layers up to M1 and V7 to M9,
-                                                        with no difference allowed
+EC-4    high     A V1 pad reaching past its pin changes Every V1 pad must lie inside its pin's M1.   R32: R30's V1 pad on u_rev_tie_1/L reaches
+                 the M1 mask, while base_layers         The change's GDS is XORed against the        4 nm past its pin, and removing it changed
+                 compares only cells and places         release GDS on layers up to M1 and V7 to M9, M1; a freed pin keeps its via (held_pins),
+                                                        with no difference allowed                   and the XOR then matched on every layer
 EC-5    medium   A rebuilt GDS cannot match the         Start from the release commit rebuilt by     Open: rebuild untried, manifest has no
                  manifest's hash (its header holds the  make. The netlist is checked by SHA-256, the database hash
                  write time), and the release database  GDS by XOR. The release build folder is kept
@@ -463,7 +463,7 @@ EC-19   low      35-load tie-low nets against fanout    TIELOx1 has no Liberty c
                  limits, and tie splitting of cluster   limit and the constraints set no maximum     changes, Spare clusters)
                  ties                                   fanout. Clusters are created after the tie
                                                         splitting
-EC-20   medium   No timing before routing, and the      Time step after Reconnect, on release        Open: no pre-route timing script
+EC-20   medium   No timing before routing, and the      Time step after Reconnect, on release        R32: Time step of flow/metal_eco.tcl
                  fallback reroutes every net            parasitics and global-route estimates,
                                                         stopping on negative slack. Full reroute
                                                         only as a last resort, then full timing

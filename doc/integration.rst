@@ -301,7 +301,8 @@ that it frees joins it.
 
 Release 1.1 (R25) has no spares and takes its revision from a constant, so it
 cannot take such a change. Release 1.2 (R28, R30) is the first built with the
-spares. No metal-only change has been made to the block.
+spares. Revision 0x03 (R32) has been run as a metal-only change on its
+layout, and it is not released.
 
 Estimates
 ---------

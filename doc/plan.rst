@@ -693,22 +693,60 @@ clusters than lie near any bus. An AND or an OR takes two cells and two stages
 unless the complement form applies, and no spare is faster than LVT, so a
 change on a setup-critical path may have no metal-only form.
 
-The flow does not yet provide the change itself. No metal-only change has
-been run, so its time and how far its routing spreads are not known. No
-script or make target carries out the steps above, and no sign-off
-configuration for a change exists. Nothing yet times a change before routing,
-compares its GDS with the release's by XOR, rewrites the scan chain report
-when a spare flop joins a chain, puts a freed revision tie on the spare list,
-or names the leaves near each cluster that are clocked during reset. Whether
-a rebuild from the release commit reproduces its netlist and layout has not
-been tried, and the manifest holds no hash of the release database, so until
-it has, the release's build folder must be kept with its hand-off. Whether the
-router keeps every V1 pad inside its pin has not been checked on any layout.
-On R27's placed database, OpenROAD's ``check_setup`` lists the clock pins of
-the 94 spare flops as unclocked. No layout with spares has been through
-sign-off's early check, so it is not known whether its constrained check
-accepts them, and no check has been seen to fail with a spare input left
-floating.
+Running a change
+~~~~~~~~~~~~~~~~
+
+A change is named after its revision (``rev03``), and its files lie in
+``eco/``. The RTL patch and the test patch (``eco/rev03_*.patch``) apply with
+``patch -p1`` to copies of the repository's files, and the moves
+(``eco/rev03.tcl``) name each old driver pin, its new driver pin and every
+load of the net. The release's final products must stand in the build folder
+(``build/qpd``), and the change writes its own into ``build/qpd_rev03``. Make
+never remakes the release's products for a change.
+
+============================ ====================================================================
+Command                      Result
+============================ ====================================================================
+``make metal-eco-sources``   patched copies of the RTL, the testbench, the cases and the
+                             four-state bench, and a design file that names them
+``make metal-eco-synth``     the patched RTL synthesized, for equivalence
+``make metal-eco-time``      the Reconnect and Time steps alone, with nothing written
+``make metal-eco``           every step from Reconnect to the GDS, which the flow's own merge
+                             streams
+``make metal-eco-compare``   the XOR of the change's GDS against the release GDS
+============================ ====================================================================
+
+``ECO`` selects the change, and ``ECO_CPUS`` and ``ECO_THREADS`` (8-11 and 4)
+hold its sessions to four CPUs. The change script ``flow/metal_eco.tcl`` stops
+on a cell or spare that is created, removed, resized or moved, on a listed load
+that the net does not have, on a negative slack of a changed path, on a
+touched net whose wire misses one of its pins and on any routing marker. The
+change is then signed off with its own configuration,
+``signoff/qpd_rev03.toml``, which names the change's products and patched
+copies and holds the ``[frozen]`` table above.
+
+Revision 0x03 (R32) is the only change that has been run. On this block
+``detailed_route`` routes every net again in its first pass, and in R32 it
+was killed by the run's 16 GB memory limit, 10% into that pass. R30's ECO
+stage peaked at 31 GB doing the same. A change of a few short nets therefore
+lists its wiring in its moves file (``drawn_wires``), which the change script
+draws with odb, and only sign-off's routing and deck checks judge it. Routing
+a larger change needs the held-net session of the Route step or a machine
+share that covers the router's peak.
+
+R30's router left V1 pads that reach past the M1 of their pins (4 nm on
+``u_rev_tie_1/L``), so removing a via can change the M1 mask. A pin that a
+change frees therefore keeps its via on a net of its own (``held_pins``), and
+the XOR of the base layers is the only check that sees such a pad.
+
+The flow still does not rewrite the scan chain report when a spare flop joins
+a chain, name the leaves near each cluster that are clocked during reset, or
+write the hand-off of a change. Whether a rebuild from the release commit
+reproduces its netlist and layout has not been tried, and the manifest holds
+no hash of the release database, so until it has, the release's build folder
+must be kept with its hand-off. On R27's placed database, OpenROAD's
+``check_setup`` lists the clock pins of the 94 spare flops as unclocked, and
+no check has been seen to fail with a spare input left floating.
 
 Clock tree
 ----------

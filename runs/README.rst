@@ -58,6 +58,8 @@ Records
   clock tree against R25 and R28
 - ``r30_signoff.rst``: release 1.2 with R28's fixes, signed off on R28's
   routed layout, with its hand-off
+- ``r32_metal_eco.rst``: revision 0x03, the first metal-only change, on
+  R30's layout
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R30, which the ``record`` check of later runs compares with.

@@ -48,7 +48,7 @@ Release 1.2 adds to release 1.1:
   every stage and listed in the hand-off, and `ID[7:0]` from eight tie cells,
   each with a tie of the other value beside it, so that a change of metal
   alone can set the revision (specification: spare cells and metal-only
-  changes; no metal-only change has been run);
+  changes; revision 0x03 was run as one in R32);
 - a hand-off made from a clean checkout of the release commit, which checks
   the build's stamps against the checkout, and a hand-off check that breaks
   the untimed slacks down by class.
@@ -109,9 +109,11 @@ Open, each with its run:
 - The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
-- No metal-only change has been run. The flow has no change script, no
-  change sign-off configuration, no GDS comparison of the base layers and no
-  rewrite of the chain report (review rows EC-n).
+- Revision 0x03 is the only metal-only change that has been run (R32,
+  `make metal-eco`). Its wiring is drawn by the change script, because
+  `detailed_route` routes every net again and ran out of memory, so only
+  sign-off's routing and deck checks judge it. The flow has no rewrite of the
+  chain report (review rows EC-n).
 - The locked testbench compares `ID` with `!=`, which an unknown value would
   pass; the project's four-state check reads `ID` with every bit known.
 - The design is 1.6 times the planned 50,000 cells. One lane would be
