@@ -456,7 +456,7 @@ EC-17   medium   An INVx1 cannot drive a unit-wide bit, Inverter beside the driv
                  breaks the gating rule, and one before flop's D with its reset value checked. A
                  the clk-side copy sits on a crossing   configuration bit after its clk-side copy
 EC-18   low      Tie equivalence, the spare list after  Ties compared by Liberty function. The freed R32: the change's spare list carries
-                 a swap, the delivered interface value, u_rev_tie joins the spare list. ID row       u_rev_tie_1; open: equivalence not judged
+                 a swap, the delivered interface value, u_rev_tie joins the spare list. ID row       u_rev_tie_1, and equiv passed
                  and changes that leave ID unchanged    updated per release. Every metal-only change
                                                         moves a revision bit
 EC-19   low      35-load tie-low nets against fanout    TIELOx1 has no Liberty capacitance or fanout Specification (Spare cells and metal-only
@@ -493,7 +493,7 @@ EC-C2   case     AND term on a 16-bit bus: as reviewed, Works as now written: si
 EC-C3   case     Flop on a leaf clock net: as reviewed, Works on paper with a leaf clocked in reset  Open: chain report rewrite, leaf report,
                  does not work (reset, QN, reach,       within 30 um. Cannot sign off until the      pre-route timing
                  chain, pairing)                        chain report is rewritten. Not run
-EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        R32: run to GDS, XOR matched, frozen, lvs
-                 but its ties and bit net are           cleared and set again and the freed tie on   and bench passed; open: routing, drc,
-                 dont_touch, which the review missed    the spare list. Run as R32                   equivalence and timing not judged
+EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        R32: run to GDS, XOR matched, frozen, lvs,
+                 but its ties and bit net are           cleared and set again and the freed tie on   bench, routing and equiv passed; open:
+                 dont_touch, which the review missed    the spare list. Run as R32                   drc, gatesim and timing not judged
 ======= ======== ====================================== ============================================ ==========================================

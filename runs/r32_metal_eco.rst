@@ -87,10 +87,16 @@ with lock, design and size passed as well. The frozen table (placement, base
 layers, clock tree, ports, pins, outline, and V7 to M9) holds, and the
 patched bench reads 0x51504403 on the patched RTL. Routing, drc, equiv,
 rtl, gatesim, mutants, the timing groups, power, ir, goals and record have
-no result from this run, so the change is not signed off.
+no result from this run.
 
-A run of routing, drc and equiv alone, at 3 jobs, started at 04:33 and had
-printed no result by 04:44.
+A run of routing, drc and equiv alone, at 3 jobs, started at 04:33. It
+judged the drawn wiring and the function::
+
+    PASS  routing      6 of 6 items passed, 1038 s
+    PASS  equiv        6 of 6 items passed, 1304 s
+            note: compared only with scan_en = 0, scan_mode = 0
+
+The deck check had not ended at 05:04, so drc has no result either.
 
 ========================================= ================ ================
 Figure                                    R30              R32
@@ -107,7 +113,9 @@ Setup WNS at SS, hold WNS at FF (flow)    +13.4, +8.6 ps   +13.4, +8.6 ps
 Base layers differing from R30 (XOR)      none             none of 23
 ========================================= ================ ================
 
-Not done in R32: the hand-off of the change, the project's own checks
+The change is not signed off: drc, rtl, gatesim, mutants, the timing
+groups, power, ir, goals and record were not judged on its layout. Also not
+done in R32: the hand-off of the change, the project's own checks
 (four-state, scan shift, scan timing, power) on the change's netlist, the
 rebuild of release 1.2 from its commit, and the ``ID`` row of the interface
 and the reference model's ``BLOCK_ID``, which stay at release 1.2's value

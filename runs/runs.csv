@@ -33,4 +33,4 @@ R27,8ea599b (trial clone),clock tree with spares (mean clk insertion 408.5 ps on
 R29,b9681ce with a 25 um grid and 21-cell clusters (scratch clone),clock tree (mean clk insertion 405.2 ps on estimates; spread 66.4 ps),-3.9,-9.7,+14.8,,,12135,60.2%
 R28,b9681ce,release 1.2 run from a clean clone with an empty build folder (SIGNOFF FAIL: crossings grid ir slack),-3.6 (signoff),-3.6,+8.4 (signoff),0,0 router / 0 routing check / 0 judged deck,12685,
 R30,a1620ab (stages through routing from R28),release 1.2 sign-off run (SIGNOFF PASS; --release SIGNOFF PASS),+6.9 (signoff),0,+8.6 (signoff),0,0 router / 0 routing check / 0 judged deck,12685,
-R32,b885951 (R30 final products),metal-only change revision 0x03 to GDS (base-layer XOR matched; sign-off killed by the memory limit after 11 checks passed),+13.4,0,+8.6,,2 drawn nets not checked by the router,12685,
+R32,b885951 (R30 final products),metal-only change revision 0x03 to GDS (base-layer XOR matched; sign-off killed by the memory limit after 11 checks passed; routing and equiv passed alone),+13.4,0,+8.6,,2 drawn nets not checked by the router,12685,
