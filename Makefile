@@ -149,6 +149,7 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/gds_xor.mk
+include scripts/metal_eco.mk
 
 # Scan timing of the final layout in both modes at FF and TT
 # Every register and lockup latch must be clocked and every chain step timed

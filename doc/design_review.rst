@@ -381,16 +381,16 @@ The spare plan and the metal-only procedure in the specification were
 reviewed by one reviewer who had only the requirements and the
 specification. The review worked four changes through the plan (EC-C1 to
 EC-C4) and found the faults below. The specification was then corrected; the
-rows name what the flow still does not provide. No metal-only change has been
-run.
+rows name what the flow still does not provide. Revision 0x03 (R32) is the
+only metal-only change that has been run.
 
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
 EC-1    high     Reconnect is refused: odb will not     Reconnect clears dont_touch on each used     Specification (Spare cells and metal-only
-                 connect or disconnect pins of          spare and its tie-low net (on both ties and  changes, Reconnect step; Revision); open:
-                 dont_touch spares or tie-low nets      the bit net for a revision), edits, then     no change script
-                 (ODB-0369, ODB-0370, ODB-0372), so     sets it again. Clearing was seen to allow
+                 connect or disconnect pins of          spare and its tie-low net (on both ties and  changes, Reconnect step; Revision); R32:
+                 dont_touch spares or tie-low nets      the bit net for a revision), edits, then     flow/metal_eco.tcl clears dont_touch,
+                 (ODB-0369, ODB-0370, ODB-0372), so     sets it again. Clearing was seen to allow    edits and sets it again
                  every case stops at its first edit     the edit
 EC-2    high     Moving every load of a flop's QN also  Only functional loads move, SI pins stay on  Specification (Spare cells and metal-only
                  moves the next flop's SI, which puts a their driver, and the change script lists    changes, Map and Reconnect steps); open:
@@ -399,14 +399,18 @@ EC-3    high     The added flop resets synchronously,   The leaf must be ungated
                  so on a leaf gated off during reset it whose enable flops all reset to 1, unit gate changes); open: no report names such
                  leaves reset unknown                   included                                     leaves near each cluster, four-state run
                                                                                                      of a change
-EC-4    high     A V1 pad reaching past its pin changes Every V1 pad must lie inside its pin's M1.   Open: no XOR script, pads not yet checked
-                 the M1 mask, while base_layers         The change's GDS is XORed against the        on any layout
-                 compares only cells and places         release GDS on layers up to M1 and V7 to M9,
-                                                        with no difference allowed
-EC-5    medium   A rebuilt GDS cannot match the         Start from the release commit rebuilt by     Open: rebuild untried, manifest has no
-                 manifest's hash (its header holds the  make. The netlist is checked by SHA-256, the database hash
-                 write time), and the release database  GDS by XOR. The release build folder is kept
-                 is not in the hand-off                 until a rebuild is shown to reproduce
+EC-4    high     A V1 pad reaching past its pin changes Every V1 pad must lie inside its pin's M1.   R32: R30's V1 pad on u_rev_tie_1/L reaches
+                 the M1 mask, while base_layers         The change's GDS is XORed against the        4 nm past its pin, and removing it changed
+                 compares only cells and places         release GDS on layers up to M1 and V7 to M9, M1; a freed pin keeps its via (held_pins),
+                                                        with no difference allowed                   and the XOR then matched on every layer.
+                                                                                                     Open: 118,270 of R30's 256,361 V1 pads
+                                                                                                     reach past their pins (a count on the
+                                                                                                     GDS outside the repository), so a routed
+                                                                                                     change moves M1
+EC-5    medium   A rebuilt GDS cannot match the         Start from the release commit rebuilt by     R31: the rebuild of e5e813b has R30's
+                 manifest's hash (its header holds the  make. The netlist is checked by SHA-256, the netlist SHA-256 and matches R30's GDS on
+                 write time), and the release database  GDS by XOR. The release build folder is kept all 41 layers (make gds-xor); the manifest
+                 is not in the hand-off                 until a rebuild is shown to reproduce        has no database hash
 EC-6    medium   Six AND terms per cluster need a sixth NOR2x1 with one input low listed as          Specification (Spare cells and metal-only
                  inverter that the table lacked         inverter. NOR forms of AOI21 and OAI21       changes, Spare clusters and Metal-only
                                                         listed. One-stage NOR of the complement and  changes)
@@ -455,15 +459,15 @@ EC-17   medium   An INVx1 cannot drive a unit-wide bit, Inverter beside the driv
                  an inverter after an enable flop       buffer tree. For an enable, ahead of the     changes, Metal-only changes)
                  breaks the gating rule, and one before flop's D with its reset value checked. A
                  the clk-side copy sits on a crossing   configuration bit after its clk-side copy
-EC-18   low      Tie equivalence, the spare list after  Ties compared by Liberty function. The freed Open: no change run through equivalence,
-                 a swap, the delivered interface value, u_rev_tie joins the spare list. ID row       no script records the swap
+EC-18   low      Tie equivalence, the spare list after  Ties compared by Liberty function. The freed R32: the change's spare list carries
+                 a swap, the delivered interface value, u_rev_tie joins the spare list. ID row       u_rev_tie_1, and equiv passed
                  and changes that leave ID unchanged    updated per release. Every metal-only change
                                                         moves a revision bit
 EC-19   low      35-load tie-low nets against fanout    TIELOx1 has no Liberty capacitance or fanout Specification (Spare cells and metal-only
                  limits, and tie splitting of cluster   limit and the constraints set no maximum     changes, Spare clusters)
                  ties                                   fanout. Clusters are created after the tie
                                                         splitting
-EC-20   medium   No timing before routing, and the      Time step after Reconnect, on release        Open: no pre-route timing script
+EC-20   medium   No timing before routing, and the      Time step after Reconnect, on release        R32: Time step of flow/metal_eco.tcl
                  fallback reroutes every net            parasitics and global-route estimates,
                                                         stopping on negative slack. Full reroute
                                                         only as a last resort, then full timing
@@ -493,7 +497,7 @@ EC-C2   case     AND term on a 16-bit bus: as reviewed, Works as now written: si
 EC-C3   case     Flop on a leaf clock net: as reviewed, Works on paper with a leaf clocked in reset  Open: chain report rewrite, leaf report,
                  does not work (reset, QN, reach,       within 30 um. Cannot sign off until the      pre-route timing
                  chain, pairing)                        chain report is rewritten. Not run
-EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        Open: no script records the swap;
-                 but its ties and bit net are           cleared and set again and the freed tie on   equivalence untried
-                 dont_touch, which the review missed    the spare list. Not run
+EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        R32: run to GDS, XOR matched, frozen, lvs,
+                 but its ties and bit net are           cleared and set again and the freed tie on   bench, routing and equiv passed; open:
+                 dont_touch, which the review missed    the spare list. Run as R32                   drc, gatesim and timing not judged
 ======= ======== ====================================== ============================================ ==========================================

@@ -300,8 +300,9 @@ with them. The spares that a change uses leave the list, and a revision tie
 that it frees joins it.
 
 Release 1.1 (R25) has no spares and takes its revision from a constant, so it
-cannot take such a change. Release 1.2 (R28, R30) is the first built with the
-spares. No metal-only change has been made to the block.
+cannot take such a change. Release 1.2 (R28, R30, R31) is the first built with the
+spares. Revision 0x03 (R32) has been run as a metal-only change on its
+layout, and it is not released.
 
 Estimates
 ---------

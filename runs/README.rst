@@ -60,6 +60,8 @@ Records
   routed layout, with its hand-off
 - ``r31_signoff.rst``: release 1.2 from an empty build folder, with its
   hand-off, the same layout as R30
+- ``r32_metal_eco.rst``: revision 0x03, the first metal-only change, on
+  R30's layout
 - ``r33_spare_pitch.rst``: spare grids of 26 to 30 um, stopped at placement
   by the reach rule
 

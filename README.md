@@ -47,7 +47,7 @@ Release 1.2 adds to release 1.1:
   every stage and listed in the hand-off, and `ID[7:0]` from eight tie cells,
   each with a tie of the other value beside it, so that a change of metal
   alone can set the revision (specification: spare cells and metal-only
-  changes);
+  changes; revision 0x03 was run as one in R32);
 - `make gds-xor`, an XOR of a layout against a release GDS on the base
   layers (up to M1, and V7 to M9) or on every layer, which `make
   gds-xor-test` shows failing on a cell moved by one site and on an added M1
@@ -112,14 +112,16 @@ Open, each with its run:
 - The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
-- No metal-only change has been run on release 1.2. The flow has no change
-  script, no change sign-off configuration and no rewrite of the chain report
-  (review rows EC-n).
+- Revision 0x03 is the only metal-only change that has been run (R32,
+  `make metal-eco`). Its wiring is drawn by the change script, because
+  `detailed_route` routes every net again and ran out of memory, so only
+  sign-off's routing and deck checks judge it. The flow has no rewrite of the
+  chain report (review rows EC-n).
 - The routed layout's V1 pads reach past their pins' M1: 118,270 of 256,361
   pads in R30, by 18 x 11 nm at a pin's end (a scratch count on the GDS, not
-  a project script). Any reroute therefore changes the M1 mask, and a
-  metal-only change fails the base-layer XOR until the pads are kept inside
-  the pins (review row EC-4).
+  a project script). Any reroute therefore changes the M1 mask, and a routed
+  metal-only change fails the base-layer XOR unless each freed pin keeps its
+  via, as R32 does (review row EC-4).
 - The locked testbench compares `ID` with `!=`, which an unknown value would
   pass; the project's four-state check reads `ID` with every bit known.
 - The design is 1.6 times the planned 50,000 cells. One lane would be
