@@ -107,9 +107,10 @@ placement. Three layouts of the clusters were tried for it. The 20 um grid of
 3.3 ps back at the tree stage (R29), which is within what a new placement
 moves by itself. Grids of 26 to 30 um left rows more than 25 um from any
 cluster and stopped at placement (R33). The best sign-off figure is this
-run's 338.7 ps. What limits it is the clusters' obstruction of the tree that
-the tool builds to the unit gates, with a grid no sparser than 25 um under
-the reach rule.
+run's 338.7 ps. What limits it, as far as R27's estimates show, is the
+clusters' place in the way of the tool's trunk, which reaches the unit gates
+5 ps later with them and passes that on to every level below, together with
+the reach rule, which allows no grid sparser than 25 um of those tried.
 
 Shift mode
 ----------
