@@ -227,7 +227,7 @@ The test command is `make -j3 ci`, which `.ci/run` runs.
 
 | Command | Result |
 |---|---|
-| `make -j3 ci` | model self-test and schedule check; bench, mutants and coverage by `signoff`; the flow through placement and scan stitching; `signoff --early` on the stitched database; the floorplan and scan check |
+| `make -j3 ci` | model self-test and schedule check; bench, mutants and coverage by `signoff`; the flow through placement and scan stitching; `signoff --early` on the stitched database; the floorplan and scan check; the GDS XOR check on small layouts with bad inputs |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement in `build/qpd/` |
 | `make gds views` | the rest: stitching, clock tree, routing, fill, GDS, LEF, SPEF and the SS and FF timing views |
 | `make signoff` | everything above with the ECO stage, the full `signoff` run, and the project's own checks side by side |
@@ -235,6 +235,8 @@ The test command is `make -j3 ci`, which `.ci/run` runs.
 | `make handoff-check` | each hand-off SDC against the project's constraints, slack by slack, at SS, TT and FF |
 | `make clock-tree` | the clock tree's figures and a picture of it, from the final database |
 | `make scan-timing` | each scan chain step's hold and setup by class in both modes at FF and TT, and the registers without a clock |
+| `make gds-xor GDS_XOR_REFERENCE=...` | the XOR of `build/qpd/6_final.gds` against a release GDS on the base layers (`GDS_XOR_LAYERS=all` for every layer) |
+| `make metal-eco ECO=rev03` | a metal-only change on the release's final products in `build/qpd`, written to `build/qpd_rev03` (specification: metal-only changes) |
 | `make cases` | the test vectors in `tests/cases/`, from the reference model |
 
 A stage reruns when the content of its inputs changes, not their dates.
