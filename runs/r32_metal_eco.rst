@@ -97,7 +97,32 @@ judged the drawn wiring and the function::
     PASS  equiv        6 of 6 items passed, 1304 s
             note: compared only with scan_en = 0, scan_mode = 0
 
-The deck check had not ended at 05:04, so drc has no result either.
+The deck check had not ended at 05:04 and was stopped. Once the release run
+had ended, the whole configuration ran again without the memory limit
+(``-j 7`` on CPUs 8 to 14, 05:04 to 05:40, commit a01838d of the change)::
+
+    PASS  frozen       10 of 10 items passed, 440 s
+    PASS  slack        42 of 42 items passed, 872 s
+    PASS  routing      6 of 6 items passed, 1297 s
+    PASS  drc          3 of 3 items passed, 1900 s
+    PASS  mutants      2 of 2 items passed, 1966 s
+    PASS  rtl          7 of 7 items passed, 2096 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail cells_added: 1 (at most 0)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for qpd_rev03: run once with --record, and commit it
+    SIGNOFF FAIL qpd_rev03 (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Every check of the layout, the timing, the function and the bench passed,
+equiv and gatesim among them, with setup +6.9 ps and hold +8.6 ps as in the
+release. Two items fail. ``record`` needs a run with ``--record`` and its row
+committed, which was not made. ``goals`` counts one cell added against the
+configuration's goal of none, while ``frozen`` finds no cell placed, moved or
+removed and the two netlists list the same 522,674 instances. The one
+difference between them is that ``spare_rev_1`` has no connection in the
+release netlist (``spare_rev_1 ();``) and drives the bit in the change's.
+That the command counts such a spare as added is likely but was not
+confirmed, and the goal was not changed.
 
 ========================================= ================ ================
 Figure                                    R30              R32
@@ -114,9 +139,8 @@ Setup WNS at SS, hold WNS at FF (flow)    +13.4, +8.6 ps   +13.4, +8.6 ps
 Base layers differing from R30 (XOR)      none             none of 23
 ========================================= ================ ================
 
-The change is not signed off: drc, rtl, gatesim, mutants, the timing
-groups, power, ir, goals and record were not judged on its layout. Also not
-done in R32: the hand-off of the change, the project's own checks
+The change is not signed off: its sign-off ended SIGNOFF FAIL on goals and
+record, with every other check passed. Also not done in R32: the hand-off of the change, the project's own checks
 (four-state, scan shift, scan timing, power) on the change's netlist, and
 the ``ID`` row of the interface and the reference model's ``BLOCK_ID``, which
 stay at release 1.2's value until the change is released. The XOR script
