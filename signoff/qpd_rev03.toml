@@ -18,10 +18,14 @@ keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "revision 0x03 moves ID[1] to the spare tie beside it in metal alone, so no cell, tree sink, pin or supply strap may change"
 
-# No cell added, removed, resized or moved
+# No cell removed, resized or moved, and no cell added beyond the used spare
+# The release netlist lists spare_rev_1 with no connection, and the command
+# counts it as added once the change connects it (R32's first full run read 1
+# against 0 while frozen found no cell placed or moved). The bound is the
+# number of spares that the change connects.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
