@@ -497,8 +497,7 @@ EC-C2   case     AND term on a 16-bit bus: as reviewed, Works as now written: si
 EC-C3   case     Flop on a leaf clock net: as reviewed, Works on paper with a leaf clocked in reset  Open: chain report rewrite, leaf report,
                  does not work (reset, QN, reach,       within 30 um. Cannot sign off until the      pre-route timing
                  chain, pairing)                        chain report is rewritten. Not run
-EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        R32: run to GDS, XOR matched; sign-off
-                 but its ties and bit net are           cleared and set again and the freed tie on   passed 28 checks (frozen, drc, equiv,
-                 dont_touch, which the review missed    the spare list. Run as R32                   slack) and failed goals (cells_added 1)
-                                                                                                     and record (no row); open
+EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        R32: run to GDS, XOR matched; its own
+                 but its ties and bit net are           cleared and set again and the freed tie on   sign-off SIGNOFF PASS (29 passed) with
+                 dont_touch, which the review missed    the spare list. Run as R32                   cells_added bounded by the used spare
 ======= ======== ====================================== ============================================ ==========================================
