@@ -91,7 +91,7 @@ Registers
 ======= ========= ==== =========== ==================================================
 Address Name      Kind Default     Fields
 ======= ========= ==== =========== ==================================================
-0x00    ID        RO   0x51504401  [31:8] identifier 0x515044, [7:0] revision 0x01
+0x00    ID        RO   see below   [31:8] identifier 0x515044, [7:0] revision
 0x04    WIDTH     RW   256         [8:0] quad cells per row, a multiple of 4, 16 to 256
 0x08    HEIGHT    RW   3072        [12:0] quad rows, even, 12 to 8190
 0x0C    PASSES    RW   8           [3:0] diffusion passes; 9 to 15 act as 8
@@ -101,9 +101,26 @@ Address Name      Kind Default     Fields
 0x1C    RANGE2    RW   0x59677583  entries 8 to 11
 0x20    RANGE3    RW   0x212F3D4B  entries 12 to 15
 0x24    COMMIT    WO   0           any write copies WIDTH to RANGE3 to the committed set
-0x28    STATUS    RO   0           [0] BUSY, a stripe is in progress
+0x28    STATUS    RO   0           [0] BUSY, a stripe is in progress; [1] DONE from
+                                       revision 0x03, write 1 to clear
 0x2C    ERROR     W1C  0           [0] SOF_ERR, [1] EOL_ERR, [2] EOF_ERR; write 1 to clear
 ======= ========= ==== =========== ==================================================
+
+``ID`` reads the revision of the die in its low byte. Each release of the
+block has one value:
+
+======= ======== ===========
+Release Revision ``ID``
+======= ======== ===========
+1.0     0x01     0x51504401
+1.1     0x01     0x51504401
+1.2     0x01     0x51504401
+1.3     0x03     0x51504403
+======= ======== ===========
+
+Release 1.3 is release 1.2 changed in metal alone. It differs from 1.2 only in
+``ID`` and in ``STATUS.DONE`` (see Revision 0x03). On a die that reads revision
+0x01, bit 1 of ``STATUS`` reads 0 and a write to ``STATUS`` does nothing.
 
 Reads of the RW registers return the values written, not the committed set. The
 default range table is ``243 - 14 i`` for entry ``i``. A value of ``WIDTH``,
@@ -196,3 +213,53 @@ A - 3 or earlier        the set committed when the copy is answered after
 
 A reset of ``rst_n`` alone during the copy drops it, and the next stripe receives
 the set committed at the edge that answers its own copy.
+
+Revision 0x03
+-------------
+
+Revision 0x03 adds ``DONE``, bit 1 of ``STATUS``, so that software can tell that
+a stripe has ended even when the stripe starts and ends between two reads of
+``BUSY``. A minimum-size stripe of 16 x 12 cells takes about 200 ``clk`` cycles,
+about 40 ``cfg_clk`` cycles, while ``BUSY`` may be four ``cfg_clk`` cycles old.
+
+``DONE`` is set at the first ``cfg_clk`` edge at which ``BUSY``, as a read of
+``STATUS`` would return it, has fallen: it read 1 for a request taken at the
+previous edge and reads 0 for one taken at this edge. From then on ``DONE``
+reads 1, through any number of later stripes, until it is cleared. A write to
+``STATUS`` with bit 1 at 1 clears it in the edge that takes the write. A write
+with bit 1 at 0 does nothing, and every other bit of a write to ``STATUS`` is
+ignored. A clear taken while a stripe runs leaves ``DONE`` at 0 until that
+stripe ends, and the stripe's end then sets it.
+
+``DONE`` reads 1 at most five ``cfg_clk`` cycles after the ``clk`` edge at which
+the stripe ends: four for ``BUSY`` to read 0, and one more for ``DONE``.
+
+=========================================== =================================================
+Case                                        Outcome
+=========================================== =================================================
+Read of STATUS taken in the edge that sets  returns ``BUSY`` 0 and ``DONE`` 0, the bits from
+``DONE``                                    before the edge. The next read returns ``DONE`` 1
+Clear taken in the edge that sets ``DONE``  ``DONE`` stays 1
+Clear while ``DONE`` is 0 and no stripe     changes nothing, and the next stripe sets ``DONE``
+runs                                        when it ends
+Clear while a stripe runs                   ``DONE`` reads 0 until the stripe ends, and is set
+                                            at the end
+``BUSY`` rises in the cycle after a clear   ``DONE`` stays 0 and is set when that stripe ends
+Stripe ends while ``DONE`` is 1             ``DONE`` stays 1
+Clear in the first cycle after              taken at the edge that ends the cycle. ``DONE``
+``cfg_rst_n``                               is already 0 and stays 0 unless ``BUSY`` falls at
+                                            that edge
+Clear in the first ``cfg_clk`` cycle after  clears ``DONE`` if the aborted stripe's fall of
+``rst_n``                                   ``BUSY`` has already set it. If that fall has not
+                                            yet reached ``cfg_clk``, or sets ``DONE`` in the
+                                            clear's edge, ``DONE`` is 1 after it
+=========================================== =================================================
+
+``cfg_rst_n`` clears ``DONE``. ``BUSY`` reads 0 for requests taken at the first
+two edges after a reset of ``cfg_clk``, so a stripe that runs through that reset
+reads ``BUSY`` 1 afterwards and sets ``DONE`` when it ends. A reset of ``clk``
+alone aborts the stripe and ends ``BUSY`` (see Resets), so a stripe that was
+running sets ``DONE`` one ``cfg_clk`` cycle after ``BUSY`` first reads 0.
+``DONE`` does not tell a finished stripe from an aborted one. A stripe that
+starts and ends while ``cfg_rst_n`` holds the register port in reset, or in
+the first two cycles after it, never reads ``BUSY`` 1 and leaves ``DONE`` at 0.

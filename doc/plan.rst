@@ -528,9 +528,25 @@ cells by their Liberty function (constant outputs), not by instance name, and
 the change's gate-level simulation reads ``ID``.
 
 Every metal-only change moves at least one revision bit, so that ``ID`` tells
-each metal version of the die apart. Its patch changes the value that the
-testbench expects, and the ``ID`` row of Belinda-QPD interface is updated in
-the repository to give the revision of each release.
+each metal version of the die apart. The metal versions of base revision 0x01
+set bits 1 to 7 in turn, each moving one more bit to its high tie, so the
+first reads 0x03 and the second 0x07. A change that undoes another would
+otherwise read a revision that has already been used. Its patch changes the
+value that the testbench expects, and the table of releases in Belinda-QPD
+interface (Registers) gives the revision of each release.
+
+Revision 0x03
+~~~~~~~~~~~~~
+
+Revision 0x03, release 1.3, is the first metal version. It adds ``DONE`` to
+``STATUS`` (Belinda-QPD interface, Revision 0x03) and moves ``ID[1]`` to
+``spare_rev_1``. ``DONE`` needs two registers in the ``cfg_clk`` domain: a copy
+of the synchronized ``BUSY`` one edge later, to see its fall, and ``DONE``
+itself. The synchronizer's first stage may feed only its second, so the fall
+cannot be taken from the synchronizer alone. Both registers reset with
+``cfg_rst``, and both are spare SDFHx1 on ``cfg_clk`` leaves in the layout.
+The RTL patch, the mapping and the test patch are ``eco/rev03_*.patch`` and
+``eco/rev03.tcl``, and the base design stays as release 1.2 has it.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
