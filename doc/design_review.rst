@@ -11,7 +11,8 @@ the review of the pass gate, C-n the faults that the sign-off runs found
 in the layout, T-n the findings on the release 1.0 layout, GL-n those of the
 review of the one-level gating, TP-n those of the review of the tree
 plan, S-n those of the reading of release 1.1, RV-n those of the review of
-the revision change and EC-n those of the review of the spare plan.
+the revision change, EC-n those of the review of the spare plan and E-n
+those of the reading of release 1.2.
 
 A row whose cover names a run or check that has not passed yet is open, and the
 README lists it.
@@ -500,4 +501,38 @@ EC-C3   case     Flop on a leaf clock net: as reviewed, Works on paper with a le
 EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        R32: run to GDS, XOR matched; its own
                  but its ties and bit net are           cleared and set again and the freed tie on   sign-off SIGNOFF PASS (29 passed) with
                  dont_touch, which the review missed    the spare list. Run as R32                   cells_added bounded by the used spare
+======= ======== ====================================== ============================================ ==========================================
+
+Reading of release 1.2
+----------------------
+
+Release 1.2's records were read before the metal-only change of revision 0x03
+was mapped: the README, the records of R31 and R32, the runs table, both modes'
+constraints, the specification's section on spare cells and metal-only changes,
+and the change files of R32. No flow was run for the reading.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+E-1     high     R32's wiring is typed into the moves   The touched nets are routed by               Open: revision 0x03 routed by the router
+                 file as coordinates and drawn by odb,  ``detailed_route`` in a scratch session in
+                 unchecked by the router.               which every other net is held as special
+                 ``detailed_route`` on the database     wiring, and their wiring is spliced back
+                 routes all 636,000 wires again and was
+                 killed at 16.7 GB
+E-2     medium   No chain report rewrite, no hand-off   The change flow rewrites the chain report    Open: own checks and hand-off of revision
+                 of a change, and no own check run on   from its netlist, runs every own check on    0x03
+                 R32's netlist                          the change and writes its hand-off
+E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from what the command's   Open: sign-off of revision 0x03
+                 a failing run, on an inferred reason   own output shows, cell by cell, and quoted
+                                                        in the record
+E-4     low      The README held the whole release      The README keeps the design, one picture,    README, ``runs/releases.rst``
+                 history (15.4 kB)                      the targets, the release table, how to
+                                                        rebuild each release and what is open. The
+                                                        history moved to ``runs/releases.rst``
+E-5     info     The clock tree keeps a hub near the    None: a metal-only change cannot move the    README (Open)
+                 core's centre that drives level 9 to   tree. Mean insertion and spread stay listed
+                 11 spokes to the south-west quarter,   with their best figures (R31)
+                 a second hub at ``u_band4``, and delay
+                 buffers
 ======= ======== ====================================== ============================================ ==========================================
