@@ -13,6 +13,7 @@ Overflow is the global router's, and DRC the detailed router's marker count.
 Records
 -------
 
+- ``releases.rst``: what each release changed, and release 1.2's figures
 - ``r01_lane_count.rst``: cell counts at one, two and three lanes
 - ``r02_placement.rst``: the first placement of the full design
 - ``r03_clock_tree.rst``: the clock tree, the macro lead and the scan order
