@@ -52,12 +52,18 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/design.json
 	taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) \
 		RTL="$(addprefix $(ECO_BUILD)/,$(RTL))" $(ECO_BUILD)/1_synth.v
 
-# Move the loads, time them and stop before routing
+# Reconnect, time in each mode and stop before routing
+# Each mode has a session of its own, because the timer reads one set of
+# constraints at a time.
+ECO_MODES := func shift
+
 metal-eco-time: $(ECO_EDITS) flow/metal_eco.tcl
 	$(release_products)
 	@mkdir -p $(ECO_BUILD)
-	STOP_AFTER=time $(ECO_OPENROAD) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/metal_eco_time.log \
-		| { grep -E '^(metal_eco|Error)|ERROR' || true; }
+	for mode in $(ECO_MODES); do \
+		ECO_MODE=$$mode STOP_AFTER=time $(ECO_OPENROAD) flow/metal_eco.tcl 2>&1 \
+			| tee $(ECO_BUILD)/metal_eco_time_$$mode.log | { grep -E '^(metal_eco|Error)|ERROR' || true; } || exit 1; \
+	done
 
 # Reconnect, time, route and write
 $(ECO_BUILD)/6_final.odb: $(ECO_EDITS) flow/metal_eco.tcl flow/spares.tcl $(SETTINGS) $(SDC)
