@@ -602,10 +602,14 @@ Reconnect   After ``global_route -start_incremental``, dont_touch is cleared
             Scan inputs (``SI``) stay on their driver. The change then sets
             dont_touch again on the tie-low nets and the unused spares. No
             cell is created, removed, resized or moved, and the fillers stay.
-Time        The changed paths are timed at SS and FF with the release's
-            extracted parasitics on the untouched nets and global-route
-            estimates on the changed ones. A negative setup or hold slack
-            stops the change before routing.
+Time        The changed paths are timed at SS and FF in each mode, one
+            session per mode, on the release's extracted parasitics. The
+            constraints are read again after the reconnect, so that an added
+            flop is clocked. A new net carries its pin loads only, which
+            leaves its wire delay out of setup and errs on the safe side for
+            hold. A negative setup or hold slack, a joined clock leaf over
+            its slew, a port register on it out of its skew limit, or chains
+            more than one flop apart stop the change before routing.
 Route       ``odb::dbWire_destroy`` on every touched net, the tie-low nets
             included, then ``global_route -end_incremental`` and
             ``detailed_route`` on the flow's layers. If spacing faults remain,
@@ -696,8 +700,8 @@ INVx1 inverts it, which adds no stage to the path of ``d``.
 The flop joins the chain of its own strip, beside a flop of the same leaf net,
 when that chain is one of the shorter ones, so that the chains stay within one
 flop. Otherwise it joins the nearest shorter chain, and that shift's hold at
-FF is timed before routing and mended with spare BUFx2, because the clusters
-hold no lockup latch. Joining a chain inverts that chain's output. An added
+SS and FF is timed before routing and mended with spare cells, because the
+clusters hold no lockup latch. Joining a chain inverts that chain's output. An added
 clock gate takes its enable straight from a flop, and the registers that move
 behind it are named in ``except``.
 
@@ -709,14 +713,52 @@ clusters than lie near any bus. An AND or an OR takes two cells and two stages
 unless the complement form applies, and no spare is faster than LVT, so a
 change on a setup-critical path may have no metal-only form.
 
+Worked case: a sticky status bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 0x03 adds ``STATUS[1]`` (``DONE``), set by the fall of the
+synchronized ``BUSY`` and cleared by a write of 1 (R35). Its two registers,
+``busy_last`` and ``done``, take the flops of clusters 06_04 and 06_05. The
+``cfg_clk`` registers that are clocked in every cycle sit on the tool's own
+leaf nets (``clknet_3_*__leaf_cfg_clk_regs``, each a BUFx12f with 4 to 10
+sinks), so the 30 um rule is taken from that BUFx12f, and one more clock pin
+moves the leaf's slew by less than 1 ps. The gated ``cfg_clk`` leaves do not
+suit a register that must see every edge.
+
+The scan join of such a flop crosses clocks. Every ``cfg_clk`` flop lies in
+the strips of chains 2 and 3, and in release 1.2 these are among the longer
+chains, so each added flop joins chain 4 or 5, which hold ``clk`` flops only.
+A ``cfg_clk`` flop launches about 90 ps (FF) to 150 ps (SS) ahead of the
+``clk`` flop that follows it, while a BUFx2 gives about 9 ps at FF and 18 ps
+at SS. Each such step therefore runs through a line of about twelve spare
+cells from two or three clusters: the BUFx2, XOR2x2 with ``B`` left on the
+tie-low (a buffer), and pairs of INVx1, NOR2x1 or AOI21x1 whose other inputs
+stay on the tie-low (inverters). The step before the flop, from a ``clk`` flop
+into a ``cfg_clk`` flop, needs nothing. A register change in the ``cfg_clk``
+domain thus costs about 14 spares per bit for scan alone, and the nearest
+clusters to the east lose their delay cells to it.
+
 Running a change
 ~~~~~~~~~~~~~~~~
 
 A change is named after its revision (``rev03``), and its files lie in
 ``eco/``. The RTL patch and the test patch (``eco/rev03_*.patch``) apply with
-``patch -p1`` to copies of the repository's files, and the moves
-(``eco/rev03.tcl``) name each old driver pin, its new driver pin and every
-load of the net. The release's final products must stand in the build folder
+``patch -p1`` to copies of the repository's files. The moves file
+(``eco/rev03.tcl``) holds four lists, which the Reconnect step applies in
+this order:
+
+=========== =====================================================================
+List        Entry
+=========== =====================================================================
+``moves``   an old driver pin, its new driver pin and every load of the net
+``nets``    a new net, the spare output that drives it and every spare input on it
+``joins``   an existing net and the spare inputs that join it
+``loads``   a design load pin, the net that it leaves and the net that it joins
+=========== =====================================================================
+
+Each spare input must still be on its cluster's tie-low net, and each listed
+load on the net that the entry names. After the edits, every net that an entry
+reaches must hold exactly the loads that the lists give it. The release's final products must stand in the build folder
 (``build/qpd``), and the change writes its own into ``build/qpd_rev03``. Make
 never remakes the release's products for a change.
 
@@ -726,7 +768,8 @@ Command                      Result
 ``make metal-eco-sources``   patched copies of the RTL, the testbench, the cases and the
                              four-state bench, and a design file that names them
 ``make metal-eco-synth``     the patched RTL synthesized, for equivalence
-``make metal-eco-time``      the Reconnect and Time steps alone, with nothing written
+``make metal-eco-time``      the Reconnect and Time steps alone, once in each mode, with nothing
+                             written
 ``make metal-eco``           every step from Reconnect to the GDS, which the flow's own merge
                              streams
 ``make metal-eco-compare``   the XOR of the change's GDS against the release GDS
@@ -734,8 +777,8 @@ Command                      Result
 
 ``ECO`` selects the change, and ``ECO_CPUS`` and ``ECO_THREADS`` (8-11 and 4)
 hold its sessions to four CPUs. The change script ``flow/metal_eco.tcl`` stops
-on a cell or spare that is created, removed, resized or moved, on a listed load
-that the net does not have, on a negative slack of a changed path, on a
+on a cell or spare that is created, removed, resized or moved, on a net whose
+loads differ from the lists, on a failed check of the Time step, on a
 touched net whose wire misses one of its pins and on any routing marker. The
 change is then signed off with its own configuration,
 ``signoff/qpd_rev03.toml``, which names the change's products and patched
