@@ -701,9 +701,9 @@ The flop joins the chain of its own strip, beside a flop of the same leaf net,
 when that chain is one of the shorter ones, so that the chains stay within one
 flop. Otherwise it joins the nearest shorter chain, and that shift's hold at
 SS and FF is timed before routing and mended with spare cells, because the
-clusters hold no lockup latch. Joining a chain inverts that chain's output. An added
-clock gate takes its enable straight from a flop, and the registers that move
-behind it are named in ``except``.
+clusters hold no lockup latch. Joining a chain inverts that chain's output.
+An added clock gate takes its enable straight from a flop, and the registers
+that move behind it are named in ``except``.
 
 Since no cell can be added in metal, a hold miss on a changed path is mended
 with spare BUFx2 in series, and a setup miss only by a nearer choice of
@@ -735,8 +735,8 @@ cells from two or three clusters: the BUFx2, XOR2x2 with ``B`` left on the
 tie-low (a buffer), and pairs of INVx1, NOR2x1 or AOI21x1 whose other inputs
 stay on the tie-low (inverters). The step before the flop, from a ``clk`` flop
 into a ``cfg_clk`` flop, needs nothing. A register change in the ``cfg_clk``
-domain thus costs about 14 spares per bit for scan alone, and the nearest
-clusters to the east lose their delay cells to it.
+domain thus costs about twelve spares per bit for the scan join alone, and
+the nearest clusters to the east lose their delay cells to it.
 
 Running a change
 ~~~~~~~~~~~~~~~~
@@ -758,9 +758,11 @@ List        Entry
 
 Each spare input must still be on its cluster's tie-low net, and each listed
 load on the net that the entry names. After the edits, every net that an entry
-reaches must hold exactly the loads that the lists give it. The release's final products must stand in the build folder
-(``build/qpd``), and the change writes its own into ``build/qpd_rev03``. Make
-never remakes the release's products for a change.
+reaches must hold exactly the loads that the lists give it.
+
+The release's final products must stand in the build folder (``build/qpd``),
+and the change writes its own into ``build/qpd_rev03``. Make never remakes the
+release's products for a change.
 
 ============================ ====================================================================
 Command                      Result
