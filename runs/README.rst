@@ -65,6 +65,8 @@ Records
   R30's layout
 - ``r33_spare_pitch.rst``: spare grids of 26 to 30 um, stopped at placement
   by the reach rule
+- ``r35_done_mapping.rst``: revision 0x03 with ``STATUS.DONE`` mapped on 38
+  spares and timed in both modes before routing
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R31 (the same figures as R30), which the ``record`` check of later runs
