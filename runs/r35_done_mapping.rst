@@ -176,7 +176,12 @@ Not run or not checked
   scratch session, matched on all 1,024 inputs; this is no substitute for
   sign-off's ``equiv``.
 - The testbench and tests of ``DONE``, which another change writes, and a
-  gate-level simulation. Each joined chain now has one more inverting flop,
+  gate-level simulation. A scratch Icarus simulation of the patched
+  ``reg_port`` alone, not kept, read ``ID`` as 0x51504403 and ``STATUS`` as
+  the specification gives it in eleven cases (set on the fall, kept by a
+  write of 0 and by a write to ``ERROR``, cleared by a write of 1, set again
+  after a clear while busy, kept by a clear in the edge of the fall, cleared
+  by ``cfg_rst``). Each joined chain now has one more inverting flop,
   and the chain report that the scan shift simulation reads is not
   rewritten.
 - The slew and port skew checks of the Time step were seen to pass only.
