@@ -9,39 +9,6 @@
      localparam int RW_COUNT = 8;
  
      // Vector storage
---- a/tests/cases/autofocus/stim.hex
-+++ b/tests/cases/autofocus/stim.hex
-@@ -4,7 +4,7 @@
- 100c00000000
- 101000000a02
- 102400000001
--300051504401
-+300051504403
- 300400000100
- 300800000020
- 300c00000000
---- a/tests/cases/mixed/stim.hex
-+++ b/tests/cases/mixed/stim.hex
-@@ -4791,7 +4791,7 @@
- 1030ffffffff
- 10fc12345678
- 300400000064
--300051504401
-+300051504403
- 303000000000
- 30fc00000000
- 302400000000
---- a/tests/cases/workload/stim.hex
-+++ b/tests/cases/workload/stim.hex
-@@ -4,7 +4,7 @@
- 100c00000008
- 101000000a02
- 102400000001
--300051504401
-+300051504403
- 300400000100
- 300800000020
- 300c00000008
 --- a/scripts/four_state_tb.v
 +++ b/scripts/four_state_tb.v
 @@ -196,8 +196,8 @@

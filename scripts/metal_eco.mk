@@ -13,7 +13,8 @@ ECO_CPUS ?= 8-11
 ECO_THREADS ?= 4
 ECO_OPENROAD := BUILD_DIR=$(BUILD) ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_EDITS) THREADS=$(ECO_THREADS) \
 	taskset -c $(ECO_CPUS) $(OPENROAD)
-ECO_COPIES := $(RTL) tb/qpd_tb.sv scripts/four_state_tb.v tests/cases
+ECO_MODEL := model/qpd_model.py model/gen_cases.py
+ECO_COPIES := $(RTL) tb/qpd_tb.sv scripts/four_state_tb.v tests/cases $(ECO_MODEL)
 XOR_SCRIPT ?= scripts/gds_xor.py
 
 define release_products
@@ -29,14 +30,18 @@ metal-eco-synth: $(ECO_BUILD)/1_synth.v
 # Copy the sources and apply the change's patches
 # The bench runs from the project's root, so the testbench copy is pointed at
 # the patched copies of the cases.
-$(ECO_BUILD)/design.json: design.json $(ECO_PATCHES) $(RTL) tb/qpd_tb.sv scripts/four_state_tb.v
+$(ECO_BUILD)/design.json: design.json $(ECO_PATCHES) $(RTL) tb/qpd_tb.sv scripts/four_state_tb.v $(ECO_MODEL)
 	@mkdir -p $(ECO_BUILD)
-	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO_BUILD)/tests $(ECO_BUILD)/scripts
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO_BUILD)/tests $(ECO_BUILD)/scripts $(ECO_BUILD)/model
 	cp -r --parents $(ECO_COPIES) $(ECO_BUILD)/
 	for patch in $(ECO_PATCHES); do \
 		echo "metal_eco: applying $$patch"; \
 		patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $$patch || exit 1; \
 	done
+# Write the change's vectors with its patched model
+	python3 $(ECO_BUILD)/model/qpd_model.py --self-test > $(ECO_BUILD)/model_self_test.log \
+		|| { tail -20 $(ECO_BUILD)/model_self_test.log; exit 1; }
+	python3 $(ECO_BUILD)/model/gen_cases.py --out $(ECO_BUILD)/tests/cases
 	sed -i 's|"tests/cases/|"$(ECO_BUILD)/tests/cases/|g' $(ECO_BUILD)/tb/qpd_tb.sv
 	python3 -c 'import json, sys; \
 		design = json.load(open("design.json")); \
@@ -44,6 +49,7 @@ $(ECO_BUILD)/design.json: design.json $(ECO_PATCHES) $(RTL) tb/qpd_tb.sv scripts
 		design["files"] = [copy(path) for path in design["files"]]; \
 		design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
 		design["bench"]["data"] = [copy(path) for path in design["bench"]["data"]]; \
+		design["model"] = copy(design["model"]); \
 		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_BUILD)
 	@echo "metal_eco: patched sources in $(ECO_BUILD)"
 
