@@ -1,6 +1,6 @@
 --- a/tb/qpd_tb.sv
 +++ b/tb/qpd_tb.sv
-@@ -13,9 +13,23 @@
+@@ -13,9 +13,22 @@
      localparam logic [7:0] ADDR_COMMIT = 8'h24;
      localparam logic [7:0] ADDR_STATUS = 8'h28;
      localparam logic [7:0] ADDR_ERROR = 8'h2C;
@@ -9,7 +9,6 @@
      localparam int RW_COUNT = 8;
  
 +    // Revision 0x03
-+    localparam logic [31:0] STATUS_BUSY = 32'h1;
 +    localparam logic [31:0] STATUS_DONE = 32'h2;
 +    localparam int TRIAL_EDGES = 128;
 +    localparam int TRIAL_GAP_PS = 1000000;
@@ -25,7 +24,7 @@
      // Vector storage
      localparam int STIM_DEPTH = 1 << 17;
      localparam int POINT_DEPTH = 1 << 16;
-@@ -190,6 +204,26 @@
+@@ -190,6 +203,24 @@
      int skip_hold_edges = 0;
      int mid_reset_cell = 0;
  
@@ -35,9 +34,7 @@
 +    int trial_op [TRIAL_EDGES];
 +    logic [31:0] trial_read [TRIAL_EDGES];
 +    logic [31:0] timeline [TRIAL_EDGES];
-+    int trial_edge = 0;
 +    int trial_reset_end = -1;
-+    int trial_pin_edge = -1;
 +    real trial_pin_time = 0.0;
 +    real trial_edge_time [TRIAL_EDGES];
 +    bit trial_clk_over = 1'b0;
@@ -52,7 +49,7 @@
      // ------------------------------------------------------------------
      // Utilities
  
-@@ -752,7 +786,7 @@
+@@ -752,7 +783,7 @@
              fail($sformatf("no reg_ack for a %s of address %02h", we ? "write" : "read", addr));
              return;
          end
@@ -61,7 +58,7 @@
              fail($sformatf("write of address %02h acknowledged with reg_rdata %08h", addr, rdata));
          end
          if (we) begin
-@@ -777,7 +811,7 @@
+@@ -777,7 +808,7 @@
                                input string what);
          logic [31:0] rdata;
          reg_access(1'b0, addr, '0, rdata);
@@ -70,7 +67,7 @@
              fail($sformatf("%s: read %08h from address %02h, expected %08h (mask %08h)", what, rdata, addr, value, mask));
          end
      endtask
-@@ -786,7 +820,7 @@
+@@ -786,7 +817,7 @@
      task automatic reg_expect_held(input logic [7:0] addr, input logic [31:0] value, input string what);
          logic [31:0] rdata;
          reg_transfer(1'b0, addr, '0, rdata);
@@ -79,7 +76,7 @@
              fail($sformatf("%s: read %08h from address %02h, expected %08h", what, rdata, addr, value));
          end
      endtask
-@@ -924,7 +958,7 @@
+@@ -924,7 +955,7 @@
                  end
                  4'h3: begin
                      reg_access(1'b0, command[39:32], '0, rdata);
@@ -88,7 +85,7 @@
                          fail($sformatf("command %0d: read %08h from address %02h, expected %08h",
                                         index, rdata, command[39:32], command[31:0]));
                      end
-@@ -1317,16 +1351,16 @@
+@@ -1317,16 +1348,16 @@
          reg_acquire();
          reg_chain = 1'b1;
          reg_transfer(1'b0, ADDR_ID, '0, rdata);
@@ -108,7 +105,7 @@
              fail($sformatf("third chained read gave %08h", rdata));
          end
          reg_release();
-@@ -1435,12 +1469,13 @@
+@@ -1435,12 +1466,13 @@
          reg_release();
          sink_stall = 0;
  
@@ -123,7 +120,7 @@
          run_stim(0, 1'b0);
          finish_stream();
      endtask
-@@ -1549,6 +1584,551 @@
+@@ -1549,6 +1581,547 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -218,7 +215,6 @@
 +        #(real'(CLK_RESET_DELAY) * period_ns);
 +        rst_n = 1'b0;
 +        trial_pin_time = $realtime;
-+        trial_pin_edge = cfg_clk ? trial_edge + 1 : trial_edge;
 +        #(real'(cycles) * period_ns);
 +        rst_n = 1'b1;
 +        wait_clk_reset_end();
@@ -231,8 +227,6 @@
 +        pulsed = 1'b0;
 +        @(negedge cfg_clk);
 +        for (int edge_index = 0; edge_index <= TRIAL_EDGES; edge_index++) begin
-+            trial_edge = edge_index;
-+
 +            // Take the answer to the request of the last edge
 +            if (edge_index > 0 && trial_op[edge_index - 1] != OP_NONE) begin
 +                if (reg_ack !== 1'b1) begin
@@ -321,7 +315,6 @@
 +        $display("Trial %0d at %t: %s", trial_count, $realtime, what);
 +
 +        trial_reset_end = -1;
-+        trial_pin_edge = -1;
 +        trial_clk_over = 1'b0;
 +        capture_mode = 1'b1;
 +        capture_eof = 1'b0;
@@ -675,7 +668,7 @@
      // Main
  
      initial begin : main
-@@ -1633,6 +2213,15 @@
+@@ -1633,6 +2206,15 @@
              "rst_copy": run_copy();
              default: fail({"unknown test ", test_name});
          endcase
