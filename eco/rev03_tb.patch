@@ -120,7 +120,7 @@
          run_stim(0, 1'b0);
          finish_stream();
      endtask
-@@ -1549,6 +1581,547 @@
+@@ -1549,6 +1581,555 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -388,6 +388,10 @@
 +        int fall;
 +        rise = starts_high ? from : -1;
 +        fall = -1;
++        if (starts_high && timeline[from][0] !== 1'b1) begin
++            fail($sformatf("%s: BUSY reads 0 at edge %0d, where the stripe still runs", what, from));
++            return 1'b0;
++        end
 +        for (int t = from; t < TRIAL_EDGES; t++) begin
 +            if ($isunknown(timeline[t])) begin
 +                fail($sformatf("%s: STATUS read %08h at edge %0d", what, timeline[t], t));
@@ -455,6 +459,10 @@
 +                fail($sformatf("%s: the first request after cfg_rst_n is taken at edge %0d, expected %0d (four edges after the pin rises)",
 +                               what, reset_end, CFG_RESET_EDGE + 8));
 +                return;
++            end
++            if (timeline[CFG_RESET_EDGE - 2][0] !== 1'b1) begin
++                fail($sformatf("%s: BUSY reads 0 at edge %0d, so cfg_rst_n does not meet a running stripe",
++                               what, CFG_RESET_EDGE - 2));
 +            end
 +            for (int t = reset_end; t < reset_end + 2; t++) begin
 +                if (timeline[t] !== 32'h0) begin
@@ -668,7 +676,7 @@
      // Main
  
      initial begin : main
-@@ -1633,6 +2206,15 @@
+@@ -1633,6 +2214,15 @@
              "rst_copy": run_copy();
              default: fail({"unknown test ", test_name});
          endcase
