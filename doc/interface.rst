@@ -81,8 +81,9 @@ two cycles. A request held through a reset is taken after the reset ends.
 A write to a RW register lands in the edge that ends its ``reg_ack`` cycle, so
 the next request already sees it. A write to ``COMMIT`` or ``ERROR`` acts in the
 edge that takes it. A write to ``ID``, ``STATUS`` or an unmapped address does
-nothing, and a read of ``COMMIT`` or of an unmapped address returns 0. All of
-them are acknowledged. Bits of ``reg_wdata`` outside a register's fields are
+nothing, and a read of ``COMMIT`` or of an unmapped address returns 0. From
+revision 0x03, a write of 1 to bit 1 of ``STATUS`` clears ``DONE`` in the edge
+that takes it. All of them are acknowledged. Bits of ``reg_wdata`` outside a register's fields are
 ignored.
 
 Registers
@@ -102,7 +103,7 @@ Address Name      Kind Default     Fields
 0x20    RANGE3    RW   0x212F3D4B  entries 12 to 15
 0x24    COMMIT    WO   0           any write copies WIDTH to RANGE3 to the committed set
 0x28    STATUS    RO   0           [0] BUSY, a stripe is in progress; [1] DONE from
-                                       revision 0x03, write 1 to clear
+                                       revision 0x03, W1C
 0x2C    ERROR     W1C  0           [0] SOF_ERR, [1] EOL_ERR, [2] EOF_ERR; write 1 to clear
 ======= ========= ==== =========== ==================================================
 
@@ -219,8 +220,8 @@ Revision 0x03
 
 Revision 0x03 adds ``DONE``, bit 1 of ``STATUS``, so that software can tell that
 a stripe has ended even when the stripe starts and ends between two reads of
-``BUSY``. A minimum-size stripe of 16 x 12 cells takes about 200 ``clk`` cycles,
-about 40 ``cfg_clk`` cycles, while ``BUSY`` may be four ``cfg_clk`` cycles old.
+``BUSY``. On a minimum-size stripe of 16 x 12 cells with two passes, ``BUSY``
+reads 1 for about 100 ``cfg_clk`` cycles, and software may poll less often.
 
 ``DONE`` is set at the first ``cfg_clk`` edge at which ``BUSY``, as a read of
 ``STATUS`` would return it, has fallen: it read 1 for a request taken at the
@@ -231,8 +232,8 @@ with bit 1 at 0 does nothing, and every other bit of a write to ``STATUS`` is
 ignored. A clear taken while a stripe runs leaves ``DONE`` at 0 until that
 stripe ends, and the stripe's end then sets it.
 
-``DONE`` reads 1 at most five ``cfg_clk`` cycles after the ``clk`` edge at which
-the stripe ends: four for ``BUSY`` to read 0, and one more for ``DONE``.
+A read of ``STATUS`` therefore returns ``DONE`` 1 from the edge after the one
+at which ``BUSY`` first reads 0.
 
 =========================================== =================================================
 Case                                        Outcome
@@ -247,8 +248,8 @@ Clear while a stripe runs                   ``DONE`` reads 0 until the stripe en
 ``BUSY`` rises in the cycle after a clear   ``DONE`` stays 0 and is set when that stripe ends
 Stripe ends while ``DONE`` is 1             ``DONE`` stays 1
 Clear in the first cycle after              taken at the edge that ends the cycle. ``DONE``
-``cfg_rst_n``                               is already 0 and stays 0 unless ``BUSY`` falls at
-                                            that edge
+``cfg_rst_n``                               is already 0 and stays 0, because ``BUSY`` reads
+                                            0 at the first two edges
 Clear in the first ``cfg_clk`` cycle after  clears ``DONE`` if the aborted stripe's fall of
 ``rst_n``                                   ``BUSY`` has already set it. If that fall has not
                                             yet reached ``cfg_clk``, or sets ``DONE`` in the
@@ -260,6 +261,8 @@ two edges after a reset of ``cfg_clk``, so a stripe that runs through that reset
 reads ``BUSY`` 1 afterwards and sets ``DONE`` when it ends. A reset of ``clk``
 alone aborts the stripe and ends ``BUSY`` (see Resets), so a stripe that was
 running sets ``DONE`` one ``cfg_clk`` cycle after ``BUSY`` first reads 0.
-``DONE`` does not tell a finished stripe from an aborted one. A stripe that
+``DONE`` does not tell a finished stripe from an aborted one. The first
+``cfg_clk`` cycle after a reset of ``clk`` is the one that follows the first
+``cfg_clk`` edge after the ``clk`` domain's internal reset ends. A stripe that
 starts and ends while ``cfg_rst_n`` holds the register port in reset, or in
 the first two cycles after it, never reads ``BUSY`` 1 and leaves ``DONE`` at 0.
