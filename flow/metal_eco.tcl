@@ -16,15 +16,13 @@ read_libraries {ss ff}
 set ::clock_tree_built 1
 read_sdc constraints/qpd_func.sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.20
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 puts "metal_eco: read $release/6_final.odb, [llength [$block getInsts]] cells"
 
 # Check the spares against the release list
 source [file dirname [info script]]/spares.tcl
+source [file dirname [info script]]/metal_eco_common.tcl
 spare_check $release/6_final_spares.csv metal_eco
 
 # Note every cell's master, place, orientation and status
@@ -34,31 +32,15 @@ foreach inst [$block getInsts] {
         [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-proc compare_cells {step} {
-    global block cells
-    set faults {}
-    set kept 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-            [$inst getPlacementStatus]]
-        if {![dict exists $cells $name]} {
-            lappend faults "$name created"
-            continue
-        }
-        incr kept
-        if {[dict get $cells $name] ne $now} {
-            lappend faults "$name was {[dict get $cells $name]}, now {$now}"
-        }
+# Note the net of every signal pin
+set release_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
-    set removed [expr {[dict size $cells] - $kept}]
-    if {$removed > 0} {
-        lappend faults "$removed cells removed"
+    foreach iterm [$net getITerms] {
+        dict set release_nets [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] [$net getName]
     }
-    if {[llength $faults] > 0} {
-        error "metal_eco: $step, cells created, removed, resized or moved: [lrange $faults 0 9]"
-    }
-    puts "metal_eco: $step, $kept cells, none created, removed, resized or moved"
 }
 
 # Read the change's moves
@@ -68,45 +50,12 @@ puts "metal_eco: revision $revision, [llength $moves] moves from $::env(ECO_EDIT
 # Read the release parasitics
 read_spef -corner ss $release/6_final.spef
 read_spef -corner ff $release/6_final.spef
-
-# Time the paths through each moved load at SS and FF
-# A tie has no timing arc, so the moved net carries no edge. What changes is
-# which inputs of the load the constant leaves sensitized.
-proc time_loads {step} {
-    global moves
-    set failing 0
-    foreach move $moves {
-        foreach {name pin} [lindex $move 4] {
-            set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-            foreach {scene side check} {ss max setup ff min hold} {
-                set paths [find_timing_paths -path_delay $side -scenes $scene -through $outputs]
-                if {[llength $paths] == 0} {
-                    puts "metal_eco: $step, $name: no $check path at $scene"
-                    continue
-                }
-                set path [lindex $paths 0]
-                set slack [get_property $path slack]
-                puts [format "metal_eco: %s, %s: %s slack %.1f ps at %s, %s to %s" $step $name $check $slack \
-                    $scene [get_full_name [get_property $path startpoint]] \
-                    [get_full_name [get_property $path endpoint]]]
-                if {$slack < 0} {
-                    incr failing
-                }
-            }
-        }
-    }
-    foreach {scene side check} {ss max setup ff min hold} {
-        puts [format "metal_eco: %s, %s WNS %.1f ps at %s" $step $check [sta::worst_slack -scene $scene -$side] $scene]
-    }
-    return $failing
-}
 time_loads before
 
 # Reconnect
 # odb refuses to connect or disconnect a pin of a dont_touch cell or net, so
 # both drivers and the net are released for the move and held again after it.
 # The net keeps its name and its loads, and only its driver changes.
-global_route -start_incremental
 set touched {}
 set used {}
 set freed {}
@@ -154,18 +103,80 @@ foreach move $moves {
     puts "metal_eco: net [$net getName] moved from $old_name/$old_pin to $new_name/$new_pin, loads $listed"
 }
 
-# Hold freed pins on nets of their own
-if {[info exists held_pins]} {
-    foreach {name pin net_name} $held_pins {
-        set inst [$block findInst $name]
-        set net [odb::dbNet_create $block $net_name]
-        $inst setDoNotTouch 0
-        [$inst findITerm $pin] connect $net
-        $inst setDoNotTouch 1
-        $net setDoNotTouch 1
-        lappend touched $net
-        puts "metal_eco: $name/$pin held on net $net_name"
+# Find the pins that the change moved
+set now_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
+    foreach iterm [$net getITerms] {
+        dict set now_nets [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] [$net getName]
+    }
+}
+set changed {}
+foreach pin [lsort -unique [concat [dict keys $release_nets] [dict keys $now_nets]]] {
+    set before [expr {[dict exists $release_nets $pin] ? [dict get $release_nets $pin] : ""}]
+    set after [expr {[dict exists $now_nets $pin] ? [dict get $now_nets $pin] : ""}]
+    if {$before ne $after} {
+        lappend changed [list {*}$pin $before $after]
+    }
+}
+set touched_names [lsort -unique [lmap net $touched {$net getName}]]
+foreach item $changed {
+    lassign $item name pin before after
+    foreach net_name [list $before $after] {
+        if {$net_name ne "" && [$block findNet $net_name] ne "NULL" && $net_name ni $touched_names} {
+            lappend touched_names $net_name
+        }
+    }
+    if {[string match spare_* $name] && $after ne "" && $name ni $used} {
+        lappend used $name
+    }
+    puts "metal_eco: pin $name/$pin moved from net {$before} to net {$after}"
+}
+set touched [lmap name [lsort $touched_names] {$block findNet $name}]
+
+# Hold freed pins on nets of their own
+# About half of the release's V1 pads reach past the M1 of their pin, so
+# removing the via on a freed pin could change the M1 mask. The freed pin
+# keeps the release's vias and M2 patches on a net of its own.
+set held {}
+foreach item $changed {
+    lassign $item name pin before after
+    if {$after ne ""} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    set release_wire [[$block findNet $before] getWire]
+    set vias [pin_vias $release_wire [pin_boxes $iterm]]
+    if {[llength $vias] == 0} {
+        puts "metal_eco: $name/$pin freed, no via to hold"
+        continue
+    }
+    set net [odb::dbNet_create $block ${name}_${pin}_held]
+    set dont_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $dont_touch
+    $net setDoNotTouch 1
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach via $vias {
+        lassign $via x y via_name
+        set tech_via [$tech findVia $via_name]
+        $encoder newPath [$tech_via getBottomLayer] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia $tech_via
+        foreach patch [wire_patches $release_wire [$tech_via getTopLayer] $x $y] {
+            $encoder newPath [$tech_via getTopLayer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect {*}$patch
+        }
+    }
+    $encoder end
+    lappend held [$net getName]
+    puts "metal_eco: $name/$pin held on net [$net getName] with [llength $vias] vias of the release: $vias"
 }
 compare_cells "after reconnect"
 
@@ -179,228 +190,39 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "time"} {
     exit
 }
 
-# Route the touched nets
+# Note where the release's vias land on the touched nets' pins
+# The routing session lets the router reach each of these pins only at the
+# release's via, so that the via's M1 pad stays where it was.
+set access {}
+foreach net $touched {
+    foreach iterm [$net getITerms] {
+        set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        set vias {}
+        if {[dict exists $release_nets $key]} {
+            set vias [pin_vias [[$block findNet [dict get $release_nets $key]] getWire] [pin_boxes $iterm]]
+        }
+        lappend access [list {*}$key [lindex $vias 0]]
+    }
+}
+
+# Destroy the touched nets' wires
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "metal_eco: wires of [llength $touched] nets destroyed: [lmap net $touched {$net getName}]"
-global_route -end_incremental -congestion_report_file $reports/metal_eco_congestion.rpt
 
-# Draw the wiring that the change lists
-# detailed_route routes every net again in its first pass, which needs about
-# 30 GB on this block (R30's ECO stage), so a change of a few short nets may
-# list its wiring instead: a layer, then points, tech vias and patches (RECT
-# and four offsets from the last point) in order. The router checks none of
-# it, and sign-off's routing and deck checks judge it.
-set start [clock seconds]
-set tech [[ord::get_db] getTech]
-if {[info exists drawn_wires]} {
-    foreach {name steps} $drawn_wires {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [lsearch -exact $touched $net] < 0} {
-            error "metal_eco: drawn net $name is not a touched net"
-        }
-        set encoder [odb::dbWireEncoder]
-        $encoder begin [odb::dbWire_create $net]
-        $encoder newPath [$tech findLayer [lindex $steps 0]] ROUTED
-        set steps [lrange $steps 1 end]
-        while {[llength $steps] > 0} {
-            set step [lindex $steps 0]
-            if {[string is integer -strict $step]} {
-                $encoder addPoint $step [lindex $steps 1]
-                set steps [lrange $steps 2 end]
-            } elseif {$step eq "RECT"} {
-                $encoder addRect {*}[lrange $steps 1 4]
-                set steps [lrange $steps 5 end]
-            } else {
-                set via [$tech findVia $step]
-                if {$via eq "NULL"} {
-                    error "metal_eco: no tech via $step"
-                }
-                $encoder addTechVia $via
-                set steps [lrange $steps 1 end]
-            }
-        }
-        $encoder end
-        puts "metal_eco: wiring of $name drawn, not checked by the router"
-    }
-}
-
-# Route in detail with the flow's settings
-# The router can stop with DRT-1231 on a pin of a net that the change did not
-# touch. The wires of the nets named in the message are then destroyed as
-# well, and the route is run once more.
-set route_args [list -output_drc $reports/metal_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1]
-if {[info exists drawn_wires]} {
-    puts "metal_eco: detailed route skipped, the change lists its wiring"
-} elseif {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set access_nets {}
-    foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
-        set slash [string last / $token]
-        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-        if {$inst ne "NULL"} {
-            set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                lappend access_nets [$iterm getNet]
-            }
-        }
-    }
-    if {[llength $access_nets] == 0} {
-        error "metal_eco: DRT-1231 names no routed net: $message"
-    }
-    foreach net [lsort -unique $access_nets] {
-        odb::dbWire_destroy [$net getWire]
-        lappend touched $net
-    }
-    puts "metal_eco: DRT-1231, wires of [llength $access_nets] more nets destroyed, routing again"
-    detailed_route {*}$route_args
-}
-puts "metal_eco: routing took [expr {[clock seconds] - $start}] s"
-
-# Count the markers
-set markers 0
-if {[file exists $reports/metal_eco_drc.rpt]} {
-    set channel [open $reports/metal_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "metal_eco: $markers routing markers"
-
-# Check that every touched net reaches each of its pins
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set wire_paths [odb::dbWirePathItr]
-set open_nets {}
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        lappend open_nets [$net getName]
-        continue
-    }
-    set vias {}
-    $wire_paths begin $wire
-    while {[$wire_paths getNextPath $path]} {
-        while {[$wire_paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                lappend vias [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        set reached 0
-        foreach via $vias {
-            lassign $via x0 y0 x1 y1
-            if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-                set reached 1
-                break
-            }
-        }
-        if {!$reached} {
-            lappend open_nets "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-if {[llength $open_nets] > 0} {
-    error "metal_eco: touched nets left unrouted: $open_nets"
-}
-puts "metal_eco: [llength $touched] touched nets routed to every pin"
-compare_cells "after route"
-
-# Write the spare list
-# The used spares leave the list. A freed revision tie joins it, so that a
-# later change can move its bit back.
-set units [$block getDbUnitsPerMicron]
-set channel [open $release/6_final_spares.csv]
-set lines [split [string trim [read $channel]] \n]
+# Write the edited database and what the next sessions need
+write_db $change/6_eco_edit.odb
+write_def $change/6_eco_edit.def
+set channel [open $change/6_eco_edit.tcl w]
+puts $channel "# Written by flow/metal_eco.tcl from $::env(ECO_EDITS)"
+puts $channel [list set touched_nets [lmap net $touched {$net getName}]]
+puts $channel [list set held_nets $held]
+puts $channel [list set release_access $access]
+puts $channel [list set used_spares $used]
+puts $channel [list set freed_spares $freed]
+puts $channel [list set release_cells $cells]
 close $channel
-set spares {}
-foreach line [lrange $lines 1 end] {
-    set name [lindex [split $line ,] 0]
-    if {$name ni $used} {
-        dict set spares $name $line
-    }
-}
-foreach name $freed {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    dict set spares $name [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] \
-        [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
-}
-set channel [open $change/6_final_spares.csv w]
-puts $channel [lindex $lines 0]
-foreach name [lsort [dict keys $spares]] {
-    puts $channel [dict get $spares $name]
-}
-close $channel
-
-# Check every listed spare
-# Each stays fixed where it was, with its inputs on a tie-low net and no load
-# on its output other than its own cluster's spares.
-set faults {}
-dict for {name line} $spares {
-    lassign [split $line ,] name master x y orient
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] ix iy
-    set place [format "%.3f,%.3f" [expr {double($ix) / $units}] [expr {double($iy) / $units}]]
-    if {[[$inst getMaster] getName] ne $master || $place ne "$x,$y" || [$inst getOrient] ne $orient
-        || [$inst getPlacementStatus] ne "FIRM"} {
-        lappend faults "$name changed"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal]} {
-            if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"
-                || ![string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
-                lappend faults "$name/[[$iterm getMTerm] getName] not tied low"
-            }
-        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![string match spare_*_low [$net getName]]} {
-                    lappend faults "$name drives [[$load getInst] getName]"
-                }
-            }
-        }
-    }
-}
-if {[llength $faults] > 0} {
-    error "metal_eco: [llength $faults] spare faults: [lrange $faults 0 9]"
-}
-puts "metal_eco: [dict size $spares] spares listed and checked, used $used, freed $freed"
-
-# Write the database, the DEF and the netlists
-# The database is written before extraction, which drops the router's
-# patches, and before the marker stop, so that the markers can be seen.
-write_db $change/6_final.odb
-write_def $change/6_final.def
-write_verilog $change/6_final.v
-write_verilog -include_pwr_gnd $change/6_final_pg.v
-write_sdc -no_timestamp $change/6_final.sdc
-if {$markers > 0} {
-    error "metal_eco: $markers routing markers remain, see $reports/metal_eco_drc.rpt"
-}
-
-# Extract the parasitics
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file delete $change/6_final.spef
-write_spef $change/6_final.spef
-if {![file exists $change/6_final.spef]} {
-    error "metal_eco: no parasitics were extracted"
-}
-write_abstract_lef -bloat_occupied_layers $change/6_final.lef
-puts "metal_eco: database, DEF, netlists, SDC, SPEF and LEF written to $change"
-
-# Time the routed change
-read_spef -corner ss $change/6_final.spef
-read_spef -corner ff $change/6_final.spef
-set failing [time_loads "after route"]
-if {$failing > 0} {
-    error "metal_eco: $failing changed paths fail after routing"
-}
+puts "metal_eco: edited database, DEF and [llength $touched] touched nets written to $change"

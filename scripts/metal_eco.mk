@@ -3,16 +3,17 @@
 # The change reads the release's final products in $(BUILD) as they stand and
 # writes its own into $(ECO_BUILD). Make never remakes the release's products
 # here, because a rebuild would not give the layout whose base layers are made.
-.PHONY: metal-eco metal-eco-time metal-eco-sources metal-eco-synth metal-eco-compare
+.PHONY: metal-eco metal-eco-time metal-eco-timing metal-eco-sources metal-eco-synth metal-eco-compare
 
 ECO ?= rev03
 ECO_BUILD := $(BUILD)_$(ECO)
 ECO_EDITS := eco/$(ECO).tcl
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
-ECO_CPUS ?= 8-11
-ECO_THREADS ?= 4
+ECO_CPUS ?= 0-7
+ECO_THREADS ?= 8
+# Each session reports its time and peak memory at the end of its log.
 ECO_OPENROAD := BUILD_DIR=$(BUILD) ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_EDITS) THREADS=$(ECO_THREADS) \
-	taskset -c $(ECO_CPUS) $(OPENROAD)
+	/usr/bin/time -f 'metal_eco: session took %e s, peak memory %M kB' taskset -c $(ECO_CPUS) $(OPENROAD)
 ECO_COPIES := $(RTL) tb/qpd_tb.sv scripts/four_state_tb.v tests/cases
 XOR_SCRIPT ?= scripts/gds_xor.py
 
@@ -22,7 +23,7 @@ define release_products
 done
 endef
 
-metal-eco: $(ECO_BUILD)/6_final.gds
+metal-eco: $(ECO_BUILD)/6_final.gds metal-eco-timing
 metal-eco-sources: $(ECO_BUILD)/design.json
 metal-eco-synth: $(ECO_BUILD)/1_synth.v
 
@@ -59,12 +60,29 @@ metal-eco-time: $(ECO_EDITS) flow/metal_eco.tcl
 	STOP_AFTER=time $(ECO_OPENROAD) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/metal_eco_time.log \
 		| { grep -E '^(metal_eco|Error)|ERROR' || true; }
 
-# Reconnect, time, route and write
-$(ECO_BUILD)/6_final.odb: $(ECO_EDITS) flow/metal_eco.tcl flow/spares.tcl $(SETTINGS) $(SDC)
+# Reconnect, time and write the edited database
+$(ECO_BUILD)/6_eco_edit.odb: $(ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_common.tcl flow/spares.tcl $(SETTINGS) $(SDC)
 	$(release_products)
 	@mkdir -p $(ECO_BUILD)
 	$(ECO_OPENROAD) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/metal_eco.log \
 		| { grep -E '^(metal_eco|Error)|ERROR' || true; }
+$(ECO_BUILD)/6_eco_edit.def $(ECO_BUILD)/6_eco_edit.tcl: $(ECO_BUILD)/6_eco_edit.odb
+
+# Route the touched nets in a scratch session with every other net held
+$(ECO_BUILD)/6_eco_wires.tcl: $(ECO_BUILD)/6_eco_edit.odb flow/metal_eco_route.tcl
+	$(ECO_OPENROAD) flow/metal_eco_route.tcl 2>&1 | tee $(ECO_BUILD)/metal_eco_route.log \
+		| { grep -E '^(metal_eco|Error)|ERROR|DRT-0195|DRT-0199|Completing 100%|violations|elapsed time' || true; }
+
+# Splice the wiring into the edited database, check, extract and time
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_eco_wires.tcl flow/metal_eco_write.tcl constraints/qpd_shift.sdc
+	$(ECO_OPENROAD) flow/metal_eco_write.tcl 2>&1 | tee $(ECO_BUILD)/metal_eco_write.log \
+		| { grep -E '^(metal_eco|Error)|ERROR' || true; }
+# Time the whole change in each mode at SS and FF
+metal-eco-timing: $(ECO_BUILD)/reports/metal_eco_timing_func.txt $(ECO_BUILD)/reports/metal_eco_timing_shift.txt
+$(ECO_BUILD)/reports/metal_eco_timing_%.txt: $(ECO_BUILD)/6_final.odb flow/metal_eco_timing.tcl constraints/qpd_%.sdc
+	MODE=$* $(ECO_OPENROAD) flow/metal_eco_timing.tcl 2>&1 | tee $(ECO_BUILD)/metal_eco_timing_$*.log \
+		| { grep -E '^(metal_eco|Error)|ERROR' || true; }
+	test -s $@
 $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final_spares.csv: $(ECO_BUILD)/6_final.odb
 
 # Stream the change's GDS with the flow's own merge

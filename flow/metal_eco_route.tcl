@@ -1,0 +1,299 @@
+# Metal-only change, routing of the touched nets
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/metal_eco_common.tcl
+set change $::env(ECO_BUILD)
+set reports $change/reports
+file mkdir $reports
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# Read the kit and the edited design
+# The session starts from the DEF, because special wiring made from the
+# routed database's wires crashes the router.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $change/6_eco_edit.def
+source $change/6_eco_edit.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+puts "metal_eco_route: read $change/6_eco_edit.def, [llength $touched_nets] touched nets"
+
+# Hold every other net as special wiring
+# The router then neither moves nor routes these nets, and keeps its own
+# wires clear of their shapes.
+set start [clock seconds]
+set touched {}
+foreach name $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        error "metal_eco_route: touched net $name is missing or still has a wire"
+    }
+    lappend touched $net
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set wire_paths [odb::dbWirePathItr]
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || $net in $touched} {
+        continue
+    }
+    $net setSpecial
+    incr held
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set special [odb::dbSWire_create $net FIXED]
+
+    # Copy the segments and vias
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $path]} {
+        while {[$wire_paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+    }
+
+    # Copy the patches, which the path iterator skips
+    set layer ""
+    foreach step [wire_steps $wire] {
+        switch [lindex $step 0] {
+            PATH {
+                set layer [lindex $step 1]
+            }
+            JUNCTION {
+                set layer [lindex $step 2]
+            }
+            POINT {
+                lassign [lrange $step 1 2] x y
+            }
+            RECT {
+                lassign [lrange $step 1 4] x0 y0 x1 y1
+                odb::dbSBox_create $special [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+                    [expr {$x + $x1}] [expr {$y + $y1}] NONE
+                incr shapes
+            }
+        }
+    }
+    odb::dbWire_destroy $wire
+}
+puts "metal_eco_route: $held nets held as $shapes special shapes in [expr {[clock seconds] - $start}] s"
+
+# Choose the access points of each touched pin
+# A pin that had a via in the release is reached at that via alone, whose pad
+# may reach past the pin's M1. A pin reached for the first time may be
+# reached wherever the whole pad lies on the pin: at the centre of an upright
+# M1 strip and on an M2 track. The router picks one of these, clear of the
+# held wiring. A pin with an M2 shape of its own (the flops' D, SI and CLK,
+# for example) carries its own V1 in the cell and is reached on M2 alone.
+set via12 [$tech findVia VIA12]
+foreach box [$via12 getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M1"} {
+        set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
+set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+set points {}
+foreach item $release_access {
+    lassign $item name pin via
+    set iterm [[$block findInst $name] findITerm $pin]
+    set boxes [pin_boxes $iterm]
+    if {[llength $boxes] == 0} {
+        continue
+    }
+    if {"M2" in [pin_layers $iterm]} {
+        dict set points $name $pin M2
+        puts "metal_eco_route: $name/$pin reached on its M2 shape"
+        continue
+    }
+    if {$via ne ""} {
+        dict set points $name $pin [list [lrange $via 0 1]]
+        puts "metal_eco_route: $name/$pin reached at the release's via ($via)"
+        continue
+    }
+    set candidates {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 < $pad_x1 - $pad_x0} {
+            continue
+        }
+        set x [expr {($x0 + $x1) / 2}]
+        foreach y $m2_tracks {
+            if {$y + $pad_y0 >= $y0 && $y + $pad_y1 <= $y1} {
+                lappend candidates [list $x $y]
+            }
+        }
+    }
+    if {[llength $candidates] == 0} {
+        error "metal_eco_route: $name/$pin has no point where a V1 pad lies inside its M1"
+    }
+    dict set points $name $pin $candidates
+    puts "metal_eco_route: $name/$pin reached for the first time, at one of $candidates"
+}
+
+# Give each instance with a touched pin a master of its own
+# The copy differs only in the touched pins, whose M1 is cut down to a pad at
+# each access point, so that the router can place its via nowhere else.
+# The copies are written as a LEF in the change's build folder and read in
+# this session alone. A master made in odb alone crashes swapMaster.
+set units [$block getDbUnitsPerMicron]
+proc microns {args} {
+    global units
+    return [join [lmap value $args {format %.3f [expr {double($value) / $units}]}]]
+}
+set lef_file $change/6_eco_access.lef
+set channel [open $lef_file w]
+puts $channel "# Written by flow/metal_eco_route.tcl: masters for the touched pins of this change"
+puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+set copies {}
+dict for {name pins} $points {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set copy_name [$master getName]_eco[dict size $copies]
+    dict set copies $name $copy_name
+    puts $channel "MACRO $copy_name\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE [microns $width] BY [microns $height] ;"
+    puts $channel "  SYMMETRY X Y ;\n  SITE [[$master getSite] getName] ;"
+    foreach mterm [$master getMTerms] {
+        puts $channel "  PIN [$mterm getName]\n    DIRECTION [$mterm getIoType] ;\n    USE [$mterm getSigType] ;"
+        if {[$mterm getShape] eq "ABUTMENT"} {
+            puts $channel "    SHAPE ABUTMENT ;"
+        }
+        if {[dict exists $pins [$mterm getName]] && [dict get $pins [$mterm getName]] eq "M2"} {
+            foreach mpin [$mterm getMPins] {
+                puts $channel "    PORT"
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M1"} {
+                        puts $channel "      LAYER [[$box getTechLayer] getName] ;\n        RECT [microns [$box xMin] \
+                            [$box yMin] [$box xMax] [$box yMax]] ;"
+                    }
+                }
+                puts $channel "    END"
+            }
+        } elseif {[dict exists $pins [$mterm getName]]} {
+            puts $channel "    PORT\n      LAYER M1 ;"
+            foreach point [dict get $pins [$mterm getName]] {
+                lassign $point px py
+                set px [expr {$px - $x}]
+                set py [expr {$py - $y}]
+                if {$orient in {MX R180}} {
+                    set py [expr {$height - $py}]
+                }
+                if {$orient in {MY R180}} {
+                    set px [expr {$width - $px}]
+                }
+                puts $channel "        RECT [microns [expr {$px + $pad_x0}] [expr {$py + $pad_y0}] \
+                    [expr {$px + $pad_x1}] [expr {$py + $pad_y1}]] ;"
+            }
+            puts $channel "    END"
+        } else {
+            foreach mpin [$mterm getMPins] {
+                puts $channel "    PORT"
+                foreach box [$mpin getGeometry] {
+                    puts $channel "      LAYER [[$box getTechLayer] getName] ;\n        RECT [microns [$box xMin] \
+                        [$box yMin] [$box xMax] [$box yMax]] ;"
+                }
+                puts $channel "    END"
+            }
+        }
+        puts $channel "  END [$mterm getName]"
+    }
+    puts $channel "  OBS"
+    foreach box [$master getObstructions] {
+        puts $channel "    LAYER [[$box getTechLayer] getName] ;\n      RECT [microns [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax]] ;"
+    }
+    puts $channel "  END\nEND $copy_name"
+}
+puts $channel "END LIBRARY"
+close $channel
+read_lef $lef_file
+dict for {name copy_name} $copies {
+    set inst [$block findInst $name]
+    set copy [[ord::get_db] findMaster $copy_name]
+    if {$copy eq "NULL" || ![$inst swapMaster $copy]} {
+        error "metal_eco_route: $name takes no copy of [[$inst getMaster] getName]"
+    }
+}
+puts "metal_eco_route: [dict size $copies] instances given a master with cut-down pins from $lef_file"
+
+# Route the touched nets with the flow's layers and settings
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+set start [clock seconds]
+global_route -congestion_report_file $reports/metal_eco_route_congestion.rpt -verbose
+detailed_route -output_drc $reports/metal_eco_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+puts "metal_eco_route: routing took [expr {[clock seconds] - $start}] s"
+
+# Stop on any marker
+set markers 0
+if {[file exists $reports/metal_eco_route_drc.rpt]} {
+    set channel [open $reports/metal_eco_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "metal_eco_route: $markers routing markers"
+if {$markers > 0} {
+    error "metal_eco_route: $markers routing markers remain, see $reports/metal_eco_route_drc.rpt"
+}
+
+# Check that each touched pin has its via at one of its access points
+set missed {}
+foreach net $touched {
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {![dict exists $points $name $pin] || [dict get $points $name $pin] eq "M2"} {
+            continue
+        }
+        set found [lmap via [pin_vias [$net getWire] [pin_boxes $iterm]] {lrange $via 0 1}]
+        set on_point 0
+        foreach point $found {
+            if {$point in [dict get $points $name $pin]} {
+                incr on_point
+            }
+        }
+        if {$on_point == 0 || $on_point != [llength $found]} {
+            lappend missed "$name/$pin (vias at {$found})"
+        }
+    }
+}
+if {[llength $missed] > 0} {
+    error "metal_eco_route: [llength $missed] touched pins miss their access point: $missed"
+}
+puts "metal_eco_route: every touched pin has its vias at its access points"
+
+# Write the touched nets' wiring
+set channel [open $change/6_eco_wires.tcl w]
+puts $channel "# Written by flow/metal_eco_route.tcl from the router's wiring"
+puts $channel "set routed_wires \{"
+foreach net $touched {
+    if {[$net getWire] eq "NULL"} {
+        error "metal_eco_route: [$net getName] has no wire"
+    }
+    puts $channel "    [list [$net getName] [wire_steps [$net getWire]]]"
+}
+puts $channel "\}"
+close $channel
+puts "metal_eco_route: wiring of [llength $touched] nets written to $change/6_eco_wires.tcl"
