@@ -59,10 +59,10 @@ proc time_loads {step} {
     }
     return $failing
 }
-# M1 shapes of a cell pin on the die
-# Standard cells stand in R0, MX, MY or R180, with their location at the
+# Shapes of a pin on one layer, on the die
+# Cells and macros stand in R0, MX, MY or R180, with their location at the
 # lower left corner of the placed cell.
-proc pin_boxes {iterm} {
+proc pin_boxes {iterm {layer_name M1}} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
@@ -72,7 +72,7 @@ proc pin_boxes {iterm} {
     set boxes {}
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
                 continue
             }
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
@@ -218,7 +218,7 @@ proc draw_wire {net steps} {
                 dict set ids [lindex $step 3] [$encoder addPoint [lindex $step 1] [lindex $step 2]]
             }
             POINT_EXT {
-                error "metal_eco: [$net getName] has a point with an extension, which draw_wire does not take"
+                dict set ids [lindex $step 4] [$encoder addPoint {*}[lrange $step 1 3]]
             }
             TECH_VIA {
                 dict set ids [lindex $step 2] [$encoder addTechVia [$tech findVia [lindex $step 1]]]

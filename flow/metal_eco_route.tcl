@@ -95,12 +95,12 @@ foreach net [$block getNets] {
 puts "metal_eco_route: $held nets held as $shapes special shapes in [expr {[clock seconds] - $start}] s"
 
 # Choose the access points of each touched pin
-# A pin that had a via in the release is reached at that via alone, whose pad
-# may reach past the pin's M1. A pin reached for the first time may be
-# reached wherever the whole pad lies on the pin: at the centre of an upright
-# M1 strip and on an M2 track. The router picks one of these, clear of the
-# held wiring. A pin with an M2 shape of its own (the flops' D, SI and CLK,
-# for example) carries its own V1 in the cell and is reached on M2 alone.
+# A V1 via may stand wherever its whole pad lies on the pin: at the centre of
+# an upright M1 strip and on an M2 track. A pin whose release via has a pad
+# past its M1 is reached at that via alone, so that the pad stays. The router
+# picks one of the points, clear of the held wiring. A pin with an M2 shape of
+# its own (the flop's D, SI, SE and CLK, for example) carries its own V1 in the
+# cell and is reached on M2 alone.
 set via12 [$tech findVia VIA12]
 foreach box [$via12 getBoxes] {
     if {[[$box getTechLayer] getName] eq "M1"} {
@@ -122,12 +122,9 @@ foreach item $release_access {
         puts "metal_eco_route: $name/$pin reached on its M2 shape"
         continue
     }
-    if {$via ne ""} {
-        dict set points $name $pin [list [lrange $via 0 1]]
-        puts "metal_eco_route: $name/$pin reached at the release's via ($via)"
-        continue
-    }
-    set candidates {}
+
+    # Find the points whose pad lies on the pin
+    set inside {}
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
         if {$x1 - $x0 < $pad_x1 - $pad_x0} {
@@ -136,27 +133,96 @@ foreach item $release_access {
         set x [expr {($x0 + $x1) / 2}]
         foreach y $m2_tracks {
             if {$y + $pad_y0 >= $y0 && $y + $pad_y1 <= $y1} {
-                lappend candidates [list $x $y]
+                lappend inside [list $x $y]
             }
         }
     }
-    if {[llength $candidates] == 0} {
-        error "metal_eco_route: $name/$pin has no point where a V1 pad lies inside its M1"
+
+    if {$via eq ""} {
+        if {[llength $inside] == 0} {
+            error "metal_eco_route: $name/$pin has no point where a V1 pad lies inside its M1"
+        }
+        dict set points $name $pin $inside
+        puts "metal_eco_route: $name/$pin reached for the first time, at one of $inside"
+        continue
     }
-    dict set points $name $pin $candidates
-    puts "metal_eco_route: $name/$pin reached for the first time, at one of $candidates"
+    set release_point [lrange $via 0 1]
+    set pad_inside 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lassign $release_point x y
+        if {$x + $pad_x0 >= $x0 && $x + $pad_x1 <= $x1 && $y + $pad_y0 >= $y0 && $y + $pad_y1 <= $y1} {
+            set pad_inside 1
+        }
+    }
+    if {$pad_inside} {
+        dict set points $name $pin [lsort -unique [concat [list $release_point] $inside]]
+        puts "metal_eco_route: $name/$pin, release pad inside the pin, reached at one of [dict get $points $name $pin]"
+    } else {
+        dict set points $name $pin [list $release_point]
+        puts "metal_eco_route: $name/$pin, release pad past the pin, reached at the release's via $release_point"
+    }
 }
 
 # Give each instance with a touched pin a master of its own
-# The copy differs only in the touched pins, whose M1 is cut down to a pad at
-# each access point, so that the router can place its via nowhere else.
-# The copies are written as a LEF in the change's build folder and read in
-# this session alone. A master made in odb alone crashes swapMaster.
+# The copy keeps every shape of the cell. Each touched pin with M1 alone gets
+# a V1 blockage over the pin with a hole at each access point, as large as the
+# cut and its spacing, so that a V1 cut fits only at the centre of a hole. A
+# pin cut down to the pad instead breaks the M1 end-of-line rule against the
+# cell's own shapes, and the router then finds no access to the cell (DRT-0085).
+# A pin with an M2 shape loses its M1 here and is reached on M2. The copies are
+# written as a LEF in the change's build folder and read in this session alone,
+# because a master made in odb alone crashes swapMaster.
 set units [$block getDbUnitsPerMicron]
 proc microns {args} {
     global units
     return [join [lmap value $args {format %.3f [expr {double($value) / $units}]}]]
 }
+
+# Parts of a rectangle outside a set of holes
+proc outside_holes {rect holes} {
+    lassign $rect x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        foreach value [list $hx0 $hx1] {
+            if {$value > $x0 && $value < $x1} {
+                lappend xs $value
+            }
+        }
+        foreach value [list $hy0 $hy1] {
+            if {$value > $y0 && $value < $y1} {
+                lappend ys $value
+            }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set parts {}
+    foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+        foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+            set inside 0
+            foreach hole $holes {
+                lassign $hole hx0 hy0 hx1 hy1
+                if {$xa >= $hx0 && $xb <= $hx1 && $ya >= $hy0 && $yb <= $hy1} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend parts [list $xa $ya $xb $yb]
+            }
+        }
+    }
+    return $parts
+}
+
+foreach box [$via12 getBoxes] {
+    if {[[$box getTechLayer] getName] eq "V1"} {
+        set cut_half [expr {([$box xMax] - [$box xMin]) / 2}]
+    }
+}
+set hole_half [expr {$cut_half + [[$tech findLayer V1] getSpacing]}]
 set lef_file $change/6_eco_access.lef
 set channel [open $lef_file w]
 puts $channel "# Written by flow/metal_eco_route.tcl: masters for the touched pins of this change"
@@ -173,25 +239,34 @@ dict for {name pins} $points {
     dict set copies $name $copy_name
     puts $channel "MACRO $copy_name\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE [microns $width] BY [microns $height] ;"
     puts $channel "  SYMMETRY X Y ;\n  SITE [[$master getSite] getName] ;"
+    set blockages {}
     foreach mterm [$master getMTerms] {
         puts $channel "  PIN [$mterm getName]\n    DIRECTION [$mterm getIoType] ;\n    USE [$mterm getSigType] ;"
         if {[$mterm getShape] eq "ABUTMENT"} {
             puts $channel "    SHAPE ABUTMENT ;"
         }
-        if {[dict exists $pins [$mterm getName]] && [dict get $pins [$mterm getName]] eq "M2"} {
-            foreach mpin [$mterm getMPins] {
-                puts $channel "    PORT"
-                foreach box [$mpin getGeometry] {
-                    if {[[$box getTechLayer] getName] ne "M1"} {
-                        puts $channel "      LAYER [[$box getTechLayer] getName] ;\n        RECT [microns [$box xMin] \
-                            [$box yMin] [$box xMax] [$box yMax]] ;"
-                    }
+        set access [expr {[dict exists $pins [$mterm getName]] ? [dict get $pins [$mterm getName]] : ""}]
+        foreach mpin [$mterm getMPins] {
+            puts $channel "    PORT"
+            set m1_boxes {}
+            foreach box [$mpin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                if {$access eq "M2" && $layer eq "M1"} {
+                    continue
                 }
-                puts $channel "    END"
+                if {$layer eq "M1"} {
+                    lappend m1_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                puts $channel "      LAYER $layer ;\n        RECT [microns [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ;"
             }
-        } elseif {[dict exists $pins [$mterm getName]]} {
-            puts $channel "    PORT\n      LAYER M1 ;"
-            foreach point [dict get $pins [$mterm getName]] {
+            puts $channel "    END"
+            if {$access eq "" || $access eq "M2"} {
+                continue
+            }
+
+            # Block V1 over the pin, but for a hole at each access point
+            set holes {}
+            foreach point $access {
                 lassign $point px py
                 set px [expr {$px - $x}]
                 set py [expr {$py - $y}]
@@ -201,18 +276,14 @@ dict for {name pins} $points {
                 if {$orient in {MY R180}} {
                     set px [expr {$width - $px}]
                 }
-                puts $channel "        RECT [microns [expr {$px + $pad_x0}] [expr {$py + $pad_y0}] \
-                    [expr {$px + $pad_x1}] [expr {$py + $pad_y1}]] ;"
+                lappend holes [list [expr {$px - $hole_half}] [expr {$py - $hole_half}] \
+                    [expr {$px + $hole_half}] [expr {$py + $hole_half}]]
             }
-            puts $channel "    END"
-        } else {
-            foreach mpin [$mterm getMPins] {
-                puts $channel "    PORT"
-                foreach box [$mpin getGeometry] {
-                    puts $channel "      LAYER [[$box getTechLayer] getName] ;\n        RECT [microns [$box xMin] \
-                        [$box yMin] [$box xMax] [$box yMax]] ;"
-                }
-                puts $channel "    END"
+            foreach m1_box $m1_boxes {
+                lassign $m1_box bx0 by0 bx1 by1
+                set cover [list [expr {$bx0 - $cut_half}] [expr {$by0 - $cut_half}] [expr {$bx1 + $cut_half}] \
+                    [expr {$by1 + $cut_half}]]
+                lappend blockages {*}[outside_holes $cover $holes]
             }
         }
         puts $channel "  END [$mterm getName]"
@@ -221,6 +292,9 @@ dict for {name pins} $points {
     foreach box [$master getObstructions] {
         puts $channel "    LAYER [[$box getTechLayer] getName] ;\n      RECT [microns [$box xMin] [$box yMin] \
             [$box xMax] [$box yMax]] ;"
+    }
+    foreach box $blockages {
+        puts $channel "    LAYER V1 ;\n      RECT [microns {*}$box] ;"
     }
     puts $channel "  END\nEND $copy_name"
 }
@@ -234,7 +308,7 @@ dict for {name copy_name} $copies {
         error "metal_eco_route: $name takes no copy of [[$inst getMaster] getName]"
     }
 }
-puts "metal_eco_route: [dict size $copies] instances given a master with cut-down pins from $lef_file"
+puts "metal_eco_route: [dict size $copies] instances given a master whose touched pins take V1 only at their access points, from $lef_file"
 
 # Route the touched nets with the flow's layers and settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -258,7 +332,7 @@ if {$markers > 0} {
     error "metal_eco_route: $markers routing markers remain, see $reports/metal_eco_route_drc.rpt"
 }
 
-# Check that each touched pin has its via at one of its access points
+# Check that each touched pin has its vias at its access points
 set missed {}
 foreach net $touched {
     foreach iterm [$net getITerms] {

@@ -95,5 +95,5 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 # Compare the GDS with the release's
 # Every layer up to and including M1, and V7 to M9, must match.
 metal-eco-compare: $(ECO_BUILD)/6_final.gds
-	$(PYTHON_EXE) $(XOR_SCRIPT) --reference $(BUILD)/6_final.gds --candidate $(ECO_BUILD)/6_final.gds \
+	taskset -c $(ECO_CPUS) $(PYTHON_EXE) $(XOR_SCRIPT) --reference $(BUILD)/6_final.gds --candidate $(ECO_BUILD)/6_final.gds \
 		--report $(ECO_BUILD)/reports/metal_eco_xor.txt
