@@ -11,8 +11,8 @@ if {[info exists ::env(THREADS)]} {
 set_thread_count $threads
 
 # Read the kit and the edited design
-# The session starts from the DEF, because special wiring made from the
-# routed database's wires crashes the router.
+# The session reads the DEF, not the database, because the router is known to
+# crash on held wiring made in a session read from the database.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -79,7 +79,7 @@ foreach net [$block getNets] {
             JUNCTION {
                 set layer [lindex $step 2]
             }
-            POINT {
+            POINT - POINT_EXT {
                 lassign [lrange $step 1 2] x y
             }
             RECT {
@@ -165,14 +165,13 @@ foreach item $release_access {
 }
 
 # Give each instance with a touched pin a master of its own
-# The copy keeps every shape of the cell. Each touched pin with M1 alone gets
-# a V1 blockage over the pin with a hole at each access point, as large as the
-# cut and its spacing, so that a V1 cut fits only at the centre of a hole. A
-# pin cut down to the pad instead breaks the M1 end-of-line rule against the
-# cell's own shapes, and the router then finds no access to the cell (DRT-0085).
-# A pin with an M2 shape loses its M1 here and is reached on M2. The copies are
-# written as a LEF in the change's build folder and read in this session alone,
-# because a master made in odb alone crashes swapMaster.
+# The copy keeps every shape of the cell, so that the router judges the pin's
+# surroundings as they are. Each touched pin with M1 alone gets a V1 blockage
+# over the pin with a hole at each access point, as large as the cut and its
+# spacing, so that a V1 cut fits only at the centre of a hole. A pin with an
+# M2 shape loses its M1 here and is reached on M2. The copies are written as a
+# LEF in the change's build folder and read in this session alone, because
+# swapMaster crashes on a master made in odb alone.
 set units [$block getDbUnitsPerMicron]
 proc microns {args} {
     global units
