@@ -140,7 +140,6 @@ set touched [lmap name [lsort $touched_names] {$block findNet $name}]
 # About half of the release's V1 pads reach past the M1 of their pin, so
 # removing the via on a freed pin could change the M1 mask. The freed pin
 # keeps the release's vias and M2 patches on a net of its own.
-set held {}
 foreach item $changed {
     lassign $item name pin before after
     if {$after ne ""} {
@@ -175,7 +174,6 @@ foreach item $changed {
         }
     }
     $encoder end
-    lappend held [$net getName]
     puts "metal_eco: $name/$pin held on net [$net getName] with [llength $vias] vias of the release: $vias"
 }
 compare_cells "after reconnect"
@@ -191,8 +189,7 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "time"} {
 }
 
 # Note where the release's vias land on the touched nets' pins
-# The routing session lets the router reach each of these pins only at the
-# release's via, so that the via's M1 pad stays where it was.
+# The routing session decides from these where the router may reach each pin.
 set access {}
 foreach net $touched {
     foreach iterm [$net getITerms] {
@@ -219,7 +216,6 @@ write_def $change/6_eco_edit.def
 set channel [open $change/6_eco_edit.tcl w]
 puts $channel "# Written by flow/metal_eco.tcl from $::env(ECO_EDITS)"
 puts $channel [list set touched_nets [lmap net $touched {$net getName}]]
-puts $channel [list set held_nets $held]
 puts $channel [list set release_access $access]
 puts $channel [list set used_spares $used]
 puts $channel [list set freed_spares $freed]
