@@ -399,14 +399,14 @@ EC-3    high     The added flop resets synchronously,   The leaf must be ungated
                  so on a leaf gated off during reset it whose enable flops all reset to 1, unit gate changes); open: no report names such
                  leaves reset unknown                   included                                     leaves near each cluster, four-state run
                                                                                                      of a change
-EC-4    high     A V1 pad reaching past its pin changes Every V1 pad must lie inside its pin's M1.   R32: R30's V1 pad on u_rev_tie_1/L reaches
-                 the M1 mask, while base_layers         The change's GDS is XORed against the        4 nm past its pin, and removing it changed
-                 compares only cells and places         release GDS on layers up to M1 and V7 to M9, M1; a freed pin keeps its via (held_pins),
-                                                        with no difference allowed                   and the XOR then matched on every layer.
-                                                                                                     Open: 118,270 of R30's 256,361 V1 pads
-                                                                                                     reach past their pins (a count on the
-                                                                                                     GDS outside the repository), so a routed
-                                                                                                     change moves M1
+EC-4    high     A V1 pad reaching past its pin changes An added V1 pad lies inside its pin's M1 or  R32: R30's V1 pad on u_rev_tie_1/L reaches
+                 the M1 mask, while base_layers         equals a release pad. The change's GDS is    4 nm past its pin, and removing it changed
+                 compares only cells and places         XORed against the release GDS on layers up   M1. R34: the flow holds each freed pin's
+                                                        to M1 and V7 to M9, with no difference       vias, and the router reaches a touched pin
+                                                        allowed                                      only at the release's via or where the
+                                                                                                     whole pad lies on the pin; revision 0x03
+                                                                                                     and a throw-away change of seven nets
+                                                                                                     matched the XOR on all 23 base layers
 EC-5    medium   A rebuilt GDS cannot match the         Start from the release commit rebuilt by     R31: the rebuild of e5e813b has R30's
                  manifest's hash (its header holds the  make. The netlist is checked by SHA-256, the netlist SHA-256 and matches R30's GDS on
                  write time), and the release database  GDS by XOR. The release build folder is kept all 41 layers (make gds-xor); the manifest

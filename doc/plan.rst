@@ -545,19 +545,64 @@ straps on M5 and the straps on M8 and M9. M1 carries no routed wire. In R25's
 DEF all 249,364 M1 shapes of signal nets are the lower pads of V1 vias, drawn
 on the cell pins that the vias land on.
 
-The M1 mask is made with the base layers, so every V1 pad must lie inside the
-M1 of the pin that it lands on. The merged M1 mask then stays the same,
-whatever vias a change adds or removes. Sign-off's ``base_layers`` compares
+The M1 mask is made with the base layers. Every V1 pad of the release must
+therefore stay, and a pad that a change adds must lie inside the M1 of the pin
+that it lands on or be exactly a pad of the release. The merged M1 mask then
+stays the same. Sign-off's ``base_layers`` compares
 cells and their places and cannot see a pad that reaches past a pin, and M1
 cannot be listed in ``layers``, because every new pad is an M1 shape. A change
 is therefore judged by an XOR of its GDS against the release GDS on every
 layer up to and including M1 and on V7 to M9, which must show no difference.
 
-Because the router also moves wires of nets that the change does not touch,
-the clock nets among them, every mask from V1 to M7 can change. Holding some
-of these masks as well would need the held nets turned into special wiring in
-a scratch session read from the DEF, the changed nets routed there and their
-wiring spliced back. The flow has no script for that.
+Left to itself, ``detailed_route`` on the release database routes every net
+again in its first pass, which needs about 30 GB on this block, and it moves
+wires of nets that the change does not touch, the clock nets among them. The
+change is therefore routed in a scratch session of its own, read from the DEF
+of the edited design, because the router is known to crash on such wiring in
+a session read from the database (not tried in R34). In that session every net that the change does
+not touch, the clock, tie-low and supply nets included, is made a special net
+whose segments, vias and patches are copied as special wires. The router then
+routes the touched nets alone and keeps clear of the held shapes, and the
+wiring of every other net stays exactly as the release has it. The touched
+nets' wiring is written out and spliced into the edited database with odb, so
+no coordinate of a wire is typed by hand.
+
+About half of the release's V1 pads reach past the M1 of their pin (118,270 of
+R30's 256,361). The kit's VIA12 has an M1 pad of 18 x 22 nm and M1 is 18 nm
+wide. A pad on one of the 18 nm tall bars of a pin reaches 2 nm past it on both
+sides, a pad whose cut lies within 11 nm of the end of an upright strip reaches
+past that end, and a cut off the centre of a strip puts the pad past its side.
+In a scratch count on every fifth net of R31's DEF (not a project script),
+46% of the pads reached past their pin: 34% of all pads on a bar, 10% off the
+centre of a strip and 2% at the end of a strip. Left free, the router does not keep the release's points. In R34 it placed 31
+of the 53 vias on the touched nets' cell pins elsewhere than the release, on
+pins that kept their net as well as on pins that changed net. In the scratch
+session each cell with a touched pin therefore gets a copy of its master, read
+from a LEF in the change's build folder, which limits each touched pin to the
+following access points:
+
+====================================== ===========================================================
+Touched pin                            Access points in the scratch session
+====================================== ===========================================================
+M1 alone, release pad past the pin     the release's via alone, so the pad stays
+M1 alone, release pad inside the pin   the release's via, or any point where the whole pad lies on
+                                       the pin: the centre of an upright M1 strip on an M2 track
+M1 alone, reached for the first time   any point where the whole pad lies on the pin
+(a spare output)
+An M2 shape of its own (``D``, ``SI``, its M2 shape alone, since the cell holds its own V1
+``SE`` and ``CLK`` of the flop,
+``CLK`` of the clock gate)
+====================================== ===========================================================
+
+The copy keeps every shape of the cell and blocks V1 over the pin except for a
+hole at each access point, as large as the cut and its V1 spacing, so a cut
+fits only at the centre of a hole. The router chooses among the points, clear
+of the held wiring. A single point for a pin reached for the first time left
+the router with a short that it could not clear, and a clock gate whose two
+inputs each had the release's point alone got no access pattern (DRT-0085,
+R34). A pin that the change frees keeps the release's V1 vias and their M2
+patches on a net of its own (``<instance>_<pin>_held``), which the change
+builds from the release's wiring.
 
 A change runs in these steps:
 
@@ -577,9 +622,8 @@ Map         No tool computes the patch. You map the changed logic onto
             spares from the spare list by the rules below, and write the
             edits as odb commands in the change's script, which lists every
             load that it moves.
-Reconnect   After ``global_route -start_incremental``, dont_touch is cleared
-            on each used spare and on the tie-low net of each cluster used,
-            because odb refuses to connect or disconnect a pin of a
+Reconnect   Dont_touch is cleared on each used spare and on the tie-low
+            net of each cluster used, because odb refuses to connect or disconnect a pin of a
             dont_touch instance or net (ODB-0369, ODB-0370, ODB-0372). Each
             used spare input moves from its tie-low net to its new net, and
             the functional loads move from their old driver to the spare.
@@ -587,20 +631,24 @@ Reconnect   After ``global_route -start_incremental``, dont_touch is cleared
             dont_touch again on the tie-low nets and the unused spares. No
             cell is created, removed, resized or moved, and the fillers stay.
 Time        The changed paths are timed at SS and FF with the release's
-            extracted parasitics on the untouched nets and global-route
-            estimates on the changed ones. A negative setup or hold slack
-            stops the change before routing.
-Route       ``odb::dbWire_destroy`` on every touched net, the tie-low nets
-            included, then ``global_route -end_incremental`` and
-            ``detailed_route`` on the flow's layers. If spacing faults remain,
-            every net is routed again in detail from the kept guides, as the
-            flow's ECO stage has done since R24. This changes the parasitics
-            of every path, so it is a last resort, and full timing at every
-            corner follows it before the Write step.
-Write       The database, DEF, netlists, GDS and SPEF, the spare list without
-            the used spares and the scan chain report where a flop joined a
-            chain. The change checks its spares against the new list and
-            then writes the hand-off (``make handoff BUILD=``).
+            extracted parasitics. A negative setup or hold slack stops the
+            change before routing.
+Route       Every net that gains or loses a pin is touched, the tie-low nets
+            included. Its wire is destroyed, and the edited database, its DEF
+            and the list of touched nets with their access points are
+            written. The scratch session above runs ``global_route`` and
+            ``detailed_route`` on the touched nets with the flow's layers and
+            settings, 8 threads and seed 42. It stops on any routing marker
+            and on a touched pin whose via lies off its access points, and
+            writes the touched nets' wiring.
+Write       A third session splices the wiring into the edited database and
+            checks that each touched net reaches every pin. It writes the
+            database, DEF, netlists, SDC, SPEF and abstract, the spare list
+            without the used spares and the scan chain report where a flop
+            joined a chain, and times the changed paths again. Each mode is
+            then timed at SS and FF in a session of its own. The change
+            checks its spares against the new list and then writes the
+            hand-off (``make handoff BUILD=``).
 Compare     The XOR of the change's GDS against the release GDS, on every
             layer up to and including M1 and on V7 to M9.
 Sign-off    A configuration of its own, with the same limits, its own targets
@@ -712,33 +760,41 @@ Command                      Result
 ``make metal-eco-synth``     the patched RTL synthesized, for equivalence
 ``make metal-eco-time``      the Reconnect and Time steps alone, with nothing written
 ``make metal-eco``           every step from Reconnect to the GDS, which the flow's own merge
-                             streams
+                             streams, and the timing of both modes
+``make metal-eco-timing``    the whole change timed at SS and FF, one session a mode
 ``make metal-eco-compare``   the XOR of the change's GDS against the release GDS
 ============================ ====================================================================
 
-``ECO`` selects the change, and ``ECO_CPUS`` and ``ECO_THREADS`` (8-11 and 4)
-hold its sessions to four CPUs. The change script ``flow/metal_eco.tcl`` stops
-on a cell or spare that is created, removed, resized or moved, on a listed load
-that the net does not have, on a negative slack of a changed path, on a
-touched net whose wire misses one of its pins and on any routing marker. The
+``ECO`` selects the change, and ``ECO_CPUS`` and ``ECO_THREADS`` (0-7 and 8)
+hold its sessions to eight CPUs. The sessions run in turn, each with its own
+log in the change's build folder, which ends with the session's time and peak
+memory:
+
+============================= =============================== =========================================
+Script                        Log                             Writes
+============================= =============================== =========================================
+``flow/metal_eco.tcl``        ``metal_eco.log``               ``6_eco_edit.odb``, its DEF, and
+                                                              ``6_eco_edit.tcl`` with the touched nets
+``flow/metal_eco_route.tcl``  ``metal_eco_route.log``         ``6_eco_access.lef``, ``6_eco_wires.tcl``
+``flow/metal_eco_write.tcl``  ``metal_eco_write.log``         the change's ``6_final`` products
+``flow/metal_eco_timing.tcl`` ``metal_eco_timing_<mode>.log`` ``reports/metal_eco_timing_<mode>.txt``
+============================= =============================== =========================================
+
+The sessions stop on a cell or spare that is created, removed, resized or
+moved, on a listed load that the net does not have, on a negative slack of a
+changed path, on any routing marker, on a touched pin whose via lies off its
+access points and on a touched net whose wire misses one of its pins. The
 change is then signed off with its own configuration,
 ``signoff/qpd_rev03.toml``, which names the change's products and patched
 copies and holds the ``[frozen]`` table above.
 
-Revision 0x03 (R32) is the only change that has been run. On this block
-``detailed_route`` routes every net again in its first pass, and in R32 it
-was killed by the run's 16 GB memory limit, 10% into that pass. R30's ECO
-stage peaked at 31 GB doing the same. A change of a few short nets therefore
-lists its wiring in its moves file (``drawn_wires``), which the change script
-draws with odb, and only sign-off's routing and deck checks judge it. Routing
-a larger change needs the held-net session of the Route step or a machine
-share that covers the router's peak.
-
-R30's router left V1 pads that reach past the M1 of their pins (4 nm on
-``u_rev_tie_1/L``, and 118,270 of the layout's 256,361 pads by a count on its
-GDS), so removing a via can change the M1 mask. A pin that a
-change frees therefore keeps its via on a net of its own (``held_pins``), and
-the XOR of the base layers is the only check that sees such a pad.
+R32 ran revision 0x03 with its wiring drawn from coordinates listed in its
+moves file, because ``detailed_route`` on the release database was killed by a
+16 GB memory limit 10% into its first pass. The router checked none of that
+wiring. R34 routed the same change with the other nets held: the router took
+29 s on the one touched net and left no marker, and the XOR of the base layers
+matched on all 23 layers. A throw-away change of seven touched nets on cluster
+``spare_06_05``, with an SDFHx1 on a ``cfg_clk`` leaf, ran the same way (R34).
 
 The flow still does not rewrite the scan chain report when a spare flop joins
 a chain, name the leaves near each cluster that are clocked during reset, or

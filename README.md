@@ -116,15 +116,19 @@ Open, each with its run:
   `make metal-eco`), and it is not released. Its sign-off
   (`signoff/qpd_rev03.toml`) ended SIGNOFF PASS (29 passed) once the
   `cells_added` goal was bounded by the one spare that it connects; the first
-  run with a bound of 0 failed on it. Its wiring is drawn by the change
-  script, because `detailed_route` routes every net again and ran out of a
-  16 GB share. The flow has no rewrite of the chain report and no hand-off of
-  a change (review rows EC-n).
+  run with a bound of 0 failed on it. R32 drew its wiring from coordinates
+  in its moves file. Since R34 the change flow routes the touched nets with
+  the router in a session of its own, with every other net held as special
+  wiring, and revision 0x03 routed so in 29 s with the base-layer XOR
+  matched. That layout has not been signed off. The flow has no rewrite of
+  the chain report and no hand-off of a change (review rows EC-n).
 - The routed layout's V1 pads reach past their pins' M1: 118,270 of 256,361
-  pads in R30, by 18 x 11 nm at a pin's end (a scratch count on the GDS, not
-  a project script). Any reroute therefore changes the M1 mask, and a routed
-  metal-only change fails the base-layer XOR unless each freed pin keeps its
-  via, as R32 does (review row EC-4).
+  pads in R30 (a scratch count on the GDS, not a project script), because the
+  kit's 18 x 22 nm pad is taller than the 18 nm bars of the pins. A
+  metal-only change therefore keeps each freed pin's vias, and its router may
+  reach a touched pin only at the release's via or where the whole pad lies
+  on the pin. Revision 0x03 and a throw-away change of seven nets matched the
+  base-layer XOR so (R34, review row EC-4).
 - The locked testbench compares `ID` with `!=`, which an unknown value would
   pass; the project's four-state check reads `ID` with every bit known.
 - The design is 1.6 times the planned 50,000 cells. One lane would be
