@@ -158,7 +158,6 @@ if {[llength $faults] > 0} {
 }
 puts "metal_eco_write: [dict size $spares] spares listed and checked, used $used_spares, freed $freed_spares"
 
-
 # Write the database, the DEF and the netlists
 # The database is written before extraction, which drops the router's patches.
 write_db $change/6_final.odb
