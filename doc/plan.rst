@@ -792,9 +792,14 @@ R32 ran revision 0x03 with its wiring drawn from coordinates listed in its
 moves file, because ``detailed_route`` on the release database was killed by a
 16 GB memory limit 10% into its first pass. The router checked none of that
 wiring. R34 routed the same change with the other nets held: the router took
-29 s on the one touched net and left no marker, and the XOR of the base layers
-matched on all 23 layers. A throw-away change of seven touched nets on cluster
-``spare_06_05``, with an SDFHx1 on a ``cfg_clk`` leaf, ran the same way (R34).
+29 s on the one touched net and left no marker, the XOR of the base layers
+matched on all 23 layers, and sign-off's ``frozen``, ``routing`` and ``drc``
+checks passed. A throw-away change of seven touched nets on cluster
+``spare_06_05``, with an SDFHx1 on a ``cfg_clk`` leaf, routed clean in 64 s
+and matched the XOR as well, but sign-off's ``routing`` check found one M3
+corner spacing fault between a patch that the router added and a held via.
+The router does not seem to judge corner spacing against held special wiring,
+so a change's wiring counts as clean only once that check has passed.
 
 The flow still does not rewrite the scan chain report when a spare flop joins
 a chain, name the leaves near each cluster that are clocked during reset, or

@@ -192,12 +192,40 @@ free::
 
     Error: route_open.tcl, 358 metal_eco_route: 19 touched pins miss their access point: {u_reg_port.range_table\[5\]$_SDFFE_PP1P_/QN (vias at {{120969 100125}})} ...
 
+Sign-off's layout checks
+------------------------
+
+``signoff run signoff/qpd_rev03.toml --only routing,drc,frozen -j 3`` on
+CPUs 0 to 7 judged revision 0x03 (29 min, 11.0 GB)::
+
+    PASS  frozen       10 of 10 items passed, 228 s
+    PASS  routing      6 of 6 items passed, 881 s
+    PASS  drc          3 of 3 items passed, 1763 s
+    SIGNOFF PARTIAL qpd_rev03 (not signed off): 3 passed; not run: ...
+
+The test change ran ``routing`` and ``drc`` under a copy of that
+configuration in the build folder, with its paths pointed at the change::
+
+    FAIL  routing      5 of 6 items passed, 1206 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: clkleaf_573_net and net2236 at 118.143 99.979 um
+    PASS  drc          3 of 3 items passed, 1974 s
+
+The deck check passed on both changes. The router closed the M3 stub above
+the via on the ``CLK`` pin of ``u_reg_port.range_table[71]`` with a patch
+(``RECT ( -9 14 9 34 )`` at (118.161, 99.945) um) whose top edge, at y =
+99.979 um, is level with the bottom of the held VIA34 enclosure of
+``net2236`` 18 nm to its left, against the 20 nm of M3's corner spacing
+rule. The router in the scratch session reported no marker there, so it does
+not seem to judge corner spacing against held special wiring. Routing again
+with ``-clean_patches`` (a copy of the route script, 4 threads) gave the
+same patch. The fault is open, and a change's routed wiring must pass sign-off's
+``routing`` check before it is released.
+
 Not done
 --------
 
-Neither layout was signed off, so sign-off's routing and deck checks have not
-judged the routed wiring, and the router's own markers and the base-layer XOR
-are the only checks of it. The scratch session has no timing data, and the
+Neither change has a full sign-off run, and the deck ran on 82 of the die's
+408 windows, as the command draws them, which need not hold the changed nets. The scratch session has no timing data, and the
 global router found no clock net there, so the touched ``cfg_clk`` leaf was
 routed on the signal layers (M2 to M7) and not on the flow's clock layers.
 The release's own wiring of that leaf lies on M2 and M3. That the router

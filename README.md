@@ -120,7 +120,11 @@ Open, each with its run:
   in its moves file. Since R34 the change flow routes the touched nets with
   the router in a session of its own, with every other net held as special
   wiring, and revision 0x03 routed so in 29 s with the base-layer XOR
-  matched. That layout has not been signed off. The flow has no rewrite of
+  matched and sign-off's frozen, routing and drc checks passed; the rest of
+  its sign-off has not been run on that layout. On a throw-away change of
+  seven nets the routing check found one M3 corner spacing fault between a
+  router patch and a held via, which the router in that session does not
+  flag (R34). The flow has no rewrite of
   the chain report and no hand-off of a change (review rows EC-n).
 - The routed layout's V1 pads reach past their pins' M1: 118,270 of 256,361
   pads in R30 (a scratch count on the GDS, not a project script), because the
