@@ -331,6 +331,16 @@ if {$markers > 0} {
     error "metal_eco_route: $markers routing markers remain, see $reports/metal_eco_route_drc.rpt"
 }
 
+# Check that every touched net reaches each of its pins
+set open_nets {}
+foreach net $touched {
+    lappend open_nets {*}[open_pins $net]
+}
+if {[llength $open_nets] > 0} {
+    error "metal_eco_route: touched nets left open: $open_nets"
+}
+puts "metal_eco_route: [llength $touched] touched nets reach every pin"
+
 # Check that each touched pin has its vias at its access points
 set missed {}
 foreach net $touched {
@@ -362,9 +372,6 @@ set channel [open $change/6_eco_wires.tcl w]
 puts $channel "# Written by flow/metal_eco_route.tcl from the router's wiring"
 puts $channel "set routed_wires \{"
 foreach net $touched {
-    if {[$net getWire] eq "NULL"} {
-        error "metal_eco_route: [$net getName] has no wire"
-    }
     puts $channel "    [list [$net getName] [wire_steps [$net getWire]]]"
 }
 puts $channel "\}"

@@ -39,57 +39,9 @@ if {[llength $touched] != [llength $touched_nets]} {
 puts "metal_eco_write: wiring of [llength $touched] nets spliced from $change/6_eco_wires.tcl"
 
 # Check that every touched net reaches each of its pins
-# A pin with M1 alone is reached by a V1 via whose cut centre lies on its M1.
-# Any other pin is reached by a wire or via that meets one of its shapes above
-# M1, such as the M2 shape of a flop's D pin.
-proc wire_boxes {wire} {
-    set boxes {}
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set wire_paths [odb::dbWirePathItr]
-    $wire_paths begin $wire
-    while {[$wire_paths getNextPath $path]} {
-        while {[$wire_paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            if {[$shape isVia]} {
-                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                lappend boxes [list [[$via getBottomLayer] getName] {*}$rect]
-                lappend boxes [list [[$via getTopLayer] getName] {*}$rect]
-            } else {
-                lappend boxes [list [[$shape getTechLayer] getName] {*}$rect]
-            }
-        }
-    }
-    return $boxes
-}
 set open_nets {}
 foreach net $touched {
-    set wire [$net getWire]
-    set shapes [wire_boxes $wire]
-    foreach iterm [$net getITerms] {
-        set layers [pin_layers $iterm]
-        if {$layers eq "M1"} {
-            set reached [expr {[llength [pin_vias $wire [pin_boxes $iterm]]] > 0}]
-        } else {
-            set reached 0
-            foreach shape $shapes {
-                lassign $shape layer x0 y0 x1 y1
-                if {$layer eq "M1" || $layer ni $layers} {
-                    continue
-                }
-                foreach box [pin_boxes $iterm $layer] {
-                    lassign $box px0 py0 px1 py1
-                    if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
-                        set reached 1
-                    }
-                }
-            }
-        }
-        if {!$reached} {
-            lappend open_nets "[$net getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
+    lappend open_nets {*}[open_pins $net]
 }
 if {[llength $open_nets] > 0} {
     error "metal_eco_write: touched nets left open: $open_nets"
