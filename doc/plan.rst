@@ -548,38 +548,41 @@ on the cell pins that the vias land on.
 The M1 mask is made with the base layers. Every V1 pad of the release must
 therefore stay, and a pad that a change adds must lie inside the M1 of the pin
 that it lands on or be exactly a pad of the release. The merged M1 mask then
-stays the same. Sign-off's ``base_layers`` compares
-cells and their places and cannot see a pad that reaches past a pin, and M1
-cannot be listed in ``layers``, because every new pad is an M1 shape. A change
-is therefore judged by an XOR of its GDS against the release GDS on every
-layer up to and including M1 and on V7 to M9, which must show no difference.
+stays the same. Sign-off's ``base_layers`` compares cells and their places and
+cannot see a pad that reaches past a pin, and M1 cannot be listed in
+``layers``, because every new pad is an M1 shape. A change is therefore judged
+by an XOR of its GDS against the release GDS on every layer up to and including
+M1 and on V7 to M9, which must show no difference.
 
 Left to itself, ``detailed_route`` on the release database routes every net
 again in its first pass, which needs about 30 GB on this block, and it moves
 wires of nets that the change does not touch, the clock nets among them. The
 change is therefore routed in a scratch session of its own, read from the DEF
-of the edited design, because the router is known to crash on such wiring in
-a session read from the database (not tried in R34). In that session every net that the change does
-not touch, the clock, tie-low and supply nets included, is made a special net
-whose segments, vias and patches are copied as special wires. The router then
-routes the touched nets alone and keeps clear of the held shapes, and the
-wiring of every other net stays exactly as the release has it. The touched
-nets' wiring is written out and spliced into the edited database with odb, so
-no coordinate of a wire is typed by hand.
+of the edited design, because the router is known to crash on such wiring in a
+session read from the database (not tried in R34). In that session every net
+that the change does not touch, the clock, tie-low and supply nets included, is
+made a special net whose segments, vias and patches are copied as special
+wires. The router then routes the touched nets alone and keeps clear of the
+held shapes, and the wiring of every other net stays exactly as the release has
+it. The touched nets' wiring is written out and spliced into the edited
+database with odb, so no coordinate of a wire is typed by hand. The scratch
+session has no timing data, so the global router knows no clock net there, and
+a touched clock net is routed on the signal layers (M2 to M7). The release's
+own wiring of the leaf net that R34 touched lies on M2 and M3.
 
 About half of the release's V1 pads reach past the M1 of their pin (118,270 of
 R30's 256,361). The kit's VIA12 has an M1 pad of 18 x 22 nm and M1 is 18 nm
 wide. A pad on one of the 18 nm tall bars of a pin reaches 2 nm past it on both
 sides, a pad whose cut lies within 11 nm of the end of an upright strip reaches
 past that end, and a cut off the centre of a strip puts the pad past its side.
-In a scratch count on every fifth net of R31's DEF (not a project script),
-46% of the pads reached past their pin: 34% of all pads on a bar, 10% off the
-centre of a strip and 2% at the end of a strip. Left free, the router does not keep the release's points. In R34 it placed 31
-of the 53 vias on the touched nets' cell pins elsewhere than the release, on
-pins that kept their net as well as on pins that changed net. In the scratch
-session each cell with a touched pin therefore gets a copy of its master, read
-from a LEF in the change's build folder, which limits each touched pin to the
-following access points:
+In a scratch count on every fifth net of R31's DEF (not a project script), 46%
+of the pads reached past their pin: 34% of all pads on a bar, 10% off the
+centre of a strip and 2% at the end of a strip. Left free, the router does not
+keep the release's points. In R34 it placed 31 of the 53 vias on the touched
+nets' cell pins elsewhere than the release, on pins that kept their net as well
+as on pins that changed net. In the scratch session each cell with a touched
+pin therefore gets a copy of its master, read from a LEF in the change's build
+folder, which limits each touched pin to the following access points:
 
 ====================================== ===========================================================
 Touched pin                            Access points in the scratch session
@@ -623,8 +626,9 @@ Map         No tool computes the patch. You map the changed logic onto
             edits as odb commands in the change's script, which lists every
             load that it moves.
 Reconnect   Dont_touch is cleared on each used spare and on the tie-low
-            net of each cluster used, because odb refuses to connect or disconnect a pin of a
-            dont_touch instance or net (ODB-0369, ODB-0370, ODB-0372). Each
+            net of each cluster used, because odb refuses to connect or
+            disconnect a pin of a dont_touch instance or net (ODB-0369,
+            ODB-0370, ODB-0372). Each
             used spare input moves from its tie-low net to its new net, and
             the functional loads move from their old driver to the spare.
             Scan inputs (``SI``) stay on their driver. The change then sets
@@ -638,9 +642,10 @@ Route       Every net that gains or loses a pin is touched, the tie-low nets
             and the list of touched nets with their access points are
             written. The scratch session above runs ``global_route`` and
             ``detailed_route`` on the touched nets with the flow's layers and
-            settings, 8 threads and seed 42. It stops on any routing marker
-            and on a touched pin whose via lies off its access points, and
-            writes the touched nets' wiring.
+            settings, 8 threads and seed 42. It stops on any routing
+            marker, on a touched net that misses one of its pins and on a
+            touched pin whose via lies off its access points, and writes the
+            touched nets' wiring.
 Write       A third session splices the wiring into the edited database and
             checks that each touched net reaches every pin. It writes the
             database, DEF, netlists, SDC, SPEF and abstract, the spare list
