@@ -192,6 +192,12 @@ free::
 
     Error: route_open.tcl, 358 metal_eco_route: 19 touched pins miss their access point: {u_reg_port.range_table\[5\]$_SDFFE_PP1P_/QN (vias at {{120969 100125}})} ...
 
+Both changes ran once more on commit fffb84a, whose route session also
+stops on a touched net that misses a pin. Each wrote the same wiring file as
+on 5bdc1a1, the test change's timing and XOR came out the same, and
+revision 0x03's timing and XOR came out the same (23 layers matched in
+175 s).
+
 Sign-off's layout checks
 ------------------------
 
