@@ -65,6 +65,8 @@ Records
   R30's layout
 - ``r33_spare_pitch.rst``: spare grids of 26 to 30 um, stopped at placement
   by the reach rule
+- ``r34_held_route.rst``: metal-only changes routed by the router with every
+  other net held, revision 0x03 and a throw-away seven-net change
 - ``r35_done_mapping.rst``: revision 0x03 with ``STATUS.DONE`` mapped on 38
   spares and timed in both modes before routing
 
