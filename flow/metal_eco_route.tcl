@@ -97,7 +97,10 @@ puts "metal_eco_route: $held nets held as $shapes special shapes in [expr {[cloc
 # Choose the access points of each touched pin
 # A V1 via may stand wherever its whole pad lies on the pin: at the centre of
 # an upright M1 strip and on an M2 track. A pin whose release via has a pad
-# past its M1 is reached at that via alone, so that the pad stays. The router
+# past its M1 may also be reached there, and its release pad is kept as an M1
+# patch of the pin's net, so that the M1 mask stays. Holding such a pin to its
+# release via alone left no access pattern for a spare ICGx3 whose ENA and SE
+# vias stand 54 nm apart on one tie-low net (DRT-0087, R36). The router
 # picks one of the points, clear of the held wiring. A pin with an M2 shape of
 # its own (the flop's D, SI, SE and CLK, for example) carries its own V1 in the
 # cell and is reached on M2 alone.
@@ -110,6 +113,7 @@ foreach box [$via12 getBoxes] {
 lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
 set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
 set points {}
+set kept_pads {}
 foreach item $release_access {
     lassign $item name pin via
     set iterm [[$block findInst $name] findITerm $pin]
@@ -159,8 +163,9 @@ foreach item $release_access {
         dict set points $name $pin [lsort -unique [concat [list $release_point] $inside]]
         puts "metal_eco_route: $name/$pin, release pad inside the pin, reached at one of [dict get $points $name $pin]"
     } else {
-        dict set points $name $pin [list $release_point]
-        puts "metal_eco_route: $name/$pin, release pad past the pin, reached at the release's via $release_point"
+        dict set points $name $pin [lsort -unique [concat [list $release_point] $inside]]
+        dict set kept_pads $name $pin $release_point
+        puts "metal_eco_route: $name/$pin, release pad past the pin kept on M1, reached at one of [dict get $points $name $pin]"
     }
 }
 
@@ -372,7 +377,17 @@ set channel [open $change/6_eco_wires.tcl w]
 puts $channel "# Written by flow/metal_eco_route.tcl from the router's wiring"
 puts $channel "set routed_wires \{"
 foreach net $touched {
-    puts $channel "    [list [$net getName] [wire_steps [$net getWire]]]"
+    set steps [wire_steps [$net getWire]]
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $kept_pads $name $pin]} {
+            lassign [dict get $kept_pads $name $pin] x y
+            lappend steps [list PATH M1 ROUTED {}] [list POINT $x $y pad_$name/$pin] \
+                [list RECT $pad_x0 $pad_y0 $pad_x1 $pad_y1]
+        }
+    }
+    puts $channel "    [list [$net getName] $steps]"
 }
 puts $channel "\}"
 close $channel

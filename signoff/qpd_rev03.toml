@@ -12,17 +12,19 @@ odb = "$final.odb"
 gds = "$final.gds"
 
 # Metal-only change on release 1.2's layout
+# The two spare flops of DONE join a cfg_clk leaf, which clock_tree counts as
+# new sinks.
 [frozen]
 start = "build/qpd/6_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "revision 0x03 moves ID[1] to the spare tie beside it in metal alone, so no cell, tree sink, pin or supply strap may change"
+except = ["spare_06_04_SDFHx1_1", "spare_06_05_SDFHx1_1"]
+reason = "revision 0x03 adds STATUS.DONE on spares and moves ID[1] to the spare tie beside it in metal alone, so no cell, pin or supply strap may change, and the tree gains only the two spare flops of busy_last and done on clknet_3_2__leaf_cfg_clk_regs"
 
-# No cell removed, resized or moved, and no cell added beyond the used spare
-# The release netlist lists spare_rev_1 with no connection, and the command
-# counts it as added once the change connects it (R32's first full run read 1
-# against 0 while frozen found no cell placed or moved). The bound is the
-# number of spares that the change connects.
+# No cell removed, resized or moved
+# The command's netlist comparison lists spare_rev_1 as added, because the
+# release netlist holds it with no connection (R32, keep netlist: "spare_rev_1
+# (added)"). The bound is the cells that it lists for this change.
 [[goal]]
 figure = "cells_added"
 max = 1
