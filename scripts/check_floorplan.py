@@ -136,7 +136,7 @@ def read_chains(path):
 
 
 def read_spare_list(path):
-    """Return {instance: cell} from the placement stage's spare list."""
+    """Return {instance: cell} from the spare list of the placement stage, the final stage or a change."""
     spares = {}
     with open(path) as text:
         lines = text.read().splitlines()
@@ -144,26 +144,18 @@ def read_spare_list(path):
         raise ValueError(f"{path}: no header line")
     for number, line in enumerate(lines[1:], 2):
         fields = line.split(",")
-        if len(fields) != 5 or not fields[0].startswith("spare_"):
+        if len(fields) != 5 or not fields[0] or fields[0] in spares:
             raise ValueError(f"{path}:{number}: cannot read '{line}'")
         spares[fields[0]] = fields[1]
     return spares
 
 
-def check_spares(path, spares, nets, directions, net_of):
-    """Hold the spare cells to the placement list, their tie-low nets and unloaded outputs."""
-    if not os.path.exists(path):
-        check(False, f"spare list {path} found")
-    else:
-        try:
-            listed = read_spare_list(path)
-        except ValueError as error:
-            check(False, f"spare list readable ({error})")
-        else:
-            differ = sorted(name for name in set(listed) | set(spares) if listed.get(name) != spares.get(name))
-            check(listed and not differ,
-                  f"{len(spares)} spare cells in the layout, {len(listed)} in {os.path.basename(path)} "
-                  f"({len(differ)} differ{': ' + differ[0] if differ else ''})")
+def check_spares(path, listed, spares, components, nets, directions, net_of):
+    """Hold the listed spare cells to the layout, their tie-low nets and unloaded outputs."""
+    differ = sorted(name for name in listed if listed[name] != spares.get(name))
+    check(listed and not differ,
+          f"{len(listed)} spare cells in {os.path.basename(path)}, {len(spares)} of them in the layout "
+          f"with the listed cell ({len(differ)} differ{': ' + differ[0] if differ else ''})")
 
     # Inputs on the cluster's tie-low net, outputs on no load
     pins = {}
@@ -180,10 +172,11 @@ def check_spares(path, spares, nets, directions, net_of):
                 faults.append(f"{name}/{pin} on {net or 'no net'}, not {low or 'a cluster tie-low net'}")
             elif direction == "OUTPUT" and net is not None:
                 others = [(instance, other) for instance, other in nets.get(net, []) if (instance, other) != (name, pin)]
+                # A used spare of the cluster may keep an input on it as a constant
                 if master.startswith("TIELO") and net == low:
                     others = [(instance, other) for instance, other in others
                               if not instance.startswith(f"spare_{cluster.group(1)}_")
-                              or pins.get(spares.get(instance), {}).get(other) != "INPUT"]
+                              or pins.get(components.get(instance, ("",))[0], {}).get(other) != "INPUT"]
                 if others:
                     faults.append(f"{name}/{pin} drives {' '.join(others[0])}")
     for low in sorted({f"spare_{match.group(1)}_low" for match in map(SPARE_CLUSTER.match, spares) if match}):
@@ -198,7 +191,7 @@ def check_spares(path, spares, nets, directions, net_of):
                                  f"({len(faults)} faults{': ' + faults[0] if faults else ''})")
 
 
-def check_chains(path, components, nets, directions, net_of):
+def check_chains(path, components, spares, nets, directions, net_of):
     if not os.path.exists(path):
         check(False, f"scan chain list {path} found")
         return
@@ -218,7 +211,6 @@ def check_chains(path, components, nets, directions, net_of):
         for kind, _, name in elements:
             if kind == "flop":
                 listed.setdefault(name, []).append(chain)
-    spares = {name for name in components if name.startswith("spare_")}
     scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH") and name not in spares}
     twice = sorted(name for name, found in listed.items() if len(found) > 1)
     missing = sorted(scan_flops - set(listed))
@@ -271,7 +263,9 @@ def check_chains(path, components, nets, directions, net_of):
     latches = 0
     sync_ends = []
     for chain, elements in sorted(chains.items()):
-        if elements[0] != ("in", "-", f"scan_in[{chain}]") or elements[-1] != ("out", "-", f"scan_out[{chain}]"):
+        # A traced list gives the output's polarity on the out line
+        if elements[0] != ("in", "-", f"scan_in[{chain}]") or elements[-1][0] != "out" \
+                or elements[-1][2] != f"scan_out[{chain}]" or elements[-1][1] not in ("-", "true", "inverted"):
             broken.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
             continue
         expected = ("PIN", f"scan_in[{chain}]")
@@ -473,10 +467,24 @@ def main():
             net = net_of.get((instance, "A"))
         return False
 
-    # Spare cells, left out of the flop and gate counts
-    spares = {name: value[0] for name, value in components.items() if name.startswith("spare_")}
-    check_spares(arguments.spares or os.path.join(os.path.dirname(arguments.layout), "3_place_spares.csv"),
-                 spares, design["nets"], directions, net_of)
+    # Spare cells of the list, left out of the flop and gate counts
+    # A change takes the spares that it uses off the list, and they count as
+    # design cells from then on.
+    spare_path = arguments.spares or os.path.join(os.path.dirname(arguments.layout), "3_place_spares.csv")
+    listed = {}
+    if not os.path.exists(spare_path):
+        check(False, f"spare list {spare_path} found")
+    else:
+        try:
+            listed = read_spare_list(spare_path)
+        except ValueError as error:
+            check(False, f"spare list readable ({error})")
+    spares = {name: components[name][0] for name in listed if name in components}
+    used = sorted(name for name in components if name.startswith("spare_") and name not in listed)
+    used_flops = [name for name in used if components[name][0].startswith("SDFH")]
+    print(f"check: {len(used)} spare_ cells put to use and counted as design cells, "
+          f"{len(used_flops)} of them scan flops{': ' + ', '.join(used_flops) if used_flops else ''}")
+    check_spares(spare_path, listed, spares, components, design["nets"], directions, net_of)
 
     flops = [(name, value[0]) for name, value in components.items()
              if re.match(r"(S?DFF|SDF|DFF)", value[0]) and name not in spares]
@@ -497,7 +505,7 @@ def main():
 
     # Scan chains
     check_chains(arguments.chains or os.path.join(os.path.dirname(arguments.layout), "reports", "scan_chains.txt"),
-                 components, design["nets"], directions, net_of)
+                 components, set(spares), design["nets"], directions, net_of)
 
     print(f"check: {len(failures)} failures")
     return 1 if failures else 0

@@ -22,15 +22,20 @@ def prefix(name):
 def main():
     parser = argparse.ArgumentParser(description="Share of flip-flops whose clock comes from an ICG")
     parser.add_argument("design", help="flat Verilog netlist or .odb")
+    parser.add_argument("--spares", required=True, help="spare list of the netlist (6_final_spares.csv)")
     arguments = parser.parse_args()
 
-    # Read the design and the pin directions
+    # Read the design, the spare list and the pin directions
     try:
         design = netlist.read(arguments.design)
+        listed, used = netlist.split_spares(design, netlist.read_spares(arguments.spares))
         directions = netlist.pin_directions()
     except netlist.NetlistError as error:
         print(f"gating: ERROR {error}")
         return 2
+    used_flops = [name for name in used if FLOP.match(design.instances[name][0])]
+    print(f"gating: {len(listed)} spare cells in {arguments.spares}, {len(used)} spare_ cells put to use "
+          f"and counted as design cells ({len(used_flops)} flip-flops{': ' + ', '.join(used_flops) if used_flops else ''})")
 
     # Map every net to its driver
     print("gating: finding the drivers", flush=True)
@@ -51,9 +56,9 @@ def main():
         print(f"gating: ERROR no LEF pin data for {', '.join(sorted(unknown)[:5])}")
         return 2
 
-    # Leave out the spare flops and gates, once their clock pins are seen tied low
-    spares = sorted(name for name, (master, _) in design.instances.items()
-                    if name.startswith("spare_") and (FLOP.match(master) or GATE.fullmatch(master)))
+    # Leave out the listed spare flops and gates, once their clock pins are seen tied low
+    spares = sorted(name for name in listed
+                    if FLOP.match(design.instances[name][0]) or GATE.fullmatch(design.instances[name][0]))
     clocked = []
     for name in spares:
         cluster = SPARE_CLUSTER.match(name)
@@ -70,7 +75,7 @@ def main():
         return 1
 
     flops = sorted(name for name, (master, _) in design.instances.items()
-                   if FLOP.match(master) and not name.startswith("spare_"))
+                   if FLOP.match(master) and name not in listed)
     if not flops:
         print("gating: ERROR no flip-flops found")
         return 2

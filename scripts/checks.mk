@@ -2,6 +2,10 @@
 
 FINAL_NETLIST ?= $(BUILD)/6_final.v
 FINAL_SPEF ?= $(BUILD)/6_final.spef
+SYNTH_NETLIST ?= $(BUILD)/1_synth.v
+SPARE_LIST ?= $(BUILD)/6_final_spares.csv
+FOUR_STATE_BENCH ?= scripts/four_state_tb.v
+POWER_BENCH ?= tb/qpd_tb.sv
 CHECKS := $(BUILD)/checks
 
 .PHONY: own-checks four-state check-vt check-gating power
@@ -10,21 +14,23 @@ own-checks: four-state check-vt check-gating power
 # Control outputs known after reset, on the synthesized and final netlists
 four-state:
 	@mkdir -p $(CHECKS)
-	python3 scripts/four_state.py --work $(CHECKS)/four_state_synth $(BUILD)/1_synth.v
-	python3 scripts/four_state.py --work $(CHECKS)/four_state_final $(FINAL_NETLIST)
+	python3 scripts/four_state.py --bench $(FOUR_STATE_BENCH) --work $(CHECKS)/four_state_synth $(SYNTH_NETLIST)
+	python3 scripts/four_state.py --bench $(FOUR_STATE_BENCH) --spares $(SPARE_LIST) \
+		--work $(CHECKS)/four_state_final $(FINAL_NETLIST)
 
 # SLVT share
 check-vt:
 	python3 scripts/check_vt.py $(FINAL_NETLIST)
 
-# Flops behind clock gates
+# Flops behind clock gates, spares of the list left out
 check-gating:
-	python3 scripts/check_gating.py $(FINAL_NETLIST)
+	python3 scripts/check_gating.py --spares $(SPARE_LIST) $(FINAL_NETLIST)
 
 # Workload power at TT from gate-level activity
 power:
 	@mkdir -p $(CHECKS)
-	python3 scripts/power.py --work $(CHECKS)/power --spef $(FINAL_SPEF) $(FINAL_NETLIST)
+	python3 scripts/power.py --work $(CHECKS)/power --spef $(FINAL_SPEF) --spares $(SPARE_LIST) \
+		--bench $(POWER_BENCH) $(FINAL_NETLIST)
 
 # Clock-tree figures and picture of the final layout
 .PHONY: clock-tree

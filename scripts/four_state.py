@@ -16,9 +16,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPARE_CLUSTER = re.compile(r"spare_(\d+_\d+)_")
 
 
-def spare_loads(path):
-    """Return the spare cells, the spare flops and the spare outputs that drive a load."""
+def spare_loads(path, spare_list):
+    """Return the listed spare cells, the spare flops, the spare outputs that drive a load and the used spares."""
     design = reader.read_verilog(path)
+    listed, used = reader.split_spares(design, reader.read_spares(spare_list))
     directions = reader.pin_directions()
     uses = {}
     for port in design.ports:
@@ -27,7 +28,7 @@ def spare_loads(path):
     for name, (master, pins) in design.instances.items():
         for pin, net in pins.items():
             uses.setdefault(net, []).append((name, pin))
-    spares = sorted(name for name in design.instances if name.startswith("spare_"))
+    spares = sorted(listed)
     flops = [name for name in spares if re.match(r"(SDF|DFF)", design.instances[name][0])]
     faults = []
     for name in spares:
@@ -42,13 +43,16 @@ def spare_loads(path):
                          if not other.startswith(f"spare_{cluster.group(1)}_")]
             if loads:
                 faults.append(f"{name}/{pin} drives {' '.join(loads[0])}")
-    return spares, flops, faults
+    return spares, flops, faults, used
 
 
 def main():
     parser = argparse.ArgumentParser(description="Icarus simulation of a netlist through both resets")
     parser.add_argument("netlist", help="Verilog netlist of qpd_top")
     parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--spares", help="spare list, needed when the netlist holds spare cells")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "scripts", "four_state_tb.v"),
+                        help="four-state bench (default: scripts/four_state_tb.v)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     arguments = parser.parse_args()
 
@@ -57,22 +61,27 @@ def main():
     if len(models) != 5 or not macros:
         print(f"four_state: ERROR cell models in {CELL_MODELS} or macro models in macros/ missing")
         return 2
-    if not os.path.exists(arguments.netlist):
-        print(f"four_state: ERROR {arguments.netlist} not found")
-        return 2
+    for path in (arguments.netlist, arguments.bench):
+        if not os.path.exists(path):
+            print(f"four_state: ERROR {path} not found")
+            return 2
     os.makedirs(arguments.work, exist_ok=True)
 
-    # Check that no spare output has a load
+    # Check that no listed spare output has a load
     # A spare flop is clocked from its tie-low net and stays unknown all
     # through the run, so a load on it would carry an unknown into the design.
+    # Spares that a change has put to use are off the list and are simulated
+    # as design cells.
     with open(arguments.netlist) as source:
         text = source.read()
-    if "spare_" in text:
+    if arguments.spares or "spare_" in text:
         try:
-            spares, flops, faults = spare_loads(arguments.netlist)
+            spares, flops, faults, used = spare_loads(arguments.netlist, arguments.spares)
         except reader.NetlistError as error:
             print(f"four_state: ERROR {error}")
             return 2
+        print(f"four_state: {len(used)} spare_ cells put to use and simulated as design cells"
+              f"{': ' + ', '.join(used) if used else ''}", flush=True)
     else:
         spares, flops, faults = [], [], []
     if faults:
@@ -97,7 +106,8 @@ def main():
     # Compile
     image = os.path.abspath(os.path.join(arguments.work, "four_state.vvp"))
     command = ["iverilog", "-g2012", "-s", "four_state_tb", "-o", image,
-               os.path.join(ROOT, "scripts", "four_state_tb.v"), netlist] + models + macros
+               arguments.bench, netlist] + models + macros
+    print(f"four_state: bench {arguments.bench}", flush=True)
     print("four_state: compiling with iverilog", flush=True)
     try:
         compiled = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)

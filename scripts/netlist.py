@@ -225,3 +225,39 @@ def read_verilog(path):
             pins[pin] = netlist.canonical(net)
     print(f"netlist: {netlist.top}, {len(netlist.instances)} instances, {len(netlist.ports)} ports", flush=True)
     return netlist
+
+
+SPARE_HEADER = ["instance", "cell", "x_um", "y_um", "orientation"]
+
+
+def read_spares(path):
+    """Return {instance: cell} from a spare list written by the flow or a metal-only change."""
+    # A change takes its used spares off the list and adds the cells that it
+    # frees, so the list, not the spare_ prefix, says which cells are spares.
+    if not path or not os.path.exists(path):
+        raise NetlistError(f"spare list {path} not found")
+    with open(path) as text:
+        lines = text.read().splitlines()
+    if not lines or lines[0].split(",") != SPARE_HEADER:
+        raise NetlistError(f"{path} does not begin with {','.join(SPARE_HEADER)}")
+    spares = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 5 or not fields[0] or fields[0] in spares:
+            raise NetlistError(f"{path}:{number}: cannot read '{line}'")
+        spares[fields[0]] = fields[1]
+    if not spares:
+        raise NetlistError(f"{path} lists no spare cell")
+    return spares
+
+
+def split_spares(design, spares):
+    """Return the listed spares in the design and the spare_ cells that a change has put to use."""
+    missing = sorted(name for name in spares if name not in design.instances)
+    if missing:
+        raise NetlistError(f"{len(missing)} listed spares are not in the netlist, {missing[0]} first")
+    differ = sorted(name for name, cell in spares.items() if design.instances[name][0] != cell)
+    if differ:
+        raise NetlistError(f"{len(differ)} listed spares have another cell in the netlist, {differ[0]} first")
+    used = sorted(name for name in design.instances if name.startswith("spare_") and name not in spares)
+    return set(spares), used

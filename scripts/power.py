@@ -10,7 +10,7 @@ import subprocess
 import sys
 import time
 
-from netlist import NetlistError, pin_directions, read_verilog
+from netlist import NetlistError, pin_directions, read_spares, read_verilog, split_spares
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -100,17 +100,21 @@ def rebase_saif(path, start_ps):
         saif.write(text)
 
 
-def attribute(path):
+def attribute(path, spare_list):
     """Return the breakdown group of every cell of the netlist, and the spare outputs that have no net."""
+    # Spares that a change has put to use are off the list and are grouped
+    # with the design's cells.
     try:
         design = read_verilog(path)
+        spares, used = split_spares(design, read_spares(spare_list))
         directions = pin_directions()
     except NetlistError as error:
         raise Failure(str(error))
+    print(f"power: {len(spares)} spare cells in {spare_list}, {len(used)} spare_ cells put to use and grouped "
+          f"as design cells{': ' + ', '.join(used) if used else ''}", flush=True)
     drivers = {}
     loads = collections.defaultdict(list)
     outputs = collections.defaultdict(list)
-    spares = {name for name in design.instances if name.startswith("spare_")}
     open_outputs = sum(1 for name in spares for (master, pin), direction in directions.items()
                        if master == design.instances[name][0] and direction == "OUTPUT"
                        and pin not in design.instances[name][1])
@@ -296,6 +300,8 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics")
     parser.add_argument("--odb", help="database of the netlist, needed to estimate parasitics without a SPEF")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "qpd_func.sdc"))
+    parser.add_argument("--spares", required=True, help="spare list of the netlist")
+    parser.add_argument("--bench", default="tb/qpd_tb.sv", help="testbench (default: tb/qpd_tb.sv)")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
     arguments = parser.parse_args()
@@ -304,7 +310,8 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     try:
-        for path in (arguments.netlist, arguments.spef, arguments.odb, arguments.sdc):
+        for path in (arguments.netlist, arguments.spef, arguments.odb, arguments.sdc, arguments.spares,
+                     arguments.bench):
             if path and not os.path.exists(path):
                 raise Failure(f"{path} not found")
         if not arguments.spef and not arguments.odb:
@@ -337,7 +344,7 @@ def main():
 
         # Group the cells by unit
         print("power: grouping the cells by unit", flush=True)
-        groups, open_outputs = attribute(netlist)
+        groups, open_outputs = attribute(netlist, arguments.spares)
 
         # Build the bench around the netlist
         # Gate optimisation is off, because with tracing on the bench stops
@@ -349,7 +356,7 @@ def main():
                         if name.endswith(".v"))
         run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-fno-gate",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "power_bench", "--Mdir", objects,
-             "-j", "4", "--build-jobs", "4", models, netlist] + macros + ["tb/qpd_tb.sv", "scripts/power_bench.sv"],
+             "-j", "4", "--build-jobs", "4", models, netlist] + macros + [arguments.bench, "scripts/power_bench.sv"],
             os.path.join(work, "build.log"), arguments.timeout)
         print(f"power: built in {time.time() - started:.0f} s", flush=True)
 
