@@ -48,8 +48,24 @@ def verilog_name(name):
     return name.replace("\\", "")
 
 
-def spare_faults(design, chained):
-    """Return the spare scan flops and the faults that put one into a chain."""
+def polarities(chains):
+    """Return each chain's scan_out polarity, from its out line or else from its flop count."""
+    # Every flop's QN inverts. A list traced from a netlist gives the polarity
+    # on its out line, because an inverter on the way also counts.
+    found = {}
+    for chain, elements in chains.items():
+        kind, domain, _ = elements[-1]
+        flops = sum(kind == "flop" for kind, _, _ in elements)
+        if kind != "out":
+            raise ValueError(f"chain {chain} does not end on its scan_out")
+        if domain not in ("-", "true", "inverted"):
+            raise ValueError(f"chain {chain}: polarity '{domain}' on the out line is neither true nor inverted")
+        found[chain] = flops % 2 if domain == "-" else int(domain == "inverted")
+    return found
+
+
+def spare_faults(design, chained, listed):
+    """Return the listed spare scan flops and the faults that put one into a chain."""
     uses = {}
     for port in design.ports:
         for bit in ([f"{port}[{index}]" for index in design.widths[port]] if port in design.widths else [port]):
@@ -57,8 +73,7 @@ def spare_faults(design, chained):
     for master, pins in design.instances.values():
         for net in pins.values():
             uses[net] = uses.get(net, 0) + 1
-    spares = sorted(name for name, (master, _) in design.instances.items()
-                    if name.startswith("spare_") and master.startswith("SDFH"))
+    spares = sorted(name for name in listed if design.instances[name][0].startswith("SDFH"))
     faults = [f"{name} in the chain list" for name in spares if name in chained]
     for name in spares:
         pins = design.instances[name][1]
@@ -94,9 +109,10 @@ def cut_chain(text, elements):
 def main():
     parser = argparse.ArgumentParser(
         description="Icarus simulation of a shift through every scan chain of a netlist",
-        usage="%(prog)s [--chains FILE] [--work DIR] [--selftest] NETLIST")
+        usage="%(prog)s --spares FILE [--chains FILE] [--work DIR] [--selftest] NETLIST")
     parser.add_argument("netlist", help="Verilog netlist or .odb")
     parser.add_argument("--chains", help="chain list (default: reports/scan_chains.txt beside the netlist)")
+    parser.add_argument("--spares", required=True, help="spare list of the netlist")
     parser.add_argument("--work", help="scratch directory (default: scan_shift/ beside the netlist)")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--selftest", action="store_true",
@@ -123,10 +139,11 @@ def main():
         return fail(f"{chain_file} not found")
     try:
         chains = read_chains(chain_file)
+        if sorted(chains) != list(range(CHAINS)):
+            raise ValueError(f"{chain_file} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+        parities = polarities(chains)
     except ValueError as error:
         return fail(str(error))
-    if sorted(chains) != list(range(CHAINS)):
-        return fail(f"{chain_file} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     lengths = {chain: sum(kind == "flop" for kind, _, _ in elements) for chain, elements in chains.items()}
     print(f"scan_shift: {CHAINS} chains of {min(lengths.values())} to {max(lengths.values())} flops "
           f"from {chain_file}", flush=True)
@@ -151,13 +168,19 @@ def main():
     print(f"scan_shift: {renamed} cell references mapped to the RVT models, {physical} physical cells left out",
           flush=True)
 
-    # Check the chain list against the netlist, spare flops apart
+    # Check the chain list against the netlist, listed spare flops apart
+    # A spare flop that a change has put to use is a design flop and must
+    # be in a chain.
     try:
         design = netlist.read_verilog(arguments.netlist)
+        listed, used = netlist.split_spares(design, netlist.read_spares(arguments.spares))
     except netlist.NetlistError as error:
         return fail(str(error))
+    used_flops = [name for name in used if design.instances[name][0].startswith("SDFH")]
+    print(f"scan_shift: {len(listed)} spare cells in {arguments.spares}, {len(used)} spare_ cells put to use, "
+          f"{len(used_flops)} of them scan flops{': ' + ', '.join(used_flops) if used_flops else ''}", flush=True)
     chained = {verilog_name(name) for elements in chains.values() for kind, _, name in elements if kind == "flop"}
-    spares, faults = spare_faults(design, chained)
+    spares, faults = spare_faults(design, chained, listed)
     if faults:
         print(f"scan_shift: FAIL {len(faults)} faults on {len(spares)} spare scan flops, which belong to no chain")
         print("\n".join(f"scan_shift:   {fault}" for fault in faults[:10]))
@@ -165,7 +188,7 @@ def main():
     print(f"scan_shift: {len(spares)} spare scan flops in no chain, SI on their cluster's tie-low net, "
           f"QN unconnected", flush=True)
     scan_flops = {name for name, (master, _) in design.instances.items()
-                  if master.startswith("SDFH") and not name.startswith("spare_")}
+                  if master.startswith("SDFH") and name not in listed}
     missing = sorted(scan_flops - chained)
     strange = sorted(chained - scan_flops)
     if missing or strange or len(scan_flops) != sum(lengths.values()):
@@ -173,7 +196,8 @@ def main():
               f"{len(missing)} in no chain, {len(strange)} listed and not in the netlist"
               f"{': ' + (missing + strange)[0] if missing or strange else ''}")
         return 1
-    print(f"scan_shift: {len(scan_flops)} scan flops in the netlist, spares apart, all in the chain list", flush=True)
+    print(f"scan_shift: {len(scan_flops)} scan flops in the netlist, listed spares apart, all in the chain list",
+          flush=True)
     if arguments.selftest:
         try:
             text, target, source = cut_chain(text, chains[0])
@@ -260,8 +284,7 @@ def main():
         return fail(f"simulation ended early (exit {simulation.returncode}), see {work}/sim.log")
     print(f"scan_shift: simulation took {time.monotonic() - start:.0f} s", flush=True)
 
-    # Compare each scan_out with its scan_in after the chain's length
-    # Every flop inverts, so a chain of odd length returns the pattern inverted.
+    # Compare each scan_out with its scan_in after the chain's length and polarity
     outputs = {chain: [] for chain in chains}
     with open(samples) as text:
         for number, line in enumerate(text):
@@ -275,13 +298,14 @@ def main():
     failures = 0
     for chain in sorted(chains):
         length = lengths[chain]
-        parity = length % 2
+        parity = parities[chain]
         seen = outputs[chain][length:]
         expected = [str(bit ^ parity) for bit in streams[chain][:cycles - length]]
         unknown = sum(value not in "01" for value in seen)
         wrong = sum(value in "01" and value != want for value, want in zip(seen, expected))
         verdict = "ok" if not unknown and not wrong else "FAIL"
-        print(f"scan_shift: chain {chain}, {length} flops, {len(seen)} bits compared, {wrong} wrong, "
+        print(f"scan_shift: chain {chain}, {length} flops, output {'inverted' if parity else 'true'}, "
+              f"{len(seen)} bits compared, {wrong} wrong, "
               f"{unknown} unknown: {verdict}", flush=True)
         if verdict == "ok":
             continue
@@ -298,8 +322,8 @@ def main():
             if found:
                 break
         if found:
-            print(f"scan_shift: chain {chain} shifts through {found[0]} flops"
-                  f"{' with an inversion' if found[0] % 2 != found[1] else ''}, not {length}")
+            print(f"scan_shift: chain {chain} shifts through {found[0]} flops with its output "
+                  f"{'inverted' if found[1] else 'true'}, not {length} flops {'inverted' if parity else 'true'}")
         else:
             print(f"scan_shift: chain {chain} returns no shifted copy of its pattern")
     print(f"scan_shift: {CHAINS - failures} passed, {failures} failed")
