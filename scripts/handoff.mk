@@ -44,7 +44,14 @@ $(call handoff_session,BUILD_DIR=$(BUILD) MODE=$(1) CORNER=$(2) HANDOFF_SDC=$(HA
 endef
 
 # Stages whose stamps name the sources of the final database
+# A metal-only change gives the release's stage stamps and its own.
 HANDOFF_STAMPS := synth floorplan pdn scan place stitch cts grt route extract eco final
+HANDOFF_STAMP_FILES ?= $(foreach stage,$(HANDOFF_STAMPS),$(BUILD)/$(stage).hash)
+
+# Base release and revision of a metal-only change, empty for a release
+HANDOFF_BASE ?=
+HANDOFF_REVISION ?=
+HANDOFF_SPARES_BASE ?=
 
 # Columns of the final stage's spare cell list
 SPARES_HEADER := instance,cell,x_um,y_um,orientation
@@ -62,8 +69,7 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 # stage stamp hashes must have the same content here. The numbered stage
 # inputs in the stamps are build products and are not in the commit.
 	@sources=0; \
-	for stage in $(HANDOFF_STAMPS); do \
-		stamp=$(BUILD)/$$stage.hash; \
+	for stamp in $(HANDOFF_STAMP_FILES); do \
 		test -s $$stamp || { echo "handoff: $$stamp is missing"; exit 1; }; \
 		while IFS= read -r line; do \
 			if [[ -z $$line ]]; then \
@@ -84,7 +90,7 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 			fi; \
 		done < $$stamp; \
 	done; \
-	echo "handoff: $$sources hashes of committed files in the stage stamps of $(BUILD) match the checkout"
+	echo "handoff: $$sources hashes of committed files in the stamps $(notdir $(HANDOFF_STAMP_FILES)) match the checkout"
 
 # Check the spare cell list
 	@spares=$(BUILD)/6_final_spares.csv; \
@@ -94,6 +100,19 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 		NF != 5 || $$3 !~ /^-?[0-9.]+$$/ || $$4 !~ /^-?[0-9.]+$$/ { print "handoff: cannot read line " NR " of " FILENAME; failed = 1; exit 1 } \
 		{ count++ } \
 		END { if (failed) exit 1; if (count == 0) { print "handoff: " FILENAME " lists no spare cell"; exit 1 } print "handoff: " count " spare cells in " FILENAME }' $$spares
+
+# Name the spares that a change used and freed
+# A used spare must be off the list and in the netlist with a connection.
+	@if [ -n "$(HANDOFF_SPARES_BASE)" ]; then \
+		test -s $(HANDOFF_SPARES_BASE) || { echo "handoff: $(HANDOFF_SPARES_BASE) is missing"; exit 1; }; \
+		used=$$(comm -23 <(cut -d, -f1 $(HANDOFF_SPARES_BASE) | sort) <(cut -d, -f1 $(BUILD)/6_final_spares.csv | sort)); \
+		freed=$$(comm -13 <(cut -d, -f1 $(HANDOFF_SPARES_BASE) | sort) <(cut -d, -f1 $(BUILD)/6_final_spares.csv | sort)); \
+		for name in $$used; do \
+			grep -qE "^ *[A-Za-z0-9_]+ +\\\\?$$name +\(\.[A-Z]+\([^)]" $(BUILD)/6_final.v \
+				|| { echo "handoff: used spare $$name has no connection in $(BUILD)/6_final.v"; exit 1; }; \
+		done; \
+		echo "handoff: spares used against $(HANDOFF_SPARES_BASE):" $${used:-none}", freed:" $${freed:-none}; \
+	fi
 	rm -rf $(HANDOFF) $(HANDOFF_STAGE)
 	mkdir -p $(HANDOFF_STAGE)
 
@@ -125,6 +144,9 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 	if [ -n "$$status" ]; then commit=$$commit-dirty; fi; \
 	{ \
 		echo "qpd_top hand-off from $(BUILD), run $(RUN), commit $$commit"; \
+		if [ -n "$(HANDOFF_REVISION)" ]; then \
+			echo "Metal-only change, revision $(HANDOFF_REVISION), on $(HANDOFF_BASE)"; \
+		fi; \
 		echo; \
 		printf '%-19s %-66s %-14s %s\n' File Content Commit Run; \
 		while IFS='|' read -r file content; do \

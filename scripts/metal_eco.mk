@@ -79,3 +79,89 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 metal-eco-compare: $(ECO_BUILD)/6_final.gds
 	$(PYTHON_EXE) $(XOR_SCRIPT) --reference $(BUILD)/6_final.gds --candidate $(ECO_BUILD)/6_final.gds \
 		--report $(ECO_BUILD)/reports/metal_eco_xor.txt
+
+# Base release of the change
+# The netlist hash is the one in R31's hand-off manifest, and the digest
+# holds every layer of R31's GDS, so a rebuild can be compared with the
+# release on a machine that has neither.
+ECO_BASE_RELEASE := 1.2
+ECO_BASE_COMMIT := e5e813b
+ECO_BASE_NETLIST_SHA256 := b9c2c82ae4f34a47775b1e9f353242f8b598281a86aa7a0d3c1c2d287359c28e
+ECO_BASE_DIGEST := runs/r31_gds_digest.txt
+ECO_REVISION = $(shell sed -n 's/^set revision \(0x[0-9a-fA-F]*\)$$/\1/p' $(ECO_EDITS))
+
+.PHONY: metal-eco-start metal-eco-chains metal-eco-checks metal-eco-floorplan metal-eco-handoff
+
+# Check that the rebuilt release is the release
+metal-eco-start:
+	@test -s $(BUILD)/6_final.v || { echo "metal_eco: $(BUILD)/6_final.v is missing"; exit 1; }
+	@echo "$(ECO_BASE_NETLIST_SHA256)  $(BUILD)/6_final.v" | sha256sum --check --status \
+		|| { echo "metal_eco: FAIL $(BUILD)/6_final.v has SHA-256 $$(sha256sum < $(BUILD)/6_final.v | cut -c1-64), release $(ECO_BASE_RELEASE) has $(ECO_BASE_NETLIST_SHA256)"; exit 1; }
+	@echo "metal_eco: $(BUILD)/6_final.v has the SHA-256 of release $(ECO_BASE_RELEASE)"
+	$(PYTHON_EXE) $(XOR_SCRIPT) --reference-digest $(ECO_BASE_DIGEST) --candidate $(BUILD)/6_final.gds --layers all \
+		--report $(BUILD)/reports/metal_eco_start.txt
+
+# Write the chain list traced from the change's netlist
+# A spare flop that joins a chain lengthens it by one and inverts its output,
+# so the stitcher's list of the release no longer holds.
+metal-eco: $(ECO_BUILD)/reports/scan_chains_cts.txt
+metal-eco-chains: $(ECO_BUILD)/reports/scan_chains_cts.txt
+$(ECO_BUILD)/reports/scan_chains_cts.txt: $(ECO_BUILD)/6_final.v scripts/scan_chains.py $(BUILD)/reports/scan_chains_cts.txt
+	python3 scripts/scan_chains.py $< --reference $(BUILD)/reports/scan_chains_cts.txt --output $@.partial
+	mv $@.partial $@
+
+# Stamp the sources of the change once its GDS is written
+# The hand-off holds the checkout to this stamp, as it does to the stage
+# stamps of a release.
+ECO_SOURCES := $(ECO_EDITS) $(ECO_PATCHES) flow/metal_eco.tcl flow/spares.tcl $(SETTINGS) $(SDC) \
+	design.json $(RTL) tb/qpd_tb.sv scripts/four_state_tb.v scripts/scan_chains.py
+metal-eco: $(ECO_BUILD)/metal_eco.hash
+$(ECO_BUILD)/metal_eco.hash: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/scan_chains_cts.txt
+	$(call stamp,$(ECO_SOURCES) $$(git ls-files tests/cases) $(BUILD)/6_final.v $(BUILD)/6_final.odb)
+	@touch $@
+
+# Run the project's own checks on the change
+# The change's products are judged as they stand (-o), with its patched
+# benches. Every check runs, and the target fails if any failed.
+define change_products
+@for file in 1_synth.v 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final_spares.csv \
+		scripts/four_state_tb.v tb/qpd_tb.sv; do \
+	test -s $(ECO_BUILD)/$$file || { echo "metal_eco: $(ECO_BUILD)/$$file is missing"; exit 1; }; \
+done
+endef
+
+ECO_CHECK_MAKE := $(MAKE) --no-print-directory -k BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb \
+	FOUR_STATE_BENCH=$(ECO_BUILD)/scripts/four_state_tb.v POWER_BENCH=$(ECO_BUILD)/tb/qpd_tb.sv
+
+metal-eco-checks:
+	$(change_products)
+	rm -f $(ECO_BUILD)/reports/6_scan_timing_*.txt $(ECO_BUILD)/reports/clock_tree.rpt
+	@status=0; \
+	$(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/reports/scan_chains_cts.txt || status=1; \
+	for check in four-state check-vt check-gating power scan-shift scan-timing clock-tree; do \
+		echo "metal_eco: $$check on $(ECO_BUILD)"; \
+		$(ECO_CHECK_MAKE) $$check || { status=1; echo "metal_eco: $$check FAILED on $(ECO_BUILD)"; }; \
+	done; \
+	echo "metal_eco: floorplan and scan check on $(ECO_BUILD)"; \
+	$(MAKE) --no-print-directory metal-eco-floorplan ECO=$(ECO) || { status=1; echo "metal_eco: floorplan and scan check FAILED on $(ECO_BUILD)"; }; \
+	if [ $$status -ne 0 ]; then echo "metal_eco: FAIL own checks of $(ECO)"; else echo "metal_eco: PASS own checks of $(ECO)"; fi; \
+	exit $$status
+
+# Floorplan and scan check of the change's layout
+# The utilization is that of the change's synthesis, and the chains and
+# spares are the change's own.
+metal-eco-floorplan:
+	$(change_products)
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/6_final.def --netlist $(ECO_BUILD)/1_synth.v \
+		--chains $(ECO_BUILD)/reports/scan_chains_cts.txt --spares $(ECO_BUILD)/6_final_spares.csv
+
+# Hand off the change
+# The change's stamp and the release's stage stamps must match the
+# checkout, and the manifest names the base release and the revision.
+metal-eco-handoff:
+	$(change_products)
+	@test -s $(ECO_BUILD)/metal_eco.hash || { echo "metal_eco: $(ECO_BUILD)/metal_eco.hash is missing, run make metal-eco"; exit 1; }
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) RUN=$(RUN) \
+		HANDOFF_STAMP_FILES="$(foreach stage,$(HANDOFF_STAMPS),$(BUILD)/$(stage).hash) $(ECO_BUILD)/metal_eco.hash" \
+		HANDOFF_BASE="release $(ECO_BASE_RELEASE), commit $(ECO_BASE_COMMIT)" \
+		HANDOFF_REVISION="$(ECO_REVISION)" HANDOFF_SPARES_BASE=$(BUILD)/6_final_spares.csv
