@@ -3,8 +3,10 @@
 
 import argparse
 import collections
+import hashlib
 import itertools
 import os
+import re
 import sys
 import time
 
@@ -149,11 +151,125 @@ def xor_layer(reference, reference_top, reference_index, candidate, candidate_to
     return difference.merged()
 
 
+def layer_digest(layout, top, index):
+    """Return the merged polygon count, the text count and a SHA-256 of one layer's flat shapes."""
+    # Merged polygons are sorted as text, so the digest depends on the drawn
+    # area alone and not on how the shapes are split or ordered.
+    digest = hashlib.sha256()
+    region = db.Region(top.begin_shapes_rec(index)).merged()
+    for line in sorted(str(polygon) for polygon in region.each()):
+        digest.update(f"P {line}\n".encode())
+    texts = flat_texts(top, index)
+    for (string, x, y), count in sorted(texts.items()):
+        digest.update(f"T {string} {x} {y} {count}\n".encode())
+    return region.count(), sum(texts.values()), digest.hexdigest()
+
+
+def read_digest(path):
+    """Return the top cell, the dbu and {(layer, datatype): (polygons, texts, sha256)} of a digest file."""
+    if not os.path.isfile(path):
+        raise CheckError(f"reference digest {path} does not exist")
+    top = dbu = None
+    layers = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "top" and len(words) == 2:
+                top = words[1]
+            elif words[0] == "dbu" and len(words) == 2:
+                dbu = float(words[1])
+            elif words[0] == "layer" and len(words) >= 5 and re.fullmatch(r"\d+/\d+", words[1]) \
+                    and words[2].isdigit() and words[3].isdigit() and re.fullmatch(r"[0-9a-f]{64}", words[4]):
+                number_text, datatype_text = words[1].split("/")
+                layers[(int(number_text), int(datatype_text))] = (int(words[2]), int(words[3]), words[4])
+            else:
+                raise CheckError(f"reference digest {path}:{number} cannot be read: {line.strip()}")
+    if top is None or dbu is None or not layers:
+        raise CheckError(f"reference digest {path} lacks its top cell, dbu or layers")
+    return top, dbu, layers
+
+
+def write_digest(arguments):
+    """Write the per-layer digest of the candidate."""
+    start = time.time()
+    layout, top = read_layout("layout", arguments.candidate)
+    layers = layer_indexes(layout)
+    keys = sorted(key for key in layers if arguments.layers == "all" or key[0] in BASE_NUMBERS)
+    lines = [f"top {top.name}", f"dbu {layout.dbu:g}"]
+    for key in keys:
+        layer_start = time.time()
+        polygons, texts, digest = layer_digest(layout, top, layers[key])
+        lines.append(f"layer {key[0]}/{key[1]} {polygons} {texts} {digest} {layer_name(key)}")
+        say(f"{layer_name(key):14s} {key[0]:>3d}/{key[1]:<3d} {polygons:>9d} polygons {texts:>6d} texts  "
+            f"{digest[:16]}  {time.time() - layer_start:.1f} s")
+    header = [f"# Per-layer digest of {arguments.candidate}, merged polygons and texts, written by",
+              f"# python3 scripts/gds_xor.py --write-digest {arguments.write_digest} "
+              f"--candidate {arguments.candidate} --layers {arguments.layers}"]
+    with open(arguments.write_digest, "w") as output:
+        output.write("\n".join(header + lines) + "\n")
+    say(f"digest of {len(keys)} layers written to {arguments.write_digest} ({time.time() - start:.0f} s)")
+
+
+def compare_digest(arguments, lines):
+    """Compare the candidate's per-layer digest with a digest file of the release GDS."""
+    start = time.time()
+    top_name, dbu, reference_layers = read_digest(arguments.reference_digest)
+    candidate, candidate_top = read_layout("candidate", arguments.candidate)
+    lines.append(f"top cell   {top_name}")
+    if candidate_top.name != top_name:
+        raise CheckError(f"top cells differ: {top_name} in the reference digest, {candidate_top.name} in the candidate")
+    if abs(candidate.dbu - dbu) > 1e-12:
+        raise CheckError(f"dbu differs: {dbu:g} um in the reference digest, {candidate.dbu:g} um in the candidate")
+    candidate_layers = layer_indexes(candidate)
+    present = set(reference_layers) | set(candidate_layers)
+    keys = sorted(key for key in present if arguments.layers == "all" or key[0] in BASE_NUMBERS)
+    required = DRAWN | (GRID if arguments.layers == "base" else set())
+    missing = sorted(key for key in required if key not in present)
+    if missing:
+        names = ", ".join(f"{layer_name(key)} ({key[0]}/{key[1]})" for key in missing)
+        raise CheckError(f"neither the digest nor the candidate has {names}, which every build of the block draws")
+    say(f"comparing {len(keys)} layers ({arguments.layers}) by digest")
+    rows = []
+    failed = []
+    for key in keys:
+        layer_start = time.time()
+        expected = reference_layers.get(key, (0, 0, "absent"))
+        found = layer_digest(candidate, candidate_top, candidate_layers[key]) if key in candidate_layers \
+            else (0, 0, "absent")
+        verdict = "same" if found == expected else "DIFFERENT"
+        if verdict != "same":
+            failed.append(layer_name(key))
+        rows.append((layer_name(key), f"{key[0]}/{key[1]}", str(expected[0]), str(found[0]),
+                     str(expected[1]), str(found[1]), expected[2][:16], found[2][:16], verdict))
+        say(f"{layer_name(key):14s} {key[0]:>3d}/{key[1]:<3d} polygons {expected[0]:>9d} {found[0]:>9d}  "
+            f"texts {expected[1]:>6d} {found[1]:>6d}  {verdict}  {time.time() - layer_start:.1f} s")
+    header = ("Layer", "GDS", "Reference polygons", "Candidate polygons", "Reference texts", "Candidate texts",
+              "Reference digest", "Candidate digest", "Result")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    lines.append("")
+    for row in [header] + rows:
+        lines.append("  ".join(cell.ljust(width) if column in (0, 1, 6, 7, 8) else cell.rjust(width)
+                               for column, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    lines.append("")
+    elapsed = time.time() - start
+    if failed:
+        lines.append(f"result     FAIL: {len(failed)} of {len(rows)} layers differ ({', '.join(failed)})")
+        say(f"FAIL {len(failed)} of {len(rows)} layers differ: {', '.join(failed)} ({elapsed:.0f} s)")
+        return False
+    lines.append(f"result     PASS: {len(rows)} layers match")
+    say(f"PASS {len(rows)} layers match ({elapsed:.0f} s)")
+    return True
+
+
 def main():
     parser = Parser(description="XOR of a candidate GDS against a reference GDS, layer by layer")
-    parser.add_argument("--reference", required=True, help="release GDS")
+    parser.add_argument("--reference", help="release GDS")
+    parser.add_argument("--reference-digest", help="per-layer digest of the release GDS, in place of --reference")
+    parser.add_argument("--write-digest", help="write the per-layer digest of the candidate to this file and stop")
     parser.add_argument("--candidate", required=True, help="GDS to judge")
-    parser.add_argument("--report", required=True, help="per-layer table to write")
+    parser.add_argument("--report", help="per-layer table to write")
     parser.add_argument("--layers", choices=["base", "all"], default="base",
                         help="base: every layer up to and including M1, and V7 to M9; all: every layer in either file")
     parser.add_argument("--threads", type=int, default=2)
@@ -161,14 +277,25 @@ def main():
     parser.add_argument("--examples", type=int, default=3, help="differences listed per layer")
     arguments = parser.parse_args()
 
+    # Write a digest of the release GDS
+    if arguments.write_digest:
+        try:
+            write_digest(arguments)
+        except (CheckError, OSError) as error:
+            say(f"FAIL {error}")
+            return 1
+        return 0
+    if bool(arguments.reference) == bool(arguments.reference_digest) or not arguments.report:
+        parser.error("give --report and exactly one of --reference and --reference-digest")
+
     lines = [
-        "GDS XOR",
-        f"reference  {arguments.reference}",
+        "GDS XOR" if arguments.reference else "GDS digest comparison",
+        f"reference  {arguments.reference or arguments.reference_digest}",
         f"candidate  {arguments.candidate}",
         f"layers     {arguments.layers}",
     ]
     try:
-        passed = compare(arguments, lines)
+        passed = compare(arguments, lines) if arguments.reference else compare_digest(arguments, lines)
     except CheckError as error:
         lines.append(f"result     FAIL: {error}")
         passed = None

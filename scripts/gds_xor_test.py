@@ -94,8 +94,9 @@ def reorder_instances(layout, top):
 
 def run_check(work, name, reference, candidate, layers="base"):
     report = os.path.join(work, f"{name}.txt")
-    command = [sys.executable, SCRIPT, "--reference", reference, "--candidate", candidate,
-               "--report", report, "--layers", layers, "--threads", "1"]
+    source = ["--reference-digest" if reference.endswith(".digest") else "--reference", reference]
+    command = [sys.executable, SCRIPT] + source + ["--candidate", candidate,
+                                                   "--report", report, "--layers", layers, "--threads", "1"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=60)
     with open(os.path.join(work, f"{name}.log"), "w") as log:
         log.write(result.stdout + result.stderr)
@@ -195,6 +196,39 @@ def main():
     else:
         failed += 1
         say(f"no_cells: FAIL exit {status}, expected 1 for layers missing from both files")
+
+    # Compare with a digest of the reference on every layer, as a change's start does
+    digest = os.path.join(work, "reference.digest")
+    if os.path.exists(digest):
+        os.remove(digest)
+    result = subprocess.run([sys.executable, SCRIPT, "--write-digest", digest, "--candidate", reference,
+                             "--layers", "all"], capture_output=True, text=True, timeout=60)
+    if result.returncode != 0 or not os.path.exists(digest):
+        failed += 1
+        say(f"digest: FAIL no digest written (exit {result.returncode})")
+        print(result.stdout + result.stderr, flush=True)
+    else:
+        corrupt = os.path.join(work, "corrupt.digest")
+        with open(digest) as source, open(corrupt, "w") as copy:
+            copy.write(source.read().replace("\nlayer ", "\nlayer x", 1))
+        digest_cases = [
+            ("digest_same", digest, reference, 0, passes),
+            ("digest_reordered", digest, layouts["reordered"], 0, passes),
+            ("digest_moved_cell", digest, layouts["moved_cell"], 1, differs_on({"Gate", "Active", "M1"}, exactly=False)),
+            ("digest_m2_wire", digest, layouts["m2_wire"], 1, differs_on({"M2"})),
+            ("digest_missing", os.path.join(work, "absent.digest"), reference, 1, says("does not exist")),
+            ("digest_corrupt", corrupt, reference, 1, says("cannot be read")),
+        ]
+        for name, source, candidate, expected, judge in digest_cases:
+            status, output, report = run_check(work, name, source, candidate, "all")
+            verdict = result_line(report) or output.strip().splitlines()[-1]
+            if status == expected and judge(report):
+                passed += 1
+                say(f"{name}: exit {status} as expected, {verdict}")
+            else:
+                failed += 1
+                say(f"{name}: FAIL exit {status}, expected {expected}, {verdict}")
+                print(output, flush=True)
 
     # The table of drawn layers against the kit
     same, mismatched = check_drawn_layers(arguments.cells)
