@@ -93,6 +93,29 @@ it stops on the first that differs. Make the hand-off from a clean checkout of
 the release commit, so that the manifest names that commit without
 ``-dirty``. ``make handoff-check`` hashes every file that the manifest lists.
 
+Hand-off of a metal-only change
+-------------------------------
+
+A metal-only change is handed off with the same files and checks as a
+release, from its own build folder:
+
+.. code-block:: sh
+
+   make metal-eco-handoff ECO=rev03 RUN=R34
+   make handoff-check BUILD=build/qpd_rev03
+
+The hand-off is written into ``build/qpd_rev03/handoff/``. Its manifest names
+the commit of the checkout, the revision (0x03) and the base release (1.2,
+commit e5e813b) on its second line. ``6_final_spares.csv`` leaves out the
+spares that the change used and lists the cells that it freed, and the target
+prints both against the release's list. Before it writes anything, the target
+checks the release's stage stamps and the change's own stamp against the
+checkout, as for a release, so make it from a clean checkout of the commit
+that built the change. The change has the release's outline, pins, supply
+straps and abstract, and its GDS matches the release's on every layer up to
+M1 and on V7 to M9. You must time the block again with its new netlist,
+SPEF, timing models and constraints.
+
 Pins
 ----
 
@@ -297,7 +320,10 @@ stays as the base layers made it. The outline, the pins, the supply straps and t
 stay, and so does the abstract. The GDS, the netlist, the SPEF, the timing
 models and the hand-off constraints are new, and you must time the block again
 with them. The spares that a change uses leave the list, and a revision tie
-that it frees joins it.
+that it frees joins it. A spare flop joined into a scan chain lengthens that
+chain by one flop and inverts its output, and the change's traced chain list
+(``reports/scan_chains_cts.txt`` in its build folder) gives every chain's
+length and output polarity.
 
 Release 1.1 (R25) has no spares and takes its revision from a constant, so it
 cannot take such a change. Release 1.2 (R28, R30, R31) is the first built with the

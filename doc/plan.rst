@@ -441,8 +441,10 @@ global placement. Every spare except the flop and the gate is dont_touch, and
 so is each tie-low net. The flop and the gate are left free, because a
 dont_touch flop stops the tree builder. The stitcher and the clock-tree
 scripts skip every instance whose name begins with ``spare_``. The project's
-gating, scan and floorplan checks leave the spares out of their counts and
-report them apart, so the gating ratio counts the design's own flops only. No
+gating, four-state, power, scan and floorplan checks take the spares from the
+spare list, not from the name, and leave them out of their counts. A spare
+that a change uses is off the change's list, so these checks count it as a
+design cell. The gating ratio thus counts the design's own flops only. No
 stage removes, resizes, moves or stitches a spare. From placement on, each
 stage checks every spare against the list that placement writes
 (``3_place_spares.csv``): the same cell, place, orientation and fixed status,
@@ -567,9 +569,10 @@ Step        Action
 Start       The release commit, rebuilt by make in a build folder of the
             change's own, so that the release database stays as it is. Its
             ``6_final.v`` must match the SHA-256 in the hand-off manifest, and
-            its GDS must show no difference from the hand-off GDS in an XOR
-            on every layer. The GDS is not compared by hash, because its
-            header carries the time at which it was written.
+            its GDS must match the hand-off GDS on every layer, by an XOR or
+            by the committed digest of the release's merged shapes. The GDS
+            is not compared by hash, because its header carries the time at
+            which it was written.
 Patch       The RTL change, and any test change, is a patch in ``eco/`` that
             make applies to a copy. The synthesized copy is the netlist that
             equivalence compares with.
@@ -598,9 +601,10 @@ Route       ``odb::dbWire_destroy`` on every touched net, the tie-low nets
             of every path, so it is a last resort, and full timing at every
             corner follows it before the Write step.
 Write       The database, DEF, netlists, GDS and SPEF, the spare list without
-            the used spares and the scan chain report where a flop joined a
-            chain. The change checks its spares against the new list and
-            then writes the hand-off (``make handoff BUILD=``).
+            the used spares, and the scan chain list traced from the change's
+            netlist, with each chain's length and output polarity. The
+            project's own checks then run on the change, and the hand-off
+            names the base release and the revision.
 Compare     The XOR of the change's GDS against the release GDS, on every
             layer up to and including M1 and on V7 to M9.
 Sign-off    A configuration of its own, with the same limits, its own targets
@@ -704,17 +708,22 @@ load of the net. The release's final products must stand in the build folder
 (``build/qpd``), and the change writes its own into ``build/qpd_rev03``. Make
 never remakes the release's products for a change.
 
-============================ ====================================================================
-Command                      Result
-============================ ====================================================================
-``make metal-eco-sources``   patched copies of the RTL, the testbench, the cases and the
-                             four-state bench, and a design file that names them
-``make metal-eco-synth``     the patched RTL synthesized, for equivalence
-``make metal-eco-time``      the Reconnect and Time steps alone, with nothing written
-``make metal-eco``           every step from Reconnect to the GDS, which the flow's own merge
-                             streams
-``make metal-eco-compare``   the XOR of the change's GDS against the release GDS
-============================ ====================================================================
+================================ ================================================================
+Command                          Result
+================================ ================================================================
+``make metal-eco-start``         the rebuilt release in ``build/qpd`` held to release 1.2: the
+                                 SHA-256 of ``6_final.v`` and the digest of every GDS layer
+``make metal-eco-sources``       patched copies of the RTL, the testbench, the cases and the
+                                 four-state bench, and a design file that names them
+``make metal-eco-synth``         the patched RTL synthesized, for equivalence
+``make metal-eco-time``          the Reconnect and Time steps alone, with nothing written
+``make metal-eco``               every step from Reconnect to the GDS, which the flow's own merge
+                                 streams, then the traced chain list and the change's stamp
+``make metal-eco-compare``       the XOR of the change's GDS against the release GDS
+``make metal-eco-checks``        every own check of the release, run on the change's products
+``make metal-eco-floorplan``     the floorplan and scan check alone, on the change's layout
+``make metal-eco-handoff RUN=``  the change's hand-off in ``build/qpd_rev03/handoff``
+================================ ================================================================
 
 ``ECO`` selects the change, and ``ECO_CPUS`` and ``ECO_THREADS`` (8-11 and 4)
 hold its sessions to four CPUs. The change script ``flow/metal_eco.tcl`` stops
@@ -740,16 +749,65 @@ GDS), so removing a via can change the M1 mask. A pin that a
 change frees therefore keeps its via on a net of its own (``held_pins``), and
 the XOR of the base layers is the only check that sees such a pad.
 
-The flow still does not rewrite the scan chain report when a spare flop joins
-a chain, name the leaves near each cluster that are clocked during reset, or
-write the hand-off of a change. A rebuild from the release commit
-reproduces its netlist and layout at the flow's 8 threads: R31, release 1.2
-from an empty build folder, has R30's netlist and matches R30's GDS on every
-layer. The manifest holds no hash of the release database, so a change
-starts from such a rebuild, compared with the hand-off by netlist hash and
-GDS XOR. On R27's placed database, OpenROAD's
-``check_setup`` lists the clock pins of the 94 spare flops as unclocked, and
-no check has been seen to fail with a spare input left floating.
+The start check needs no copy of the release GDS. ``runs/r31_gds_digest.txt``
+holds, for each of the 41 layers of R31's GDS, the count of merged polygons
+and texts and a SHA-256 over them, written by ``scripts/gds_xor.py
+--write-digest``. ``make metal-eco-start`` computes the same digest of
+``build/qpd/6_final.gds`` and fails unless every layer matches and the netlist
+has the manifest's hash (``b9c2c82a...`` for release 1.2). The digest ignores
+how the shapes are split and ordered, so it judges the drawn area as the XOR
+does. A rebuild from the release commit reproduces its netlist and layout at
+the flow's 8 threads: R31, release 1.2 from an empty build folder, has R30's
+netlist and matches R30's GDS on every layer.
+
+``make metal-eco`` ends with the chain list of the change,
+``build/qpd_rev03/reports/scan_chains_cts.txt``, which ``scripts/scan_chains.py``
+traces from each ``scan_out`` back to its ``scan_in`` through the change's
+netlist. A spare flop joined into a chain lengthens it by one and inverts its
+output, and the list gives both. Its out lines carry the output's polarity
+(``true`` or ``inverted``) in place of the stitcher's ``-``, and the scan shift
+simulation expects that polarity. The script prints each chain's length
+against the release's list and names every flop that the change added.
+
+``make metal-eco-checks`` runs the project's own checks on the change's
+products as they stand, with the patched bench copies:
+
+================================ ================================================================
+Check                            Input from ``build/qpd_rev03``
+================================ ================================================================
+four-state                       ``1_synth.v`` and ``6_final.v`` with ``scripts/four_state_tb.v``
+SLVT share, gating               ``6_final.v`` and ``6_final_spares.csv``
+power of the three workloads     ``6_final.v``, ``6_final.spef`` and ``tb/qpd_tb.sv``
+scan shift                       ``6_final.v`` and the traced chain list
+floorplan and scan check         ``6_final.def``, ``1_synth.v`` and the traced chain list
+scan timing, clock-tree report   ``6_final.odb`` and ``6_final.spef``
+================================ ================================================================
+
+Every check runs, and the target fails if any of them fails or if one of
+these inputs is missing. The four-state check runs whatever the change's
+copy of its bench reads after reset, so the test patch decides which
+registers it checks.
+
+``make metal-eco-handoff ECO=rev03 RUN=`` writes the hand-off of the change
+with the files of a release (see Belinda-QPD integration notes, Hand-off
+views). It first holds the checkout to the release's stage stamps in
+``build/qpd`` and to the change's stamp, ``build/qpd_rev03/metal_eco.hash``,
+which ``make metal-eco`` writes once the GDS exists. The manifest names the
+revision, the base release and its commit, and the hand-off lists the spares
+that the change used and freed. ``make handoff-check BUILD=build/qpd_rev03``
+times it as it times a release.
+
+``make signoff`` runs a change after the release. Once the release's command
+and own checks have ended, it runs the start check, ``make metal-eco`` and
+its compare, ``signoff run signoff/qpd_rev03.toml`` into
+``build/signoff/qpd_rev03`` beside ``make metal-eco-checks``, with
+``SIGNOFF_ARGS`` passed to both configurations. ``SIGNOFF_ECO`` names the
+change (``rev03``). The target fails if any part failed.
+
+The flow still does not name the leaves near each cluster that are clocked
+during reset. On R27's placed database, OpenROAD's ``check_setup`` lists the
+clock pins of the 94 spare flops as unclocked, and no check has been seen to
+fail with a spare input left floating.
 
 Clock tree
 ----------
