@@ -192,8 +192,9 @@ ci: model function early check gds-xor-test
 # the project's own checks, then the metal-only change on that release
 # The command and the own checks run side by side, first on the release and
 # then on the change. The change starts only after the release's command has
-# ended, to keep the two runs' memory apart. Every part runs, and the target
-# fails if any part failed.
+# ended, to keep the two runs' memory apart. Its patched synthesis is made
+# first, because its sign-off and four-state check read it. Every part runs,
+# and the target fails if any part failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO ?= rev03
@@ -204,7 +205,7 @@ signoff: gds views
 	wait $$command || status=1; \
 	cat build/signoff_qpd.log; \
 	$(MAKE) metal-eco-start || status=1; \
-	if $(MAKE) metal-eco ECO=$(SIGNOFF_ECO); then \
+	if $(MAKE) metal-eco-synth metal-eco ECO=$(SIGNOFF_ECO); then \
 		$(MAKE) metal-eco-compare ECO=$(SIGNOFF_ECO) || status=1; \
 		signoff run signoff/qpd_$(SIGNOFF_ECO).toml -j 8 --out build/signoff/qpd_$(SIGNOFF_ECO) $(SIGNOFF_ARGS) \
 			> build/signoff_qpd_$(SIGNOFF_ECO).log 2>&1 & command=$$!; \
