@@ -419,10 +419,10 @@ EC-7    medium   The 25 um straight-line check          Full-grid reach given as
                  guarantees one cluster, but a change   clusters within 25 um, four within 28 um).   changes, Cluster placement); open: no per-
                  needs several and its wire runs in x   Near macros the Map step finds clusters and  change reach count
                  and y                                  pre-route timing judges the detour
-EC-8    medium   "One of the shorter chains" may lie in Own strip's chain beside a same-leaf flop if Open: no chain report rewrite, no pre-
-                 another strip, with no lockup latch in that chain is shorter. Otherwise nearest     route timing script
-                 the mix, and the chain report is not   shorter chain, its FF shift hold timed
-                 rewritten                              before routing, BUFx2 for hold. Chain report
+EC-8    medium   "One of the shorter chains" may lie in Own strip's chain beside a same-leaf flop if R34: chain list traced from the change's
+                 another strip, with no lockup latch in that chain is shorter. Otherwise nearest     netlist, scan shift on it with a joined
+                 the mix, and the chain report is not   shorter chain, its FF shift hold timed       spare flop; open: no pre-route timing
+                 rewritten                              before routing, BUFx2 for hold. Chain report script
                                                         rewritten
 EC-9    medium   The spare flop has only QN, and its    D = NAND2(d, rst_n) gives QN = d, reset to   Specification (Spare cells and metal-only
                  inversion and reset were not worked    0. D = NOR2(d, rst) gives QN = d, reset to   changes, Metal-only changes)
@@ -494,8 +494,8 @@ EC-C2   case     AND term on a 16-bit bus: as reviewed, Works as now written: si
                  five inverters per cluster and a       three clusters. Near macros a fourth cluster pre-route timing
                  blocked reconnect                      or a longer detour may be needed, judged by
                                                         pre-route timing. Not run
-EC-C3   case     Flop on a leaf clock net: as reviewed, Works on paper with a leaf clocked in reset  Open: chain report rewrite, leaf report,
-                 does not work (reset, QN, reach,       within 30 um. Cannot sign off until the      pre-route timing
+EC-C3   case     Flop on a leaf clock net: as reviewed, Works on paper with a leaf clocked in reset  R34: chain list rewrite (traced); open: leaf
+                 does not work (reset, QN, reach,       within 30 um. Cannot sign off until the      report, pre-route timing
                  chain, pairing)                        chain report is rewritten. Not run
 EC-C4   case     Revision change: reviewed as working,  Works as now written, with dont_touch        R32: run to GDS, XOR matched; its own
                  but its ties and bit net are           cleared and set again and the freed tie on   sign-off SIGNOFF PASS (29 passed) with

@@ -118,8 +118,12 @@ Open, each with its run:
   `cells_added` goal was bounded by the one spare that it connects; the first
   run with a bound of 0 failed on it. Its wiring is drawn by the change
   script, because `detailed_route` routes every net again and ran out of a
-  16 GB share. The flow has no rewrite of the chain report and no hand-off of
-  a change (review rows EC-n).
+  16 GB share. Its own checks, its traced scan chain list and its hand-off
+  were run on R32's products in R34 (`make metal-eco-checks`, `make
+  metal-eco-handoff`), with the checks reading the change's spare list. No
+  change has yet joined a spare flop into a chain, so the traced list and
+  the checks have seen one only on a scratch copy of the netlist, and
+  `make signoff` has not yet been run with the change in it.
 - The routed layout's V1 pads reach past their pins' M1: 118,270 of 256,361
   pads in R30, by 18 x 11 nm at a pin's end (a scratch count on the GDS, not
   a project script). Any reroute therefore changes the M1 mask, and a routed
@@ -230,16 +234,19 @@ The test command is `make -j3 ci`, which `.ci/run` runs.
 
 | Command | Result |
 |---|---|
-| `make -j3 ci` | model self-test and schedule check; bench, mutants and coverage by `signoff`; the flow through placement and scan stitching; `signoff --early` on the stitched database; the floorplan and scan check; the GDS XOR check on small layouts with bad inputs |
+| `make -j3 ci` | model self-test and schedule check; bench, mutants and coverage by `signoff`; the flow through placement and scan stitching; `signoff --early` on the stitched database; the floorplan and scan check; the GDS XOR and digest checks on small layouts with bad inputs |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement in `build/qpd/` |
 | `make gds views` | the rest: stitching, clock tree, routing, fill, GDS, LEF, SPEF and the SS and FF timing views |
-| `make signoff` | everything above with the ECO stage, the full `signoff` run, and the project's own checks side by side |
+| `make signoff` | everything above with the ECO stage, the full `signoff` run, and the project's own checks side by side; then the start check, the change `rev03`, its XOR, its own `signoff` run and its own checks |
 | `make handoff` | the hand-off folder with its manifest: GDS, LEF, netlist, SPEF, Liberty at SS and FF, an SDC for each mode and corner, the spare list |
 | `make handoff-check` | each hand-off SDC against the project's constraints, slack by slack, at SS, TT and FF |
 | `make clock-tree` | the clock tree's figures and a picture of it, from the final database |
 | `make scan-timing` | each scan chain step's hold and setup by class in both modes at FF and TT, and the registers without a clock |
 | `make gds-xor GDS_XOR_REFERENCE=...` | the XOR of `build/qpd/6_final.gds` against a release GDS on the base layers (`GDS_XOR_LAYERS=all` for every layer) |
-| `make metal-eco ECO=rev03` | a metal-only change on the release's final products in `build/qpd`, written to `build/qpd_rev03` (specification: metal-only changes) |
+| `make metal-eco-start` | the netlist hash and the digest of every GDS layer of `build/qpd` against release 1.2 (R31) |
+| `make metal-eco ECO=rev03` | a metal-only change on the release's final products in `build/qpd`, written to `build/qpd_rev03` with its traced scan chain list (specification: metal-only changes) |
+| `make metal-eco-checks ECO=rev03` | every own check of the release on the change's products, with its patched benches and spare list |
+| `make metal-eco-handoff ECO=rev03 RUN=...` | the change's hand-off, whose manifest names the revision and the base release; check it with `make handoff-check BUILD=build/qpd_rev03` |
 | `make cases` | the test vectors in `tests/cases/`, from the reference model |
 
 A stage reruns when the content of its inputs changes, not their dates.
