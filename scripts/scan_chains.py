@@ -122,9 +122,9 @@ def main():
 
     # Read the netlist and the reference list
     try:
-        design = netlist.read_verilog(arguments.netlist) if os.path.exists(arguments.netlist) else None
-        if design is None:
+        if not os.path.exists(arguments.netlist):
             raise netlist.NetlistError(f"{arguments.netlist} not found")
+        design = netlist.read_verilog(arguments.netlist)
         directions = netlist.pin_directions()
         reference = read_report(arguments.reference) if arguments.reference else None
     except (netlist.NetlistError, OSError, ValueError) as error:
