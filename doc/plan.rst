@@ -441,8 +441,9 @@ global placement. Every spare except the flop and the gate is dont_touch, and
 so is each tie-low net. The flop and the gate are left free, because a
 dont_touch flop stops the tree builder. The stitcher and the clock-tree
 scripts skip every instance whose name begins with ``spare_``. The project's
-gating, four-state, power, scan and floorplan checks take the spares from the
-spare list, not from the name, and leave them out of their counts. A spare
+gating, four-state, power, scan shift, scan timing, clock-tree and floorplan
+checks take the spares from the spare list, not from the name, and leave them
+out of their counts. A spare
 that a change uses is off the change's list, so these checks count it as a
 design cell. The gating ratio thus counts the design's own flops only. No
 stage removes, resizes, moves or stitches a spare. From placement on, each
@@ -780,7 +781,7 @@ SLVT share, gating               ``6_final.v`` and ``6_final_spares.csv``
 power of the three workloads     ``6_final.v``, ``6_final.spef`` and ``tb/qpd_tb.sv``
 scan shift                       ``6_final.v`` and the traced chain list
 floorplan and scan check         ``6_final.def``, ``1_synth.v`` and the traced chain list
-scan timing, clock-tree report   ``6_final.odb`` and ``6_final.spef``
+scan timing, clock-tree report   ``6_final.odb``, ``6_final.spef`` and ``6_final_spares.csv``
 ================================ ================================================================
 
 Every check runs, and the target fails if any of them fails or if one of

@@ -28,6 +28,25 @@ foreach path $inputs {
         exit 1
     }
 }
+# Read the spare list, beside the database unless SPARES names it
+# A spare that a change has put to use is off the list and counts as a
+# design cell.
+set spare_path [expr {[info exists ::env(SPARES)] && $::env(SPARES) ne "" ? $::env(SPARES) : "[file dirname $::env(DB)]/6_final_spares.csv"}]
+if {![file readable $spare_path]} {
+    puts stderr "clock_tree: cannot read the spare list $spare_path"
+    exit 1
+}
+set spare_file [open $spare_path]
+set spares {}
+if {[gets $spare_file] ne "instance,cell,x_um,y_um,orientation"} {
+    puts stderr "clock_tree: $spare_path has no header line"
+    exit 1
+}
+while {[gets $spare_file line] >= 0} {
+    dict set spares [lindex [split $line ,] 0] 1
+}
+close $spare_file
+
 set report_path $::env(OUT)
 set tree_path [expr {[info exists ::env(TREE)] ? $::env(TREE) : "[file rootname $report_path].tree"}]
 
@@ -152,7 +171,7 @@ foreach clock {clk cfg_clk} {
             lappend sinks $iterm
             lappend places {*}[sink_location $iterm]
             set sink [$iterm getInst]
-            if {[string match spare_* [$sink getName]]} {
+            if {[dict exists $spares [$sink getName]]} {
                 lappend spares_reached "[$sink getName]/[[$iterm getMTerm] getName] on $clock"
             }
             set master [[$sink getMaster] getName]
@@ -192,7 +211,7 @@ set spare_count {gate 0 flop 0}
 set spare_area {gate 0.0 flop 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match spare_* [$inst getName]] || ![regexp {^(ICG|SDF|DFF)} [$master getName] -> kind]} {
+    if {![dict exists $spares [$inst getName]] || ![regexp {^(ICG|SDF|DFF)} [$master getName] -> kind]} {
         continue
     }
     set kind [expr {$kind eq "ICG" ? "gate" : "flop"}]
@@ -203,7 +222,7 @@ foreach inst [$block getInsts] {
 # Count clock cells by name that no tree reaches, spares apart
 set stray 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $spares [$inst getName]]} {
         continue
     }
     if {[regexp {^(clkbuf|clknear|delaybuf|clksplit|clkleaf|clkpad|portclk)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
@@ -245,7 +264,7 @@ proc spread {values style {mean_style ""}} {
 sta::worst_slack_cmd max
 set register_pins {}
 foreach pin [sta::all_registers -clock_pins] {
-    if {![string match spare_* [get_full_name $pin]]} {
+    if {![dict exists $spares [get_full_name [$pin instance]]]} {
         lappend register_pins $pin
     }
 }
@@ -294,7 +313,7 @@ dict for {iterm entry} $sink_level {
 # Find the worst clock-pin slew
 set clock_pins $register_pins
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
-    if {![string match spare_* [get_full_name $pin]]} {
+    if {![dict exists $spares [get_full_name [$pin instance]]]} {
         lappend clock_pins $pin
     }
 }
@@ -445,7 +464,7 @@ foreach {group label} {
 }
 puts $file [format "%-32s %7d %12.2f" total $total_count $total_area]
 puts $file "Clock cells by name that no tree reaches, spares apart: $stray"
-puts $file [format "Spare cells on no clock (spare_*): %d clock gates, %d flops, %.2f um2" \
+puts $file [format "Spare cells of the spare list on no clock: %d clock gates, %d flops, %.2f um2" \
     [dict get $spare_count gate] [dict get $spare_count flop] \
     [expr {[dict get $spare_area gate] + [dict get $spare_area flop]}]]
 puts $file ""

@@ -15,6 +15,25 @@ foreach name {DB SPEF} {
         exit 1
     }
 }
+# Read the spare list, beside the database unless SPARES names it
+# A spare that a change has put to use is off the list and counts as a
+# design cell.
+set spare_path [expr {[info exists ::env(SPARES)] && $::env(SPARES) ne "" ? $::env(SPARES) : "[file dirname $::env(DB)]/6_final_spares.csv"}]
+if {![file readable $spare_path]} {
+    puts stderr "scan_timing: cannot read the spare list $spare_path"
+    exit 1
+}
+set spare_file [open $spare_path]
+set spares {}
+if {[gets $spare_file] ne "instance,cell,x_um,y_um,orientation"} {
+    puts stderr "scan_timing: $spare_path has no header line"
+    exit 1
+}
+while {[gets $spare_file line] >= 0} {
+    dict set spares [lindex [split $line ,] 0] 1
+}
+close $spare_file
+
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
@@ -65,8 +84,16 @@ foreach pin [sta::all_registers -clock_pins] {
         lappend unclocked [list [get_full_name $inst] [get_property $inst ref_name]]
     }
 }
-set spare_unclocked [lsearch -all -inline -glob -index 0 $unclocked spare_*]
-set unclocked [lsearch -all -inline -not -glob -index 0 $unclocked spare_*]
+set spare_unclocked {}
+set design_unclocked {}
+foreach item $unclocked {
+    if {[dict exists $spares [lindex $item 0]]} {
+        lappend spare_unclocked $item
+    } else {
+        lappend design_unclocked $item
+    }
+}
+set unclocked $design_unclocked
 say "unclocked_registers [llength $unclocked] of [expr {$sequential - [llength $spare_unclocked]}], spares aside"
 foreach item [lsort -index 0 $unclocked] {
     say "  unclocked [lindex $item 0] [lindex $item 1]"
