@@ -161,6 +161,7 @@ metal-eco-floorplan:
 metal-eco-handoff:
 	$(change_products)
 	@test -s $(ECO_BUILD)/metal_eco.hash || { echo "metal_eco: $(ECO_BUILD)/metal_eco.hash is missing, run make metal-eco"; exit 1; }
+	@test -n "$(ECO_REVISION)" || { echo "metal_eco: $(ECO_EDITS) sets no revision"; exit 1; }
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) RUN=$(RUN) \
 		HANDOFF_STAMP_FILES="$(foreach stage,$(HANDOFF_STAMPS),$(BUILD)/$(stage).hash) $(ECO_BUILD)/metal_eco.hash" \
 		HANDOFF_BASE="release $(ECO_BASE_RELEASE), commit $(ECO_BASE_COMMIT)" \
