@@ -64,6 +64,8 @@ Records
   R30's layout
 - ``r33_spare_pitch.rst``: spare grids of 26 to 30 um, stopped at placement
   by the reach rule
+- ``r34_change_checks.rst``: the own checks, the traced chain list and the
+  hand-off of revision 0x03, and the start check against R31's digest
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R31 (the same figures as R30), which the ``record`` check of later runs

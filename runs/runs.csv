@@ -36,3 +36,4 @@ R30,a1620ab (stages through routing from R28),release 1.2 sign-off run (SIGNOFF 
 R33,e5e813b with grids of 26 to 30 um and 29-cell clusters (scratch clone),placement stage reach check only (every grid stopped: farthest row position 32.8 to 39.9 um),,,,,,,
 R31,e5e813b,release 1.2 from a clean clone with an empty build folder (SIGNOFF PASS; --release SIGNOFF PASS; same layout as R30),+6.9 (signoff),0,+8.6 (signoff),0,0 router / 0 routing check / 0 judged deck,12685,
 R32,a01838d and 555584b (R30 final products),metal-only change revision 0x03 to GDS (base-layer XOR matched; SIGNOFF FAIL on goals with cells_added bounded by 0; SIGNOFF PASS 29 passed with the bound at the one used spare),+6.9 (signoff),0,+8.6 (signoff),,0 routing check / 0 judged deck (2 drawn nets),12685,
+R34,f6810c4 and c2659c9 (R32 final products),own checks of revision 0x03 passed; traced chain list; hand-off and handoff-check passed; start check against R31's digest passed (no flow stage and no sign-off run),+6.9 (handoff-check),,+8.6 (handoff-check),,,12685,
