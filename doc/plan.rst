@@ -443,9 +443,9 @@ dont_touch flop stops the tree builder. The stitcher and the clock-tree
 scripts skip every instance whose name begins with ``spare_``. The project's
 gating, four-state, power, scan shift, scan timing, clock-tree and floorplan
 checks take the spares from the spare list, not from the name, and leave them
-out of their counts. A spare
-that a change uses is off the change's list, so these checks count it as a
-design cell. The gating ratio thus counts the design's own flops only. No
+out of their counts. A spare that a change uses is off the change's list, so
+these checks count it as a design cell. The gating ratio thus counts the
+design's own flops only. No
 stage removes, resizes, moves or stitches a spare. From placement on, each
 stage checks every spare against the list that placement writes
 (``3_place_spares.csv``): the same cell, place, orientation and fixed status,
