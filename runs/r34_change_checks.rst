@@ -133,8 +133,9 @@ on ``B2`` now sensitizes, as R32 found when it timed the changed gate.
 With the scripts as changed, the release's four-state, SLVT, gating, power
 and scan shift checks ran again on ``build/qpd`` (``make -o
 build/qpd/6_final.odb``) and passed with R31's figures (power 23.804, 2.115
-and 11.718 mW, 8 chains). The release's scan timing, clock-tree report and
-floorplan check on the final layout were not run again with them.
+and 11.718 mW, 8 chains), and the floorplan check passed on the release's
+stitched and final layouts. The release's scan timing and clock-tree report
+were not run again with them.
 
 Hand-off
 --------
