@@ -69,6 +69,8 @@ Records
   other net held, revision 0x03 and a throw-away seven-net change
 - ``r35_done_mapping.rst``: revision 0x03 with ``STATUS.DONE`` mapped on 38
   spares and timed in both modes before routing
+- ``r37_change_checks.rst``: the own checks, the traced chain list and the
+  hand-off of revision 0x03, and the start check against R31's digest
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R31 (the same figures as R30), which the ``record`` check of later runs
