@@ -172,8 +172,8 @@ foreach item $release_access {
 # Give each instance with a touched pin a master of its own
 # The copy keeps every shape of the cell, so that the router judges the pin's
 # surroundings as they are. Each touched pin with M1 alone gets a V1 blockage
-# over the pin with a hole at each access point, as large as the cut and its
-# spacing, so that a V1 cut fits only at the centre of a hole. A pin with an
+# over the pin with a hole at each access point, as large as the cut, so that
+# a V1 cut fits only at the point. A pin with an
 # M2 shape loses its M1 here and is reached on M2. The copies are written as a
 # LEF in the change's build folder and read in this session alone, because
 # swapMaster crashes on a master made in odb alone.
@@ -226,7 +226,11 @@ foreach box [$via12 getBoxes] {
         set cut_half [expr {([$box xMax] - [$box xMin]) / 2}]
     }
 }
-set hole_half [expr {$cut_half + [[$tech findLayer V1] getSpacing]}]
+# Cut each hole to the size of the cut itself
+# The router keeps no V1 spacing to a cell's own blockage, so a hole as large
+# as the cut and its spacing let it place a cut 9 nm off the point, with its
+# pad past the pin (u_cfg_sync.err_prev[0]/CLK in R36).
+set hole_half $cut_half
 set lef_file $change/6_eco_access.lef
 set channel [open $lef_file w]
 puts $channel "# Written by flow/metal_eco_route.tcl: masters for the touched pins of this change"
@@ -347,9 +351,8 @@ if {[llength $open_nets] > 0} {
 puts "metal_eco_route: [llength $touched] touched nets reach every pin"
 
 # Check that each touched pin has its vias at its access points
-# Two holes a nanometre or so apart let a cut stand between them, so a via off
-# the listed points passes where its whole pad still lies on one M1 shape of
-# the pin.
+# A via off the listed points passes where its whole pad still lies on one M1
+# shape of the pin.
 proc pad_on_pin {point boxes} {
     global pad_x0 pad_y0 pad_x1 pad_y1
     lassign $point x y
