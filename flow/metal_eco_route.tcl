@@ -172,8 +172,8 @@ foreach item $release_access {
 # Give each instance with a touched pin a master of its own
 # The copy keeps every shape of the cell, so that the router judges the pin's
 # surroundings as they are. Each touched pin with M1 alone gets a V1 blockage
-# over the pin with a hole at each access point, as large as the cut, so that
-# a V1 cut fits only at the point. A pin with an
+# over the pin with a hole at each access point, so that a V1 cut fits only
+# at the point. A pin with an
 # M2 shape loses its M1 here and is reached on M2. The copies are written as a
 # LEF in the change's build folder and read in this session alone, because
 # swapMaster crashes on a master made in odb alone.
@@ -226,11 +226,12 @@ foreach box [$via12 getBoxes] {
         set cut_half [expr {([$box xMax] - [$box xMin]) / 2}]
     }
 }
-# Cut each hole to the size of the cut itself
-# The router keeps no V1 spacing to a cell's own blockage, so a hole as large
-# as the cut and its spacing let it place a cut 9 nm off the point, with its
-# pad past the pin (u_cfg_sync.err_prev[0]/CLK in R36).
-set hole_half $cut_half
+# Leave half the cut spacing round the cut in each hole
+# A hole as large as the cut and its full spacing let the router place a cut
+# 9 nm off its point, with its pad past the pin (u_cfg_sync.err_prev[0]/CLK in
+# R36), and a hole the size of the cut left the flops' clock pins with no
+# access point (DRT-0073).
+set hole_half [expr {$cut_half + [[$tech findLayer V1] getSpacing] / 2}]
 set lef_file $change/6_eco_access.lef
 set channel [open $lef_file w]
 puts $channel "# Written by flow/metal_eco_route.tcl: masters for the touched pins of this change"
