@@ -114,6 +114,13 @@ lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
 set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
 set points {}
 set kept_pads {}
+
+# Read the cut places that earlier rounds barred
+set barred {}
+if {[file exists $change/6_eco_barred.tcl]} {
+    source $change/6_eco_barred.tcl
+    puts "metal_eco_route: [llength $barred] cut places barred by earlier rounds"
+}
 foreach item $release_access {
     lassign $item name pin via
     set iterm [[$block findInst $name] findITerm $pin]
@@ -226,12 +233,12 @@ foreach box [$via12 getBoxes] {
         set cut_half [expr {([$box xMax] - [$box xMin]) / 2}]
     }
 }
-# Leave half the cut spacing round the cut in each hole
-# A hole as large as the cut and its full spacing let the router place a cut
-# 9 nm off its point, with its pad past the pin (u_cfg_sync.err_prev[0]/CLK in
-# R36), and a hole the size of the cut left the flops' clock pins with no
-# access point (DRT-0073).
-set hole_half [expr {$cut_half + [[$tech findLayer V1] getSpacing] / 2}]
+# Leave the cut spacing round the cut in each hole
+# A hole the size of the cut, or with half the spacing, left the flops' clock
+# pins with no access point (DRT-0073, R36). With the full spacing the router
+# can place a cut off its point, which the check after routing bars.
+set hole_half [expr {$cut_half + [[$tech findLayer V1] getSpacing]}]
+
 set lef_file $change/6_eco_access.lef
 set channel [open $lef_file w]
 puts $channel "# Written by flow/metal_eco_route.tcl: masters for the touched pins of this change"
@@ -287,6 +294,22 @@ dict for {name pins} $points {
                 }
                 lappend holes [list [expr {$px - $hole_half}] [expr {$py - $hole_half}] \
                     [expr {$px + $hole_half}] [expr {$py + $hole_half}]]
+            }
+            foreach item $barred {
+                lassign $item barred_name barred_pin bx by
+                if {$barred_name ne $name || $barred_pin ne [$mterm getName]} {
+                    continue
+                }
+                set bx [expr {$bx - $x}]
+                set by [expr {$by - $y}]
+                if {$orient in {MX R180}} {
+                    set by [expr {$height - $by}]
+                }
+                if {$orient in {MY R180}} {
+                    set bx [expr {$width - $bx}]
+                }
+                lappend blockages [list [expr {$bx - $cut_half}] [expr {$by - $cut_half}] \
+                    [expr {$bx + $cut_half}] [expr {$by + $cut_half}]]
             }
             foreach m1_box $m1_boxes {
                 lassign $m1_box bx0 by0 bx1 by1
@@ -378,6 +401,8 @@ foreach net $touched {
         foreach point $found {
             if {$point in [dict get $points $name $pin] || [pad_on_pin $point [pin_boxes $iterm]]} {
                 incr on_point
+            } else {
+                lappend barred [list $name $pin {*}$point]
             }
         }
         if {$on_point == 0 || $on_point != [llength $found]} {
@@ -385,8 +410,13 @@ foreach net $touched {
         }
     }
 }
+# Bar each cut whose pad lies past its pin for the next round
 if {[llength $missed] > 0} {
-    error "metal_eco_route: [llength $missed] touched pins miss their access point: $missed"
+    set channel [open $change/6_eco_barred.tcl w]
+    puts $channel "# Written by flow/metal_eco_route.tcl: cut places with a pad past the pin"
+    puts $channel [list set barred $barred]
+    close $channel
+    error "metal_eco_route: [llength $missed] touched pins miss their access point, barred for the next round: $missed"
 }
 puts "metal_eco_route: every touched pin has its vias at its access points"
 

@@ -81,9 +81,18 @@ $(ECO_BUILD)/6_eco_edit.odb: $(ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_comm
 $(ECO_BUILD)/6_eco_edit.def $(ECO_BUILD)/6_eco_edit.tcl: $(ECO_BUILD)/6_eco_edit.odb
 
 # Route the touched nets in a scratch session with every other net held
+# A round that finds a cut with its pad past its pin bars that place, and the
+# next round routes again, three rounds at most.
 $(ECO_BUILD)/6_eco_wires.tcl: $(ECO_BUILD)/6_eco_edit.odb flow/metal_eco_route.tcl
-	$(ECO_OPENROAD) flow/metal_eco_route.tcl 2>&1 | tee $(ECO_BUILD)/metal_eco_route.log \
-		| { grep -E '^(metal_eco|Error)|ERROR|DRT-0195|DRT-0199|Completing 100%|violations|elapsed time' || true; }
+	rm -f $(ECO_BUILD)/6_eco_barred.tcl
+	for round in 1 2 3; do \
+		echo "metal_eco: route round $$round"; \
+		$(ECO_OPENROAD) flow/metal_eco_route.tcl > $(ECO_BUILD)/metal_eco_route_$$round.log 2>&1 && \
+			{ cp $(ECO_BUILD)/metal_eco_route_$$round.log $(ECO_BUILD)/metal_eco_route.log; break; }; \
+		grep -E '^(metal_eco|Error)|ERROR' $(ECO_BUILD)/metal_eco_route_$$round.log | tail -n 5; \
+		grep -q 'barred for the next round' $(ECO_BUILD)/metal_eco_route_$$round.log && [ $$round -lt 3 ] || exit 1; \
+	done
+	grep -E '^(metal_eco|Error)|ERROR|DRT-0195|DRT-0199|Completing 100%|violations|elapsed time' $(ECO_BUILD)/metal_eco_route.log
 
 # Splice the wiring into the edited database, check, extract and time
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_eco_wires.tcl flow/metal_eco_write.tcl constraints/qpd_shift.sdc
