@@ -16,6 +16,16 @@ FLOP = re.compile(r"SDFH")
 GATE = re.compile(r"ICGx")
 CLOCKS = ("clk", "cfg_clk")
 
+# Gates that a metal-only change wires as repeaters, with their other inputs tied
+FUNCTIONS = {
+    "NAND2x": lambda v: 1 - (v["A"] & v["B"]),
+    "NOR2x": lambda v: 1 - (v["A"] | v["B"]),
+    "XOR2x": lambda v: v["A"] ^ v["B"],
+    "AOI21x": lambda v: 1 - ((v["A1"] & v["A2"]) | v["B"]),
+    "OAI21x": lambda v: 1 - ((v["A1"] | v["A2"]) & v["B"]),
+}
+TIES = {"TIELOx": ("L", 0), "TIEHIx": ("H", 1)}
+
 
 def report_name(name):
     """Return an instance name as the flow's chain lists write it."""
@@ -53,6 +63,28 @@ class Tracer:
                 if directions.get((master, pin)) == "OUTPUT":
                     self.drivers[net] = (name, pin)
         self.domains = {}
+        self.constants = {}
+        for name, (master, pins) in design.instances.items():
+            for prefix, (pin, value) in TIES.items():
+                if master.startswith(prefix) and pins.get(pin):
+                    self.constants[pins[pin]] = value
+
+    def tied_repeater(self, driver, master, pins):
+        """Return (input net, inverts) for a gate whose other inputs are tied, or None."""
+        function = next((f for prefix, f in FUNCTIONS.items() if master.startswith(prefix)), None)
+        if function is None:
+            return None
+        free = [pin for pin, net in pins.items() if pin not in ("Y",) and net not in self.constants]
+        if len(free) != 1:
+            return None
+        values = {pin: self.constants.get(net, 0) for pin, net in pins.items() if pin != "Y"}
+        outputs = []
+        for level in (0, 1):
+            values[free[0]] = level
+            outputs.append(function(values))
+        if outputs[0] == outputs[1]:
+            return None
+        return pins[free[0]], outputs[0] == 1
 
     def domain(self, name):
         """Return the clock port behind a register's clock pin, through buffers, inverters and gates."""
@@ -108,6 +140,9 @@ class Tracer:
             elif INVERTER.match(master):
                 inverters += 1
                 net = pins.get("A")
+            elif self.tied_repeater(driver, master, pins):
+                net, inverts = self.tied_repeater(driver, master, pins)
+                inverters += inverts
             else:
                 raise ValueError(f"chain {index}: {driver} ({master}) pin {pin} is not a scan element or repeater")
         raise ValueError(f"chain {index} has no end")
