@@ -103,7 +103,8 @@ puts "metal_eco_route: $held nets held as $shapes special shapes in [expr {[cloc
 # vias stand 54 nm apart on one tie-low net (DRT-0087, R36). The router
 # picks one of the points, clear of the held wiring. A pin with an M2 shape of
 # its own (the flop's D, SI, SE and CLK, for example) carries its own V1 in the
-# cell and is reached on M2 alone.
+# cell and is reached on M2 alone. Where the release reached it with a V1 via,
+# that via's pad stays as an M1 patch (R36: the spare ICGx3 clock pins).
 set via12 [$tech findVia VIA12]
 foreach box [$via12 getBoxes] {
     if {[[$box getTechLayer] getName] eq "M1"} {
@@ -130,7 +131,12 @@ foreach item $release_access {
     }
     if {"M2" in [pin_layers $iterm]} {
         dict set points $name $pin M2
-        puts "metal_eco_route: $name/$pin reached on its M2 shape"
+        if {$via ne ""} {
+            dict set kept_pads $name $pin [lrange $via 0 1]
+            puts "metal_eco_route: $name/$pin reached on its M2 shape, release pad kept on M1"
+        } else {
+            puts "metal_eco_route: $name/$pin reached on its M2 shape"
+        }
         continue
     }
 
