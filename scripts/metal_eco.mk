@@ -205,3 +205,10 @@ metal-eco-handoff:
 		HANDOFF_STAMP_FILES="$(foreach stage,$(HANDOFF_STAMPS),$(BUILD)/$(stage).hash) $(ECO_BUILD)/metal_eco.hash" \
 		HANDOFF_BASE="release $(ECO_BASE_RELEASE), commit $(ECO_BASE_COMMIT)" \
 		HANDOFF_REVISION="$(ECO_REVISION)" HANDOFF_SPARES_BASE=$(BUILD)/6_final_spares.csv
+
+# Picture of the change: used spares in red, the touched nets' wiring by layer
+.PHONY: metal-eco-image
+metal-eco-image: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_eco_edit.tcl
+	@mkdir -p $(ECO_BUILD)/reports
+	klayout -zz -r flow/change_image.py -rd layout_def=$(ECO_BUILD)/6_final.def -rd edits=$(ECO_BUILD)/6_eco_edit.tcl \
+		-rd image=$(ECO_BUILD)/reports/change.png
