@@ -606,25 +606,36 @@ folder, which limits each touched pin to the following access points:
 ====================================== ===========================================================
 Touched pin                            Access points in the scratch session
 ====================================== ===========================================================
-M1 alone, release pad past the pin     the release's via alone, so the pad stays
+M1 alone, release pad past the pin     the release's via, or any point where the whole pad lies on
+                                       the pin, and the release pad stays as an M1 patch of the
+                                       pin's net
 M1 alone, release pad inside the pin   the release's via, or any point where the whole pad lies on
                                        the pin: the centre of an upright M1 strip on an M2 track
 M1 alone, reached for the first time   any point where the whole pad lies on the pin
 (a spare output)
-An M2 shape of its own (``D``, ``SI``, its M2 shape alone, since the cell holds its own V1
-``SE`` and ``CLK`` of the flop,
+An M2 shape of its own (``D``, ``SI``, its M2 shape alone, since the cell holds its own V1. A
+``SE`` and ``CLK`` of the flop,        release V1 pad on the pin stays as an M1 patch
 ``CLK`` of the clock gate)
 ====================================== ===========================================================
 
 The copy keeps every shape of the cell and blocks V1 over the pin except for a
-hole at each access point, as large as the cut and its V1 spacing, so a cut
-fits only at the centre of a hole. The router chooses among the points, clear
-of the held wiring. A single point for a pin reached for the first time left
-the router with a short that it could not clear, and a clock gate whose two
-inputs each had the release's point alone got no access pattern (DRT-0085,
-R34). A pin that the change frees keeps the release's V1 vias and their M2
-patches on a net of its own (``<instance>_<pin>_held``), which the change
-builds from the release's wiring.
+hole at each access point, as large as the cut and its V1 spacing. The router
+chooses among the points, clear of the held wiring. It keeps no V1 spacing to
+a cell's own blockage, so it can place a cut inside a hole but off its point.
+After routing, each via on a touched pin must stand at one of its points or
+have its whole pad on one M1 shape of the pin. A via whose pad lies past the
+pin is barred by a V1 blockage of the cut's size in the next round, and the
+Route step runs at most three rounds. Holes the size of the cut, or with half
+the spacing, left the flops' clock pins with no access point (DRT-0073, R36).
+A single point for a pin reached for the first time left the router with a
+short that it could not clear (R34). Holding a pin whose release pad reaches
+past it to that via alone gave the spare ICGx3 cells no access pattern,
+because their ENA and SE vias stand 54 nm apart on one tie-low net (DRT-0087,
+R36), so such a pad is kept as an M1 patch instead. A kept pad is the
+release's M1 shape, so the merged M1 mask stays as it was. A pin that the
+change frees keeps the release's V1 vias and their M2 patches on a net of its
+own (``<instance>_<pin>_held``), which the change builds from the release's
+wiring.
 
 A change runs in these steps:
 

@@ -1,0 +1,121 @@
+R36 Revision 0x03 routed by the router on release 1.2
+=====================================================
+
+R36 makes revision 0x03 (Belinda-QPD interface, Revision 0x03) on release
+1.2's final products, taken from R31's build folder, which was built from an
+empty folder at e5e813b. The mapping is R35's: 38 spares of clusters 06_04,
+06_05, 07_04, 07_05 and 08_05 and ``spare_rev_1``, with ``busy_last`` on
+``spare_06_04_SDFHx1_1`` and ``done`` on ``spare_06_05_SDFHx1_1``, both on
+``clknet_3_2__leaf_cfg_clk_regs``. The change touches 56 nets, 37 of them new.
+Every touched net is routed by ``detailed_route`` in the scratch session of
+R34, with every other net held as special wiring. No wire coordinate is typed.
+
+Route attempts
+--------------
+
+R34's method held a touched pin whose release pad reaches past its M1 to that
+via alone. R36 touches the tie-low nets of five clusters, so the unused spares
+on them are touched pins too, and the method failed on them. Each attempt
+below is a change to ``flow/metal_eco_route.tcl``, run from the same edited
+database on 8 threads:
+
+======= ============================================ =================================================
+Attempt Route session                                Result
+======= ============================================ =================================================
+1       pins with a release pad past the pin held to ``DRT-0087 No valid pattern for unique instance
+        that via alone (R34's method, 9294542)       spare_06_04_ICGx3_1`` and ``spare_07_04_ICGx3_1``,
+                                                     then DRT-0085. Their ENA and SE vias stand 54 nm
+                                                     apart on one tie-low net, which the release's
+                                                     router allowed and pin access does not
+2       such pins may also take any point whose pad  routed clean (0 markers in 143 s), but six vias
+        lies on the pin, and the release pad stays   stood between two listed points, 1 nm apart
+        as an M1 patch of the pin's net (8dab2c1)
+3       a via may stand off the points where its     one via, on ``u_cfg_sync.err_prev[0]/CLK``, stood
+        whole pad lies on one M1 shape (a823a5e)     9 nm off its point at (111.789, 94.275) with its
+                                                     pad past the pin
+4       holes the size of the cut (32a0167)          ``DRT-0073 No access point`` for six flops' CLK
+5       holes with half the cut spacing (6fbfbfe)    ``DRT-0073`` for five flops' CLK
+6       holes with the full spacing, and a cut whose round 1 barred that via; round 2 routed clean
+        pad lies past its pin barred by a V1         (0 markers, 151 s), but the XOR found two M1
+        blockage in a next round (0a5d9c8)           differences (0.00031 um2 in 2 polygons)
+7       a pin reached on its own M2 shape also keeps routed clean in round 2, and the XOR matched
+        its release V1 pad as an M1 patch (6cf0a8c)  every base layer
+======= ============================================ =================================================
+
+The two M1 differences of attempt 6 lay inside ``spare_06_04_ICGx3_1`` and
+``spare_07_04_ICGx3_1``, at the release's VIA12 of their tie-low nets on the
+clock pin::
+
+    M1 19/0: 0.00023 um2 at (143.640, 81.880; 143.658, 81.902)
+    M1 19/0: 0.00007 um2 at (124.596, 82.960; 124.614, 82.964)
+
+The ICGx3 clock pin has an M2 shape, so the route session reaches it on M2,
+and the release's V1 pad, which reaches past the pin's M1, had gone.
+
+The router's own lines in the final round::
+
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    metal_eco_route: routing took 151 s
+    metal_eco_route: 0 routing markers
+    metal_eco_route: 56 touched nets reach every pin
+    metal_eco_route: every touched pin has its vias at its access points
+
+Sessions
+--------
+
+All sessions ran on CPUs 0-7 with 8 threads. None ran beside another
+detailed route.
+
+========================= ========= ============
+Session                   Time (s)  Peak memory
+========================= ========= ============
+Edit (reconnect and time) 213       3.6 GB
+Route, round 1            217       7.0 GB
+Route, round 2            220       7.0 GB
+Write                     167       2.8 GB
+Timing, func              106       2.3 GB
+Timing, shift             108       2.3 GB
+========================= ========= ============
+
+Before routing, ``make metal-eco-time`` passed in both modes (R35's figures,
+worst hold +7.8 ps at FF on the chain 4 join). After routing, the flow's own
+timing of the whole change reads:
+
+===== ====== ================ ===============
+Mode  Corner Setup WNS (ps)   Hold WNS (ps)
+===== ====== ================ ===============
+func  SS     +13.3            +19.2
+func  FF     +215.3           +8.6
+shift SS     +443.9           +19.2
+shift FF     +447.1           +8.6
+===== ====== ================ ===============
+
+TNS is 0 at every corner and mode. The release reads +13.4 ps setup at SS in
+the same sessions.
+
+Base layers
+-----------
+
+``make metal-eco-compare`` found every layer up to and including M1, and V7
+to M9, equal to release 1.2's GDS (23 layers, 171 s). M1 holds 123 more shapes
+than the release, the kept pads and the new pads that lie inside their pins,
+with no change to the merged mask.
+
+.. figure:: images/r36_change.png
+
+   The change's area: used spares in red, the touched nets' wiring by layer
+   (M2 blue, M3 green, M4 orange, M5 purple), ``make metal-eco-image``
+
+Chain list
+----------
+
+``scripts/scan_chains.py`` first stopped on the change's netlist::
+
+    scan_chains: ERROR chain 4: spare_07_04_AOI21x1_2 (AOI21x1_ASAP7_75t_L) pin Y is not a scan element or repeater
+
+The hold lines of the two chain joins are built from NAND2, NOR2, XOR2 and
+AOI21 spares with their other inputs tied. The tracer now takes such a gate as
+a repeater, inverting or not by its function, and gives chains 4 and 5 each
+one more flop (1,846), with 6 and 4 inverters and their outputs true.
