@@ -21,10 +21,11 @@ layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_06_04_SDFHx1_1", "spare_06_05_SDFHx1_1"]
 reason = "revision 0x03 adds STATUS.DONE on spares and moves ID[1] to the spare tie beside it in metal alone, so no cell, pin or supply strap may change, and the tree gains only the two spare flops of busy_last and done on clknet_3_2__leaf_cfg_clk_regs"
 
-# No cell removed, resized or moved
-# The command's netlist comparison lists spare_rev_1 as added, because the
-# release netlist holds it with no connection (R32, keep netlist: "spare_rev_1
-# (added)"). The bound is the cells that it lists for this change.
+# No cell removed, resized or moved, and one added
+# The command's netlist comparison counts a cell that the release netlist
+# holds with no connection as added once it is connected. With netlist kept
+# and every other changed cell excepted, it lists exactly one for this change
+# ("fail netlist: 1 changes: spare_rev_1 (added)", R36), so the bound is 1.
 [[goal]]
 figure = "cells_added"
 max = 1
