@@ -104,3 +104,21 @@ lappend nets {scan_hold_5_10 spare_07_05_NOR2x1_2 Y {spare_08_05_BUFx2_1 A}}
 lappend nets {scan_hold_5_11 spare_08_05_BUFx2_1 Y {spare_08_05_BUFx2_2 A}}
 lappend nets {scan_hold_5_12 spare_08_05_BUFx2_2 Y {}}
 lappend loads {{u_pass_sched.g_pass\[6\].u_pass.north\[60\]$_DFF_P_} SI _008190_ scan_hold_5_12}
+
+# Spots kept out of the touched nets' routing
+# Each is a corner-spacing fault between a touched and a held net that
+# sign-off's routing check found in R36, given as layer, x and y in um.
+set route_keepouts {
+    M2 125.089 100.917
+    M2 117.714 89.433
+    M2 110.869 93.861
+    M3 109.395 90.894
+    M3 133.407 79.229
+    M3 128.907 76.512
+    M3 109.071 102.661
+    M3 121.131 98.093
+    M3 121.995 101.077
+    M3 116.379 92.244
+    M3 136.827 104.141
+    M3 113.427 93.499
+}

@@ -348,6 +348,23 @@ dict for {name copy_name} $copies {
 }
 puts "metal_eco_route: [dict size $copies] instances given a master whose touched pins take V1 only at their access points, from $lef_file"
 
+# Keep the touched nets off the listed spots
+# The router judges no corner spacing against held special wiring, so a
+# change lists each corner-spacing fault that sign-off's routing check found
+# between a touched and a held net, and the route session blocks a square
+# there on that layer.
+source $::env(ECO_EDITS)
+if {[info exists route_keepouts]} {
+    set keepout_half [expr {round(0.040 * $units)}]
+    foreach {layer_name x y} $route_keepouts {
+        set cx [expr {round($x * $units)}]
+        set cy [expr {round($y * $units)}]
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] [expr {$cx - $keepout_half}] \
+            [expr {$cy - $keepout_half}] [expr {$cx + $keepout_half}] [expr {$cy + $keepout_half}]
+    }
+    puts "metal_eco_route: [expr {[llength $route_keepouts] / 3}] spots kept out of the touched nets' routing"
+}
+
 # Route the touched nets with the flow's layers and settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.50
