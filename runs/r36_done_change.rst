@@ -119,3 +119,42 @@ The hold lines of the two chain joins are built from NAND2, NOR2, XOR2 and
 AOI21 spares with their other inputs tied. The tracer now takes such a gate as
 a repeater, inverting or not by its function, and gives chains 4 and 5 each
 one more flop (1,846), with 6 and 4 inverters and their outputs true.
+
+First sign-off
+--------------
+
+``signoff run signoff/qpd_rev03.toml --record`` on that layout (CPUs 0-7)
+ended SIGNOFF FAIL with 27 checks passed, among them frozen, equiv, rtl,
+gatesim, bench, mutants, crossings, slack, clocks, grid and ir, and two
+failed::
+
+    FAIL  drc          3 of 5 items passed, 1668 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (117.71, 89.43) in qpd_top; stock blocks have none
+            fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (116.38, 92.24) in qpd_top, (128.91, 76.51) in qpd_top, (136.83, 104.14) in qpd_top; stock blocks have none
+    FAIL  routing      5 of 7 items passed, 1699 s
+            fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: _021775_ and scan_hold_5_2 at 125.089 100.917 um, ...
+            fail rules/Corner_Spacing/M3: 9 in .../routing/violations.txt: _004768_ and net3470 at 109.395 90.894 um, ...
+    SIGNOFF FAIL qpd_rev03 (not signed off): 27 passed; failed: routing, drc
+
+Each of the twelve corner-spacing faults lies between a touched net and a held
+net, and the four deck faults lie at four of them. The router judges no
+corner spacing against the held special wiring, as R34's throw-away change
+had shown once. The run's figures: setup +6.8 ps at SS (release +6.9), hold
++8.6 ps at FF, clock skew 67.8 ps, port register 34.2 ps, clock slew 49.5 ps,
+IR drop 2.16%, total power 82.98 mW, cells_added 1. Its ``--record`` rows were
+not kept, because the run failed.
+
+The own checks that ran on that layout before it was routed again passed:
+four-state on the synthesized and final netlists (``ID`` 51504403 and
+``STATUS`` 00000000 after reset, every bit known), SLVT 0.00%, gating 97.66%
+with the two used spare flops counted as design flops, power 23.806 / 2.116 /
+11.720 mW (idle 8.9%, autofocus 49.2%), and scan shift through all eight
+chains of 1,845 and 1,846 flops. Scan timing, the clock-tree report and the
+floorplan check were stopped when the layout was routed again.
+
+The cells_added bound comes from the command's own netlist comparison. A
+frozen run with ``netlist`` kept and every other changed cell excepted lists
+one cell::
+
+    fail netlist: 1 changes: spare_rev_1 (added)
+    figures: cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=57
