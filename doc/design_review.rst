@@ -514,18 +514,19 @@ and the change files of R32. No flow was run for the reading.
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-E-1     high     R32's wiring is typed into the moves   The touched nets are routed by               Open: revision 0x03 routed by the router
-                 file as coordinates and drawn by odb,  ``detailed_route`` in a scratch session in
-                 unchecked by the router.               which every other net is held as special
-                 ``detailed_route`` on the database     wiring, and their wiring is spliced back
-                 routes all 636,000 wires again and was
+E-1     high     R32's wiring is typed into the moves   The touched nets are routed by               R34, R36: 56 nets routed in 151 s at 7.0 GB,
+                 file as coordinates and drawn by odb,  ``detailed_route`` in a scratch session in   XOR equal on 23 base layers. Open: the
+                 unchecked by the router.               which every other net is held as special     router judges no corner spacing against
+                 ``detailed_route`` on the database     wiring, and their wiring is spliced back.    held wiring (R36: 12 faults at sign-off),
+                 routes all 636,000 wires again and was Kept pads and barred cuts hold M1            so the change lists keep-out spots
                  killed at 16.7 GB
-E-2     medium   No chain report rewrite, no hand-off   The change flow rewrites the chain report    Open: own checks and hand-off of revision
-                 of a change, and no own check run on   from its netlist, runs every own check on    0x03
-                 R32's netlist                          the change and writes its hand-off
-E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from what the command's   Open: sign-off of revision 0x03
-                 a failing run, on an inferred reason   own output shows, cell by cell, and quoted
-                                                        in the record
+E-2     medium   No chain report rewrite, no hand-off   The change flow traces the chain list from   R37 (on R32's products); R36: four-state,
+                 of a change, and no own check run on   its netlist, runs every own check on the     SLVT, gating, power and scan shift passed.
+                 R32's netlist                          change and writes its hand-off               Open: the full set and the hand-off on
+                                                                                                     the final layout
+E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from what the command's   R36: with ``netlist`` kept the command
+                 a failing run, on an inferred reason   own output shows, cell by cell, and quoted   lists ``spare_rev_1 (added)`` alone; the
+                                                        in the record                                bound of 1 cites it
 E-4     low      The README held the whole release      The README keeps the design, one picture,    README, ``runs/releases.rst``
                  history (15.4 kB)                      the targets, the release table, how to
                                                         rebuild each release and what is open. The
