@@ -352,11 +352,12 @@ puts "metal_eco_route: [dict size $copies] instances given a master whose touche
 # The router judges no corner spacing against held special wiring, so a
 # change lists each corner-spacing fault that sign-off's routing check found
 # between a touched and a held net, and the route session blocks a square
-# there on that layer.
+# there on that layer. Squares of 80 nm on M2 left end-of-line faults that
+# the router could not clear (R36), so M2 takes 40 nm.
 source $::env(ECO_EDITS)
 if {[info exists route_keepouts]} {
-    set keepout_half [expr {round(0.040 * $units)}]
     foreach {layer_name x y} $route_keepouts {
+        set keepout_half [expr {round(($layer_name eq "M2" ? 0.020 : 0.040) * $units)}]
         set cx [expr {round($x * $units)}]
         set cy [expr {round($y * $units)}]
         odb::dbObstruction_create $block [$tech findLayer $layer_name] [expr {$cx - $keepout_half}] \
