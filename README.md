@@ -16,18 +16,25 @@ SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 Release 1.2 (commit e5e813b, run R31) is signed off: `make signoff` from a
 clean clone with an empty build folder ended SIGNOFF PASS, every own check
 passed, `--release` ended SIGNOFF PASS, and the hand-off from a clean clone of
-that commit passed its check. Release 1.3, revision 0x03, is in progress: a
-change of metal alone on release 1.2's base layers that adds `STATUS.DONE`
-(Belinda-QPD interface, Revision 0x03). Only SIGNOFF PASS from `signoff` signs
-the block off. What each release changed, and release 1.2's fuller figures,
-are in `runs/releases.rst`.
+that commit passed its check. Only SIGNOFF PASS from `signoff` signs the block
+off.
+
+Release 1.3, revision 0x03, is not released. It is a change of metal alone on
+release 1.2's base layers that adds `STATUS.DONE` (Belinda-QPD interface,
+Revision 0x03) on 38 spares. In R36 the router routed its 56 touched nets with
+every other net held, and its GDS matched release 1.2's on every layer up to
+M1 and on V7 to M9. Its own sign-off (`signoff/qpd_rev03.toml`) then ended
+SIGNOFF FAIL with 27 checks passed: the router does not judge corner spacing
+against the held wiring, and sign-off's `routing` and `drc` checks found 12
+corner-spacing faults between touched and held nets. What each release
+changed, and release 1.2's fuller figures, are in `runs/releases.rst`.
 
 | Release | Commit | Revision | Run | Result |
 |---|---|---|---|---|
 | 1.0 | ebec71d | 0x01 | R15 | SIGNOFF PASS, own checks passed |
 | 1.1 | 0d6cfd2 | 0x01 | R25 | SIGNOFF PASS (`--release` 29 passed), own checks passed |
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed; empty build folder; hand-off checked |
-| 1.3 | not yet | 0x03 | none | in progress |
+| 1.3 | not yet | 0x03 | R36 | SIGNOFF FAIL (27 passed; routing and drc on 12 corner-spacing faults); base layers equal to 1.2's |
 
 To rebuild release 1.0, 1.1 or 1.2, check out its commit and run `make
 signoff` with an empty `build/`, then `signoff run signoff/qpd.toml
@@ -82,27 +89,20 @@ Each open item names its run.
 - The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
-- Revision 0x03 is the only metal-only change that has been run (R32,
-  `make metal-eco`), and it is not released. Its sign-off
-  (`signoff/qpd_rev03.toml`) ended SIGNOFF PASS (29 passed) once the
-  `cells_added` goal was bounded by the one spare that it connects; the first
-  run with a bound of 0 failed on it. R32 drew its wiring from coordinates
-  in its moves file. Since R34 the change flow routes the touched nets with
-  the router in a session of its own, with every other net held as special
-  wiring, and revision 0x03 routed so in 29 s with the base-layer XOR
-  matched and sign-off's frozen, routing and drc checks passed; the rest of
-  its sign-off has not been run on that layout. On a throw-away change of
-  seven nets the routing check found one M3 corner spacing fault between a
-  router patch and a held via, which the router in that session does not
-  flag (R34). The flow has no rewrite of
-  the chain report and no hand-off of a change (review rows EC-n).
-- The routed layout's V1 pads reach past their pins' M1: 118,270 of 256,361
-  pads in R30 (a scratch count on the GDS, not a project script), because the
-  kit's 18 x 22 nm pad is taller than the 18 nm bars of the pins. A
-  metal-only change therefore keeps each freed pin's vias, and its router may
-  reach a touched pin only at the release's via or where the whole pad lies
-  on the pin. Revision 0x03 and a throw-away change of seven nets matched the
-  base-layer XOR so (R34, review row EC-4).
+- Release 1.3 (revision 0x03, R36) fails sign-off on 12 corner-spacing
+  faults between the touched nets and held wiring (routing: 3 on M2, 9 on
+  M3; drc: M2.S.6 1, M3.S.6 3). The router in the scratch session does not
+  judge corner spacing against special wiring. The change now lists those
+  spots as keep-outs for its touched nets; an 80 nm keep-out on M2 left
+  end-of-line faults that the router could not clear. The change's
+  `--release` run, its hand-off and a `make signoff` of release 1.3 from an
+  empty build folder have not been run.
+- A metal-only change reaches a touched pin only where the whole V1 pad lies
+  on the pin or at the release's via, and keeps each release pad that
+  reaches past its pin as an M1 patch, because 118,270 of R30's 256,361 V1
+  pads reach past their pin's M1 (a scratch count, not a project script).
+  A cut that the router places off its point with its pad past the pin is
+  barred in a next round (R36, review row EC-4).
 - The locked testbench compares `ID` with `!=`, which an unknown value would
   pass; the project's four-state check reads `ID` with every bit known.
 - The design is 1.6 times the planned 50,000 cells. One lane would be
@@ -129,13 +129,18 @@ The test command is `make -j3 ci`, which `.ci/run` runs.
 | `make -j3 ci` | model self-test and schedule check; bench, mutants and coverage by `signoff`; the flow through placement and scan stitching; `signoff --early` on the stitched database; the floorplan and scan check; the GDS XOR check on small layouts with bad inputs |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement in `build/qpd/` |
 | `make gds views` | the rest: stitching, clock tree, routing, fill, GDS, LEF, SPEF and the SS and FF timing views |
-| `make signoff` | everything above with the ECO stage, the full `signoff` run, and the project's own checks side by side |
+| `make signoff` | everything above with the ECO stage, the full `signoff` run, and the project's own checks side by side; then the start check, the change `rev03`, its XOR, its own `signoff` run and its own checks |
 | `make handoff` | the hand-off folder with its manifest: GDS, LEF, netlist, SPEF, Liberty at SS and FF, an SDC for each mode and corner, the spare list |
 | `make handoff-check` | each hand-off SDC against the project's constraints, slack by slack, at SS, TT and FF |
 | `make clock-tree` | the clock tree's figures and a picture of it, from the final database |
 | `make scan-timing` | each scan chain step's hold and setup by class in both modes at FF and TT, and the registers without a clock |
 | `make gds-xor GDS_XOR_REFERENCE=...` | the XOR of `build/qpd/6_final.gds` against a release GDS on the base layers (`GDS_XOR_LAYERS=all` for every layer) |
-| `make metal-eco ECO=rev03` | a metal-only change on the release's final products in `build/qpd`, written to `build/qpd_rev03` (specification: metal-only changes) |
+| `make metal-eco-start` | the netlist hash and the digest of every GDS layer of `build/qpd` against release 1.2 (R31) |
+| `make metal-eco ECO=rev03` | a metal-only change on the release's final products in `build/qpd`, routed by the router with every other net held, written to `build/qpd_rev03` with its traced scan chain list (specification: metal-only changes) |
+| `make metal-eco-compare ECO=rev03` | the XOR of the change's GDS against the release's on every layer up to M1 and on V7 to M9 |
+| `make metal-eco-checks ECO=rev03` | every own check of the release on the change's products, with its patched benches and spare list |
+| `make metal-eco-handoff ECO=rev03 RUN=...` | the change's hand-off, whose manifest names the revision and the base release; check it with `make handoff-check BUILD=build/qpd_rev03` |
+| `make metal-eco-image ECO=rev03` | a picture of the change's area with the used spares and the touched nets' wiring |
 | `make cases` | the test vectors in `tests/cases/`, from the reference model |
 
 A stage reruns when the content of its inputs changes, not their dates.
