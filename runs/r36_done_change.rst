@@ -158,3 +158,21 @@ one cell::
 
     fail netlist: 1 changes: spare_rev_1 (added)
     figures: cells_added=1 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=57
+
+Keep-outs for the corner-spacing faults
+---------------------------------------
+
+The change now lists the twelve fault spots (``route_keepouts`` in
+``eco/rev03.tcl``), and the route session blocks a square there on the
+fault's layer for the touched nets. With squares of 80 nm on both layers the
+router stalled on M2 line ends and was stopped in its 27th iteration::
+
+    [INFO DRT-0199]   Number of violations = 6.
+    Viol/Layer          M2
+    EOL                  1
+    Metal Spacing        1
+    eolKeepOut           4
+
+With 40 nm squares on M2 the first round routed clean (0 markers in 147 s),
+barred the same off-point cut on ``u_cfg_sync.err_prev[0]/CLK`` as before, and
+a second round followed.
