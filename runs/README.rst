@@ -69,6 +69,8 @@ Records
   other net held, revision 0x03 and a throw-away seven-net change
 - ``r35_done_mapping.rst``: revision 0x03 with ``STATUS.DONE`` mapped on 38
   spares and timed in both modes before routing
+- ``r36_done_change.rst``: revision 0x03 routed by the router on release 1.2,
+  its route attempts, base-layer XOR and sign-off runs
 - ``r37_change_checks.rst``: the own checks, the traced chain list and the
   hand-off of revision 0x03, and the start check against R31's digest
 
