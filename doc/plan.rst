@@ -637,6 +637,14 @@ change frees keeps the release's V1 vias and their M2 patches on a net of its
 own (``<instance>_<pin>_held``), which the change builds from the release's
 wiring.
 
+The router judges no corner spacing against the held special wiring. In R36
+sign-off's ``routing`` and ``drc`` checks found twelve corner-spacing faults
+between touched and held nets, which the router had not marked. A change
+therefore lists such spots in its moves file (``route_keepouts``: layer, x and
+y in um), and the route session blocks a square of 80 nm on M3 and above and
+40 nm on M2 there for the touched nets. The spots come from a sign-off run of
+the change, so a change whose wiring moves needs its routing check again.
+
 A change runs in these steps:
 
 =========== ===================================================================
