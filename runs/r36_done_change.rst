@@ -176,3 +176,49 @@ router stalled on M2 line ends and was stopped in its 27th iteration::
 With 40 nm squares on M2 the first round routed clean (0 markers in 147 s),
 barred the same off-point cut on ``u_cfg_sync.err_prev[0]/CLK`` as before, and
 a second round followed.
+
+Second sign-off
+---------------
+
+The second round's wiring matched release 1.2 again on all 23 base layers
+(``make metal-eco-compare``, 307 s on one CPU), and the flow's timing read
+the same as before the keep-outs (setup +13.3 ps at SS, hold +8.6 ps at FF,
+shift setup +443.9 ps). ``signoff run signoff/qpd_rev03.toml --record`` on
+CPUs 0-7 then ended::
+
+    PASS  routing      6 of 6 items passed, 1486 s
+    PASS  drc          3 of 3 items passed, 1828 s
+    PASS  frozen       11 of 11 items passed, 465 s
+    PASS  equiv        6 of 6 items passed, 1827 s
+    SIGNOFF PASS qpd_rev03: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+========================================== ============== ==============
+Figure (sign-off)                          R31 (1.2)      R36 (0x03)
+========================================== ============== ==============
+Setup at SS                                +6.9 ps        +6.8 ps
+Hold at FF, TT, SS                         +8.6, +17.7,   +8.6, +17.7,
+                                           +19.2 ps       +19.2 ps
+Shift setup at SS                          +443.9 ps      +443.9 ps
+Mean clk insertion at SS                   338.7 ps       338.7 ps
+Clock skew, port register, clock slew      67.8, 34.2 ps, 67.8, 34.2 ps,
+                                           49.5 ps        49.5 ps
+Clock-tree power, total power              5.33, 82.98 mW 5.33, 82.98 mW
+IR drop                                    2.16%          2.16%
+Cells added, removed, resized, moved       none           1, 0, 0, 0
+Nets rerouted                              none           57
+Routing check, judged deck faults          0, 0           0, 0
+Mutants, lines, branches                   100%, 100%     100%, 100%,
+                                                          99.7%, 96.0%
+========================================== ============== ==============
+
+Its rows in ``runs/signoff.csv`` replace R32's. The ``--release`` run of the
+change was started after it.
+
+Not run or unchecked
+--------------------
+
+The keep-outs come from the first sign-off run of this change, so they fit
+this wiring alone. The change's hand-off and its check were not run on R36's
+layout, and no ``make signoff`` of release 1.3 from an empty build folder was
+run. The unused spares were checked against the new list by the write
+session (1,757 listed and checked).
