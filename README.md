@@ -19,14 +19,17 @@ passed, `--release` ended SIGNOFF PASS, and the hand-off from a clean clone of
 that commit passed its check. Only SIGNOFF PASS from `signoff` signs the block
 off.
 
-Release 1.3, revision 0x03, is not released. It is a change of metal alone on
-release 1.2's base layers that adds `STATUS.DONE` (Belinda-QPD interface,
-Revision 0x03) on 38 spares. In R36 the router routed its 56 touched nets with
-every other net held, and its GDS matched release 1.2's on every layer up to
-M1 and on V7 to M9. Its own sign-off (`signoff/qpd_rev03.toml`) then ended
-SIGNOFF FAIL with 27 checks passed: the router does not judge corner spacing
-against the held wiring, and sign-off's `routing` and `drc` checks found 12
-corner-spacing faults between touched and held nets. What each release
+Release 1.3, revision 0x03, is not released yet. It is a change of metal
+alone on release 1.2's base layers that adds `STATUS.DONE` (Belinda-QPD
+interface, Revision 0x03) on 38 spares. In R36 the router routed its 56
+touched nets with every other net held, its GDS matched release 1.2's on
+every layer up to M1 and on V7 to M9, and its own sign-off
+(`signoff/qpd_rev03.toml`, on R31's build folder) ended SIGNOFF PASS with 29
+checks passed. Its first routing had failed that sign-off on 12
+corner-spacing faults against held wiring, which the router does not judge,
+and the change now keeps its nets off those spots. The release run of 1.3
+from an empty build folder and the change's hand-off are still to come.
+What each release
 changed, and release 1.2's fuller figures, are in `runs/releases.rst`.
 
 | Release | Commit | Revision | Run | Result |
@@ -34,7 +37,7 @@ changed, and release 1.2's fuller figures, are in `runs/releases.rst`.
 | 1.0 | ebec71d | 0x01 | R15 | SIGNOFF PASS, own checks passed |
 | 1.1 | 0d6cfd2 | 0x01 | R25 | SIGNOFF PASS (`--release` 29 passed), own checks passed |
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed; empty build folder; hand-off checked |
-| 1.3 | not yet | 0x03 | R36 | SIGNOFF FAIL (27 passed; routing and drc on 12 corner-spacing faults); base layers equal to 1.2's |
+| 1.3 | not yet | 0x03 | R36 | change on R31's build folder: SIGNOFF PASS (29 passed) after keep-outs; base layers equal to 1.2's; no release run or hand-off yet |
 
 To rebuild release 1.0, 1.1 or 1.2, check out its commit and run `make
 signoff` with an empty `build/`, then `signoff run signoff/qpd.toml
@@ -89,14 +92,16 @@ Each open item names its run.
 - The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
-- Release 1.3 (revision 0x03, R36) fails sign-off on 12 corner-spacing
-  faults between the touched nets and held wiring (routing: 3 on M2, 9 on
-  M3; drc: M2.S.6 1, M3.S.6 3). The router in the scratch session does not
-  judge corner spacing against special wiring. The change now lists those
-  spots as keep-outs for its touched nets; an 80 nm keep-out on M2 left
-  end-of-line faults that the router could not clear. The change's
-  `--release` run, its hand-off and a `make signoff` of release 1.3 from an
-  empty build folder have not been run.
+- Release 1.3 is not released. Its change signs off on R31's build folder
+  (R36, SIGNOFF PASS), but its `--release` run, its hand-off with
+  `make handoff-check`, and one `make signoff` of the release commit from an
+  empty build folder with both configurations have not been completed.
+- The router in the scratch session does not judge corner spacing against
+  held special wiring. R36's first routing had 12 such faults (routing: 3 on
+  M2 and 9 on M3; drc: M2.S.6 1 and M3.S.6 3), found only by sign-off. The
+  change lists those spots as keep-outs (`route_keepouts`), which fit this
+  wiring alone, so a change needs sign-off's routing check after every new
+  routing.
 - A metal-only change reaches a touched pin only where the whole V1 pad lies
   on the pin or at the release's via, and keeps each release pad that
   reaches past its pin as an M1 patch, because 118,270 of R30's 256,361 V1
