@@ -28,9 +28,9 @@ every layer up to M1 and on V7 to M9, and its own sign-off
 checks passed. Its first routing had failed that sign-off on 12
 corner-spacing faults against held wiring, which the router does not judge,
 and the change now keeps its nets off those spots. The release run of 1.3
-from an empty build folder and the change's hand-off are still to come.
-What each release
-changed, and release 1.2's fuller figures, are in `runs/releases.rst`.
+from an empty build folder and the change's hand-off are still to come. What
+each release changed, and release 1.2's fuller figures, are in
+`runs/releases.rst`.
 
 | Release | Commit | Revision | Run | Result |
 |---|---|---|---|---|
