@@ -108,7 +108,7 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 		used=$$(comm -23 <(cut -d, -f1 $(HANDOFF_SPARES_BASE) | sort) <(cut -d, -f1 $(BUILD)/6_final_spares.csv | sort)); \
 		freed=$$(comm -13 <(cut -d, -f1 $(HANDOFF_SPARES_BASE) | sort) <(cut -d, -f1 $(BUILD)/6_final_spares.csv | sort)); \
 		for name in $$used; do \
-			grep -qE "^ *[A-Za-z0-9_]+ +\\\\?$$name +\(\.[A-Z]+\([^)]" $(BUILD)/6_final.v \
+			grep -qE "^ *[A-Za-z0-9_]+ +\\\\?$$name +\(\.[A-Z][A-Za-z0-9_]*\([^)]" $(BUILD)/6_final.v \
 				|| { echo "handoff: used spare $$name has no connection in $(BUILD)/6_final.v"; exit 1; }; \
 		done; \
 		echo "handoff: spares used against $(HANDOFF_SPARES_BASE):" $${used:-none}", freed:" $${freed:-none}; \
