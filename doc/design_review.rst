@@ -521,9 +521,12 @@ E-1     high     R32's wiring is typed into the moves   The touched nets are rou
                  routes all 636,000 wires again and was Kept pads and barred cuts hold M1            so the change lists keep-out spots
                  killed at 16.7 GB
 E-2     medium   No chain report rewrite, no hand-off   The change flow traces the chain list from   R37 (on R32's products); R36: four-state,
-                 of a change, and no own check run on   its netlist, runs every own check on the     SLVT, gating, power and scan shift passed.
-                 R32's netlist                          change and writes its hand-off               Open: the full set and the hand-off on
-                                                                                                     the final layout
+                 of a change, and no own check run on   its netlist, runs every own check on the     SLVT, gating, power, scan shift and the
+                 R32's netlist                          change and writes its hand-off               clock-tree report passed. Open: scan
+                                                                                                     timing and the floorplan check stop at
+                                                                                                     the tied-gate hold lines, and the
+                                                                                                     floorplan check refuses the latch-free
+                                                                                                     domain changes; the hand-off check
 E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from what the command's   R36: with ``netlist`` kept the command
                  a failing run, on an inferred reason   own output shows, cell by cell, and quoted   lists ``spare_rev_1 (added)`` alone; the
                                                         in the record                                bound of 1 cites it

@@ -222,3 +222,40 @@ this wiring alone. The change's hand-off and its check were not run on R36's
 layout, and no ``make signoff`` of release 1.3 from an empty build folder was
 run. The unused spares were checked against the new list by the write
 session (1,757 listed and checked).
+
+Own checks of the final layout
+------------------------------
+
+``make metal-eco-checks ECO=rev03`` on CPUs 8-13, beside the sign-off run,
+ended ``metal_eco: FAIL own checks of rev03``:
+
+=========================== ====================================================================
+Check                       Result
+=========================== ====================================================================
+four-state                  PASS on the synthesized and final netlists (``ID`` 51504403,
+                            ``STATUS`` 00000000 after reset, every bit known)
+SLVT share                  PASS, 0.00% of 87,529 cells
+gating                      PASS, 97.66% of the design's flops, the two used spare flops among
+                            them
+power                       PASS, 23.806 / 2.116 / 11.720 mW (idle 8.9%, autofocus 49.2%)
+scan shift                  PASS, 8 chains of 1,845 and 1,846 flops, outputs as the traced list
+                            gives them
+clock-tree report           ran without a failure
+scan timing                 FAIL: ``chain from scan_in[4] does not continue uniquely after
+                            spare_06_04_SDFHx1_1``
+floorplan and scan check    FAIL: chain 4 ``fed by spare_07_04_AOI21x1_2 Y, not
+                            spare_06_04_SDFHx1_1 QN``, and 4 clock-domain changes without a
+                            lockup latch
+=========================== ====================================================================
+
+The two failures have one cause in the checks and one in the change. Scan
+timing and the floorplan check trace a chain only through buffers,
+inverters and lockup latches, so they stop at the hold lines of tied spare
+gates that ``scripts/scan_chains.py`` now follows, and at a flop whose QN also
+drives functional logic. The change joins two ``cfg_clk`` flops into ``clk``
+chains without a lockup latch, because the clusters hold none. The
+specification allows that for a metal-only change where the shift's hold is
+timed (before routing +7.8 ps at FF on chain 4, +16.3 ps on chain 5, R35),
+but the floorplan check holds every chain to the release's rule. Neither
+check was changed in this run, and the steps' hold after routing is timed only
+by sign-off's shift mode (+8.6 ps at FF for the whole design).
