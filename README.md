@@ -96,6 +96,14 @@ Each open item names its run.
   (R36, SIGNOFF PASS), but its `--release` run, its hand-off with
   `make handoff-check`, and one `make signoff` of the release commit from an
   empty build folder with both configurations have not been completed.
+- On the change's final layout (R36) five own checks passed (four-state,
+  SLVT, gating, power with idle 8.9% and autofocus 49.2%, scan shift through
+  all eight chains) and the clock-tree report ran, but scan timing and the
+  floorplan and scan check failed. Both trace chains only through buffers,
+  inverters and lockup latches and stop at the hold lines of tied spare
+  gates, and the floorplan check refuses the two latch-free joins of
+  `cfg_clk` flops into `clk` chains that the specification allows for a
+  metal-only change.
 - The router in the scratch session does not judge corner spacing against
   held special wiring. R36's first routing had 12 such faults (routing: 3 on
   M2 and 9 on M3; drc: M2.S.6 1 and M3.S.6 3), found only by sign-off. The
