@@ -38,5 +38,5 @@ R31,e5e813b,release 1.2 from a clean clone with an empty build folder (SIGNOFF P
 R32,a01838d and 555584b (R30 final products),metal-only change revision 0x03 to GDS (base-layer XOR matched; SIGNOFF FAIL on goals with cells_added bounded by 0; SIGNOFF PASS 29 passed with the bound at the one used spare),+6.9 (signoff),0,+8.6 (signoff),,0 routing check / 0 judged deck (2 drawn nets),12685,
 R34,5bdc1a1 (R31 final products),metal-only change revision 0x03 and a throw-away seven-net change to GDS with the touched nets routed by the router and every other net held (base-layer XOR matched on 23 layers for both; signoff frozen/routing/drc passed for rev03; routing failed for the test change on 1 M3 corner spacing),+13.4 (rev03) / +13.3 (test change),0,+8.6,0,0 router / 0 and 1 routing check / 0 judged deck,12685,
 R35,d895dce (release 1.2 final products),metal-only change revision 0x03 with STATUS.DONE: reconnect and timing before routing in both modes (every check passed; not routed),+7.8 (func; changed paths +46.9 hold at FF),,+7.8 (shift; chain 4 join),,,12685,
-R36,6cf0a8c and later (R31 final products),"metal-only change revision 0x03 with STATUS.DONE to GDS, 56 touched nets routed by the router with every other net held; base-layer XOR equal on 23 layers; first sign-off SIGNOFF FAIL (27 passed; routing and drc on 12 corner-spacing faults against held wiring); routed again with keep-outs",+6.8 (sign-off),0,+8.6 (sign-off),0,0 router markers / 12 routing check / 4 judged deck,12685,
+R36,6cf0a8c and 428ac2e (R31 final products),"metal-only change revision 0x03 with STATUS.DONE to GDS, 56 touched nets routed by the router with every other net held; base-layer XOR equal on 23 layers; first sign-off SIGNOFF FAIL (27 passed; 12 corner-spacing faults against held wiring); routed again with keep-outs: SIGNOFF PASS (29 passed)",+6.8 (sign-off),0,+8.6 (sign-off),0,0 router markers / 0 routing check / 0 judged deck (first routing: 12 / 4),12685,
 R37,f6810c4 and c2659c9 (R32 final products),own checks of revision 0x03 passed; traced chain list; hand-off and handoff-check passed; start check against R31's digest passed (no flow stage and no sign-off run),+6.9 (handoff-check),,+8.6 (handoff-check),,,12685,
