@@ -218,9 +218,13 @@ Not run or unchecked
 --------------------
 
 The keep-outs come from the first sign-off run of this change, so they fit
-this wiring alone. The change's hand-off and its check were not run on R36's
-layout, and no ``make signoff`` of release 1.3 from an empty build folder was
-run. The unused spares were checked against the new list by the write
+this wiring alone. ``make metal-eco-handoff ECO=rev03 RUN=R36`` wrote the
+change's hand-off from the change's checkout (manifest ``qpd_top hand-off from
+build/qpd_rev03, run R36, commit 98eb4c6`` and ``Metal-only change, revision
+0x03, on release 1.2, commit e5e813b``), after its spare connection check was
+mended to accept pin names with digits. Its ``make handoff-check`` was still
+running when this record was written, and no ``make signoff`` of release 1.3
+from an empty build folder was run. The unused spares were checked against the new list by the write
 session (1,757 listed and checked).
 
 Own checks of the final layout
