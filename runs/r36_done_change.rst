@@ -211,8 +211,11 @@ Mutants, lines, branches                   100%, 100%     100%, 100%,
                                                           99.7%, 96.0%
 ========================================== ============== ==============
 
-Its rows in ``runs/signoff.csv`` replace R32's. The ``--release`` run of the
-change was started after it.
+Its rows in ``runs/signoff.csv`` replace R32's. ``signoff run
+signoff/qpd_rev03.toml --release`` on the same build folder then ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS qpd_rev03: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Not run or unchecked
 --------------------

@@ -25,7 +25,7 @@ interface, Revision 0x03) on 38 spares. In R36 the router routed its 56
 touched nets with every other net held, its GDS matched release 1.2's on
 every layer up to M1 and on V7 to M9, and its own sign-off
 (`signoff/qpd_rev03.toml`, on R31's build folder) ended SIGNOFF PASS with 29
-checks passed. Its first routing had failed that sign-off on 12
+checks passed, and its `--release` run with 30. Its first routing had failed that sign-off on 12
 corner-spacing faults against held wiring, which the router does not judge,
 and the change now keeps its nets off those spots. The release run of 1.3
 from an empty build folder and the change's hand-off are still to come. What
@@ -37,7 +37,7 @@ each release changed, and release 1.2's fuller figures, are in
 | 1.0 | ebec71d | 0x01 | R15 | SIGNOFF PASS, own checks passed |
 | 1.1 | 0d6cfd2 | 0x01 | R25 | SIGNOFF PASS (`--release` 29 passed), own checks passed |
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed; empty build folder; hand-off checked |
-| 1.3 | not yet | 0x03 | R36 | change on R31's build folder: SIGNOFF PASS (29 passed) after keep-outs; base layers equal to 1.2's; no release run or hand-off yet |
+| 1.3 | not yet | 0x03 | R36 | change on R31's build folder: SIGNOFF PASS (29 passed; `--release` 30 passed) after keep-outs; base layers equal to 1.2's; no release run or hand-off yet |
 
 To rebuild release 1.0, 1.1 or 1.2, check out its commit and run `make
 signoff` with an empty `build/`, then `signoff run signoff/qpd.toml
@@ -93,8 +93,7 @@ Each open item names its run.
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
 - Release 1.3 is not released. Its change signs off on R31's build folder
-  (R36, SIGNOFF PASS), but its `--release` run, its hand-off with
-  `make handoff-check`, and one `make signoff` of the release commit from an
+  (R36, SIGNOFF PASS, `--release` 30 passed), but its hand-off check, and one `make signoff` of the release commit from an
   empty build folder with both configurations have not been completed.
 - On the change's final layout (R36) five own checks passed (four-state,
   SLVT, gating, power with idle 8.9% and autofocus 49.2%, scan shift through
