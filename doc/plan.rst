@@ -271,7 +271,9 @@ complete committed set.
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, every clock gate
 passes the clock, and eight chains of equal length (within one flop) shift at
 100 MHz. A chain that passes from one clock domain to the other does so through a
-lockup latch. The reset synchronizers' asynchronous flops and the unused spare
+lockup latch, except at a spare flop that a metal-only change puts to use: the
+spare clusters hold no latch, so that step runs through a line of spare cells
+whose hold is timed (see Metal-only changes). The reset synchronizers' asynchronous flops and the unused spare
 flops (see Spare cells and metal-only changes) are the only flops outside the
 chains.
 
@@ -842,19 +844,6 @@ The release's final products must stand in the build folder (``build/qpd``),
 and the change writes its own into ``build/qpd_rev03``. Make never remakes the
 release's products for a change.
 
-Command                      Result
-============================ ====================================================================
-``make metal-eco-sources``   patched copies of the RTL, the testbench, the cases and the
-                             four-state bench, and a design file that names them
-``make metal-eco-synth``     the patched RTL synthesized, for equivalence
-``make metal-eco-time``      the Reconnect and Time steps alone, once in each mode, with nothing
-                             written
-``make metal-eco``           every step from Reconnect to the GDS, which the flow's own merge
-                             streams, and the timing of both modes
-``make metal-eco-timing``    the whole change timed at SS and FF, one session a mode
-``make metal-eco-compare``   the XOR of the change's GDS against the release GDS
-============================ ====================================================================
-=======
 ================================ ================================================================
 Command                          Result
 ================================ ================================================================

@@ -21,6 +21,18 @@ MIRRORED = {"north": {"N", "FN"}, "south": {"FS", "S"}}
 CHAINS = 8
 SPARE_CLUSTER = re.compile(r"spare_(\d+_\d+)_")
 SYNC_FIRST = r"(^|\.)meta(\\?\[\d+\\?\])?\$"
+# Gates that a metal-only change wires as repeaters, with their other inputs
+# tied (specification, Spare cells and metal-only changes)
+REPEATERS = {
+    "NAND2x": lambda v: 1 - (v["A"] & v["B"]),
+    "NOR2x": lambda v: 1 - (v["A"] | v["B"]),
+    "XOR2x": lambda v: v["A"] ^ v["B"],
+    "AOI21x": lambda v: 1 - ((v["A1"] & v["A2"]) | v["B"]),
+    "OAI21x": lambda v: 1 - ((v["A1"] | v["A2"]) & v["B"]),
+}
+REPEATER_INPUTS = {"NAND2x": ("A", "B"), "NOR2x": ("A", "B"), "XOR2x": ("A", "B"),
+                   "AOI21x": ("A1", "A2", "B"), "OAI21x": ("A1", "A2", "B")}
+TIES = {"TIELOx": ("L", 0), "TIEHIx": ("H", 1)}
 
 failures = []
 
@@ -222,6 +234,11 @@ def check_chains(path, components, spares, nets, directions, net_of):
     chained = sorted(set(listed) & spares)
     check(not chained, f"no spare flop in the chain list ({len(chained)} found{': ' + chained[0] if chained else ''})")
 
+    # A spare flop that a change has put to use: named as a spare, off the list
+    def used_spare(instance):
+        return SPARE_CLUSTER.match(instance) is not None and components[instance][0].startswith("SDFH") \
+            and instance not in spares
+
     # Driver of a net, a cell output ahead of a port
     def driver(net):
         connections = nets.get(net, [])
@@ -230,13 +247,44 @@ def check_chains(path, components, spares, nets, directions, net_of):
                 return instance, pin
         return next(((instance, pin) for instance, pin in connections if instance == "PIN"), (None, None))
 
-    # Source of a net through buffers
+    # Nets held by a tie cell, with their level
+    constants = {}
+    for instance, (master, *_) in components.items():
+        for prefix, (pin, level) in TIES.items():
+            if master.startswith(prefix) and net_of.get((instance, pin)):
+                constants[net_of[(instance, pin)]] = level
+
+    # Input net of a gate that a metal-only change wires as a repeater: one
+    # input free, every other input on a tie net, and the output following
+    # the free input
+    def repeater_input(instance):
+        master = components[instance][0]
+        function = next((f for prefix, f in REPEATERS.items() if master.startswith(prefix)), None)
+        if function is None:
+            return None
+        inputs = {pin: net_of.get((instance, pin)) for pin in REPEATER_INPUTS[master[:master.index("x") + 1]]}
+        free = [pin for pin, net in inputs.items() if net not in constants]
+        if len(free) != 1 or None in inputs.values():
+            return None
+        values = {pin: constants.get(net, 0) for pin, net in inputs.items()}
+        outputs = []
+        for level in (0, 1):
+            values[free[0]] = level
+            outputs.append(function(values))
+        return inputs[free[0]] if outputs[0] != outputs[1] else None
+
+    # Source of a net through buffers, inverters and tied-gate repeaters
     def source(net):
         for _ in range(100):
             instance, pin = driver(net)
-            if instance in (None, "PIN") or not components[instance][0].startswith(("BUF", "HB")):
+            if instance in (None, "PIN"):
                 return instance, pin
-            net = net_of.get((instance, "A"))
+            if components[instance][0].startswith(("BUF", "HB", "INV")):
+                net = net_of.get((instance, "A"))
+                continue
+            net = repeater_input(instance)
+            if net is None:
+                return instance, pin
         return None, None
 
     # Clock port of a clock pin, through clock gates and buffers
@@ -259,6 +307,7 @@ def check_chains(path, components, spares, nets, directions, net_of):
     # Links, lockups and chain ends in the layout
     broken = []
     unlatched = []
+    spare_changes = []
     changes = 0
     latches = 0
     sync_ends = []
@@ -292,7 +341,13 @@ def check_chains(path, components, spares, nets, directions, net_of):
                 if launch is not None and here != domain(launch):
                     changes += 1
                     if latch is None or not components[latch][0].startswith("DLL") or domain(latch) != domain(launch):
-                        unlatched.append(f"{launch} to {name}")
+                        # The clusters hold no latch, so a spare flop that a
+                        # change has put to use crosses without one, its hold
+                        # timed by scan timing
+                        if used_spare(launch) or used_spare(name):
+                            spare_changes.append(f"{launch} to {name}")
+                        else:
+                            unlatched.append(f"{launch} to {name}")
                 latch = None
                 launch = name
             expected = (name, "QN" if kind == "flop" else "Q")
@@ -301,7 +356,9 @@ def check_chains(path, components, spares, nets, directions, net_of):
     check(not broken, f"chains connected from scan_in to scan_out in the layout ({len(broken)} faults"
                       f"{': ' + broken[0] if broken else ''})")
     check(not unlatched, f"{changes} clock domain changes, each through a lockup latch on the launching clock "
-                         f"({latches} latches, {len(unlatched)} changes without{': ' + unlatched[0] if unlatched else ''})")
+                         f"or at a spare flop that a change put to use ({latches} latches, {len(spare_changes)} "
+                         f"at used spare flops, {len(unlatched)} changes without"
+                         f"{': ' + unlatched[0] if unlatched else ''})")
     check(not sync_ends, f"no chain ends on a synchronizer first stage "
                          f"({len(sync_ends)} found{': ' + sync_ends[0] if sync_ends else ''})")
 

@@ -209,10 +209,76 @@ proc clock_of {inst} {
     return [join [lsort [lmap clock $clocks {get_name $clock}]] +]
 }
 
+# Level of a net that a tie cell drives, or an empty string
+proc tied_level {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {[string match TIELO* $cell]} {
+                return 0
+            }
+            if {[string match TIEHI* $cell]} {
+                return 1
+            }
+        }
+    }
+    return ""
+}
+
+# Output net of a gate that a metal-only change wires as a repeater, entered
+# on pin free: every other input on a tie net, and the output following the
+# free input (specification, Spare cells and metal-only changes). Otherwise
+# NULL.
+proc repeater_output {inst free} {
+    set cell [[$inst getMaster] getName]
+    if {[string match INVx* $cell]} {
+        set output [$inst findITerm Y]
+        return [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    }
+    if {![regexp {^(NAND2|NOR2|XOR2|AOI21|OAI21)x} $cell -> kind]} {
+        return NULL
+    }
+    set values {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq $free} {
+            continue
+        }
+        set level [tied_level [$iterm getNet]]
+        if {$level eq ""} {
+            return NULL
+        }
+        dict set values $pin $level
+    }
+    set outputs {}
+    foreach level {0 1} {
+        dict set values $free $level
+        set v $values
+        switch $kind {
+            NAND2 {lappend outputs [expr {!([dict get $v A] && [dict get $v B])}]}
+            NOR2 {lappend outputs [expr {!([dict get $v A] || [dict get $v B])}]}
+            XOR2 {lappend outputs [expr {[dict get $v A] != [dict get $v B]}]}
+            AOI21 {lappend outputs [expr {!(([dict get $v A1] && [dict get $v A2]) || [dict get $v B])}]}
+            OAI21 {lappend outputs [expr {!(([dict get $v A1] || [dict get $v A2]) && [dict get $v B])}]}
+        }
+    }
+    if {[lindex $outputs 0] == [lindex $outputs 1]} {
+        return NULL
+    }
+    set output [$inst findITerm Y]
+    return [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+}
+
 # Find the chain successors of a net
-# Buffers (a single input A and output Y that is not a clock gate) are
-# followed; an SI pin, a lockup latch's D pin or an output port ends the
-# search.
+# Buffers (a single input A and output Y that is not a clock gate),
+# inverters and the tied-gate repeaters of a metal-only change are followed;
+# an SI pin, a lockup latch's D pin or an output port ends the search.
 proc successors {net} {
     set found {}
     set queue [list $net]
@@ -244,6 +310,8 @@ proc successors {net} {
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                     lappend queue [$output getNet]
                 }
+            } elseif {[set output [repeater_output $inst $pin]] ne "NULL"} {
+                lappend queue $output
             }
         }
     }
