@@ -28,7 +28,8 @@ every layer up to M1 and on V7 to M9, and its own sign-off
 checks passed, and its `--release` run with 30. Its first routing had failed that sign-off on 12
 corner-spacing faults against held wiring, which the router does not judge,
 and the change now keeps its nets off those spots. The release run of 1.3
-from an empty build folder and the change's hand-off are still to come. What
+(commit 536b0f9, from an empty build folder) and the change's hand-off are
+still to come. What
 each release changed, and release 1.2's fuller figures, are in
 `runs/releases.rst`.
 
@@ -95,14 +96,14 @@ Each open item names its run.
 - Release 1.3 is not released. Its change signs off on R31's build folder
   (R36, SIGNOFF PASS, `--release` 30 passed), but its hand-off check, and one `make signoff` of the release commit from an
   empty build folder with both configurations have not been completed.
-- On the change's final layout (R36) five own checks passed (four-state,
-  SLVT, gating, power with idle 8.9% and autofocus 49.2%, scan shift through
-  all eight chains) and the clock-tree report ran, but scan timing and the
-  floorplan and scan check failed. Both trace chains only through buffers,
-  inverters and lockup latches and stop at the hold lines of tied spare
-  gates, and the floorplan check refuses the two latch-free joins of
-  `cfg_clk` flops into `clk` chains that the specification allows for a
-  metal-only change.
+- On the change's final layout (R36) scan timing and the floorplan and scan
+  check failed, because they traced chains only through buffers and stopped
+  at the hold lines of tied spare gates. Both now follow those lines, and the
+  floorplan check takes the latch-free step at a spare flop that a change put
+  to use, as the specification allows. On R36's products both pass (R38, the
+  step from `spare_06_04_SDFHx1_1` holds by 29.9 ps in shift at FF), and each
+  was seen to fail on a bad copy. The whole set of own checks on the change
+  runs again in the release run of 1.3.
 - The router in the scratch session does not judge corner spacing against
   held special wiring. R36's first routing had 12 such faults (routing: 3 on
   M2 and 9 on M3; drc: M2.S.6 1 and M3.S.6 3), found only by sign-off. The
