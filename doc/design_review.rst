@@ -522,11 +522,11 @@ E-1     high     R32's wiring is typed into the moves   The touched nets are rou
                  killed at 16.7 GB
 E-2     medium   No chain report rewrite, no hand-off   The change flow traces the chain list from   R37 (on R32's products); R36: four-state,
                  of a change, and no own check run on   its netlist, runs every own check on the     SLVT, gating, power, scan shift and the
-                 R32's netlist                          change and writes its hand-off               clock-tree report passed. Open: scan
-                                                                                                     timing and the floorplan check stop at
-                                                                                                     the tied-gate hold lines, and the
-                                                                                                     floorplan check refuses the latch-free
-                                                                                                     domain changes; the hand-off check
+                 R32's netlist                          change and writes its hand-off               clock-tree report passed; R38: scan
+                                                                                                     timing and the floorplan check follow
+                                                                                                     the tied-gate hold lines and pass on
+                                                                                                     R36's products. Open: every own check
+                                                                                                     and the hand-off check in one release run
 E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from what the command's   R36: with ``netlist`` kept the command
                  a failing run, on an inferred reason   own output shows, cell by cell, and quoted   lists ``spare_rev_1 (added)`` alone; the
                                                         in the record                                bound of 1 cites it
