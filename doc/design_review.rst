@@ -515,18 +515,18 @@ and the change files of R32. No flow was run for the reading.
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
 E-1     high     R32's wiring is typed into the moves   The touched nets are routed by               R34, R36: 56 nets routed in 151 s at 7.0 GB,
-                 file as coordinates and drawn by odb,  ``detailed_route`` in a scratch session in   XOR equal on 23 base layers. Open: the
-                 unchecked by the router.               which every other net is held as special     router judges no corner spacing against
-                 ``detailed_route`` on the database     wiring, and their wiring is spliced back.    held wiring (R36: 12 faults at sign-off),
-                 routes all 636,000 wires again and was Kept pads and barred cuts hold M1            so the change lists keep-out spots
-                 killed at 16.7 GB
-E-2     medium   No chain report rewrite, no hand-off   The change flow traces the chain list from   R37 (on R32's products); R36: four-state,
-                 of a change, and no own check run on   its netlist, runs every own check on the     SLVT, gating, power, scan shift and the
-                 R32's netlist                          change and writes its hand-off               clock-tree report passed; R38: scan
-                                                                                                     timing and the floorplan check follow
-                                                                                                     the tied-gate hold lines and pass on
-                                                                                                     R36's products. Open: every own check
-                                                                                                     and the hand-off check in one release run
+                 file as coordinates and drawn by odb,  ``detailed_route`` in a scratch session in   XOR equal on 23 base layers; R39: repeated
+                 unchecked by the router.               which every other net is held as special     from an empty build folder, 143 s, 7.0 GB,
+                 ``detailed_route`` on the database     wiring, and their wiring is spliced back.    23 layers equal. Open: the router judges no
+                 routes all 636,000 wires again and was Kept pads and barred cuts hold M1            corner spacing against held wiring (R36: 12
+                 killed at 16.7 GB                                                                   faults at sign-off), so the change lists
+                                                                                                     keep-out spots
+E-2     medium   No chain report rewrite, no hand-off   The change flow traces the chain list from   R37 (on R32's products); R36; R38: scan
+                 of a change, and no own check run on   its netlist, runs every own check on the     timing and the floorplan check follow the
+                 R32's netlist                          change and writes its hand-off               tied-gate hold lines; R39: every own check
+                                                                                                     passed on the change in the release run,
+                                                                                                     and its hand-off check passed (every
+                                                                                                     timed slack within 0.002 ps)
 E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from what the command's   R36: with ``netlist`` kept the command
                  a failing run, on an inferred reason   own output shows, cell by cell, and quoted   lists ``spare_rev_1 (added)`` alone; the
                                                         in the record                                bound of 1 cites it

@@ -2,7 +2,40 @@ Releases
 ========
 
 The README gives each release's commit, run and result, and what is open. This
-page keeps what each release changed and the fuller figures of release 1.2.
+page keeps what each release changed and the fuller figures of releases 1.2
+and 1.3.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 536b0f9, revision 0x03. Run R39, ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of 536b0f9 with an empty
+``build/``, rebuilt release 1.2 (SIGNOFF PASS, 28 passed; every own check
+passed; netlist SHA-256 and all 41 GDS layers equal to R31's), then built
+revision 0x03 on it (56 touched nets routed by the router with every other
+net held, 23 base layers equal to release 1.2's), signed it off with
+``signoff/qpd_rev03.toml`` (SIGNOFF PASS, 29 passed) and ran every own check
+on it, and exited 0 after 3 h 28 min. ``--release`` of both configurations
+then ended SIGNOFF PASS (29 and 30 passed), and both hand-offs, from a clean
+clone of 536b0f9, passed their checks; the change's manifest names revision
+0x03 and release 1.2 (e5e813b). The change's products are byte for byte
+R36's.
+
+Release 1.3 adds to release 1.2, in metal alone:
+
+- ``STATUS[1]`` ``DONE``, sticky after the synchronized ``BUSY`` falls and
+  cleared by a write of 1, and ``ID[7:0]`` 0x03 (Belinda-QPD interface,
+  Revision 0x03), on 37 spares of five clusters and ``spare_rev_1``;
+- ``make signoff`` that builds, compares, signs off and checks a change
+  after the release, ``make metal-eco-start`` (the rebuild held to release
+  1.2), ``make metal-eco-compare`` (XOR of the base layers), ``make
+  metal-eco-checks`` and ``make metal-eco-handoff``;
+- routing of a change by the router in a scratch session that holds every
+  untouched net as special wiring (R34, R36), with kept pads, barred cuts
+  and keep-outs for the corner-spacing faults that the router does not judge
+  against held wiring;
+- chain tracers that follow a change's tied-gate hold lines, and a floorplan
+  check that takes the latch-free step at a spare flop put to use (R38).
 
 Release 1.2
 -----------

@@ -13,32 +13,26 @@ SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 
 ## Status
 
-Release 1.2 (commit e5e813b, run R31) is signed off: `make signoff` from a
-clean clone with an empty build folder ended SIGNOFF PASS, every own check
-passed, `--release` ended SIGNOFF PASS, and the hand-off from a clean clone of
-that commit passed its check. Only SIGNOFF PASS from `signoff` signs the block
-off.
-
-Release 1.3, revision 0x03, is not released yet. It is a change of metal
-alone on release 1.2's base layers that adds `STATUS.DONE` (Belinda-QPD
-interface, Revision 0x03) on 38 spares. In R36 the router routed its 56
-touched nets with every other net held, its GDS matched release 1.2's on
-every layer up to M1 and on V7 to M9, and its own sign-off
-(`signoff/qpd_rev03.toml`, on R31's build folder) ended SIGNOFF PASS with 29
-checks passed, and its `--release` run with 30. Its first routing had failed that sign-off on 12
-corner-spacing faults against held wiring, which the router does not judge,
-and the change now keeps its nets off those spots. The release run of 1.3
-(commit 536b0f9, from an empty build folder) and the change's hand-off are
-still to come. What
-each release changed, and release 1.2's fuller figures, are in
-`runs/releases.rst`.
+Release 1.3 (commit 536b0f9, revision 0x03, run R39) is signed off. It is a
+change of metal alone on release 1.2's base layers that adds `STATUS.DONE`
+(Belinda-QPD interface, Revision 0x03) on 38 spares. One `make signoff` from
+a clean clone with an empty build folder rebuilt release 1.2 (its netlist
+SHA-256 and all 41 GDS layers equal to R31's), signed it off and ran its own
+checks, then built the change: the router routed its 56 touched nets with
+every other net held, its GDS matched release 1.2's on all 23 base layers
+(every layer up to M1, and V7 to M9), and its own configuration
+(`signoff/qpd_rev03.toml`) ended SIGNOFF PASS with every own check passed.
+`--release` ended SIGNOFF PASS for both configurations (29 and 30 passed),
+and both hand-offs from a clean clone of 536b0f9 passed their checks. Only
+SIGNOFF PASS from `signoff` signs the block off. What each release changed,
+and fuller figures, are in `runs/releases.rst`.
 
 | Release | Commit | Revision | Run | Result |
 |---|---|---|---|---|
 | 1.0 | ebec71d | 0x01 | R15 | SIGNOFF PASS, own checks passed |
 | 1.1 | 0d6cfd2 | 0x01 | R25 | SIGNOFF PASS (`--release` 29 passed), own checks passed |
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed; empty build folder; hand-off checked |
-| 1.3 | not yet | 0x03 | R36 | change on R31's build folder: SIGNOFF PASS (29 passed; `--release` 30 passed) after keep-outs; base layers equal to 1.2's; no release run or hand-off yet |
+| 1.3 | 536b0f9 | 0x03 | R39 | metal-only change on 1.2: 1.2 rebuilt and SIGNOFF PASS (`--release` 29), change SIGNOFF PASS (`--release` 30), base layers equal to 1.2's, own checks of both passed; empty build folder; both hand-offs checked |
 
 To rebuild release 1.0, 1.1 or 1.2, check out its commit and run `make
 signoff` with an empty `build/`, then `signoff run signoff/qpd.toml
@@ -47,11 +41,28 @@ of the same commit on that build folder. Releases 1.0 and 1.1 build from their
 commits with their own `handoff.mk`. R31 took 3 h 35 min on 8 threads and its
 `--release` run 34 min.
 
+To rebuild release 1.3, check out 536b0f9 and run `make signoff
+SIGNOFF_ARGS=--record` with an empty `build/`. It rebuilds release 1.2 in
+`build/qpd`, checks it against release 1.2 (`make metal-eco-start`), and
+builds, compares, signs off and checks the change in `build/qpd_rev03`. Then
+run `signoff run signoff/qpd.toml --release` and `signoff run
+signoff/qpd_rev03.toml --release`, each with its own `--out`, and from a
+clean checkout of the same commit on that build folder `make handoff`, `make
+handoff-check`, `make metal-eco-handoff ECO=rev03` and `make handoff-check
+BUILD=build/qpd_rev03`. R39 took 3 h 28 min at 8 threads, and each
+`--release` run about 25 min.
+
 ## Targets and results
 
-Figures from R31 (`make signoff` in a clean clone of e5e813b with an empty
-build folder) unless another run is named. Macro timing and power rest on the
-kit's typical-only views and are estimates.
+Figures of release 1.2 from R31 (`make signoff` in a clean clone of e5e813b
+with an empty build folder) unless another run is named; R39 rebuilt release
+1.2 with the same netlist, GDS and figures. Macro timing and power rest on
+the kit's typical-only views and are estimates. Release 1.3's change differs
+where the table's figures move (R39): setup +6.8 ps at SS, gating 97.66%,
+power 23.806 / 2.116 / 11.719 mW (idle 8.9%, autofocus 49.2%), 87,529 cells
+with 1,757 spares, and two `cfg_clk` spare flops in chains 4 and 5 whose
+latch-free hold-line steps hold by 29.9 ps or more in shift at FF. Hold,
+skew, port register, clock slew and IR drop read as the table gives them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,7 +95,7 @@ Each open item names its run.
   clusters add 9.5 ps and the new placement 7 ps (R27). A 25 um grid of 60
   clusters took back 3.3 ps at the tree stage (R29), within what a new
   placement moves by itself, and grids of 26 to 30 um left rows over 25 um
-  from any cluster (R33). The best sign-off figure is R31's.
+  from any cluster (R33). The best sign-off figure is R31's (R39 repeats it).
 - Hold buffers are 5,021, 771 of them on scan inputs and 661 at macro inputs
   whose clocks lead by up to 69.6 ps (aims 3,000 and 600). R29's sparser
   clusters had 336 fewer at the tree stage.
@@ -93,17 +104,10 @@ Each open item names its run.
 - The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
-- Release 1.3 is not released. Its change signs off on R31's build folder
-  (R36, SIGNOFF PASS, `--release` 30 passed), but its hand-off check, and one `make signoff` of the release commit from an
-  empty build folder with both configurations have not been completed.
-- On the change's final layout (R36) scan timing and the floorplan and scan
-  check failed, because they traced chains only through buffers and stopped
-  at the hold lines of tied spare gates. Both now follow those lines, and the
-  floorplan check takes the latch-free step at a spare flop that a change put
-  to use, as the specification allows. On R36's products both pass (R38, the
-  step from `spare_06_04_SDFHx1_1` holds by 29.9 ps in shift at FF), and each
-  was seen to fail on a bad copy. The whole set of own checks on the change
-  runs again in the release run of 1.3.
+- None of the 50 mutants that `signoff` draws lies in revision 0x03's `DONE`
+  logic (R39), so the change's own logic is tested by its bench's trials
+  alone: 10 of its 12 runs fail on the base RTL (R35), and no mutant of the
+  `DONE` logic has been run.
 - The router in the scratch session does not judge corner spacing against
   held special wiring. R36's first routing had 12 such faults (routing: 3 on
   M2 and 9 on M3; drc: M2.S.6 1 and M3.S.6 3), found only by sign-off. The
