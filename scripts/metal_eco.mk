@@ -181,10 +181,22 @@ metal-eco-checks:
 		echo "metal_eco: $$check on $(ECO_BUILD)"; \
 		$(ECO_CHECK_MAKE) $$check || { status=1; echo "metal_eco: $$check FAILED on $(ECO_BUILD)"; }; \
 	done; \
+	echo "metal_eco: hand mutants of the change on $(ECO_BUILD)"; \
+	$(MAKE) --no-print-directory -o $(ECO_BUILD)/design.json metal-eco-mutants ECO=$(ECO) || { status=1; echo "metal_eco: hand mutants FAILED on $(ECO_BUILD)"; }; \
 	echo "metal_eco: floorplan and scan check on $(ECO_BUILD)"; \
 	$(MAKE) --no-print-directory metal-eco-floorplan ECO=$(ECO) || { status=1; echo "metal_eco: floorplan and scan check FAILED on $(ECO_BUILD)"; }; \
 	if [ $$status -ne 0 ]; then echo "metal_eco: FAIL own checks of $(ECO)"; else echo "metal_eco: PASS own checks of $(ECO)"; fi; \
 	exit $$status
+
+# Hand mutants of the change's own logic on its bench
+# The command's mutant draw may place none in the change's logic, so the
+# mutants listed in eco/<change>_mutants.txt are run on the patched RTL.
+.PHONY: metal-eco-mutants
+metal-eco-mutants: $(ECO_BUILD)/design.json eco/$(ECO)_mutants.txt scripts/change_mutants.py
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 scripts/change_mutants.py --design $(ECO_BUILD)/design.json --mutants eco/$(ECO)_mutants.txt \
+		--macros $(sort $(wildcard macros/*.v)) --work $(ECO_BUILD)/mutants \
+		--report $(ECO_BUILD)/reports/change_mutants.txt --cpus $(ECO_CPUS)
 
 # Floorplan and scan check of the change's layout
 # The utilization is that of the change's synthesis, and the chains and
