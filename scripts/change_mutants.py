@@ -65,13 +65,16 @@ def run(binary, plusargs, cpu, timeout):
         except subprocess.TimeoutExpired:
             results.append((plusarg, "time-out"))
             continue
-        verdicts = [VERDICT.match(line).group(1) for line in result.stdout.splitlines() if VERDICT.match(line)]
-        if len(verdicts) != 1:
+        # A failing bench may print its verdict more than once as it stops
+        verdicts = {VERDICT.match(line).group(1) for line in result.stdout.splitlines() if VERDICT.match(line)}
+        if not verdicts:
             results.append((plusarg, f"no verdict (exit {result.returncode})"))
-        elif verdicts[0] == "PASS" and result.returncode != 0:
+        elif "FAIL" in verdicts:
+            results.append((plusarg, "FAIL"))
+        elif result.returncode != 0:
             results.append((plusarg, f"PASS with exit {result.returncode}"))
         else:
-            results.append((plusarg, verdicts[0]))
+            results.append((plusarg, "PASS"))
     return results
 
 
