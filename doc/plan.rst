@@ -859,7 +859,10 @@ Command                          Result
                                  and the change's stamp
 ``make metal-eco-timing``        the whole change timed at SS and FF, one session a mode
 ``make metal-eco-compare``       the XOR of the change's GDS against the release GDS
-``make metal-eco-checks``        every own check of the release, run on the change's products
+``make metal-eco-checks``        every own check of the release, run on the change's products,
+                                 and the change's hand mutants
+``make metal-eco-mutants``       the hand mutants of ``eco/<change>_mutants.txt`` on the patched
+                                 RTL, each to be caught by the change's bench
 ``make metal-eco-floorplan``     the floorplan and scan check alone, on the change's layout
 ``make metal-eco-handoff RUN=``  the change's hand-off in ``build/qpd_rev03/handoff``
 ================================ ================================================================

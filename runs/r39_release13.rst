@@ -77,7 +77,8 @@ power 82.98 mW, 0 judged drc faults. At the release the change's mutants
 read 96.7% and 90.0% by the own bench alone, with the same three survivors
 as release 1.2. None of the 50 mutants that the command draws lies in the
 ``DONE`` logic (the draw's ``reg_port.sv`` mutants are an address match and a
-write range), so the mutants do not test the change's own logic.
+write range), so the mutants do not test the change's own logic; R40's hand
+mutants of it were run after this release run.
 
 ``--record`` wrote ``runs/signoff.csv`` for both configurations with the
 content already committed from R31 and R36, so the clone stayed clean

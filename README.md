@@ -105,9 +105,9 @@ Each open item names its run.
   with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
 - None of the 50 mutants that `signoff` draws lies in revision 0x03's `DONE`
-  logic (R39), so the change's own logic is tested by its bench's trials
-  alone: 10 of its 12 runs fail on the base RTL (R35), and no mutant of the
-  `DONE` logic has been run.
+  logic (R39). Twelve hand mutants of that logic (`make metal-eco-mutants`)
+  are all caught by the change's bench (R40), on R39's patched RTL after the
+  release run; the release run of 1.3 did not run them.
 - The router in the scratch session does not judge corner spacing against
   held special wiring. R36's first routing had 12 such faults (routing: 3 on
   M2 and 9 on M3; drc: M2.S.6 1 and M3.S.6 3), found only by sign-off. The
@@ -155,7 +155,8 @@ The test command is `make -j3 ci`, which `.ci/run` runs.
 | `make metal-eco-start` | the netlist hash and the digest of every GDS layer of `build/qpd` against release 1.2 (R31) |
 | `make metal-eco ECO=rev03` | a metal-only change on the release's final products in `build/qpd`, routed by the router with every other net held, written to `build/qpd_rev03` with its traced scan chain list (specification: metal-only changes) |
 | `make metal-eco-compare ECO=rev03` | the XOR of the change's GDS against the release's on every layer up to M1 and on V7 to M9 |
-| `make metal-eco-checks ECO=rev03` | every own check of the release on the change's products, with its patched benches and spare list |
+| `make metal-eco-checks ECO=rev03` | every own check of the release on the change's products, with its patched benches and spare list, and the change's hand mutants |
+| `make metal-eco-mutants ECO=rev03` | the hand mutants of `eco/rev03_mutants.txt` on the patched RTL, each to be caught by the change's bench (R40) |
 | `make metal-eco-handoff ECO=rev03 RUN=...` | the change's hand-off, whose manifest names the revision and the base release; check it with `make handoff-check BUILD=build/qpd_rev03` |
 | `make metal-eco-image ECO=rev03` | a picture of the change's area with the used spares and the touched nets' wiring |
 | `make cases` | the test vectors in `tests/cases/`, from the reference model |
