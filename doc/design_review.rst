@@ -529,13 +529,14 @@ E-2     medium   No chain report rewrite, no hand-off   The change flow traces t
                                                                                                      timed slack within 0.002 ps)
 E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from what the command's   R36: with ``netlist`` kept the command
                  a failing run, on an inferred reason   own output shows, cell by cell, and quoted   lists ``spare_rev_1 (added)`` alone; the
-                                                        in the record                                bound of 1 cites it
+                                                        in the record                                bound of 1 cites it; R39: cells_added 1,
+                                                                                                     0 moved, removed or resized
 E-4     low      The README held the whole release      The README keeps the design, one picture,    README, ``runs/releases.rst``
                  history (15.4 kB)                      the targets, the release table, how to
                                                         rebuild each release and what is open. The
                                                         history moved to ``runs/releases.rst``
-E-5     info     The clock tree keeps a hub near the    None: a metal-only change cannot move the    README (Open)
-                 core's centre that drives level 9 to   tree. Mean insertion and spread stay listed
+E-5     info     The clock tree keeps a hub near the    None: a metal-only change cannot move the    README (Open); R39 repeats R31's tree and
+                 core's centre that drives level 9 to   tree. Mean insertion and spread stay listed  figures
                  11 spokes to the south-west quarter,   with their best figures (R31)
                  a second hub at ``u_band4``, and delay
                  buffers
