@@ -101,8 +101,9 @@ Each open item names its run.
   clusters had 336 fewer at the tree stage.
 - Register spread at SS is 72.9 ps against the aim of 70 ps (92.7 ps in
   release 1.1); R29 reached 66.4 ps at the tree stage.
-- The setup margin is 6.9 ps, on `dep_ready` into `u_dep_out.read_ptr[3]`,
-  with `pix_valid` into `u_pix_in.row[12]` next at 7.5 ps; the worst port
+- The setup margin is 6.9 ps in release 1.2, on `dep_ready` into
+  `u_dep_out.read_ptr[3]`, with `pix_valid` into `u_pix_in.row[12]` next at
+  7.5 ps (R31), and 6.8 ps in release 1.3's change (R39); the worst port
   register lies 34.2 ps from the mean, of 35.5 ps.
 - None of the 50 mutants that `signoff` draws lies in revision 0x03's `DONE`
   logic (R39). Twelve hand mutants of that logic (`make metal-eco-mutants`)
