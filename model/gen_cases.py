@@ -260,18 +260,24 @@ def case_markers():
     commands += [model.command_cell(junk[5], eol=1), model.command_cell(junk[6], eof=1)]
     commands += stripe_commands(width, height, make_scene(width, height, seed=61))
     commands += [model.command_sync()]
-    commands += readback(model.ADDR_ERROR)
+    commands += readback(model.ADDR_ERROR, model.ADDR_STATUS)
     commands += [model.command_write(model.ADDR_ERROR, model.SOF_ERR)]
     commands += readback(model.ADDR_ERROR)
+    commands += [model.command_write(model.ADDR_STATUS, 0xFFFFFFFF ^ model.STATUS_DONE)]
+    commands += readback(model.ADDR_STATUS)
 
-    # Drop the eol of row 3
+    # Drop the eol of row 3, and clear DONE in the middle of the stripe
     cells = stripe_commands(width, height, make_scene(width, height, seed=62))
     cells[3 * width + width - 1] ^= 1 << 41
-    commands += cells
+    commands += cells[:len(cells) // 2]
+    commands += [model.command_write(model.ADDR_STATUS, model.STATUS_DONE)]
+    commands += cells[len(cells) // 2:]
     commands += [model.command_sync()]
-    commands += readback(model.ADDR_ERROR)
+    commands += readback(model.ADDR_ERROR, model.ADDR_STATUS)
     commands += [model.command_write(model.ADDR_ERROR, 0x7)]
     commands += readback(model.ADDR_ERROR)
+    commands += [model.command_write(model.ADDR_STATUS, model.STATUS_DONE)]
+    commands += readback(model.ADDR_STATUS)
 
     # Put a stray sof and an early eof inside the stripe, and an extra eol
     cells = stripe_commands(width, height, make_scene(width, height, seed=63))
@@ -280,7 +286,7 @@ def case_markers():
     cells[10 * width + 7] |= 1 << 41
     commands += cells
     commands += [model.command_sync()]
-    commands += readback(model.ADDR_ERROR)
+    commands += readback(model.ADDR_ERROR, model.ADDR_STATUS)
     commands += [model.command_write(model.ADDR_ERROR, model.EOL_ERR)]
     commands += readback(model.ADDR_ERROR)
     commands += [model.command_write(model.ADDR_ERROR, model.SOF_ERR | model.EOF_ERR)]

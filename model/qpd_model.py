@@ -17,7 +17,7 @@ ADDR_COMMIT = 0x24
 ADDR_STATUS = 0x28
 ADDR_ERROR = 0x2C
 
-BLOCK_ID = 0x51504401
+BLOCK_ID = 0x51504404
 
 RW_MASKS = {
     ADDR_WIDTH: 0x1FF,
@@ -44,6 +44,8 @@ DEFAULTS = {
 SOF_ERR = 1
 EOL_ERR = 2
 EOF_ERR = 4
+
+STATUS_DONE = 2
 
 # Stimulus opcodes
 OP_END = 0
@@ -365,6 +367,8 @@ class Engine:
         self.points = []
         self.stripes = []
         self.settled = True
+        self.done = 0
+        self.ended = False
 
     def write(self, addr, data):
         addr &= 0xFC
@@ -374,6 +378,18 @@ class Engine:
             self.committed = dict(self.working)
         elif addr == ADDR_ERROR:
             self.error &= ~data & 0x7
+        elif addr == ADDR_STATUS and data & STATUS_DONE:
+            self.clear_done()
+
+    # Clear DONE
+    # A clear after a stripe's last cell and before a sync may come before or
+    # after that stripe's BUSY falls at the register port, so DONE is then
+    # unknown until another stripe ends.
+    def clear_done(self):
+        if self.stripe is None and self.ended:
+            self.done = None
+        else:
+            self.done = 0
 
     def read(self, addr):
         addr &= 0xFC
@@ -383,7 +399,8 @@ class Engine:
             return self.working[addr]
         if addr == ADDR_STATUS:
             check(self.settled and self.stripe is None, "STATUS read while the engine may be busy")
-            return 0
+            check(self.done is not None, "STATUS read after a clear that may have met the end of a stripe")
+            return STATUS_DONE if self.done else 0
         if addr == ADDR_ERROR:
             check(self.settled, "ERROR read without a sync after the last cell")
             return self.error
@@ -415,9 +432,12 @@ class Engine:
             self.points.extend(points)
             self.stripes.append((stripe["config"], len(points)))
             self.stripe = None
+            self.done = 1
+            self.ended = True
 
     def sync(self):
         self.settled = True
+        self.ended = False
 
 
 def run_stim(stim):
@@ -559,6 +579,40 @@ def self_test():
     engine.error = 7
     engine.write(ADDR_ERROR, EOL_ERR)
     expect("ERROR W1C of EOL_ERR", engine.read(ADDR_ERROR), 5)
+
+    print("STATUS.DONE")
+
+    def run_cells(engine, count):
+        for index in range(count):
+            engine.cell(cells[index], int(index == 0), int(index % 16 == 15), int(index == len(cells) - 1))
+
+    engine = Engine()
+    engine.write(ADDR_WIDTH, 16)
+    engine.write(ADDR_HEIGHT, 12)
+    engine.write(ADDR_COMMIT, 1)
+    expect("STATUS after reset", engine.read(ADDR_STATUS), 0)
+    engine.write(ADDR_STATUS, STATUS_DONE)
+    expect("STATUS after a clear while idle", engine.read(ADDR_STATUS), 0)
+    run_cells(engine, len(cells))
+    engine.sync()
+    expect("STATUS after a stripe", engine.read(ADDR_STATUS), STATUS_DONE)
+    engine.write(ADDR_STATUS, 0xFFFFFFFF ^ STATUS_DONE)
+    expect("STATUS after a write with bit 1 at 0", engine.read(ADDR_STATUS), STATUS_DONE)
+    run_cells(engine, len(cells))
+    engine.sync()
+    expect("STATUS after a second stripe", engine.read(ADDR_STATUS), STATUS_DONE)
+    engine.write(ADDR_STATUS, STATUS_DONE)
+    expect("STATUS after a clear", engine.read(ADDR_STATUS), 0)
+    run_cells(engine, len(cells) // 2)
+    engine.write(ADDR_STATUS, STATUS_DONE)
+    for index in range(len(cells) // 2, len(cells)):
+        engine.cell(cells[index], 0, int(index % 16 == 15), int(index == len(cells) - 1))
+    engine.sync()
+    expect("STATUS after a clear in mid-stripe", engine.read(ADDR_STATUS), STATUS_DONE)
+    run_cells(engine, len(cells))
+    engine.write(ADDR_STATUS, STATUS_DONE)
+    engine.sync()
+    raises("STATUS read after a clear that meets a stripe's end", lambda: engine.read(ADDR_STATUS))
 
     print("self-test: %d failures" % failures)
     return failures

@@ -196,8 +196,24 @@ module four_state_tb;
         $display("four_state: reg_ack %b reg_rdata %h after a read of ID", reg_ack, reg_rdata);
 
         // Check the identifier and its revision ties
-        if (reg_ack !== 1'b1 || reg_rdata !== 32'h5150_4401) begin
-            $display("four_state: FAIL ID read %h with reg_ack %b, expected 51504401", reg_rdata, reg_ack);
+        if (reg_ack !== 1'b1 || reg_rdata !== 32'h5150_4404) begin
+            $display("four_state: FAIL ID read %h with reg_ack %b, expected 51504404", reg_rdata, reg_ack);
+            cfg_failures = cfg_failures + 1;
+        end
+
+        // Read STATUS at the next edge that can take a request
+        @(negedge cfg_clk);
+        reg_addr = 8'h28;
+        reg_req = 1'b1;
+        @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+        reg_addr = 8'h00;
+        $display("four_state: reg_ack %b reg_rdata %h after a read of STATUS", reg_ack, reg_rdata);
+
+        // Check that BUSY and DONE are known and 0 after the reset
+        if (reg_ack !== 1'b1 || reg_rdata !== 32'h0000_0000) begin
+            $display("four_state: FAIL STATUS read %h with reg_ack %b, expected 00000000", reg_rdata, reg_ack);
             cfg_failures = cfg_failures + 1;
         end
 
@@ -208,8 +224,8 @@ module four_state_tb;
         $display("four_state: info: dep_data %b (%0d unknown bits)", dep_data, unknown_bits({10'd0, dep_data}));
         $display("four_state: info: reg_rdata %h (%0d unknown bits), unknown in %0d of %0d acknowledged cycles",
                  reg_rdata, unknown_bits(reg_rdata), rdata_unknown, ack_count);
-        if (ack_count != 1) begin
-            $display("four_state: FAIL %0d reg_ack cycles for one request", ack_count);
+        if (ack_count != 2) begin
+            $display("four_state: FAIL %0d reg_ack cycles for two requests", ack_count);
             cfg_failures = cfg_failures + 1;
         end
         if (clk_failures + cfg_failures == 0) begin
