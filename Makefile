@@ -189,33 +189,17 @@ early: $(BUILD)/3_2_stitch.odb
 ci: model function early check gds-xor-test
 
 # Full sign-off from a clean checkout: the design to GDS, the command, and
-# the project's own checks, then the metal-only change on that release
-# The command and the own checks run side by side, first on the release and
-# then on the change. The change starts only after the release's command has
-# ended, to keep the two runs' memory apart. Its patched synthesis is made
-# first, because its sign-off and four-state check read it. Every part runs,
-# and the target fails if any part failed.
+# the project's own checks
+# The command and the own checks run side by side. Every part runs, and the
+# target fails if any part failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO ?= rev03
 signoff: gds views
 	status=0; \
 	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd $(SIGNOFF_ARGS) > build/signoff_qpd.log 2>&1 & command=$$!; \
 	$(MAKE) -k own-checks scan-shift check clock-tree scan-timing || status=1; \
 	wait $$command || status=1; \
 	cat build/signoff_qpd.log; \
-	$(MAKE) metal-eco-start || status=1; \
-	if $(MAKE) metal-eco-synth metal-eco ECO=$(SIGNOFF_ECO); then \
-		$(MAKE) metal-eco-compare ECO=$(SIGNOFF_ECO) || status=1; \
-		signoff run signoff/qpd_$(SIGNOFF_ECO).toml -j 8 --out build/signoff/qpd_$(SIGNOFF_ECO) $(SIGNOFF_ARGS) \
-			> build/signoff_qpd_$(SIGNOFF_ECO).log 2>&1 & command=$$!; \
-		$(MAKE) metal-eco-checks ECO=$(SIGNOFF_ECO) || status=1; \
-		wait $$command || status=1; \
-		cat build/signoff_qpd_$(SIGNOFF_ECO).log; \
-	else \
-		status=1; \
-		echo "signoff: FAIL the change $(SIGNOFF_ECO) was not built, so neither its sign-off nor its own checks ran"; \
-	fi; \
 	exit $$status
 
 clean:

@@ -15,19 +15,3 @@ qpd,setup_slack_ns,0.006914
 qpd,synth_cells,79656
 qpd,timed_endpoints,79031
 qpd,wire_length_um,492452
-qpd_rev03,bench_clocks_per_point,4
-qpd_rev03,bench_window_end_ns,14083.6
-qpd_rev03,bench_window_start_ns,155
-qpd_rev03,cell_area_um2,12685.3
-qpd_rev03,core_area_um2,36776.1
-qpd_rev03,die_area_um2,38476.2
-qpd_rev03,excepted_endpoints,536
-qpd_rev03,exceptions,16
-qpd_rev03,hold_slack_ns,0.008578
-qpd_rev03,max_delays_ns,3.859
-qpd_rev03,period_ns,0.909
-qpd_rev03,power_mw,82.9847
-qpd_rev03,setup_slack_ns,0.006788
-qpd_rev03,synth_cells,79381
-qpd_rev03,timed_endpoints,79041
-qpd_rev03,wire_length_um,492762

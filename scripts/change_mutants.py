@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Hand mutants of a metal-only change's RTL, run on the change's bench.
+"""Hand mutants of one RTL file, run on a design's bench.
 
-Each mutant is the change's patched RTL with one text replaced. The bench is
-built with Verilator on the patched RTL (and on each mutant), with the
-project's macro models and behavioral models of the three kit cells that the
-RTL instantiates, and run with every plusarg of the change's design file. The
+Each mutant is the RTL with one text of the file replaced. The bench is built
+with Verilator on the RTL (and on each mutant), with the project's macro
+models and behavioral models of the three kit cells that the RTL
+instantiates, and run with every plusarg of the design file. The
 unmutated RTL must pass every test, each mutant must fail at least one, and
 anything that cannot be built, run or read fails the script.
 """
@@ -80,7 +80,7 @@ def run(binary, plusargs, cpu, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True, help="the change's design file")
+    parser.add_argument("--design", required=True, help="the design file, of the release or of a change")
     parser.add_argument("--mutants", required=True)
     parser.add_argument("--file", default="rtl/reg_port.sv", help="the mutated file, as the design file ends its path")
     parser.add_argument("--macros", nargs="+", required=True)

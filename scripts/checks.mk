@@ -41,3 +41,14 @@ clock-tree: $(BUILD)/6_final.odb
 	klayout -zz -r flow/tree_image.py -rd tree=$(BUILD)/reports/clock_tree.tree -rd layout_def=$(BUILD)/6_final.def \
 		-rd image=$(BUILD)/reports/clock_tree.png
 	@cat $(BUILD)/reports/clock_tree.rpt
+
+# Hand mutants of the DONE logic on the bench
+# The command's mutant draw places none in it, so each mutant of the list is
+# built and run with every test of the bench.
+.PHONY: done-mutants
+DONE_MUTANTS_CPUS ?= 0-7
+done-mutants:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/change_mutants.py --design design.json --mutants tests/done_mutants.txt \
+		--macros $(sort $(wildcard macros/*.v)) --work $(CHECKS)/done_mutants \
+		--report $(BUILD)/reports/done_mutants.txt --cpus $(DONE_MUTANTS_CPUS)

@@ -5,7 +5,14 @@
 # here, because a rebuild would not give the layout whose base layers are made.
 .PHONY: metal-eco metal-eco-time metal-eco-timing metal-eco-sources metal-eco-synth metal-eco-compare
 
-ECO ?= rev03
+# Name the change, as ECO=name with its edits in eco/name.tcl and its patches
+# in eco/name_*.patch.
+ECO ?=
+ifneq ($(filter metal-eco%,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO)),)
+$(error metal_eco: give the change as ECO=name, with eco/name.tcl and eco/name_*.patch)
+endif
+endif
 ECO_BUILD := $(BUILD)_$(ECO)
 ECO_EDITS := eco/$(ECO).tcl
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
@@ -190,7 +197,7 @@ metal-eco-checks:
 
 # Hand mutants of the change's own logic on its bench
 # The command's mutant draw may place none in the change's logic, so the
-# mutants listed in eco/<change>_mutants.txt are run on the patched RTL.
+# mutants listed in eco/name_mutants.txt are run on the patched RTL.
 .PHONY: metal-eco-mutants
 metal-eco-mutants: $(ECO_BUILD)/design.json eco/$(ECO)_mutants.txt scripts/change_mutants.py
 	@mkdir -p $(ECO_BUILD)/reports
