@@ -1,9 +1,39 @@
 Releases
 ========
 
-The README gives each release's commit, run and result, and what is open. This
-page keeps what each release changed and the fuller figures of releases 1.2
-and 1.3.
+Each release of Belinda-QPD is built from its own commit, and one run of
+``make signoff`` in a clean clone signs it off. To rebuild a release, you check
+out its commit in a clean clone and follow its recipe below with an empty
+``build/``, which may be a link to a folder outside the checkout. Use the
+commands of that commit, because its Makefile is not that of the head of
+main. Only SIGNOFF PASS from ``signoff`` signs a release off.
+
+Release 1.4
+-----------
+
+Release 1.4 is being built. It is an all-layer revision, 0x04, and its release
+commit is FIGURE-PENDING. The development run is R41, and the release run R42,
+``make signoff`` from a clean checkout, has not been made. The flow recipe is
+that of release 1.2.
+
+Release 1.4 changes release 1.3 as follows:
+
+- ``STATUS.DONE`` is in the RTL of ``rtl/reg_port.sv`` with exactly revision
+  0x03's function (``STATUS[1]``, write 1 to clear, set by the fall of the
+  synchronized ``BUSY`` through the ``cfg_clk`` registers ``busy_last`` and
+  ``done``), and the reference model, the testbench, the four-state bench and
+  the vectors in ``tests/cases/`` carry it.
+- ``ID`` reads 0x51504404. Each bit of ``ID[7:0]`` comes from its own tie cell
+  (``u_rev_tie_2`` a TIEHI, the others TIELO), and the flow places a spare tie
+  of the other value beside each as ``spare_rev_<bit>``.
+- The testbench compares register reads with ``!==``, so an unknown bit fails.
+- ``make signoff`` builds revision 0x04 alone and runs ``signoff/qpd.toml``
+  and every own check. The files of revision 0x03 (``eco/rev03*`` and
+  ``signoff/qpd_rev03.toml``) have left the head of main, and release 1.3
+  builds from 536b0f9.
+- The hand mutants of the ``DONE`` logic are in ``tests/done_mutants.txt`` and
+  run with ``make done-mutants``. R40 ran them on revision 0x03's patched
+  RTL, and no run record gives their result on revision 0x04's RTL yet.
 
 Release 1.3
 -----------
@@ -13,13 +43,59 @@ SIGNOFF_ARGS=--record`` in a clean clone of 536b0f9 with an empty
 ``build/``, rebuilt release 1.2 (SIGNOFF PASS, 28 passed; every own check
 passed; netlist SHA-256 and all 41 GDS layers equal to R31's), then built
 revision 0x03 on it (56 touched nets routed by the router with every other
-net held, 23 base layers equal to release 1.2's), signed it off with
-``signoff/qpd_rev03.toml`` (SIGNOFF PASS, 29 passed) and ran every own check
-on it, and exited 0 after 3 h 28 min. ``--release`` of both configurations
-then ended SIGNOFF PASS (29 and 30 passed), and both hand-offs, from a clean
-clone of 536b0f9, passed their checks; the change's manifest names revision
-0x03 and release 1.2 (e5e813b). The change's products are byte for byte
-R36's.
+net held, 23 base layers equal to release 1.2's, which are every layer up to
+M1 and V7 to M9), signed it off with ``signoff/qpd_rev03.toml`` (SIGNOFF
+PASS, 29 passed) and ran every own check on it, and exited 0 after 3 h 28 min.
+``--release`` of both configurations then ended SIGNOFF PASS (29 and 30
+passed), and both hand-offs, from a clean clone of 536b0f9, passed their
+checks. The change's manifest names revision 0x03 and release 1.2 (e5e813b).
+The change's products are byte for byte R36's.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out 536b0f9 in a clean clone and run, with an empty ``build/``::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/qpd.toml --release --out build/signoff/qpd_release
+    signoff run signoff/qpd_rev03.toml --release --out build/signoff/qpd_rev03_release
+
+At this commit ``make signoff`` rebuilds release 1.2 in ``build/qpd``, signs
+it off and runs its own checks, holds it to release 1.2 (``make
+metal-eco-start``), and then builds, compares, signs off and checks the change
+in ``build/qpd_rev03``. R39 took 3 h 28 min at 8 threads, and each
+``--release`` run about 25 min. Then, from a second clean clone of 536b0f9
+on the same build folder, write and check both hand-offs::
+
+    make handoff RUN=R39
+    make handoff-check
+    make metal-eco-handoff ECO=rev03 RUN=R39
+    make handoff-check BUILD=build/qpd_rev03
+
+The commands of 536b0f9 for the change are these:
+
+============================================ ==================================================================
+Command                                      Result
+============================================ ==================================================================
+``make metal-eco-start``                     the netlist hash and the digest of every GDS layer of
+                                             ``build/qpd`` against release 1.2 (R31)
+``make metal-eco ECO=rev03``                 the change on the release's final products in ``build/qpd``,
+                                             routed with every other net held, in ``build/qpd_rev03`` with
+                                             its traced scan chain list
+``make metal-eco-compare ECO=rev03``         the XOR of the change's GDS against the release's on every
+                                             layer up to M1 and on V7 to M9
+``make metal-eco-checks ECO=rev03``          every own check of the release on the change's products, with
+                                             its patched benches, spare list and hand mutants
+``make metal-eco-mutants ECO=rev03``         the hand mutants of ``eco/rev03_mutants.txt`` on the patched
+                                             RTL, each to be caught by the change's bench (R40)
+``make metal-eco-handoff ECO=rev03 RUN=...`` the change's hand-off, whose manifest names the revision and
+                                             the base release
+``make metal-eco-image ECO=rev03``           a picture of the change's area with the used spares and the
+                                             touched nets' wiring
+============================================ ==================================================================
+
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 adds to release 1.2, in metal alone:
 
@@ -37,6 +113,39 @@ Release 1.3 adds to release 1.2, in metal alone:
 - chain tracers that follow a change's tied-gate hold lines, and a floorplan
   check that takes the latch-free step at a spare flop put to use (R38).
 
+The change's figures differ from release 1.2's in these (R39): setup +6.8 ps
+at SS, gating 97.66%, power 23.806, 2.116 and 11.719 mW for workload, idle and
+autofocus (8.9% and 49.2%), and 87,529 cells with 1,757 spares. Two
+``cfg_clk`` spare flops in chains 4 and 5 have latch-free hold-line steps that
+hold by 29.9 ps or more in shift at FF. Hold, skew, port register, clock slew
+and IR drop read as in release 1.2.
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The setup margin of the change is 6.8 ps (R39), against release 1.2's
+  6.9 ps.
+- None of the 50 mutants that ``signoff`` draws lies in the ``DONE`` logic
+  (R39). Twelve hand mutants of that logic are all caught by the change's
+  bench (R40), on R39's patched RTL after the release run, so the release
+  run of 1.3 did not run them.
+- The router in the scratch session does not judge corner spacing against
+  held special wiring. R36's first routing had 12 such faults (routing: 3 on
+  M2 and 9 on M3; drc: M2.S.6 1 and M3.S.6 3), found only by sign-off. The
+  change lists those spots as keep-outs (``route_keepouts``), which fit this
+  wiring alone, so a change needs sign-off's routing check after every new
+  routing.
+- A metal-only change reaches a touched pin only where the whole V1 pad lies
+  on the pin or at the release's via, and keeps each release pad that
+  reaches past its pin as an M1 patch, because 118,270 of R30's 256,361 V1
+  pads reach past their pin's M1 (a scratch count, not a project script).
+  A cut that the router places off its point with its pad past the pin is
+  barred in a next round (R36, review row EC-4).
+- At 536b0f9 the locked testbench compares ``ID`` with ``!=``, which an
+  unknown value would pass, so release 1.2's bench has this weakness. The
+  change's test patch compares register reads with ``!==``, and the
+  project's four-state check reads ``ID`` with every bit known.
+
 Release 1.2
 -----------
 
@@ -50,6 +159,62 @@ port slack within 0.001 ps of the project's constraints. R31 repeated R30
 exactly: every stage printed the same figures, the hand-off files other than
 the GDS and SPEF have the same SHA-256, the SPEF differs only in its date line,
 and ``make gds-xor`` found all 41 layers of the two GDS files equal.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out e5e813b in a clean clone and run, with an empty ``build/``::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/qpd.toml --release
+
+R31 took 3 h 35 min on 8 threads, and its ``--release`` run 37 min (04:20 to
+04:57). Then, from a second clean clone of e5e813b on the same build folder::
+
+    make handoff RUN=R31
+    make handoff-check
+
+``make handoff-check`` holds each hand-off SDC to the project's constraints,
+slack by slack, at SS, TT and FF. ``make gds-xor GDS_XOR_REFERENCE=...``
+compares ``build/qpd/6_final.gds`` with a release GDS on the base layers, or
+on every layer with ``GDS_XOR_LAYERS=all``.
+
+How the figures were read
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's targets table gives R31's figures. Every row was measured in
+R31, and R39 rebuilt release 1.2 with the same netlist, GDS and figures. The
+port budgets are applied from the mean clock arrival, and the clock slew is
+that of the worst clock pin. In shift mode every flop is clocked and every
+chain step timed. The outline is frozen, and the layers are checked by
+``routing`` and the floorplan check. The ``drc`` check found no judged fault
+on the 82 of 408 windows that the command draws. LVS and routing are clean.
+The mutant figures that bind at a release (96.7% and 90.0%) are the design's
+own bench alone.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+These misses stand in release 1.3, whose base layers are release 1.2's.
+
+- Mean ``clk`` insertion at SS is 338.7 ps against the aim of 330 ps, after
+  three layouts of the spare clusters. On the tree stage's estimates the
+  clusters add 9.5 ps and the new placement 7 ps (R27). A 25 um grid of 60
+  clusters took back 3.3 ps at the tree stage (R29), within what a new
+  placement moves by itself, and grids of 26 to 30 um left rows over 25 um
+  from any cluster (R33). The best sign-off figure is R31's (R39 repeats it).
+- Hold buffers are 5,021, 771 of them on scan inputs and 661 at macro inputs
+  whose clocks lead by up to 69.6 ps (aims 3,000 and 600). R29's sparser
+  clusters had 336 fewer at the tree stage.
+- Register spread at SS is 72.9 ps against the aim of 70 ps (92.7 ps in
+  release 1.1). R29 reached 66.4 ps at the tree stage.
+- The setup margin is 6.9 ps, on ``dep_ready`` into
+  ``u_dep_out.read_ptr[3]``, with ``pix_valid`` into ``u_pix_in.row[12]``
+  next at 7.5 ps (R31). The worst port register lies 34.2 ps from the mean,
+  of 35.5 ps.
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 adds to release 1.1:
 
@@ -154,3 +319,94 @@ by ``make power``. The ratios are against the workload's standard-cell power.
    "Other units and spares (spares 0.002, leakage)", "0.56", "0.15", "0.49"
    "Standard cells", "23.80", "2.12 (8.9%)", "11.72 (49.2%)"
    "Macros (estimate, typical-only views)", "33.89", "22.00", "22.06"
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0d6cfd2. Run R25, ``make signoff SIGNOFF_ARGS=--record``
+in a clean clone of 0d6cfd2 with an empty ``build/``, ended SIGNOFF PASS (28
+passed), and every own check passed: four-state on both netlists, SLVT 0.00%
+of 84,916 cells, gating 97.68%, power (idle 9.0%, autofocus 49.8%), scan shift
+on all 8 chains, the floorplan and scan check and the clock-tree report.
+``signoff run signoff/qpd.toml --release`` on the same build folder then ended
+SIGNOFF PASS (29 passed). ``make handoff RUN=R25`` and ``make handoff-check``
+passed, with every timed slack within 0.001 ps of the project's constraints.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out 0d6cfd2 in a clean clone and run, with an empty ``build/``::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/qpd.toml --release
+
+R25 ran from 12:05 to 15:16 (its detailed routing was held stopped for 18 min
+to save memory), and its ``--release`` run from 15:19 to 15:37. Then write and
+check the hand-off from a second clean clone on the same build folder::
+
+    make handoff RUN=R25
+    make handoff-check
+
+Note that R25 wrote its hand-off in the sign-off clone, whose
+``runs/signoff.csv`` the ``--record`` run had rewritten, so its manifest names
+``0d6cfd2-dirty``. No other file differed.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds to release 1.0:
+
+- a clock tree rebuilt for power and insertion, with a leaf level below two
+  gate levels (R20), after R16 broke release 1.0's tree down and R17 to R19
+  tried one gate level and gave it up for its idle and autofocus power;
+- scan chains that start and end in the ``clk`` domain (R23), because R21's
+  chains ended on ``cfg_clk`` flops and made a crossing at ``scan_out``;
+- an ECO stage that routes every net again in one full detailed route from
+  the kept guides, with a hold margin of 12 ps (R24), because the held-net passes
+  left corner-spacing faults on M2 and M3 in R21 and R23;
+- ``make handoff-check``, which times every port slack of both modes at SS,
+  TT and FF with the project's constraints and with each hand-off file.
+
+The release candidates before R25 were R21 (a96466c, SIGNOFF FAIL on
+crossings, routing and drc), R22 (1174399, stopped in the ECO stage) and R23
+(f24f88b, SIGNOFF FAIL on the ECO's corner spacing). The R25 record compares
+release 1.1's figures with release 1.0's. Release 1.1 missed two of its aims:
+the register spread at SS (92.7 ps against 70 ps) and the hold buffers (4,522,
+749 of them on scan inputs, against 3,000 and 600).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ebec71d, whose flow, constraints and RTL equal those of
+00ce123. Run R15, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+00ce123, ended SIGNOFF PASS, and every own check passed: four-state, SLVT,
+gating, power, scan shift on 8 chains, the floorplan and scan check and the
+clock-tree report. The clone's build folder held R14's stages up to
+extraction, which R14 had built from an empty folder and whose inputs were
+unchanged in content, so R15 redid the ECO stage and everything after it.
+``signoff run signoff/qpd.toml --release`` on the same build folder then ended
+SIGNOFF PASS (29 passed, the ``record`` check among them), and ``make handoff
+RUN=R15`` wrote the hand-off without a tool error.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out ebec71d in a clean clone and run, with an empty ``build/``::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/qpd.toml --release
+    make handoff RUN=R15
+
+Note that ebec71d has no ``make handoff-check``, which came with release 1.1,
+so its hand-off is written but not checked against the constraints. Because
+R15 took R14's stages, no single run has built release 1.0 from an empty
+folder.
+
+Open since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The design is 1.6 times the planned 50,000 cells. One lane would be nearer,
+  but it gives 8 clocks per grid point against the specification's 4.0 (R01).
+- The gate rules bench, which catches the three mutants that change only
+  power, is an extra bench. It counts for coverage and mutants but not at a
+  release, and it is not run on the netlists (Testbench document).
