@@ -10,7 +10,9 @@ given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
 The outline, the pins and the supply straps have been frozen since run R07,
 and their figures below come from its layout. The drop and the clock figures
-come from run R31, release 1.2, the layout that the README's status describes. From R12
+come from run R31, the layout of release 1.2, whose base layers and clock tree
+release 1.3 keeps. Release 1.4 is a new layout of all layers, built with the
+same recipe, and its release run (R42) will give its own figures. From R12
 on, every port meets one buffer inside the block, release 1.1 (R25)
 rebuilt the clock tree, and release 1.2 (R31) added the spare cells.
 
@@ -101,12 +103,13 @@ release, from its own build folder:
 
 .. code-block:: sh
 
-   make metal-eco-handoff ECO=rev03 RUN=R37
-   make handoff-check BUILD=build/qpd_rev03
+   make metal-eco-handoff ECO=<name> RUN=<run>
+   make handoff-check BUILD=build/qpd_<name>
 
-The hand-off is written into ``build/qpd_rev03/handoff/``. Its manifest names
-the commit of the checkout, the revision (0x03) and the base release (1.2,
-commit e5e813b) on its second line. ``6_final_spares.csv`` leaves out the
+The hand-off is written into ``build/qpd_<name>/handoff/``. Its manifest names
+the commit of the checkout, the revision and the base release with its commit
+on its second line. Release 1.3's manifest names revision 0x03 and base release 1.2
+(commit e5e813b). ``6_final_spares.csv`` leaves out the
 spares that the change used and lists the cells that it freed, and the target
 prints both against the release's list. Before it writes anything, the target
 checks the release's stage stamps and the change's own stamp against the
@@ -116,7 +119,8 @@ straps and abstract, and its GDS matches the release's on every layer up to
 M1 and on V7 to M9. You must time the block again with its new netlist,
 SPEF, timing models and constraints. The hand-off of revision 0x03 (R37)
 passed ``make handoff-check`` in both modes at all three corners, every
-timed slack within 0.001 ps of the project's constraints.
+timed slack within 0.001 ps of the project's constraints. Release 1.3's
+change files build from its commit, 536b0f9, and not from the head of main.
 
 Pins
 ----
@@ -174,10 +178,11 @@ above it or with your own M9 straps on the same tracks. The block's static drop
 was computed with each M9 strap held at the supply over its whole length, and a
 strap fed only at its ends will drop more.
 
-The block's own static drop is 2.16% (15.1 mV) in R31, at the workload's power. The
-specification's limit of 3% is shared between the levels, because their drops
-add, so your grid may drop at most 0.84% of the supply up to the block's
-straps.
+The block's own static drop is 2.16% (15.1 mV) in R31, at the workload's power,
+and release 1.4's drop in R42 is FIGURE-PENDING. The specification's limit of
+3% is shared between the levels, because their drops add, so your grid may
+drop at most 3% less the block's own drop up to the block's straps (0.84% of
+the supply on R31's layout).
 
 Clocks
 ------
@@ -197,7 +202,10 @@ clk     909 ps   10 ns    323.5 ps        234.5 ps        184.4 ps
 cfg_clk 5.0 ns   10 ns    198.7 ps        143.7 ps        112.9 ps
 ======= ======== ======== =============== =============== ===============
 
-The sign-off command gives a clock skew of 86.5 ps at SS. It drives the clock
+These are R31's figures. Release 1.4 has a tree of its own, and its insertion
+delays from R42 are FIGURE-PENDING.
+
+The sign-off command gives a clock skew of 86.5 ps at SS in R31. It drives the clock
 pins through a BUFx2 and counts from the edge at that buffer's input. The
 timing models leave the driver to you.
 
@@ -285,6 +293,11 @@ many rising edges as its chain has flops, so 1,846 cycles load or unload every
 chain. The project's shift simulation ran this protocol on the R07 netlist, and
 every chain shifted with the length and inversion above.
 
+Release 1.4 stitches the two ``cfg_clk`` registers of ``DONE`` into the
+chains with the other ``cfg_clk`` flops, so its chains differ from the table.
+Its chain lengths and output polarities in R42 are FIGURE-PENDING, and the
+chain list of its build (``reports/scan_chains_cts.txt``) gives them.
+
 In func mode ``scan_en`` and ``scan_mode`` must be 0. The logic does not read
 ``scan_mode``. The last flop of each chain is a functional flop, so
 ``scan_out`` switches in func mode too.
@@ -312,9 +325,11 @@ y of its lower-left corner in um from the block's origin, and orientation.
 Belinda-QPD specification, section Spare cells and metal-only changes, gives
 the clusters' contents and the procedure.
 
-The low byte of ``ID`` is the revision (0x01). Every metal-only change moves
-at least one of its bits, so you can read ``ID`` to tell which metal version a
-die carries.
+The low byte of ``ID`` is the revision, 0x04 for release 1.4 (0x51504404).
+Every metal-only change moves at least one of its bits, so you can read ``ID``
+to tell which metal version a die carries. Belinda-QPD interface, section
+Revisions, gives the value of each release and of the metal versions of
+release 1.4.
 
 A metal-only change alters the block's layout on V1 to M7 only. It must keep
 the M1 pad of every V1 via inside the M1 of its cell pin, so that the M1 mask
@@ -329,8 +344,9 @@ length and output polarity.
 
 Release 1.1 (R25) has no spares and takes its revision from a constant, so it
 cannot take such a change. Release 1.2 (R28, R30, R31) is the first built with the
-spares. Revision 0x03 (R32) has been run as a metal-only change on its
-layout, and it is not released.
+spares, and release 1.3 (revision 0x03, R39) is its metal version, which adds
+``STATUS.DONE``. Release 1.4 carries ``DONE`` in all layers and the spares
+with the same recipe, so it can take metal versions of its own.
 
 Estimates
 ---------

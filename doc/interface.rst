@@ -80,48 +80,34 @@ two cycles. A request held through a reset is taken after the reset ends.
 
 A write to a RW register lands in the edge that ends its ``reg_ack`` cycle, so
 the next request already sees it. A write to ``COMMIT`` or ``ERROR`` acts in the
-edge that takes it. A write to ``ID``, ``STATUS`` or an unmapped address does
-nothing, and a read of ``COMMIT`` or of an unmapped address returns 0. From
-revision 0x03, a write of 1 to bit 1 of ``STATUS`` clears ``DONE`` in the edge
-that takes it. All of them are acknowledged. Bits of ``reg_wdata`` outside a register's fields are
-ignored.
+edge that takes it, and so does a write to ``STATUS`` with bit 1 at 1, which
+clears ``DONE``. A write to ``ID`` or an unmapped address does nothing, and a
+read of ``COMMIT`` or of an unmapped address returns 0. All of them are
+acknowledged. Bits of ``reg_wdata`` outside a register's fields are ignored.
 
 Registers
 ---------
 
-======= ========= ==== =========== ==================================================
-Address Name      Kind Default     Fields
-======= ========= ==== =========== ==================================================
-0x00    ID        RO   see below   [31:8] identifier 0x515044, [7:0] revision
-0x04    WIDTH     RW   256         [8:0] quad cells per row, a multiple of 4, 16 to 256
-0x08    HEIGHT    RW   3072        [12:0] quad rows, even, 12 to 8190
-0x0C    PASSES    RW   8           [3:0] diffusion passes; 9 to 15 act as 8
-0x10    SHIFTS    RW   0x00000A02  [2:0] RANGE_SHIFT, [11:8] CONF_SHIFT
-0x14    RANGE0    RW   0xC9D7E5F3  entries 0 to 3, entry ``i`` in bits [8i+7:8i]
-0x18    RANGE1    RW   0x919FADBB  entries 4 to 7
-0x1C    RANGE2    RW   0x59677583  entries 8 to 11
-0x20    RANGE3    RW   0x212F3D4B  entries 12 to 15
-0x24    COMMIT    WO   0           any write copies WIDTH to RANGE3 to the committed set
-0x28    STATUS    RO   0           [0] BUSY, a stripe is in progress; [1] DONE from
-                                       revision 0x03, W1C
-0x2C    ERROR     W1C  0           [0] SOF_ERR, [1] EOL_ERR, [2] EOF_ERR; write 1 to clear
-======= ========= ==== =========== ==================================================
+======= ========= ===== =========== ==================================================
+Address Name      Kind  Default     Fields
+======= ========= ===== =========== ==================================================
+0x00    ID        RO    0x51504404  [31:8] identifier 0x515044, [7:0] revision
+0x04    WIDTH     RW    256         [8:0] quad cells per row, a multiple of 4, 16 to 256
+0x08    HEIGHT    RW    3072        [12:0] quad rows, even, 12 to 8190
+0x0C    PASSES    RW    8           [3:0] diffusion passes; 9 to 15 act as 8
+0x10    SHIFTS    RW    0x00000A02  [2:0] RANGE_SHIFT, [11:8] CONF_SHIFT
+0x14    RANGE0    RW    0xC9D7E5F3  entries 0 to 3, entry ``i`` in bits [8i+7:8i]
+0x18    RANGE1    RW    0x919FADBB  entries 4 to 7
+0x1C    RANGE2    RW    0x59677583  entries 8 to 11
+0x20    RANGE3    RW    0x212F3D4B  entries 12 to 15
+0x24    COMMIT    WO    0           any write copies WIDTH to RANGE3 to the committed set
+0x28    STATUS    RO,   0           [0] BUSY, a stripe is in progress (RO); [1] DONE, a
+                  W1C               stripe has ended since the last clear (W1C)
+0x2C    ERROR     W1C   0           [0] SOF_ERR, [1] EOL_ERR, [2] EOF_ERR; write 1 to clear
+======= ========= ===== =========== ==================================================
 
-``ID`` reads the revision of the die in its low byte. Each release of the
-block has one value:
-
-======= ======== ===========
-Release Revision ``ID``
-======= ======== ===========
-1.0     0x01     0x51504401
-1.1     0x01     0x51504401
-1.2     0x01     0x51504401
-1.3     0x03     0x51504403
-======= ======== ===========
-
-Release 1.3 is release 1.2 changed in metal alone. It differs from 1.2 only in
-``ID`` and in ``STATUS.DONE`` (see Revision 0x03). On a die that reads revision
-0x01, bit 1 of ``STATUS`` reads 0 and a write to ``STATUS`` does nothing.
+``ID`` reads the revision of the die in its low byte, 0x04 for release 1.4 (see
+Revisions for the other releases).
 
 Reads of the RW registers return the values written, not the committed set. The
 default range table is ``243 - 14 i`` for entry ``i``. A value of ``WIDTH``,
@@ -172,6 +158,49 @@ Each toggle level is held for 16 ``clk`` cycles and must be seen by two
 ``cfg_clk`` edges, so the ``cfg_clk`` period must be shorter than eight ``clk``
 periods (the specified clocks give 5.5).
 
+End of a stripe
+---------------
+
+``DONE``, bit 1 of ``STATUS``, lets software tell that a stripe has ended even
+when the stripe starts and ends between two reads of ``BUSY``. On a
+minimum-size stripe of 16 x 12 cells with two passes, ``BUSY`` reads 1 for
+about 100 ``cfg_clk`` cycles, and software may poll less often.
+
+``DONE`` is set at the first ``cfg_clk`` edge at which ``BUSY``, as a read of
+``STATUS`` would return it, has fallen: it read 1 for a request taken at the
+previous edge and reads 0 for one taken at this edge. From then on ``DONE``
+reads 1, through any number of later stripes, until it is cleared. A write to
+``STATUS`` with bit 1 at 1 clears it in the edge that takes the write. A write
+with bit 1 at 0 does nothing, and every other bit of a write to ``STATUS`` is
+ignored. A clear taken while a stripe runs leaves ``DONE`` at 0 until that
+stripe ends, and the stripe's end then sets it.
+
+A read of ``STATUS`` therefore returns ``DONE`` 1 from the edge after the one
+at which ``BUSY`` first reads 0.
+
+Requests that meet on ``DONE``:
+
+=========================================== =================================================
+Case                                        Outcome
+=========================================== =================================================
+Read of STATUS taken in the edge that sets  returns ``BUSY`` 0 and ``DONE`` 0, the bits from
+``DONE``                                    before the edge. The next read returns ``DONE`` 1
+Clear taken in the edge that sets ``DONE``  ``DONE`` stays 1
+Clear while ``DONE`` is 0 and no stripe     changes nothing, and the next stripe sets ``DONE``
+runs                                        when it ends
+Clear while a stripe runs                   ``DONE`` reads 0 until the stripe ends, and is set
+                                            at the end
+``BUSY`` rises in the cycle after a clear   ``DONE`` stays 0 and is set when that stripe ends
+Stripe ends while ``DONE`` is 1             ``DONE`` stays 1
+Clear in the first cycle after              taken at the edge that ends the cycle. ``DONE``
+``cfg_rst_n``                               is already 0 and stays 0, because ``BUSY`` reads
+                                            0 at the first two edges
+Clear in the first ``cfg_clk`` cycle after  clears ``DONE`` if the aborted stripe's fall of
+``rst_n``                                   ``BUSY`` has already set it. If that fall has not
+                                            yet reached ``cfg_clk``, or sets ``DONE`` in the
+                                            clear's edge, ``DONE`` is 1 after it
+=========================================== =================================================
+
 Resets
 ------
 
@@ -215,54 +244,41 @@ A - 3 or earlier        the set committed when the copy is answered after
 A reset of ``rst_n`` alone during the copy drops it, and the next stripe receives
 the set committed at the edge that answers its own copy.
 
-Revision 0x03
--------------
-
-Revision 0x03 adds ``DONE``, bit 1 of ``STATUS``, so that software can tell that
-a stripe has ended even when the stripe starts and ends between two reads of
-``BUSY``. On a minimum-size stripe of 16 x 12 cells with two passes, ``BUSY``
-reads 1 for about 100 ``cfg_clk`` cycles, and software may poll less often.
-
-``DONE`` is set at the first ``cfg_clk`` edge at which ``BUSY``, as a read of
-``STATUS`` would return it, has fallen: it read 1 for a request taken at the
-previous edge and reads 0 for one taken at this edge. From then on ``DONE``
-reads 1, through any number of later stripes, until it is cleared. A write to
-``STATUS`` with bit 1 at 1 clears it in the edge that takes the write. A write
-with bit 1 at 0 does nothing, and every other bit of a write to ``STATUS`` is
-ignored. A clear taken while a stripe runs leaves ``DONE`` at 0 until that
-stripe ends, and the stripe's end then sets it.
-
-A read of ``STATUS`` therefore returns ``DONE`` 1 from the edge after the one
-at which ``BUSY`` first reads 0.
-
-=========================================== =================================================
-Case                                        Outcome
-=========================================== =================================================
-Read of STATUS taken in the edge that sets  returns ``BUSY`` 0 and ``DONE`` 0, the bits from
-``DONE``                                    before the edge. The next read returns ``DONE`` 1
-Clear taken in the edge that sets ``DONE``  ``DONE`` stays 1
-Clear while ``DONE`` is 0 and no stripe     changes nothing, and the next stripe sets ``DONE``
-runs                                        when it ends
-Clear while a stripe runs                   ``DONE`` reads 0 until the stripe ends, and is set
-                                            at the end
-``BUSY`` rises in the cycle after a clear   ``DONE`` stays 0 and is set when that stripe ends
-Stripe ends while ``DONE`` is 1             ``DONE`` stays 1
-Clear in the first cycle after              taken at the edge that ends the cycle. ``DONE``
-``cfg_rst_n``                               is already 0 and stays 0, because ``BUSY`` reads
-                                            0 at the first two edges
-Clear in the first ``cfg_clk`` cycle after  clears ``DONE`` if the aborted stripe's fall of
-``rst_n``                                   ``BUSY`` has already set it. If that fall has not
-                                            yet reached ``cfg_clk``, or sets ``DONE`` in the
-                                            clear's edge, ``DONE`` is 1 after it
-=========================================== =================================================
-
 ``cfg_rst_n`` clears ``DONE``. ``BUSY`` reads 0 for requests taken at the first
 two edges after a reset of ``cfg_clk``, so a stripe that runs through that reset
 reads ``BUSY`` 1 afterwards and sets ``DONE`` when it ends. A reset of ``clk``
-alone aborts the stripe and ends ``BUSY`` (see Resets), so a stripe that was
+alone aborts the stripe and ends ``BUSY``, so a stripe that was
 running sets ``DONE`` one ``cfg_clk`` cycle after ``BUSY`` first reads 0.
 ``DONE`` does not tell a finished stripe from an aborted one. The first
 ``cfg_clk`` cycle after a reset of ``clk`` is the one that follows the first
 ``cfg_clk`` edge after the ``clk`` domain's internal reset ends. A stripe that
 starts and ends while ``cfg_rst_n`` holds the register port in reset, or in
 the first two cycles after it, never reads ``BUSY`` 1 and leaves ``DONE`` at 0.
+
+Revisions
+---------
+
+Each release of the block has one value of ``ID``:
+
+======= ======== =========== ==========================================
+Release Revision ``ID``      Layers
+======= ======== =========== ==========================================
+1.0     0x01     0x51504401  all
+1.1     0x01     0x51504401  all
+1.2     0x01     0x51504401  all
+1.3     0x03     0x51504403  metal only, a metal version of release 1.2
+1.4     0x04     0x51504404  all
+======= ======== =========== ==========================================
+
+Release 1.3 is release 1.2 changed in metal alone, and it added ``DONE`` with
+the same function that release 1.4 has. A read of ``STATUS`` therefore gives
+the same result on both. On a die that reads revision 0x01, bit 1 of
+``STATUS`` reads 0 and a write to ``STATUS`` does nothing.
+
+Every metal version of a release moves at least one revision bit to its high
+tie, and each later version moves one more, so that ``ID`` tells every metal
+version of the die apart. The metal versions of revision 0x04 set bits 3 to 7
+in turn, so the first reads 0x0C and the second 0x1C. The metal versions of
+revision 0x01 set bits 1 to 7 in the same way (0x03 is the first), so every one
+of them has bit 0 set, and no revision of release 1.4 or of its metal versions
+can repeat one of their values.

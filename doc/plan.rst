@@ -509,9 +509,9 @@ Revision
 
 ``ID[7:0]`` is the revision, and ``ID[31:8]`` the block identifier 0x515044
 (Belinda-QPD interface, Registers). The register port builds the revision from
-eight tie cells of the kit, ``u_rev_tie_0`` to ``u_rev_tie_7``: a
-TIEHIx1_ASAP7_75t_L for bit 0 and a TIELOx1_ASAP7_75t_L for bits 7 to 1, so
-``ID`` reads 0x51504401 as before. Synthesis keeps each tie as a cell, which
+eight tie cells of the kit, ``u_rev_tie_0`` to ``u_rev_tie_7``. In revision
+0x04 ``u_rev_tie_2`` is a TIEHIx1_ASAP7_75t_L and the other seven are
+TIELOx1_ASAP7_75t_L, so ``ID`` reads 0x51504404. Synthesis keeps each tie as a cell, which
 gives each bit a net of its own into the read multiplexer, and the placement
 stage stops unless it finds all eight, each with its own loads. The placement
 stage sets them and their nets dont_touch before the tie splitting, so that
@@ -533,31 +533,55 @@ cells by their Liberty function (constant outputs), not by instance name, and
 the change's gate-level simulation reads ``ID``.
 
 Every metal-only change moves at least one revision bit, so that ``ID`` tells
-each metal version of the die apart. The metal versions of base revision 0x01
-set bits 1 to 7 in turn, each moving one more bit to its high tie, so the
-first reads 0x03 and the second 0x07. A change that undoes another would
-otherwise read a revision that has already been used. Its patch changes the
-value that the testbench expects, and the table of releases in Belinda-QPD
-interface (Registers) gives the revision of each release.
+each metal version of the die apart. Bits only move from the low tie to the
+high tie, and each later version moves one more, because a change that undid
+another would read a revision that has already been used. The metal versions
+of base revision 0x04 set bits 3 to 7 in turn, so the first reads 0x0C and the
+second 0x1C. Those of base revision 0x01 set bits 1 to 7 (release 1.3 reads
+0x03), so each of them has bit 0 set and none can equal a revision of release
+1.4 or of its metal versions. A change's patch changes the value that the
+testbench expects, and Belinda-QPD interface (Revisions) gives the revision of
+each release.
 
-Revision 0x03
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 (revision 0x03, commit 536b0f9, R39) added ``DONE`` to release
+1.2 in metal alone, on two spare flops, and moved ``ID[1]`` to
+``spare_rev_1`` (see Worked case: a sticky status bit). Its patches, moves
+file and sign-off configuration build from that commit and are not at the
+head of main.
+
+Revision 0x04
 ~~~~~~~~~~~~~
 
-Revision 0x03, release 1.3, is the first metal version. It adds ``DONE`` to
-``STATUS`` (Belinda-QPD interface, Revision 0x03) and moves ``ID[1]`` to
-``spare_rev_1``. ``DONE`` needs two registers in the ``cfg_clk`` domain: a copy
-of the synchronized ``BUSY`` one edge later, to see its fall, and ``DONE``
-itself. The synchronizer's first stage may feed only its second, so the fall
-cannot be taken from the synchronizer alone. Both registers reset with
-``cfg_rst``, and both are spare SDFHx1 on ``cfg_clk`` leaves in the layout.
-The RTL patch, the mapping and the test patch are ``eco/rev03_*.patch`` and
-``eco/rev03.tcl``, and the base design stays as release 1.2 has it.
+Revision 0x04, release 1.4, is built on all layers and carries ``DONE``
+(Belinda-QPD interface, End of a stripe) in ``rtl/reg_port.sv``, with exactly
+the function of revision 0x03. ``DONE`` needs two registers in the
+``cfg_clk`` domain: ``busy_last``, a copy of the synchronized ``BUSY`` one
+edge later, to see its fall, and ``done`` itself. The fall cannot be taken
+from the synchronizer alone, because its first stage may feed only its
+second. Both registers reset with ``cfg_rst``.
+
+The two registers are ordinary scan flops. The stitcher treats them like
+every other ``cfg_clk`` register, so they join the ``cfg_clk`` sections of
+the scan chains, and every change of clock domain in a chain passes a lockup
+latch as before.
+The floorplan and scan check's exception for a latch-free domain change at a
+used spare flop therefore applies only to a metal-only change.
+
+``make signoff`` builds revision 0x04 alone and runs ``signoff/qpd.toml``
+beside every own check. It runs no metal-only change. The command's mutant
+draw placed none of its mutants in the ``DONE`` logic in R39, so the hand
+mutants of ``tests/done_mutants.txt`` cover that logic on the bench
+(``make done-mutants``).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 Only a release built with the spares can take a metal-only change. Release 1.1
-has none, and release 1.2 (R28, R30, R31) is the first built with them. In ASAP7 the
+has none. Release 1.2 (R28, R30, R31) is the first built with them, and release
+1.4 carries them with the same recipe. In ASAP7 the
 base layers are the cells' own layers up to M1 (active, gate, contacts and the
 M1 inside each cell), and a metal-only change keeps every cell where it is. It
 rewires signals on V1 and M2 to M7, with clocks on M4 to M7 as before. The
@@ -646,6 +670,8 @@ therefore lists such spots in its moves file (``route_keepouts``: layer, x and
 y in um), and the route session blocks a square of 80 nm on M3 and above and
 40 nm on M2 there for the touched nets. The spots come from a sign-off run of
 the change, so a change whose wiring moves needs its routing check again.
+The spots of revision 0x03 fit its one wiring on release 1.2's layout, so a
+change on release 1.4's layout finds its own.
 
 A change runs in these steps:
 
@@ -796,9 +822,10 @@ change on a setup-critical path may have no metal-only form.
 Worked case: a sticky status bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 0x03 adds ``STATUS[1]`` (``DONE``), set by the fall of the
-synchronized ``BUSY`` and cleared by a write of 1 (R35). Its two registers,
-``busy_last`` and ``done``, take the flops of clusters 06_04 and 06_05. The
+Revision 0x03 added ``STATUS[1]`` (``DONE``) to release 1.2, set by the fall
+of the synchronized ``BUSY`` and cleared by a write of 1 (R35). Its two
+registers, ``busy_last`` and ``done``, took the flops of clusters 06_04 and
+06_05. The
 ``cfg_clk`` registers that are clocked in every cycle sit on the tool's own
 leaf nets (``clknet_3_*__leaf_cfg_clk_regs``, each a BUFx12f with 4 to 10
 sinks), so the 30 um rule is taken from that BUFx12f, and one more clock pin
@@ -807,7 +834,7 @@ suit a register that must see every edge.
 
 The scan join of such a flop crosses clocks. Every ``cfg_clk`` flop lies in
 the strips of chains 2 and 3, and in release 1.2 these are among the longer
-chains, so each added flop joins chain 4 or 5, which hold ``clk`` flops only.
+chains, so each added flop joined chain 4 or 5, which hold ``clk`` flops only.
 A ``cfg_clk`` flop launches about 90 ps (FF) to 150 ps (SS) ahead of the
 ``clk`` flop that follows it, while a BUFx2 gives about 9 ps at FF and 18 ps
 at SS. Each such step therefore runs through a line of about twelve spare
@@ -816,15 +843,19 @@ tie-low (a buffer), and pairs of INVx1, NOR2x1 or AOI21x1 whose other inputs
 stay on the tie-low (inverters). The step before the flop, from a ``clk`` flop
 into a ``cfg_clk`` flop, needs nothing. A register change in the ``cfg_clk``
 domain thus costs about twelve spares per bit for the scan join alone, and
-the nearest clusters to the east lose their delay cells to it.
+the nearest clusters to the east lose their delay cells to it. Revision 0x03
+used 24 spares in such lines for its two flops (R36, R38). Revision 0x04
+carries the two registers in its logic, so the same function costs no spare
+there (Design review, F-1).
 
 Running a change
 ~~~~~~~~~~~~~~~~
 
-A change is named after its revision (``rev03``), and its files lie in
-``eco/``. The RTL patch and the test patch (``eco/rev03_*.patch``) apply with
-``patch -p1`` to copies of the repository's files. The moves file
-(``eco/rev03.tcl``) holds four lists, which the Reconnect step applies in
+A change is named after its revision, as ``rev03`` was for revision 0x03, and
+``ECO=<name>`` selects it. Make stops on a change target without it. Its files
+lie in ``eco/``. The RTL patch and the test patch (``eco/<name>_*.patch``)
+apply with ``patch -p1`` to copies of the repository's files. The moves file
+(``eco/<name>.tcl``) holds four lists, which the Reconnect step applies in
 this order:
 
 =========== =====================================================================
@@ -841,14 +872,14 @@ load on the net that the entry names. After the edits, every net that an entry
 reaches must hold exactly the loads that the lists give it.
 
 The release's final products must stand in the build folder (``build/qpd``),
-and the change writes its own into ``build/qpd_rev03``. Make never remakes the
+and the change writes its own into ``build/qpd_<name>``. Make never remakes the
 release's products for a change.
 
 ================================ ================================================================
 Command                          Result
 ================================ ================================================================
-``make metal-eco-start``         the rebuilt release in ``build/qpd`` held to release 1.2: the
-                                 SHA-256 of ``6_final.v`` and the digest of every GDS layer
+``make metal-eco-start``         the rebuilt release in ``build/qpd`` held to the base release:
+                                 the SHA-256 of ``6_final.v`` and the digest of every GDS layer
 ``make metal-eco-sources``       patched copies of the RTL, the testbench, the cases and the
                                  four-state bench, and a design file that names them
 ``make metal-eco-synth``         the patched RTL synthesized, for equivalence
@@ -861,10 +892,10 @@ Command                          Result
 ``make metal-eco-compare``       the XOR of the change's GDS against the release GDS
 ``make metal-eco-checks``        every own check of the release, run on the change's products,
                                  and the change's hand mutants
-``make metal-eco-mutants``       the hand mutants of ``eco/<change>_mutants.txt`` on the patched
+``make metal-eco-mutants``       the hand mutants of ``eco/<name>_mutants.txt`` on the patched
                                  RTL, each to be caught by the change's bench
 ``make metal-eco-floorplan``     the floorplan and scan check alone, on the change's layout
-``make metal-eco-handoff RUN=``  the change's hand-off in ``build/qpd_rev03/handoff``
+``make metal-eco-handoff RUN=``  the change's hand-off in ``build/qpd_<name>/handoff``
 ================================ ================================================================
 
 ``ECO`` selects the change, and ``ECO_CPUS`` and ``ECO_THREADS`` (0-7 and 8)
@@ -887,7 +918,7 @@ moved, on a net whose loads differ from the lists, on a failed check of the
 Time step, on any routing marker, on a touched pin whose via lies off its
 access points and on a touched net whose wire misses one of its pins. The
 change is then signed off with its own configuration,
-``signoff/qpd_rev03.toml``, which names the change's products and patched
+``signoff/qpd_<name>.toml``, which names the change's products and patched
 copies and holds the ``[frozen]`` table above.
 
 R32 ran revision 0x03 with its wiring drawn from coordinates listed in its
@@ -903,19 +934,25 @@ corner spacing fault between a patch that the router added and a held via.
 The router does not seem to judge corner spacing against held special wiring,
 so a change's wiring counts as clean only once that check has passed.
 
-The start check needs no copy of the release GDS. ``runs/r31_gds_digest.txt``
-holds, for each of the 41 layers of R31's GDS, the count of merged polygons
-and texts and a SHA-256 over them, written by ``scripts/gds_xor.py
---write-digest``. ``make metal-eco-start`` computes the same digest of
-``build/qpd/6_final.gds`` and fails unless every layer matches and the netlist
-has the manifest's hash (``b9c2c82a...`` for release 1.2). The digest ignores
-how the shapes are split and ordered, so it judges the drawn area as the XOR
-does. A rebuild from the release commit reproduces its netlist and layout at
-the flow's 8 threads: R31, release 1.2 from an empty build folder, has R30's
-netlist and matches R30's GDS on every layer.
+The start check needs no copy of the release GDS. A committed digest holds,
+for each layer of the release's GDS, the count of merged polygons and texts
+and a SHA-256 over them, written by ``scripts/gds_xor.py --write-digest``.
+``make metal-eco-start`` computes the same digest of ``build/qpd/6_final.gds``
+and fails unless every layer matches and the netlist has the hash of the
+release's hand-off manifest. The digest ignores how the shapes are split and
+ordered, so it judges the drawn area as the XOR does. A rebuild from the
+release commit reproduces its netlist and layout at the flow's 8 threads.
+R31, release 1.2 from an empty build folder, has R30's netlist and matches
+R30's GDS on all 41 layers.
+
+At the head of main the start check still holds the build to release 1.2
+(``b9c2c82a...`` and ``runs/r31_gds_digest.txt``), which the head no longer
+builds, so ``make metal-eco-start`` fails on revision 0x04's products. The
+check takes release 1.4's netlist hash and GDS digest once its release run
+(R42) has made them.
 
 ``make metal-eco`` ends with the chain list of the change,
-``build/qpd_rev03/reports/scan_chains_cts.txt``, which ``scripts/scan_chains.py``
+``build/qpd_<name>/reports/scan_chains_cts.txt``, which ``scripts/scan_chains.py``
 traces from each ``scan_out`` back to its ``scan_in`` through the change's
 netlist. A spare flop joined into a chain lengthens it by one and inverts its
 output, and the list gives both. Its out lines carry the output's polarity
@@ -927,7 +964,7 @@ against the release's list and names every flop that the change added.
 products as they stand, with the patched bench copies:
 
 ================================ ================================================================
-Check                            Input from ``build/qpd_rev03``
+Check                            Input from ``build/qpd_<name>``
 ================================ ================================================================
 four-state                       ``1_synth.v`` and ``6_final.v`` with ``scripts/four_state_tb.v``
 SLVT share, gating               ``6_final.v`` and ``6_final_spares.csv``
@@ -942,21 +979,19 @@ these inputs is missing. The four-state check runs whatever the change's
 copy of its bench reads after reset, so the test patch decides which
 registers it checks.
 
-``make metal-eco-handoff ECO=rev03 RUN=`` writes the hand-off of the change
+``make metal-eco-handoff ECO=<name> RUN=`` writes the hand-off of the change
 with the files of a release (see Belinda-QPD integration notes, Hand-off
 views). It first holds the checkout to the release's stage stamps in
-``build/qpd`` and to the change's stamp, ``build/qpd_rev03/metal_eco.hash``,
+``build/qpd`` and to the change's stamp, ``build/qpd_<name>/metal_eco.hash``,
 which ``make metal-eco`` writes once the GDS exists. The manifest names the
 revision, the base release and its commit, and the hand-off lists the spares
-that the change used and freed. ``make handoff-check BUILD=build/qpd_rev03``
+that the change used and freed. ``make handoff-check BUILD=build/qpd_<name>``
 times it as it times a release.
 
-``make signoff`` runs a change after the release. Once the release's command
-and own checks have ended, it runs the start check, ``make metal-eco`` and
-its compare, ``signoff run signoff/qpd_rev03.toml`` into
-``build/signoff/qpd_rev03`` beside ``make metal-eco-checks``, with
-``SIGNOFF_ARGS`` passed to both configurations. ``SIGNOFF_ECO`` names the
-change (``rev03``). The target fails if any part failed.
+``make signoff`` runs no change. A change is built, compared, checked and
+signed off with the targets above and ``signoff run
+signoff/qpd_<name>.toml``. Release 1.3's own ``make signoff`` at 536b0f9
+rebuilt release 1.2 and then ran its change in this way.
 
 The flow still does not name the leaves near each cluster that are clocked
 during reset. On R27's placed database, OpenROAD's ``check_setup`` lists the
@@ -1089,7 +1124,7 @@ on it, and the placed and globally routed timing of the full design called for
 no RTL change. From then on, an RTL change needs a reason from a report, a
 review or a failing test, given in its commit message and its run record.
 
-Two changes have followed the freeze. The first is the pass gate in the pass
+Three changes have followed the freeze. The first is the pass gate in the pass
 scheduler (see Clock gating). Its reason is the autofocus power of R05 to R07, 53.1% of
 the workload's against the specification's 50%, and the breakdown of that power
 by unit in R08, which found the scheduler's unit clock and its pass-only
@@ -1097,4 +1132,7 @@ registers running through every autofocus stripe. The second is the
 revision of ``ID`` in tie cells (see Spare cells and metal-only changes), for
 release 1.2. Synthesis folds a constant ``ID`` into the read multiplexer, so no
 step of the flow can find a net for each bit afterwards, and the bits must
-reach synthesis as cells. The outline stays frozen.
+reach synthesis as cells. The third is ``DONE`` for release 1.4 (see
+Revision 0x04). Release 1.3 added it in metal, where its two flops took 24
+spares for their scan hold (Design review, F-1), and revision 0x04 carries
+it in the RTL. The outline stays frozen.
