@@ -11,8 +11,8 @@ the review of the pass gate, C-n the faults that the sign-off runs found
 in the layout, T-n the findings on the release 1.0 layout, GL-n those of the
 review of the one-level gating, TP-n those of the review of the tree
 plan, S-n those of the reading of release 1.1, RV-n those of the review of
-the revision change, EC-n those of the review of the spare plan and E-n
-those of the reading of release 1.2.
+the revision change, EC-n those of the review of the spare plan, E-n
+those of the reading of release 1.2 and F-n those on release 1.3.
 
 A row whose cover names a run or check that has not passed yet is open, and the
 README lists it.
@@ -351,7 +351,9 @@ RV-5    medium   A four-state run could pass with       The project's four-state
                  ID[7:0] unknown if a tie model were    unless the ID read returns 0x51504401 with   netlist with bit 1's tie swapped (ID read
                  missing, since a != compare does not   every bit known. The locked testbench        51504403); R28
                  fire on X                              compares with != and stays as it is, a
-                                                        listed weakness
+                                                        listed weakness. Release 1.4's bench and
+                                                        four-state check compare with !== and
+                                                        expect 0x51504404 (F-4)
 RV-6    low      The revision was held twice, in        BLOCK_ID holds only the upper 24 bits        RTL
                  BLOCK_ID[7:0] and in the ties
 RV-7    low      The LVT tie cells were not named in    Named in full; LVT is the only flavour that  Specification
@@ -534,10 +536,57 @@ E-3     medium   ``cells_added`` was raised to 1 after  The bound is named from 
 E-4     low      The README held the whole release      The README keeps the design, one picture,    README, ``runs/releases.rst``
                  history (15.4 kB)                      the targets, the release table, how to
                                                         rebuild each release and what is open. The
-                                                        history moved to ``runs/releases.rst``
+                                                        history moved to ``runs/releases.rst``. In
+                                                        release 1.4 the rebuild recipes move there
+                                                        too (F-5)
 E-5     info     The clock tree keeps a hub near the    None: a metal-only change cannot move the    README (Open); R39 repeats R31's tree and
                  core's centre that drives level 9 to   tree. Mean insertion and spread stay listed  figures
-                 11 spokes to the south-west quarter,   with their best figures (R31)
-                 a second hub at ``u_band4``, and delay
+                 11 spokes to the south-west quarter,   with their best figures (R31). Release 1.4
+                 a second hub at ``u_band4``, and delay keeps the recipe (F-3)
                  buffers
+======= ======== ====================================== ============================================ ==========================================
+
+Release 1.3
+-----------
+
+Findings F-1 to F-5 concern release 1.3, and release 1.4 (revision 0x04)
+deals with them.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+F-1     medium   Revision 0x03's two cfg_clk flops      Revision 0x04 carries DONE in the RTL, and   ``make check`` (the floorplan and scan
+                 joined clk sections of chains 4 and 5  its two flops are stitched like every other  check) in R41 and R42
+                 through lines of twelve spare cells    cfg_clk flop. The floorplan and scan check
+                 each for hold, 24 spares for two flops must report no latch-free domain change, and
+                 (R36, R38), and the floorplan and scan its exception applies only to a metal-only
+                 check gained an exception for          change
+                 latch-free domain changes at used
+                 spare flops
+F-2     low      The route session's keep-outs in       Revision 0x03's files apply only to release  R42 (release 1.4's hash and digest for the
+                 ``eco/rev03.tcl`` fit one wiring on    1.2's layout, build from 536b0f9 and have    start check)
+                 release 1.2's layout                   left the head of main. The metal-only change
+                                                        scripts stay, for a change on release 1.4's
+                                                        layout, and their start check takes release
+                                                        1.4's netlist hash and GDS digest once the
+                                                        release run has made them
+F-3     medium   The clock tree has no trunk from the   Left to the next job. Release 1.4 keeps the  R42 (tree figures and picture of revision
+                 north clock pin. Levels 0 to 13 cross  tree recipe, and its tree figures and        0x04)
+                 the core, a hub near the centre drives picture are recorded as that job's starting
+                 long level 9 to 11 spokes to the       point
+                 south-west quarter, a second hub sits
+                 at ``u_band4``, and delay buffers
+                 remain. Mean insertion of 338.7 ps is
+                 37% of the period, so 5% OCV costs
+                 about 17 ps on each side of a path.
+                 The tree draws 5.33 mW of 23.80 mW,
+                 with 5,021 hold buffers (R31)
+F-4     low      The base bench compared ID with        Revision 0x04's bench compares every         Bench on the RTL and the netlists
+                 ``!=``, which an unknown value passes  register read exactly (``!==``), as the      (sign-off bench and gatesim) in R41 and
+                                                        change's bench already did                   R42
+F-5     low      The README was 12.3 kB, most of it     The README keeps what the design is, the     README, ``runs/releases.rst``
+                 recipes to rebuild each release        picture, the targets table, the release
+                                                        table and what is open, within about 6 kB.
+                                                        The rebuild recipes of earlier releases move
+                                                        to ``runs/releases.rst``
 ======= ======== ====================================== ============================================ ==========================================
