@@ -1,7 +1,7 @@
 R36 Revision 0x03 routed by the router on release 1.2
 =====================================================
 
-R36 makes revision 0x03 (Belinda-QPD interface, Revision 0x03) on release
+R36 makes revision 0x03 (Belinda-QPD interface, End of a stripe) on release
 1.2's final products, taken from R31's build folder, which was built from an
 empty folder at e5e813b. The mapping is R35's: 38 spares of clusters 06_04,
 06_05, 07_04, 07_05 and 08_05 and ``spare_rev_1``, with ``busy_last`` on

@@ -2,7 +2,7 @@ R39 Release 1.3 from an empty build folder
 ==========================================
 
 Release 1.3 is revision 0x03 (``STATUS.DONE``, Belinda-QPD interface,
-Revision 0x03), a change of metal alone on release 1.2's base layers. R39 is
+End of a stripe), a change of metal alone on release 1.2's base layers. R39 is
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 536b0f9
 with an empty build folder (``build`` a link to a new folder under
 ``/var/cache``), on CPUs 0 to 13 at the flow's pinned 8 threads, from 13:14

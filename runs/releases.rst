@@ -101,7 +101,7 @@ Release 1.3 adds to release 1.2, in metal alone:
 
 - ``STATUS[1]`` ``DONE``, sticky after the synchronized ``BUSY`` falls and
   cleared by a write of 1, and ``ID[7:0]`` 0x03 (Belinda-QPD interface,
-  Revision 0x03), on 37 spares of five clusters and ``spare_rev_1``;
+  End of a stripe), on 37 spares of five clusters and ``spare_rev_1``;
 - ``make signoff`` that builds, compares, signs off and checks a change
   after the release, ``make metal-eco-start`` (the rebuild held to release
   1.2), ``make metal-eco-compare`` (XOR of the base layers), ``make
