@@ -53,6 +53,11 @@ HANDOFF_BASE ?=
 HANDOFF_REVISION ?=
 HANDOFF_SPARES_BASE ?=
 
+# Revision of a release, read from the register port's eight revision ties
+RTL_REVISION := $(shell awk '/^ *TIE(HI|LO)x1_ASAP7_75t_L u_rev_tie_[0-7] / { \
+	bit = substr($$2, 11, 1); ties++; if ($$1 ~ /^TIEHI/) value += 2 ^ bit } \
+	END { if (ties == 8) printf "0x%02X", value }' rtl/reg_port.sv)
+
 # Columns of the final stage's spare cell list
 SPARES_HEADER := instance,cell,x_um,y_um,orientation
 
@@ -63,6 +68,7 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
 		test -s $(BUILD)/$$file || { echo "handoff: $(BUILD)/$$file is missing or empty"; exit 1; }; \
 	done
+	@test -n "$(HANDOFF_REVISION)$(RTL_REVISION)" || { echo "handoff: the eight revision ties of rtl/reg_port.sv cannot be read"; exit 1; }
 
 # Check the build's sources against the checkout
 # The manifest names the checkout's commit, so every committed file that a
@@ -146,6 +152,8 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 		echo "qpd_top hand-off from $(BUILD), run $(RUN), commit $$commit"; \
 		if [ -n "$(HANDOFF_REVISION)" ]; then \
 			echo "Metal-only change, revision $(HANDOFF_REVISION), on $(HANDOFF_BASE)"; \
+		else \
+			echo "Revision $(RTL_REVISION), all layers"; \
 		fi; \
 		echo; \
 		printf '%-19s %-66s %-14s %s\n' File Content Commit Run; \
