@@ -13,7 +13,7 @@ Overflow is the global router's, and DRC the detailed router's marker count.
 Records
 -------
 
-- ``releases.rst``: what each release changed, and release 1.2's figures
+- ``releases.rst``: what each release changed, and how to rebuild it
 - ``r01_lane_count.rst``: cell counts at one, two and three lanes
 - ``r02_placement.rst``: the first placement of the full design
 - ``r03_clock_tree.rst``: the clock tree, the macro lead and the scan order
@@ -73,6 +73,13 @@ Records
   its route attempts, base-layer XOR and sign-off runs
 - ``r37_change_checks.rst``: the own checks, the traced chain list and the
   hand-off of revision 0x03, and the start check against R31's digest
+- ``r38_check_fixes.rst``: scan timing and the floorplan and scan check made
+  to follow the change's tied-gate hold lines
+- ``r39_release13.rst``: release 1.3 from an empty build folder, release 1.2
+  rebuilt and revision 0x03 on it, with both hand-offs
+- ``r40_change_mutants.rst``: hand mutants of revision 0x03's ``DONE`` logic
+- ``r41_rev04_development.rst``: revision 0x04 judged at placement, the tree
+  and global route, and its ``DONE`` hand mutants on the base bench
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R31 (the same figures as R30), which the ``record`` check of later runs
