@@ -555,24 +555,24 @@ deals with them.
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-F-1     medium   Revision 0x03's two cfg_clk flops      Revision 0x04 carries DONE in the RTL, and   ``make check`` (the floorplan and scan
-                 joined clk sections of chains 4 and 5  its two flops are stitched like every other  check) in R41 and R42
-                 through lines of twelve spare cells    cfg_clk flop. The floorplan and scan check
+F-1     medium   Revision 0x03's two cfg_clk flops      Revision 0x04 carries DONE in the RTL, and   ``make check`` in R41 and R42: 4 domain
+                 joined clk sections of chains 4 and 5  its two flops are stitched like every other  changes through 4 lockup latches, none at
+                 through lines of twelve spare cells    cfg_clk flop. The floorplan and scan check   a used spare flop
                  each for hold, 24 spares for two flops must report no latch-free domain change, and
                  (R36, R38), and the floorplan and scan its exception applies only to a metal-only
                  check gained an exception for          change
                  latch-free domain changes at used
                  spare flops
-F-2     low      The route session's keep-outs in       Revision 0x03's files apply only to release  R42 (release 1.4's hash and digest for the
-                 ``eco/rev03.tcl`` fit one wiring on    1.2's layout, build from 536b0f9 and have    start check)
-                 release 1.2's layout                   left the head of main. The metal-only change
+F-2     low      The route session's keep-outs in       Revision 0x03's files apply only to release  R42's netlist SHA-256 and
+                 ``eco/rev03.tcl`` fit one wiring on    1.2's layout, build from 536b0f9 and have    ``runs/r42_gds_digest.txt`` in
+                 release 1.2's layout                   left the head of main. The metal-only change ``make metal-eco-start``
                                                         scripts stay, for a change on release 1.4's
                                                         layout, and their start check takes release
                                                         1.4's netlist hash and GDS digest once the
                                                         release run has made them
-F-3     medium   The clock tree has no trunk from the   Left to the next job. Release 1.4 keeps the  R42 (tree figures and picture of revision
-                 north clock pin. Levels 0 to 13 cross  tree recipe, and its tree figures and        0x04)
-                 the core, a hub near the centre drives picture are recorded as that job's starting
+F-3     medium   The clock tree has no trunk from the   Left to the next job. Release 1.4 keeps the  R42: 326.4 ps mean insertion, 80.4 ps
+                 north clock pin. Levels 0 to 13 cross  tree recipe, and its tree figures and        spread, 4,684 hold buffers, 5.24 mW
+                 the core, a hub near the centre drives picture are recorded as that job's starting  (record R42 and its tree picture)
                  long level 9 to 11 spokes to the       point
                  south-west quarter, a second hub sits
                  at ``u_band4``, and delay buffers
@@ -581,11 +581,11 @@ F-3     medium   The clock tree has no trunk from the   Left to the next job. Re
                  about 17 ps on each side of a path.
                  The tree draws 5.33 mW of 23.80 mW,
                  with 5,021 hold buffers (R31)
-F-4     low      The base bench compared ID with        Revision 0x04's bench compares every         Bench on the RTL and the netlists
-                 ``!=``, which an unknown value passes  register read exactly (``!==``), as the      (sign-off bench and gatesim) in R41 and
-                                                        change's bench already did                   R42
-F-5     low      The README was 12.3 kB, most of it     The README keeps what the design is, the     README, ``runs/releases.rst``
-                 recipes to rebuild each release        picture, the targets table, the release
+F-4     low      The base bench compared ID with        Revision 0x04's bench compares every         Bench (16 of 16) and gatesim (24 of 24)
+                 ``!=``, which an unknown value passes  register read exactly (``!==``), as the      in R42
+                                                        change's bench already did
+F-5     low      The README was 12.3 kB, most of it     The README keeps what the design is, the     README of release 1.4,
+                 recipes to rebuild each release        picture, the targets table, the release      ``runs/releases.rst``
                                                         table and what is open, within about 6 kB.
                                                         The rebuild recipes of earlier releases move
                                                         to ``runs/releases.rst``

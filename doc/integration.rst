@@ -9,12 +9,12 @@ and uses M1 to M7 for its signals. What is seen at the ports and registers is
 given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
 The outline, the pins and the supply straps have been frozen since run R07,
-and their figures below come from its layout. The drop and the clock figures
-come from run R31, the layout of release 1.2, whose base layers and clock tree
-release 1.3 keeps. Release 1.4 is a new layout of all layers, built with the
-same recipe, and its release run (R42) will give its own figures. From R12
-on, every port meets one buffer inside the block, release 1.1 (R25)
-rebuilt the clock tree, and release 1.2 (R31) added the spare cells.
+and their figures below come from its layout. The drop, the clock and the
+scan figures come from run R42, the layout of release 1.4, a new layout of
+all layers built with release 1.2's recipe. From R12 on, every port meets
+one buffer inside the block, release 1.1 (R25) rebuilt the clock tree,
+release 1.2 (R31) added the spare cells, and release 1.3 changed release
+1.2's metal alone.
 
 Hand-off views
 --------------
@@ -178,11 +178,11 @@ above it or with your own M9 straps on the same tracks. The block's static drop
 was computed with each M9 strap held at the supply over its whole length, and a
 strap fed only at its ends will drop more.
 
-The block's own static drop is 2.16% (15.1 mV) in R31, at the workload's power,
-and release 1.4's drop in R42 is FIGURE-PENDING. The specification's limit of
+The block's own static drop is 2.17% (15.2 mV) in R42, release 1.4, at the
+workload's power (2.16% in R31, release 1.2). The specification's limit of
 3% is shared between the levels, because their drops add, so your grid may
-drop at most 3% less the block's own drop up to the block's straps (0.84% of
-the supply on R31's layout).
+drop at most 3% less the block's own drop up to the block's straps (0.83% of
+the supply on release 1.4's layout).
 
 Clocks
 ------
@@ -191,21 +191,21 @@ Clocks
 must be shorter than eight ``clk`` periods, because the error events cross into
 ``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
 mean arrival of the clock's rising edge at the block's registers, as the
-sign-off command measured it on R31 with the extracted parasitics, one corner
+sign-off command measured it on R42 with the extracted parasitics, one corner
 at a time. For the port delays, take the hand-off SDC of your corner, not this
 table.
 
 ======= ======== ======== =============== =============== ===============
 Clock   Func     Shift    Insertion at SS Insertion at TT Insertion at FF
 ======= ======== ======== =============== =============== ===============
-clk     909 ps   10 ns    323.5 ps        234.5 ps        184.4 ps
-cfg_clk 5.0 ns   10 ns    198.7 ps        143.7 ps        112.9 ps
+clk     909 ps   10 ns    326.4 ps        236.6 ps        186.4 ps
+cfg_clk 5.0 ns   10 ns    199.7 ps        144.4 ps        113.5 ps
 ======= ======== ======== =============== =============== ===============
 
-These are R31's figures. Release 1.4 has a tree of its own, and its insertion
-delays from R42 are FIGURE-PENDING.
+These are release 1.4's figures. Release 1.2 (R31) had 338.7 ps for ``clk``
+at SS, so a tree balanced to release 1.2 must be balanced again.
 
-The sign-off command gives a clock skew of 86.5 ps at SS in R31. It drives the clock
+The sign-off command gives a clock skew of 76.1 ps at SS in R42. It drives the clock
 pins through a BUFx2 and counts from the edge at that buffer's input. The
 timing models leave the driver to you.
 
@@ -231,8 +231,8 @@ scan_in, scan_out, scan_en in shift mode       clk     2.5 ns     10 ns
 ============================================== ======= ========== ===========
 
 The block keeps the rest of the period less 27 ps of setup uncertainty. The
-registers at the ports lie within 34.2 ps of the mean at the worst corner in
-R31, against a limit of 45.5 ps (5% of the period).
+registers at the ports lie within 29.2 ps of the mean at the worst corner in
+R42, against a limit of 45.5 ps (5% of the period).
 
 Resets
 ------
@@ -265,8 +265,8 @@ Scan
 ----
 
 Every flop is a scan flop except the four asynchronous flops of the reset
-synchronizers. The 14,763 scan flops form eight chains from ``scan_in[i]`` to
-``scan_out[i]``, as stitched in R07:
+synchronizers. The 14,766 scan flops of release 1.4 form eight chains from
+``scan_in[i]`` to ``scan_out[i]``, as stitched in R42:
 
 ===== ====== ================== ================================
 Chain Flops  Output             Lockup latches
@@ -274,9 +274,9 @@ Chain Flops  Output             Lockup latches
 0     1,846  as shifted in      none
 1     1,846  as shifted in      none
 2     1,846  as shifted in      2, clk to cfg_clk and back
-3     1,845  inverted           2, clk to cfg_clk and back
-4     1,845  inverted           none
-5     1,845  inverted           none
+3     1,846  as shifted in      2, clk to cfg_clk and back
+4     1,846  as shifted in      none
+5     1,846  as shifted in      none
 6     1,845  inverted           none
 7     1,845  inverted           none
 ===== ====== ================== ================================
@@ -290,13 +290,13 @@ at 1 and the functional inputs still, and drive ``clk`` and ``cfg_clk`` from one
 100 MHz waveform. Change ``scan_in`` while the clock is low and sample
 ``scan_out`` before the next rising edge. A bit reaches ``scan_out`` after as
 many rising edges as its chain has flops, so 1,846 cycles load or unload every
-chain. The project's shift simulation ran this protocol on the R07 netlist, and
+chain. The project's shift simulation ran this protocol on the R42 netlist, and
 every chain shifted with the length and inversion above.
 
 Release 1.4 stitches the two ``cfg_clk`` registers of ``DONE`` into the
-chains with the other ``cfg_clk`` flops, so its chains differ from the table.
-Its chain lengths and output polarities in R42 are FIGURE-PENDING, and the
-chain list of its build (``reports/scan_chains_cts.txt``) gives them.
+chains with the other ``cfg_clk`` flops. Every build reorders the chains on
+its own tree, so the chain list of the hand-off's build
+(``reports/scan_chains_cts.txt``) gives each flop's place.
 
 In func mode ``scan_en`` and ``scan_mode`` must be 0. The logic does not read
 ``scan_mode``. The last flop of each chain is a functional flop, so

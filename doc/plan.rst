@@ -945,11 +945,11 @@ release commit reproduces its netlist and layout at the flow's 8 threads.
 R31, release 1.2 from an empty build folder, has R30's netlist and matches
 R30's GDS on all 41 layers.
 
-At the head of main the start check still holds the build to release 1.2
-(``b9c2c82a...`` and ``runs/r31_gds_digest.txt``), which the head no longer
-builds, so ``make metal-eco-start`` fails on revision 0x04's products. The
-check takes release 1.4's netlist hash and GDS digest once its release run
-(R42) has made them.
+At the head of main the start check holds the build to release 1.4: the
+SHA-256 of R42's final netlist (``4c22db36...``) and the digest of every
+layer of R42's GDS (``runs/r42_gds_digest.txt``). Release 1.3's change
+started from release 1.2 (``runs/r31_gds_digest.txt``) and builds from
+536b0f9.
 
 ``make metal-eco`` ends with the chain list of the change,
 ``build/qpd_<name>/reports/scan_chains_cts.txt``, which ``scripts/scan_chains.py``

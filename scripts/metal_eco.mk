@@ -8,7 +8,7 @@
 # Name the change, as ECO=name with its edits in eco/name.tcl and its patches
 # in eco/name_*.patch.
 ECO ?=
-ifneq ($(filter metal-eco%,$(MAKECMDGOALS)),)
+ifneq ($(filter-out metal-eco-start,$(filter metal-eco%,$(MAKECMDGOALS))),)
 ifeq ($(strip $(ECO)),)
 $(error metal_eco: give the change as ECO=name, with eco/name.tcl and eco/name_*.patch)
 endif
@@ -127,13 +127,13 @@ metal-eco-compare: $(ECO_BUILD)/6_final.gds
 		--report $(ECO_BUILD)/reports/metal_eco_xor.txt
 
 # Base release of the change
-# The netlist hash is the one in R31's hand-off manifest, and the digest
-# holds every layer of R31's GDS, so a rebuild can be compared with the
+# The netlist hash is the one in R42's hand-off manifest, and the digest
+# holds every layer of R42's GDS, so a rebuild can be compared with the
 # release on a machine that has neither.
-ECO_BASE_RELEASE := 1.2
-ECO_BASE_COMMIT := e5e813b
-ECO_BASE_NETLIST_SHA256 := b9c2c82ae4f34a47775b1e9f353242f8b598281a86aa7a0d3c1c2d287359c28e
-ECO_BASE_DIGEST := runs/r31_gds_digest.txt
+ECO_BASE_RELEASE := 1.4
+ECO_BASE_COMMIT := 53392e6
+ECO_BASE_NETLIST_SHA256 := 4c22db3682734c9eb0fd3b50a82f66f51992d5bec330f9aa15006876a23075b5
+ECO_BASE_DIGEST := runs/r42_gds_digest.txt
 ECO_REVISION = $(shell sed -n 's/^set revision \(0x[0-9a-fA-F]*\)$$/\1/p' $(ECO_EDITS))
 
 .PHONY: metal-eco-start metal-eco-chains metal-eco-checks metal-eco-floorplan metal-eco-handoff
