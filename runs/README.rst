@@ -80,7 +80,8 @@ Records
 - ``r40_change_mutants.rst``: hand mutants of revision 0x03's ``DONE`` logic
 - ``r41_rev04_development.rst``: revision 0x04 judged at placement, the tree
   and global route, and its ``DONE`` hand mutants on the base bench
+- ``r42_release14.rst``: release 1.4 from an empty build folder, with its
+  hand-off, compared with release 1.2
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
-R31 (the same figures as R30), which the ``record`` check of later runs
-compares with.
+R42, which the ``record`` check of later runs compares with.

@@ -11,10 +11,16 @@ main. Only SIGNOFF PASS from ``signoff`` signs a release off.
 Release 1.4
 -----------
 
-Release 1.4 is being built. It is an all-layer revision, 0x04, and its release
-commit is FIGURE-PENDING. The development run is R41, and the release run R42,
-``make signoff`` from a clean checkout, has not been made. The flow recipe is
-that of release 1.2.
+Release 1.4 is commit 53392e6, revision 0x04, an all-layer revision built
+with release 1.2's flow recipe. R41 judged its netlist at placement, the tree
+and global route. R42, ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of 53392e6 with an empty ``build/``, ended with SIGNOFF PASS (28
+passed) and every own check passed, and ``signoff run signoff/qpd.toml
+--release`` on the same build folder ended with SIGNOFF PASS (29 passed). The
+hand-off was written and checked from a second clean clone of 53392e6: its
+manifest names commit 53392e6 and revision 0x04 without ``-dirty``, and every
+timed slack is within 0.002 ps of the project's constraints.
+Its figures and their comparison with release 1.2 are in record R42.
 
 Release 1.4 changes release 1.3 as follows:
 
@@ -32,8 +38,26 @@ Release 1.4 changes release 1.3 as follows:
   ``signoff/qpd_rev03.toml``) have left the head of main, and release 1.3
   builds from 536b0f9.
 - The hand mutants of the ``DONE`` logic are in ``tests/done_mutants.txt`` and
-  run with ``make done-mutants``. R40 ran them on revision 0x03's patched
-  RTL, and no run record gives their result on revision 0x04's RTL yet.
+  run with ``make done-mutants``. All 12 were caught on revision 0x04's RTL
+  and bench in R41, as on revision 0x03's in R40.
+- The metal-change start check (``make metal-eco-start``) holds a rebuild to
+  release 1.4: the final netlist's SHA-256 of R42 and the digest of every
+  layer of R42's GDS (``runs/r42_gds_digest.txt``).
+
+To rebuild release 1.4, run in a clean clone of 53392e6 with an empty
+``build/``::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/qpd.toml --release -j 6 --out build/signoff/qpd_release
+
+then, in a second clean clone of 53392e6 with ``build/`` pointing to the
+same folder::
+
+    make handoff RUN=R42
+    make handoff-check
+
+R42 took 2 h 32 min on 8 threads. Detailed routing peaks at about 28.5 GB,
+so two routing runs must not share a machine of 47 GB (R41).
 
 Release 1.3
 -----------

@@ -44,3 +44,4 @@ R38,536b0f9 (R36 and R31 final products),"scan timing and floorplan check follow
 R39,536b0f9 (clean clone; empty build folder),"release 1.3: make signoff rebuilt release 1.2 (SIGNOFF PASS 28; --release 29; own checks passed; netlist SHA-256 and 41-layer GDS digest of R31) and revision 0x03 (routed by the router with held nets, 23 base layers equal; SIGNOFF PASS 29; --release 30; every own check passed); both hand-offs checked",+6.8 (change; 1.2 +6.9),0,+8.6 (sign-off),0,0 router markers / 0 judged deck,12685,
 R40,1ef5bae and 11c24f0 (R39 build folder),"hand mutants of the DONE logic on the change's bench: 12 of 12 caught, reference 12 of 12 passing; seen to fail on an equivalent mutant, a missing text and the base RTL (no flow stage, no sign-off run)",,,,,,,
 R41,1b9070d to 53392e6 (main checkout; flow files of release 1.2),"revision 0x04 judged at placement, the tree and global route; bench 16 of 16, mutants 96.7% and 90.0% by the own bench, hand mutants of DONE 12 of 12; detailed route killed by the OOM killer beside R42",+10.7 (global route),0,+15.0 (global route),0,,12160 (placement),60.3%
+R42,53392e6 (clean clone; empty build folder),"release 1.4: make signoff built revision 0x04 alone (SIGNOFF PASS 28; --release 29; every own check passed); hand-off checked from a second clean clone; 41-layer GDS digest committed for the start check",+32.8 (sign-off),0,+11.9 (sign-off),0,0 router markers / 0 judged deck,12646,

@@ -9,15 +9,18 @@ diffusion on two lanes run at 1.1 GHz. This repository takes the block from its
 SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 `qpd_top` with ten SRAM macros.
 
-![Routed layout of R31 (byte for byte R30's picture), cells coloured by unit, spare clusters in black](runs/images/r30_6_final.png)
+![Routed layout of release 1.4 (R42), cells coloured by unit, spare clusters in black](runs/images/r42_6_final.png)
 
 ## Status
 
-Release 1.4 is being built. It is an all-layer revision, 0x04, that carries
-`STATUS.DONE` in the RTL with the function it had in revision 0x03, and `ID`
-reads 0x51504404. Its development run is R41, and its release run R42 from a
-clean checkout has not been made, so release 1.4 is not signed off. Release
-1.3 (536b0f9, R39) is the last signed-off release.
+Release 1.4 is signed off. It is revision 0x04, an all-layer revision that
+carries `STATUS.DONE` in the RTL with the function that it had in metal in
+revision 0x03, and `ID` reads 0x51504404. One `make signoff` from a clean
+checkout of 53392e6 with an empty build folder (R42) ended with SIGNOFF PASS
+and every own check passed, `--release` ended with SIGNOFF PASS (29
+passed), and the hand-off was written and checked from a second clean
+checkout. The figures below are R42's. The mean `clk` insertion at SS is
+326.4 ps, within the 330 ps aim that release 1.2 missed (338.7 ps).
 
 | Release | Commit | Revision | Run | Result |
 |---|---|---|---|---|
@@ -25,45 +28,49 @@ clean checkout has not been made, so release 1.4 is not signed off. Release
 | 1.1 | 0d6cfd2 | 0x01 | R25 | SIGNOFF PASS (`--release` 29 passed), own checks passed |
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
 | 1.3 | 536b0f9 | 0x03 | R39 | metal-only change on 1.2, SIGNOFF PASS for 1.2 and the change (`--release` 29 and 30 passed), own checks passed, both hand-offs checked |
-| 1.4 | FIGURE-PENDING | FIGURE-PENDING | FIGURE-PENDING | being built (revision 0x04, release run R42) |
+| 1.4 | 53392e6 | 0x04 | R42 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
 
 ## Targets and results
 
-The figures are release 1.2's from R31, which R39 repeated exactly, and will
-be replaced by those of R42. Macro timing and power rest on the kit's
-typical-only views and are estimates.
+Figures from R42. Macro timing and power rest on the kit's typical-only
+views and are estimates.
 
-| Target | Specification | Measured in R31 |
+| Target | Specification | Measured in R42 |
 |---|---|---|
-| Main clock at SS, setup | 909 ps, WNS >= 0 | +6.9 ps (func), +443.9 ps (shift) |
-| Hold | WNS >= 0 at SS, TT and FF | +8.6 ps at FF, +17.7 ps at TT, +19.2 ps at SS, both modes |
+| Main clock at SS, setup | 909 ps, WNS >= 0 | +32.8 ps (func), +435.6 ps (shift) |
+| Hold | WNS >= 0 at SS, TT and FF | +11.9 ps at FF, +17.8 ps at TT, +24.6 ps at SS, both modes |
 | Register-port clock | 5.0 ns | met in both modes |
 | Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` |
-| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | worst port register 34.2 ps from the mean clock arrival at SS (limit 45.5 ps) |
-| Clock slew | at most 60 ps | 49.5 ps at TT |
-| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, 312 lockup latches, every step timed in shift mode |
+| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | worst port register 29.2 ps from the mean clock arrival at SS (limit 45.5 ps) |
+| Clock slew | at most 60 ps | 42.3 ps at TT |
+| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, every chain shifted, every step timed in shift mode |
 | Outline | 1.4:1, 56% at the start | 232.092 x 165.78 um, 56.0% at the floorplan (spares not counted) |
 | Layers | M1 to M7 signals, M8 and M9 power | as specified |
-| Static IR drop | at most 3% | 2.16% (15.1 mV) |
+| Static IR drop | at most 3% | 2.17% (15.2 mV) |
 | SLVT share | at most 32% | 0% (LVT only) |
 | Flops behind clock gates | at least 90% | 97.7%, spare flops left out |
-| Idle power | at most 15% of workload | 8.9% (2.12 of 23.80 mW) |
-| Autofocus power | at most 50% of workload | 49.2% (11.72 of 23.80 mW) |
+| Idle power | at most 15% of workload | 9.1% (2.16 of 23.65 mW) |
+| Autofocus power | at most 50% of workload | 49.7% (11.76 of 23.65 mW) |
 | Throughput | 4.0 clocks per point | 4 (`FIGURE clocks_per_point`) |
 | DRC | no class beyond a stock block's | no judged fault |
 | LVS, routing, antennas | clean | clean, and the kit has no antenna rules |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% with both benches, 96.7% and 90.0% by the design's own bench, which binds at a release |
-| Size | about 50,000 cells | 79,656 at synthesis, 87,529 in the final netlist (1,794 spares) |
+| Size | about 50,000 cells | 79,381 at synthesis, 87,012 in the final netlist (1,794 spares) |
+
+`DONE` is checked by ten of the bench's twelve runs (every run but narrow
+and rst_copy), as the Testbench document's STATUS.DONE section lists. None
+of the command's 50 drawn mutants lies in the `DONE` logic, so the 12 hand
+mutants of `make done-mutants` cover it, and all 12 were caught in R41.
 
 ## Open
 
-- Mean `clk` insertion at SS is 338.7 ps against the aim of 330 ps (R31).
-- Register spread at SS is 72.9 ps against the aim of 70 ps (R31).
-- Hold buffers are 5,021 against the aim of 3,000 (R31).
+- Register spread at SS is 80.4 ps against the aim of 70 ps (R42; 72.9 ps in R31).
+- Hold buffers are 4,684 against the aim of 3,000 (R42; 5,021 in R31).
+- The autofocus ratio keeps 0.3 points of margin to its 50% limit (R42).
 - The design is 1.6 times the planned 50,000 cells (R01).
 - The gate rules bench does not count at a release (Testbench document).
-- The `drc` check judges 82 of the die's 408 windows.
-- Hand mutant m12 of the `DONE` logic is caught by one test alone (R40).
+- The `drc` check judges 82 of the die's 408 windows. Three more draws (seeds 2 to 4) passed on R42's GDS, and their overlap was not determined.
+- Hand mutant m12 of the `DONE` logic is caught by one test alone (R41).
 - No locked limit was found to misstate the requirements, and `signoff/pending` has no `tool:` row.
 
 ## Using the repository
