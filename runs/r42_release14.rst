@@ -145,6 +145,31 @@ review, F-3)::
     total                               2351       366.66
     register pins        14501        5     7.20       12
 
+The clock-tree report of R42 beside R39's rebuild of release 1.2, whose
+layout is R31's:
+
+========================================= ============== ==============
+Clock-tree report, clk at SS              R31 (1.2)      R42 (1.4)
+========================================= ============== ==============
+Mean, minimum and maximum at the flops    365.2, 328.5,  352.2, 322.6,
+                                          401.4 ps       403.0 ps
+Tree buffers, delay buffers               104, 9         101, 8
+Split copies, macro feed buffers          14, 7          20, 7
+Clock gates and their copies              172, 397       172, 398
+Leaf buffers, leaf pads                   1,279, 368     1,302, 303
+Port-register buffers                     19             40
+Clock cells in all                        2,371          2,351
+Levels to the register pins, mean and max 7.27, 13       7.20, 12
+Hold buffers at macro inputs, SI, D pins  661, 771, 457  403, 805, 676
+Other hold buffers                        3,132          2,800
+Clock-tree power, workload (sign-off)     5.33 mW        5.24 mW
+========================================= ============== ==============
+
+The picture has the shape that the design review describes for release
+1.2. Levels 0 to 2 run from the north pin to hubs in the upper centre, a hub
+left of the centre drives long level 10 spokes into the south-west quarter,
+and the first delay buffers stand just below the pin.
+
 The macro feed of ``u_row_store.u_row1.u_macro`` settled 180.3 ps ahead of
 the flops' mean at the tree stage, outside the 70 to 110 ps aim (R41). The
 paths into that macro pass sign-off, and the tree recipe was not changed.
