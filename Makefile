@@ -151,6 +151,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 check: $(BUILD)/3_2_stitch.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_2_stitch.def --netlist $(BUILD)/1_synth.v
 
+# The same check on the final layout, where the trunk's wires are judged
+.PHONY: check-final
+check-final: $(BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --netlist $(BUILD)/1_synth.v \
+		--chains $(BUILD)/reports/scan_chains_cts.txt --spares $(BUILD)/6_final_spares.csv
+
 # The check fails on copies with a trunk site taken, a trunk cell moved and a
 # trunk net off its rule
 .PHONY: check-trunk-test
@@ -209,7 +215,7 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	status=0; \
 	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd $(SIGNOFF_ARGS) > build/signoff_qpd.log 2>&1 & command=$$!; \
-	$(MAKE) -k own-checks scan-shift check clock-tree scan-timing || status=1; \
+	$(MAKE) -k own-checks scan-shift check check-final clock-tree scan-timing || status=1; \
 	wait $$command || status=1; \
 	cat build/signoff_qpd.log; \
 	exit $$status

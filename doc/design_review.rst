@@ -12,7 +12,9 @@ in the layout, T-n the findings on the release 1.0 layout, GL-n those of the
 review of the one-level gating, TP-n those of the review of the tree
 plan, S-n those of the reading of release 1.1, RV-n those of the review of
 the revision change, EC-n those of the review of the spare plan, E-n
-those of the reading of release 1.2 and F-n those on release 1.3.
+those of the reading of release 1.2, F-n those on release 1.3, G-n those of
+the reading of release 1.4 and CP-n those of the review of the clock plan of
+release 1.5.
 
 A row whose cover names a run or check that has not passed yet is open, and the
 README lists it.
@@ -589,4 +591,103 @@ F-5     low      The README was 12.3 kB, most of it     The README keeps what th
                                                         table and what is open, within about 6 kB.
                                                         The rebuild recipes of earlier releases move
                                                         to ``runs/releases.rst``
+======= ======== ====================================== ============================================ ==========================================
+
+Release 1.4
+-----------
+
+Findings G-1 to G-4 concern release 1.4, and release 1.5 deals with them.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+G-1     medium   The specification described the trunk  A trunk designed from the outline: root      ``make check`` (trunk sites, connections
+                 as an H-tree three buffers deep, but   under the ``clk`` pin, hub, two arms and     and rule) and its bad-input test in CI;
+                 R42's tree reached 12 levels, with     four taps, fixed before placement. The       tap match in the clock-tree stage and
+                 level 9 to 11 spokes from a hub left   specification's Clock tree section describes report (R44: 5.3 ps at SS, 2.1 ps at FF)
+                 of the centre. Spread and skew grew    what is built
+                 from 72.9 to 80.4 ps and from 67.8 to
+                 76.1 ps on the same recipe
+G-2     medium   The autofocus ratio rose from 49.2%    Unit gate copies hang on the taps, so the    ``make power`` and the clock breakdown of
+                 (R31) to 49.7% (R42) with no change to tool's trees below them stop with the unit.  the release run
+                 the front end, because the             The distribution that always runs is the
+                 distribution ahead of the gates runs   trunk, the free branches and the macro feeds
+                 in every workload
+G-3     medium   Macro clock pins were hung on a tap    Each macro clock pin and line-buffer gate    Macro lead table of the clock-tree report
+                 chosen from what the tool built        copy is fed from a trunk cell through a      (R44: 75.2 to 134.3 ps at SS); hold
+                 (``u_row1`` 180.3 ps ahead of the      BUFx8 feed and a BUFx12f beside its pin,     buffers at macro inputs (R44: 27 after the
+                 mean, R41), with 403 hold buffers at   moved between trunk cells until the lead     tree stage, R42: 403 final)
+                 macro inputs (R42)                     lies in the window
+G-4     low      805 hold buffers end on scan inputs    Chains are ordered on the new tree's leaves, Hold buffers by end pin in the clock-tree
+                 (R42)                                  and every repair stage holds to an 8 ps      report of the release run
+                                                        margin in place of 12 to 15 ps, which R42's
+                                                        sign-off showed unused
+======= ======== ====================================== ============================================ ==========================================
+
+Clock plan review
+-----------------
+
+The Clock tree section of the specification was reviewed for release 1.5 by
+a reviewer who had only the requirements and that section. The rows below
+were entered before the tree was built in R44 and R45, and their covers name
+what later measured them.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+CP-1    high     The section's own sum gave 345 ps at   Unit gate copies hang on the tap net itself  R44: mean 361.8 ps at SS on placement
+                 SS against the 310 ps goal, and its    beside the tap, and the ungated side on a    estimates (R42's tree stage 392.4 ps,
+                 text counted five trunk cells where    free-branch buffer there, so no tool-built   final 352.2 ps). The release run's final
+                 the table has four                     level lies between a tap and a unit gate.    report gives the figure against the goal
+                                                        The text counts four trunk cells
+CP-2    high     At FF the feed wire scales less than   The lead is chosen at SS, and hold at FF is  Hold at FF in sign-off; hold buffers at
+                 the tree, so a macro lead of 70 ps at  repaired at each stage. The report gives     macro inputs (R44: 27)
+                 SS leaves too little FF lead for the   every macro's arrival
+                 50 ps input hold
+CP-3    high     A scan hop between two quarters sees   The chains are ordered again on the built    ``make scan-timing`` (every chain step
+                 the quarters' skew and on-chip         tree, and a step whose capture clock comes   timed in shift mode) and the chain report
+                 variation at FF                        later than the bound gets a DLLx1 lockup     (R44: 241 latches)
+                                                        latch. Hold repair in shift mode covers the
+                                                        rest
+CP-4    high     ``cfg_clk`` has no insertion target,   Every chain step between the two clocks      ``make check`` (domain changes through
+                 and shift mode times it with ``clk``   passes through a lockup latch, which the     lockup latches)
+                                                        floorplan and scan check requires
+CP-5    medium   One tree level below a unit gate       The tool builds each unit gate copy's tree   Clock-pin slew in the tree stage and at
+                 cannot cover a 57 x 161 um quarter     with as many levels as it needs (two or      sign-off
+                 within 60 ps of slew                   three in R44), and the stage mends every
+                                                        clock pin above 60 ps at SS
+CP-6    medium   A BUFx4 leaf over 16 pins in 30 um     Kept: R42's leaf clusters met the limit      Sign-off clock slew at TT, clock-tree
+                 leaves little margin under 60 ps       after routing (42.3 ps at TT), and the stage report at SS
+                                                        resizes any leaf driver above 60 ps at SS
+CP-7    medium   A feed over 150 um from a BUFx8 can    Every feed ends in a BUFx12f beside its pin, Clock-tree report (worst clock-pin slew);
+                 exceed 60 ps at its far end            gate copies included, so the long wire ends  sign-off clock slew
+                                                        on a buffer input and not on a clock pin
+CP-8    medium   The lead cannot be set before the      The feeds are hung after the leaf balance    Macro lead table (R44: 75.2 to 134.3 ps)
+                 flops' mean is known                   and the port step, against the measured
+                                                        mean, and moved between trunk cells on the
+                                                        timer's arrivals for up to eight rounds
+CP-9    medium   The window's upper bound limits the    Sign-off's setup check covers every macro    Setup at SS in sign-off
+                 macro input setup paths, not the read  input path, so no bound of its own is
+                 path                                   derived
+CP-10   medium   The line-buffer gate copy was listed   The gate copy is fed from a trunk cell like  Macro lead table
+                 both as a leaf sink and as a feed      a macro, and the leaf table no longer lists
+                                                        it
+CP-11   medium   A group gate whose enable flop runs    None: the specification's Clock gating       Bench on RTL and netlists
+                 behind the unit gate opens a cycle     section puts the group enable flops on the
+                 late when the unit wakes               unit's parent clock, except behind the pass
+                                                        gate, whose timing that section gives
+CP-12   medium   Port registers are balanced on         Kept: the port step runs on placement        Sign-off port check at SS and TT
+                 placement estimates, and the mean      estimates with 20 ps as its aim, and R42's
+                 moves after routing                    port registers ended 29.2 ps from the mean
+                                                        at sign-off, inside the 45.5 ps limit and
+                                                        the 35.5 ps goal
+CP-13   medium   The idle estimate of 0.8 mW left out   The estimate gives way to the clock          ``make power`` and the clock breakdown of
+                 the ungated flops' own clock power,    breakdown of the release run                 the release run
+                 their leaves and the feeds
+CP-14   low      The tap match had no measuring point   The match is taken at the four taps' outputs Clock-tree stage and report
+                                                        at SS and FF, loads included
+CP-15   low      The two clock pins of the two-port     Both pins are fed from the same trunk cell   Macro lead table (R44: 86.0 and 86.1 ps)
+                 macro could be 40 ps apart             side by side, and the report gives both
+CP-16   low      The 60 ps spread was asserted, and no  The report gives insertion and spread at SS  Clock-tree report of the release run
+                 FF figures were given                  and FF
 ======= ======== ====================================== ============================================ ==========================================

@@ -76,6 +76,13 @@ set pin_layer_vertical M5
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_ndr clk_trunk
 
+# Hold margin of every repair, ps
+# The ECO stage's own figures after its full route equalled sign-off's at FF
+# (R42: +11.9 ps both), and each stage's margin stays in the final netlist as
+# hold buffers. At 15 ps the tree stage and global route left 4,684 hold
+# buffers and 11.9 ps of unused slack (R42), so every stage repairs to 8 ps.
+set hold_margin 8
+
 # OpenROAD threads
 set threads 8
 

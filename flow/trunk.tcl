@@ -148,6 +148,75 @@ dict for {name parent} $parents {
 }
 global_connect
 
+# Keep room beside each tap
+# The clock-tree stage puts the unit gate copies, the free-branch buffer and
+# the macro feeds of each tap beside it. Placement fills the corridor, and
+# the legalizer then pushed them up to 50 um away (R44). Fixed filler cells
+# therefore hold 16 rows by 12 um around each tap until that stage removes
+# them. A placement blockage would leave the tap and tap cells inside it off
+# the rows for the legalizer's check.
+set room_width [expr {12 * $dbu}]
+set room_height [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers [$db findMaster ${name}_ASAP7_75t_L]
+}
+set room_cells 0
+foreach k {0 1 2 3} {
+    set box [[dict get $cells tap$k] getBBox]
+    set room_x0 [expr {([$box xMin] + [$box xMax]) / 2 - $room_width / 2}]
+    set room_x1 [expr {$room_x0 + $room_width}]
+    set room_y0 [expr {([$box yMin] + [$box yMax]) / 2 - $room_height / 2}]
+    set room_y1 [expr {$room_y0 + $room_height}]
+    set taken {}
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {NONE UNPLACED} && [$inst_box xMin] < $room_x1 && [$inst_box xMax] > $room_x0
+            && [$inst_box yMin] < $room_y1 && [$inst_box yMax] > $room_y0} {
+            lappend taken [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+        }
+    }
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $room_y0 || [$row_box yMax] > $room_y1 || [$row_box xMax] <= $room_x0 || [$row_box xMin] >= $room_x1} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {[$row_box xMin] + (max($room_x0, [$row_box xMin]) - [$row_box xMin] + $site - 1) / $site * $site}]
+        set end [expr {min($room_x1, [$row_box xMax])}]
+        while {$x < $end} {
+            set placed 0
+            foreach master $fillers {
+                set width [$master getWidth]
+                set y [$row_box yMin]
+                set clear 1
+                foreach other $taken {
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$ox0 < $x + $width && $ox1 > $x && $oy0 < $y + [$master getHeight] && $oy1 > $y} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$x + $width <= $end && $clear} {
+                    set filler [odb::dbInst_create $block $master clkroom_${k}_[incr room_cells]]
+                    $filler setOrient [$row getOrient]
+                    $filler setLocation $x [$row_box yMin]
+                    $filler setPlacementStatus LOCKED
+                    incr x $width
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                incr x $site
+            }
+        }
+    }
+    puts [format "trunk: room of %.1f x %.2f um held beside clktrunk_tap%d" \
+        [expr {double($room_width) / $dbu}] [expr {double($room_height) / $dbu}] $k]
+}
+puts "trunk: $room_cells filler cells hold the rooms"
+
 # Wire lengths from the hub to each tap, Manhattan between cell centres
 proc centre {inst} {
     set box [$inst getBBox]

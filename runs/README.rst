@@ -82,6 +82,14 @@ Records
   and global route, and its ``DONE`` hand mutants on the base bench
 - ``r42_release14.rst``: release 1.4 from an empty build folder, with its
   hand-off, compared with release 1.2
+- ``r43_trunk_tool_taps.rst``: the designed trunk, with the tool's trees
+  below the taps
+- ``r44_unit_gates_at_taps.rst``: unit gate copies on the taps and stand-ins
+  for the ungated side, judged at the tree and global route
+- ``r45_tap_rooms.rst``: rooms beside the taps and BUFx6f stand-ins, with the
+  slew mending that moved unit gates off their taps
+- ``r46_fixed_tap_loads.rst``: the tap loads fixed in their rooms and the
+  slew mending bounded, the tree of release 1.5
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R42, which the ``record`` check of later runs compares with.

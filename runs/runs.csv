@@ -45,3 +45,7 @@ R39,536b0f9 (clean clone; empty build folder),"release 1.3: make signoff rebuilt
 R40,1ef5bae and 11c24f0 (R39 build folder),"hand mutants of the DONE logic on the change's bench: 12 of 12 caught, reference 12 of 12 passing; seen to fail on an equivalent mutant, a missing text and the base RTL (no flow stage, no sign-off run)",,,,,,,
 R41,1b9070d to 53392e6 (main checkout; flow files of release 1.2),"revision 0x04 judged at placement, the tree and global route; bench 16 of 16, mutants 96.7% and 90.0% by the own bench, hand mutants of DONE 12 of 12; detailed route killed by the OOM killer beside R42",+10.7 (global route),0,+15.0 (global route),0,,12160 (placement),60.3%
 R42,53392e6 (clean clone; empty build folder),"release 1.4: make signoff built revision 0x04 alone (SIGNOFF PASS 28; --release 29; every own check passed); hand-off checked from a second clean clone; 41-layer GDS digest committed for the start check",+32.8 (sign-off),0,+11.9 (sign-off),0,0 router markers / 0 judged deck,12646,
+R43,e263827 and the working tree (main checkout),"designed trunk with the tool's trees below the taps, judged at the tree: mean clk arrival 431.3 ps at SS, 1,064 balance pads, 376 lockup latches; stopped after the tree stage",,,,,,,
+R44,working tree after e263827 (main checkout),"unit gate copies on the taps and BUFx4 stand-ins: mean 359.4 ps at SS at the tree, 2,496 hold buffers at the tree stage; global route judged",+0.4 (global route),0,+15.0 (global route),0,,,
+R45,working tree (build/r45),"rooms beside the taps, BUFx6f stand-ins, 8 ps hold margin: slew mending moved unit gates off their taps and did not converge; stopped in timing repair",,,,,,,
+R46,working tree (build/r45),"tap loads fixed in their rooms, slew mending bounded: mean 349.4 ps at SS, tap match 1.2 ps, 45 lockup latches, 654 hold buffers at the tree stage",+10.1 (tree),0,+8.0 (tree),,,,

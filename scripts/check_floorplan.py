@@ -516,16 +516,21 @@ def check_trunk(design, sizes, layer_rules, core, macros):
     clk = next((net for net, connections in nets.items() if ("PIN", "clk") in connections), None)
     if ("clktrunk_root", "A") not in nets.get(clk, []):
         faults.append(f"clktrunk_root A not on the clk port's net {clk}")
+    feeds = 0
     for net, (driver, loads) in TRUNK_NETS.items():
         expected = {(f"clktrunk_{driver}", "Y")} | {(f"clktrunk_{load}", "A") for load in loads}
         found = set(nets.get(net, []))
-        if found != expected:
+        # Macro feed buffers (clkbuf_<macro pin>) tap the trunk once the tree is built
+        taps = {pin for pin in found - expected if pin[0].startswith("clkbuf_") and pin[1] == "A"}
+        feeds += len(taps)
+        if found - taps != expected:
             faults.append(f"{net} joins {' '.join(sorted(' '.join(pin) for pin in found)) or 'nothing'}")
     for k in range(4):
         if (f"clktrunk_tap{k}", "Y") not in nets.get(f"clktap_{k}", []):
             faults.append(f"clktrunk_tap{k} Y not on clktap_{k}")
     check(not faults, f"trunk connected from the clk port through root, hub, w and e to the taps and "
-                      f"clktap_0 to clktap_3 ({len(faults)} faults{': ' + faults[0] if faults else ''})")
+                      f"clktap_0 to clktap_3, {feeds} macro feeds on the trunk nets "
+                      f"({len(faults)} faults{': ' + faults[0] if faults else ''})")
 
     # Non-default rule on the trunk nets, twice the default width and spacing
     plain = [f"{net} on {design['net_rules'].get(net, 'no rule')}" for net in TRUNK_NETS

@@ -48,6 +48,9 @@ endef
 HANDOFF_STAMPS := synth floorplan pdn scan place stitch cts grt route extract eco final
 HANDOFF_STAMP_FILES ?= $(foreach stage,$(HANDOFF_STAMPS),$(BUILD)/$(stage).hash)
 
+# Release that this checkout builds
+RELEASE := 1.5
+
 # Base release and revision of a metal-only change, empty for a release
 HANDOFF_BASE ?=
 HANDOFF_REVISION ?=
@@ -153,7 +156,7 @@ handoff: $(if $(wildcard $(BUILD)/6_final.odb),,gds)
 		if [ -n "$(HANDOFF_REVISION)" ]; then \
 			echo "Metal-only change, revision $(HANDOFF_REVISION), on $(HANDOFF_BASE)"; \
 		else \
-			echo "Revision $(RTL_REVISION), all layers"; \
+			echo "Release $(RELEASE), revision $(RTL_REVISION), all layers"; \
 		fi; \
 		echo; \
 		printf '%-19s %-66s %-14s %s\n' File Content Commit Run; \

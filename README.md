@@ -13,6 +13,13 @@ SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 
 ## Status
 
+Release 1.5 gives the `clk` tree a trunk designed from the floorplan: an
+H-tree of eight fixed BUFx16f from the north pin to four taps on the corridor
+between the macro columns, unit gate copies on the taps, and macro clock feeds
+from trunk cells (specification, Clock tree). Its development runs are R43 to
+R46, and its release run is R47. Until R47's figures are in, the figures below
+are release 1.4's.
+
 Release 1.4 is signed off. It is revision 0x04, an all-layer revision that
 carries `STATUS.DONE` in the RTL with the function that it had in metal in
 revision 0x03, and `ID` reads 0x51504404. One `make signoff` from a clean
