@@ -603,24 +603,24 @@ Finding Severity Failing case                           Fix or reason for none  
 ======= ======== ====================================== ============================================ ==========================================
 G-1     medium   The specification described the trunk  A trunk designed from the outline: root      ``make check`` (trunk sites, connections
                  as an H-tree three buffers deep, but   under the ``clk`` pin, hub, two arms and     and rule) and its bad-input test in CI;
-                 R42's tree reached 12 levels, with     four taps, fixed before placement. The       tap match in the clock-tree stage and
-                 level 9 to 11 spokes from a hub left   specification's Clock tree section describes report (R44: 5.3 ps at SS, 2.1 ps at FF)
-                 of the centre. Spread and skew grew    what is built
-                 from 72.9 to 80.4 ps and from 67.8 to
+                 R42's tree reached 12 levels, with     four taps, fixed before placement. The       tap match in the clock-tree report (R47:
+                 level 9 to 11 spokes from a hub left   specification's Clock tree section describes 4.3 ps at SS, 2.9 ps at FF). Open: R47's
+                 of the centre. Spread and skew grew    what is built                                final check finds 85.1% and 88.3% of two
+                 from 72.9 to 80.4 ps and from 67.8 to                                               trunk nets on M6 and M7, against 90%
                  76.1 ps on the same recipe
-G-2     medium   The autofocus ratio rose from 49.2%    Unit gate copies hang on the taps, so the    ``make power`` and the clock breakdown of
-                 (R31) to 49.7% (R42) with no change to tool's trees below them stop with the unit.  the release run
-                 the front end, because the             The distribution that always runs is the
-                 distribution ahead of the gates runs   trunk, the free branches and the macro feeds
+G-2     medium   The autofocus ratio rose from 49.2%    Unit gate copies hang on the taps, so the    ``make power`` in R47: idle 8.0%,
+                 (R31) to 49.7% (R42) with no change to tool's trees below them stop with the unit.  autofocus 48.9%, the clock tree 0.98 mW
+                 the front end, because the             The distribution that always runs is the     idle against R42's 1.50 mW. Open until a
+                 distribution ahead of the gates runs   trunk, the free branches and the macro feeds release run signs off
                  in every workload
 G-3     medium   Macro clock pins were hung on a tap    Each macro clock pin and line-buffer gate    Macro lead table of the clock-tree report
-                 chosen from what the tool built        copy is fed from a trunk cell through a      (R44: 75.2 to 134.3 ps at SS); hold
-                 (``u_row1`` 180.3 ps ahead of the      BUFx8 feed and a BUFx12f beside its pin,     buffers at macro inputs (R44: 27 after the
-                 mean, R41), with 403 hold buffers at   moved between trunk cells until the lead     tree stage, R42: 403 final)
+                 chosen from what the tool built        copy is fed from a trunk cell through a      (R47: 64.6 to 94.4 ps, ``u_band2`` below
+                 (``u_row1`` 180.3 ps ahead of the      BUFx8 feed and a BUFx12f beside its pin,     the window); hold buffers at macro inputs
+                 mean, R41), with 403 hold buffers at   moved between trunk cells until the lead     (R47: 0, R42: 403)
                  macro inputs (R42)                     lies in the window
 G-4     low      805 hold buffers end on scan inputs    Chains are ordered on the new tree's leaves, Hold buffers by end pin in the clock-tree
-                 (R42)                                  and every repair stage holds to an 8 ps      report of the release run
-                                                        margin in place of 12 to 15 ps, which R42's
+                 (R42)                                  and every repair stage holds to an 8 ps      report (R47: 151 on scan inputs, 761 in
+                                                        margin in place of 12 to 15 ps, which R42's  all)
                                                         sign-off showed unused
 ======= ======== ====================================== ============================================ ==========================================
 
@@ -635,26 +635,26 @@ what later measured them.
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
 ======= ======== ====================================== ============================================ ==========================================
-CP-1    high     The section's own sum gave 345 ps at   Unit gate copies hang on the tap net itself  R44: mean 361.8 ps at SS on placement
-                 SS against the 310 ps goal, and its    beside the tap, and the ungated side on a    estimates (R42's tree stage 392.4 ps,
-                 text counted five trunk cells where    free-branch buffer there, so no tool-built   final 352.2 ps). The release run's final
-                 the table has four                     level lies between a tap and a unit gate.    report gives the figure against the goal
+CP-1    high     The section's own sum gave 345 ps at   Unit gate copies hang on the tap net itself  R47: 317.1 ps mean at the flops by the
+                 SS against the 310 ps goal, and its    beside the tap, and the ungated side on a    clock-tree report, 292.1 ps by sign-off's
+                 text counted five trunk cells where    free-branch buffer there, so no tool-built   ``clock_latency`` (R42: 352.2 and 326.4
+                 the table has four                     level lies between a tap and a unit gate.    ps). The 310 ps goal is missed by 7.1 ps
                                                         The text counts four trunk cells
-CP-2    high     At FF the feed wire scales less than   The lead is chosen at SS, and hold at FF is  Hold at FF in sign-off; hold buffers at
-                 the tree, so a macro lead of 70 ps at  repaired at each stage. The report gives     macro inputs (R44: 27)
+CP-2    high     At FF the feed wire scales less than   The lead is chosen at SS, and hold at FF is  Hold at FF in sign-off (R47: +6.3 ps);
+                 the tree, so a macro lead of 70 ps at  repaired at each stage. The report gives     hold buffers at macro inputs (R47: 0)
                  SS leaves too little FF lead for the   every macro's arrival
                  50 ps input hold
-CP-3    high     A scan hop between two quarters sees   The chains are ordered again on the built    ``make scan-timing`` (every chain step
-                 the quarters' skew and on-chip         tree, and a step whose capture clock comes   timed in shift mode) and the chain report
-                 variation at FF                        later than the bound gets a DLLx1 lockup     (R44: 241 latches)
+CP-3    high     A scan hop between two quarters sees   The chains are ordered again on the built    ``make scan-timing`` (R47: 14,819 steps,
+                 the quarters' skew and on-chip         tree, and a step whose capture clock comes   none untimed in shift mode) and the chain
+                 variation at FF                        later than the bound gets a DLLx1 lockup     report (R46: 45 latches)
                                                         latch. Hold repair in shift mode covers the
                                                         rest
 CP-4    high     ``cfg_clk`` has no insertion target,   Every chain step between the two clocks      ``make check`` (domain changes through
                  and shift mode times it with ``clk``   passes through a lockup latch, which the     lockup latches)
                                                         floorplan and scan check requires
-CP-5    medium   One tree level below a unit gate       The tool builds each unit gate copy's tree   Clock-pin slew in the tree stage and at
-                 cannot cover a 57 x 161 um quarter     with as many levels as it needs (two or      sign-off
-                 within 60 ps of slew                   three in R44), and the stage mends every
+CP-5    medium   One tree level below a unit gate       The tool builds each unit gate copy's tree   Clock-pin slew at sign-off. Open: R47
+                 cannot cover a 57 x 161 um quarter     with as many levels as it needs (two or      fails the 60 ps limit at TT on 8
+                 within 60 ps of slew                   three in R44), and the stage mends every     ``cfg_clk`` pins (60.9 ps)
                                                         clock pin above 60 ps at SS
 CP-6    medium   A BUFx4 leaf over 16 pins in 30 um     Kept: R42's leaf clusters met the limit      Sign-off clock slew at TT, clock-tree
                  leaves little margin under 60 ps       after routing (42.3 ps at TT), and the stage report at SS
@@ -676,18 +676,18 @@ CP-11   medium   A group gate whose enable flop runs    None: the specification'
                  behind the unit gate opens a cycle     section puts the group enable flops on the
                  late when the unit wakes               unit's parent clock, except behind the pass
                                                         gate, whose timing that section gives
-CP-12   medium   Port registers are balanced on         Kept: the port step runs on placement        Sign-off port check at SS and TT
-                 placement estimates, and the mean      estimates with 20 ps as its aim, and R42's
+CP-12   medium   Port registers are balanced on         Kept: the port step runs on placement        Sign-off port check at SS and TT (R47:
+                 placement estimates, and the mean      estimates with 20 ps as its aim, and R42's   21.8 and 16.1 ps)
                  moves after routing                    port registers ended 29.2 ps from the mean
                                                         at sign-off, inside the 45.5 ps limit and
                                                         the 35.5 ps goal
-CP-13   medium   The idle estimate of 0.8 mW left out   The estimate gives way to the clock          ``make power`` and the clock breakdown of
-                 the ungated flops' own clock power,    breakdown of the release run                 the release run
-                 their leaves and the feeds
+CP-13   medium   The idle estimate of 0.8 mW left out   The estimate gives way to the clock          ``make power`` in R47: the clock tree 0.98
+                 the ungated flops' own clock power,    breakdown of the release run                 mW idle. The clock breakdown by part waits
+                 their leaves and the feeds                                                          for a signed-off release run
 CP-14   low      The tap match had no measuring point   The match is taken at the four taps' outputs Clock-tree stage and report
                                                         at SS and FF, loads included
 CP-15   low      The two clock pins of the two-port     Both pins are fed from the same trunk cell   Macro lead table (R44: 86.0 and 86.1 ps)
                  macro could be 40 ps apart             side by side, and the report gives both
-CP-16   low      The 60 ps spread was asserted, and no  The report gives insertion and spread at SS  Clock-tree report of the release run
-                 FF figures were given                  and FF
+CP-16   low      The 60 ps spread was asserted, and no  The report gives insertion and spread at SS  Clock-tree report (R47: spread 73.7 ps at
+                 FF figures were given                  and FF                                       SS and 41.8 ps at FF)
 ======= ======== ====================================== ============================================ ==========================================

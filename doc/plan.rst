@@ -1035,9 +1035,12 @@ taps (4)    BUFx16f       an eighth of the core width either   the unit gate cop
 Each cell is placed and fixed on the free site nearest to its point, at most
 0.7 um off it, so placement works around it. Fixed filler cells hold a room of
 12 x 4.32 um around each tap until the clock-tree stage takes them out and
-fixes the tap's own loads there, on the free sites nearest the tap. The wire from the hub to each tap is 85.4 um long on every branch.
-The trunk nets carry a non-default rule of double width and spacing on M6 and
-M7 (``clk_trunk``). Clock nets that drive other clock cells are routed on M6
+fixes the tap's own loads there, on the free sites nearest the tap. The wire
+from the hub to each tap is 85.4 um long on every branch. The trunk nets carry
+a non-default rule of double spacing on M6 and M7 at the minimum width
+(``clk_trunk``). The deck bars a wire of an even multiple of the minimum width
+that runs against its layer's direction, and the trunk jogs at every pin, so
+a double width failed drc in R47. Clock nets that drive other clock cells are routed on M6
 and M7, and leaf nets on the signal layers, so the trunk runs on M6 across the
 corridor and on M7 down from the pin. M6 and M7 carried 6% and 3% of their
 global-route capacity with this range on R42's database.

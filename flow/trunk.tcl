@@ -115,8 +115,12 @@ proc free_site {x y master} {
     error "trunk: no row at y = [expr {double($y) / 1000}]"
 }
 
-# The trunk's non-default rule: double width and spacing on M6 and M7
-create_ndr -name $trunk_ndr -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# The trunk's non-default rule: double spacing on M6 and M7
+# The deck bars a wire of an even multiple of the minimum width where it runs
+# against its layer's direction (M6.W.3 and M7.W.3), and the router jogs the
+# trunk at every pin, so a double-width rule failed drc at 14 places (R47).
+# The width stays the minimum.
+create_ndr -name $trunk_ndr -width {M6 *1 M7 *1} -spacing {M6 *2 M7 *2}
 set ndr [$block findNonDefaultRule $trunk_ndr]
 
 # Create the cells and nets, root first

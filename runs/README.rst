@@ -90,6 +90,9 @@ Records
   slew mending that moved unit gates off their taps
 - ``r46_fixed_tap_loads.rst``: the tap loads fixed in their rooms and the
   slew mending bounded, the tree of release 1.5
+- ``r47_release15_attempt.rst``: the release run of 1.5 from an empty build
+  folder, SIGNOFF FAIL on ``drc`` and ``clocks``, with its figures against
+  release 1.4
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R42, which the ``record`` check of later runs compares with.

@@ -49,3 +49,4 @@ R43,e263827 and the working tree (main checkout),"designed trunk with the tool's
 R44,working tree after e263827 (main checkout),"unit gate copies on the taps and BUFx4 stand-ins: mean 359.4 ps at SS at the tree, 2,496 hold buffers at the tree stage; global route judged",+0.4 (global route),0,+15.0 (global route),0,,,
 R45,working tree (build/r45),"rooms beside the taps, BUFx6f stand-ins, 8 ps hold margin: slew mending moved unit gates off their taps and did not converge; stopped in timing repair",,,,,,,
 R46,working tree (build/r45),"tap loads fixed in their rooms, slew mending bounded: mean 349.4 ps at SS, tap match 1.2 ps, 45 lockup latches, 654 hold buffers at the tree stage",+10.1 (tree),0,+8.0 (tree),,,,
+R47,2d81b12 (clean clone; empty build folder),"release run of 1.5: SIGNOFF FAIL (26 passed; drc: 14 M6.W.3 and M7.W.3 faults of the trunk rule's double width; clocks: 8 cfg_clk pins at 60.9 ps at TT); own checks passed but the final floorplan check (trunk layers 85.1% and 88.3%); 761 hold buffers, idle 8.0%, autofocus 48.9%",+16.1 (sign-off),0,+6.3 (sign-off),0,0 router markers / 14 judged deck,12285,

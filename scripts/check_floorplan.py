@@ -39,6 +39,8 @@ CORE_MARGIN = 2.16
 TRUNK_MASTER = "BUFx16f_ASAP7_75t_L"
 TRUNK_RULE = "clk_trunk"
 TRUNK_RULE_LAYERS = ["M6", "M7"]
+# Width and spacing of the trunk's rule against the layer's defaults
+TRUNK_RULE_FACTORS = (1, 2)
 TRUNK_REACH = 2.0
 TRUNK_SHARE = 0.9
 TRUNK_CELLS = ["root", "hub", "w", "e", "tap0", "tap1", "tap2", "tap3"]
@@ -532,7 +534,7 @@ def check_trunk(design, sizes, layer_rules, core, macros):
                       f"clktap_0 to clktap_3, {feeds} macro feeds on the trunk nets "
                       f"({len(faults)} faults{': ' + faults[0] if faults else ''})")
 
-    # Non-default rule on the trunk nets, twice the default width and spacing
+    # Non-default rule on the trunk nets, the default width and twice the spacing
     plain = [f"{net} on {design['net_rules'].get(net, 'no rule')}" for net in TRUNK_NETS
              if design["net_rules"].get(net) != TRUNK_RULE]
     check(not plain, f"{len(TRUNK_NETS)} trunk nets on rule {TRUNK_RULE} ({len(plain)} not"
@@ -541,12 +543,14 @@ def check_trunk(design, sizes, layer_rules, core, macros):
     check(rule is not None, f"rule {TRUNK_RULE} among the DEF's non-default rules ({len(design['rules'])} defined)")
     for layer in TRUNK_RULE_LAYERS if rule else []:
         default = layer_rules.get(layer, (None, None))
-        expected = tuple(round(2 * value * dbu) if value else None for value in default)
+        expected = tuple(round(factor * value * dbu) if value else None
+                         for factor, value in zip(TRUNK_RULE_FACTORS, default))
         found = rule.get(layer, (None, None))
         values = ", ".join(f"{label} {value / dbu:.3f}" if value else f"no {label}"
                            for label, value in zip(("width", "spacing"), found))
         check(None not in expected and found == expected,
-              f"rule {TRUNK_RULE} on {layer}: {values} um (twice the layer's {default[0]} and {default[1]} um)")
+              f"rule {TRUNK_RULE} on {layer}: {values} um (the layer's width {default[0]} um and twice its "
+              f"spacing {default[1]} um)")
 
     # Routed layers, on a routed layout only
     wiring = {net: design["wiring"].get(net, {}) for net in TRUNK_NETS}
