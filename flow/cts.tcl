@@ -488,9 +488,11 @@ proc split_driver {inst} {
     return 1
 }
 # Leave out the line-buffer macros' gate copies, which get feeds of their own
-# below, and stop once a round gains nothing: a slow edge that comes from the
-# driver's own input does not mend by splitting below it (R46: 85 drivers
-# split over ten rounds, the worst pin unchanged at 133.8 ps).
+# below, and stop once a round after the third gains nothing: a slow edge that
+# comes from the driver's own input does not mend by splitting below it (R46:
+# 85 drivers split over ten rounds, the worst pin unchanged at 133.8 ps).
+# Stopping after the second round left the register port's leaf driver on
+# cfg_clk unsplit, and 8 of its pins at 60.9 ps at TT in sign-off (R47).
 set fed_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -530,7 +532,7 @@ for {set round 1} {$round <= 10} {incr round} {
         }
     }
     puts [format "cts: round %d, worst clock-pin slew %.1f ps at SS, %d drivers to mend" $round $worst [dict size $slow]]
-    if {[dict size $slow] == 0 || ($last_worst ne "" && $worst >= $last_worst)} {
+    if {[dict size $slow] == 0 || ($round > 3 && $worst >= $last_worst)} {
         break
     }
     set last_worst $worst
