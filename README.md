@@ -19,7 +19,10 @@ run R47 (commit 2d81b12) ended with SIGNOFF FAIL, 26 passed, on two checks.
 `drc` found 14 width faults where the router jogs the trunk at its rule's
 double width, and `clocks` found 8 register-port clock pins at 60.9 ps against
 the 60 ps slew limit at TT. The head of main keeps the trunk's rule at the
-minimum width with double spacing, and no run has routed it yet. Release 1.5's
+minimum width with double spacing, and its slew mending runs at least three
+rounds. R48 builds that head in the main checkout: at the tree stage no clock
+pin is above 60 ps at SS on placement estimates, and no routed or signed-off
+figure of R48 exists yet. Release 1.5's
 trunk is an H-tree of eight fixed BUFx16f from the north pin to four taps on
 the corridor between the macro columns, with the unit gate copies on the taps
 and the macro clock feeds on trunk cells (specification, Clock tree). Its runs
