@@ -25,13 +25,12 @@ SETTINGS := flow/settings.tcl
 # The flow reads the functional constraints only; sign-off reads both modes.
 SDC := constraints/qpd_func.sdc
 
-.PHONY: all synth floorplan pdn trunk scan place stitch cts grt route final views gds check clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch cts grt route final views gds check clean FORCE
 all: gds views
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
-trunk: $(BUILD)/2_2_trunk.odb
 scan: $(BUILD)/2_3_scan.odb
 place: $(BUILD)/3_place.odb
 stitch: $(BUILD)/3_2_stitch.odb
@@ -58,9 +57,7 @@ $(BUILD)/floorplan.hash: $(BUILD)/1_synth.v FORCE
 	$(call stamp,flow/floorplan.tcl $(SETTINGS) $<)
 $(BUILD)/pdn.hash: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call stamp,flow/pdn.tcl $(SETTINGS) $<)
-$(BUILD)/trunk.hash: $(BUILD)/2_2_pdn.odb FORCE
-	$(call stamp,flow/trunk.tcl $(SETTINGS) $<)
-$(BUILD)/scan.hash: $(BUILD)/2_2_trunk.odb FORCE
+$(BUILD)/scan.hash: $(BUILD)/2_2_pdn.odb FORCE
 	$(call stamp,flow/scan.tcl $(SETTINGS) $<)
 $(BUILD)/place.hash: $(BUILD)/2_3_scan.odb FORCE
 	$(call stamp,flow/place.tcl flow/split_gates.tcl flow/spares.tcl $(SETTINGS) $(SDC) $<)
@@ -89,9 +86,6 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.hash
 
 $(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.hash
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/2_2_pdn.log | { grep -E '^(pdn|Error)|ERROR' || true; }
-
-$(BUILD)/2_2_trunk.odb: $(BUILD)/trunk.hash
-	$(OPENROAD) flow/trunk.tcl 2>&1 | tee $(BUILD)/2_2_trunk.log | { grep -E '^(trunk|Error)|ERROR' || true; }
 
 $(BUILD)/2_3_scan.odb: $(BUILD)/scan.hash
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/2_3_scan.log | { grep -E '^(scan|Error)|ERROR' || true; }
@@ -151,18 +145,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 check: $(BUILD)/3_2_stitch.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_2_stitch.def --netlist $(BUILD)/1_synth.v
 
-# The same check on the final layout, where the trunk's wires are judged
-.PHONY: check-final
-check-final: $(BUILD)/6_final.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --netlist $(BUILD)/1_synth.v \
-		--chains $(BUILD)/reports/scan_chains_cts.txt --spares $(BUILD)/6_final_spares.csv
-
-# The check fails on copies with a trunk site taken, a trunk cell moved and a
-# trunk net off its rule
-.PHONY: check-trunk-test
-check-trunk-test: $(BUILD)/3_2_stitch.odb
-	python3 scripts/check_floorplan_trunk_test.py --def $(BUILD)/3_2_stitch.def --netlist $(BUILD)/1_synth.v
-
 include scripts/scan.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -204,7 +186,7 @@ early: $(BUILD)/3_2_stitch.odb
 
 # Continuous integration: the README's test command
 # Run it as make -j3 ci, so that the RTL checks run beside the flow.
-ci: model function early check check-trunk-test gds-xor-test
+ci: model function early check gds-xor-test
 
 # Full sign-off from a clean checkout: the design to GDS, the command, and
 # the project's own checks
@@ -215,7 +197,7 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	status=0; \
 	signoff run signoff/qpd.toml -j 8 --out build/signoff/qpd $(SIGNOFF_ARGS) > build/signoff_qpd.log 2>&1 & command=$$!; \
-	$(MAKE) -k own-checks scan-shift check check-final clock-tree scan-timing || status=1; \
+	$(MAKE) -k own-checks scan-shift check clock-tree scan-timing || status=1; \
 	wait $$command || status=1; \
 	cat build/signoff_qpd.log; \
 	exit $$status

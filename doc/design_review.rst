@@ -596,7 +596,10 @@ F-5     low      The README was 12.3 kB, most of it     The README keeps what th
 Release 1.4
 -----------
 
-Findings G-1 to G-4 concern release 1.4, and release 1.5 deals with them.
+Findings G-1 to G-4 concern release 1.4. The fixes in the rows below were
+built for release 1.5, whose trunk flow builds from commit 75ca42c. Release 1.5
+never signed off (R47), and release 1.6 is laid out with release 1.4's recipe,
+so none of these fixes is in it and G-1 to G-4 are open.
 
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by
@@ -630,7 +633,9 @@ Clock plan review
 The Clock tree section of the specification was reviewed for release 1.5 by
 a reviewer who had only the requirements and that section. The rows below
 were entered before the tree was built in R44 and R45, and their covers name
-what later measured them.
+what later measured them. That clock plan is not the one of release 1.6, which
+keeps release 1.4's tree, so every CP row describes the trunk flow of commit
+75ca42c and none of them is closed.
 
 ======= ======== ====================================== ============================================ ==========================================
 Finding Severity Failing case                           Fix or reason for none                       Covered by

@@ -106,8 +106,8 @@ Address Name      Kind  Default     Fields
 0x2C    ERROR     W1C   0           [0] SOF_ERR, [1] EOL_ERR, [2] EOF_ERR; write 1 to clear
 ======= ========= ===== =========== ==================================================
 
-``ID`` reads the revision of the die in its low byte, 0x04 for releases 1.4
-and 1.5 (see Revisions for the other releases).
+``ID`` reads the revision of the die in its low byte, 0x05 for release 1.6
+(see Revisions for the other releases).
 
 Reads of the RW registers return the values written, not the committed set. The
 default range table is ``243 - 14 i`` for entry ``i``. A value of ``WIDTH``,
@@ -268,7 +268,7 @@ Release Revision ``ID``      Layers
 1.2     0x01     0x51504401  all
 1.3     0x03     0x51504403  metal only, a metal version of release 1.2
 1.4     0x04     0x51504404  all
-1.5     0x04     0x51504404  all, release 1.4's function on a new layout
+1.6     0x05     0x51504405  all
 ======= ======== =========== ==========================================
 
 Release 1.3 is release 1.2 changed in metal alone, and it added ``DONE`` with
@@ -284,10 +284,8 @@ revision 0x01 set bits 1 to 7 in the same way (0x03 is the first), so every one
 of them has bit 0 set, and no revision of release 1.4 or of its metal versions
 can repeat one of their values.
 
-Release 1.5 changes the layout alone, chiefly the clock tree, and keeps
-release 1.4's register map, function and ``ID``. You tell the two apart by the
-hand-off: its manifest names the release, and the GDS digest of every layer,
-committed with each release run, differs between them. The metal versions of
-release 1.5 set bits 7 down to 4 in turn, so the first reads 0x84 and the second
-0xC4. There can be at most four of them. None sets bit 3, which every metal
-version of release 1.4 sets, so no two dies read the same ``ID``.
+There is no release 1.5. Release 1.6 changes the function of release 1.4 in
+three rules (see Registers, Resets and End of a stripe), so it takes revision
+0x05 on all layers. Its metal versions set bits 3 to 7 in turn, so the first
+reads 0x0D and the second 0x1D. Each of them has bit 0 set and bit 1 clear,
+so none can repeat a value of revision 0x01, 0x04 or their metal versions.

@@ -539,10 +539,9 @@ another would read a revision that has already been used. The metal versions
 of base revision 0x04 set bits 3 to 7 in turn, so the first reads 0x0C and the
 second 0x1C. Those of base revision 0x01 set bits 1 to 7 (release 1.3 reads
 0x03), so each of them has bit 0 set and none can equal a revision of release
-1.4 or of its metal versions. Release 1.5 keeps revision 0x04 on a new layout,
-so its metal versions set bits 7 down to 4 in turn (0x84 first, then 0xC4),
-at most four of them, and never bit 3, which every metal version of release
-1.4 sets. A change's patch changes the value that the
+1.4 or of its metal versions. The metal versions of base revision 0x05 set
+bits 3 to 7 in the same way (0x0D first, then 0x1D), so each keeps bit 0 set
+and bit 1 clear. A change's patch changes the value that the
 testbench expects, and Belinda-QPD interface (Revisions) gives the revision of
 each release.
 
@@ -1004,141 +1003,95 @@ fail with a spare input left floating.
 Clock tree
 ----------
 
-The ``clk`` tree has a trunk that the floorplan fixes, taps that cover the
-standard-cell regions between the macro columns, and gated subtrees below the
-taps. Release 1.4 and earlier let the tool build the trunk from the placed
-loads, and its shape followed the placement (Design review, G-1).
+The ``clk`` pin sits on the north edge above the centre column, at x = 135.9 um
+on the 232 um die, so the farthest register corner is about 300 um of wire
+away. The tool builds a trunk from the pin to the unit gates, and the
+clock-tree stage builds everything below them, with no buffer between a unit
+gate and its group gates:
 
-Trunk
-~~~~~
+========== ============================================== ==============================================
+Level      Cells                                          Sinks
+========== ============================================== ==============================================
+Trunk      BUFx12f root, an H-tree of BUFx8 and BUFx12f   the unit gate copies and the gates on the root
+           built by the tool, three buffers deep          clock, in clusters of up to four, and the
+                                                          ungated registers on a tree of their own
+Unit gate  ICGx5 copies, each driving at most eight loads the clock pins of its group gate copies and
+           within 30 um                                   the leaf buffers of its own registers
+Group gate ICGx3 copies (ICGx4 or ICGx5 where the balance the leaf buffers of the copy's registers
+           asks), at most eight leaf buffers each
+Leaf       one BUFx4 per cluster of at most 16 registers  the registers, or a line-buffer macro's gate
+           within 30 um, at the cluster's centre          copy
+========== ============================================== ==============================================
 
-The ``clk`` pin sits on the north edge above the centre column, at
-x = 135.9 um. The macros stand in columns on the north and south core edges,
-so the only standard-cell area that spans the die from west to east is the
-corridor between them, from y = 49.0 to 116.8 um. The trunk is an H-tree on
-the corridor's centre line (y = 82.9 um), and ``flow/trunk.tcl`` builds it
-after the power grid and before placement, from the core outline and the
-macros' edges:
+Placement first copies each gate into every tile of 22.8 x 20.2 um (the core
+in 10 columns and 8 rows) that holds at least eight of its sinks, at the
+centre of its sinks, group gates first and then the unit gates over the group
+gate copies (``flow/split_gates.tcl``). The clock-tree stage then puts the
+registers of each gate copy into clusters of at most 16 within 30 um behind
+one BUFx4 each (``flow/leaf_level.tcl``), and copies again any gate that
+drives more than eight clock loads, over clusters of at most eight within
+30 um. Each of the four line-buffer macros gets a copy of its gate beside its
+clock pin. Every ICG size has the same 2.27 fF clock pin, so a larger gate
+costs area and leakage but does not load the net above it. Eight gate pins
+(18 fF) and their wire are within an ICGx5's drive at 60 ps of slew at SS, and
+a BUFx4 drives 16 register clock pins in a 30 um cluster.
 
-=========== ============= ==================================== ==================================
-Cell        Master        Point (um)                           Drives
-=========== ============= ==================================== ==================================
-root        BUFx16f       under the pin, in the top row        the hub, 100.5 um of wire
-hub         BUFx16f       centre of the core, on the line      the two arms, 57.0 um each way
-arms (2)    BUFx16f       a quarter of the core width either   two taps, 28.5 um each way
-                          side of the hub
-taps (4)    BUFx16f       an eighth of the core width either   the unit gate copies and the free
-                          side of each arm (x = 30.6, 87.6,    branch of its quarter
-                          144.5 and 201.5)
-=========== ============= ==================================== ==================================
+The tool builds only the nets of the two clock ports (``clock_tree_synthesis
+-clk_nets``) and leaves the gated nets as the stage made them. A grouped
+register then sees the port, about four trunk cells, the unit gate, the group
+gate and the leaf buffer, and a register of the unit itself one gate fewer.
+The unit gates stop the clock at their group gates' clock pins whenever the
+unit is idle, which is what keeps idle and autofocus power low. A one-level
+form, with every group gate on the root clock, was built and measured in
+R17 to R19 and given up for that reason.
 
-Each cell is placed and fixed on the free site nearest to its point, at most
-0.7 um off it, so placement works around it. Fixed filler cells hold a room of
-12 x 4.32 um around each tap until the clock-tree stage takes them out and
-fixes the tap's own loads there, on the free sites nearest the tap. The wire
-from the hub to each tap is 85.4 um long on every branch. The trunk nets carry
-a non-default rule of double spacing on M6 and M7 at the minimum width
-(``clk_trunk``). The deck bars a wire of an even multiple of the minimum width
-that runs against its layer's direction, and the trunk jogs at every pin, so
-a double width failed drc in R47. Clock nets that drive other clock cells are routed on M6
-and M7, and leaf nets on the signal layers, so the trunk runs on M6 across the
-corridor and on M7 down from the pin. M6 and M7 carried 6% and 3% of their
-global-route capacity with this range on R42's database.
+Wires are routed on M4 to M7 and estimated as M5 while the tree is built,
+whose resistance is less than half of the platform's clock estimate. A driver
+whose register or gate clock pins see more than 60 ps of slew at SS is
+upsized, and the largest size is split in two over its sinks.
 
-Every path from the pin to a register passes four trunk cells. On the
-placement estimates of R44 the taps' outputs arrive at 170 to 176 ps at SS and
-109 to 111 ps at FF, of which 92 ps lie ahead of the hub. The four taps match
-within 5.3 ps at SS and 2.1 ps at FF (R44), measured at their outputs with
-their loads. The branches are equal in length, so a larger difference points to
-a routing detour or a load imbalance at a tap. The clock-tree stage and the
-clock-tree report give the arrival at each trunk cell at both corners.
+The tool balances the trunk to the gates' clock pins and does not see the
+gates and the leaf buffer below each, whose delays follow their loads. The
+registers of a unit itself sit one gate higher than its grouped registers,
+and the ungated registers two gates and a leaf buffer higher. The clock-tree
+stage therefore balances the leaf nets on the timer's arrivals
+(``flow/leaf_balance.tcl``). A leaf net whose registers' mean arrival lies
+more than 25 ps ahead of the mean of all ``clk`` registers gets one more
+BUFx4 between its driver and its registers, and the gate above a late one is
+upsized, for up to four rounds. The registers on the pixel and depth ports
+must arrive within 5% of the period (45.5 ps) of the mean of the ``clk``
+registers at SS and TT, and those on the register port within 5% of its
+period of the ``cfg_clk`` mean, because their budgets count from that mean.
+After the balance, a
+port register more than 20 ps from the mean gets a leaf buffer of its own,
+fed higher up its branch when late and from its own leaf net when early
+(``flow/port_skew.tcl``). A pad moves a register by about 25 ps at SS, so a
+tighter aim swings between early and late: at 10 ps the step left a register
+35 ps late after five rounds (R20).
 
-Taps, gates and leaves
-~~~~~~~~~~~~~~~~~~~~~~
+The macros are taken off the tree while it is built. Each macro on the root
+clock then gets a BUFx8 feed buffer beside the trunk buffer that it taps,
+which drives the wire to a BUFx12f beside the macro's clock pin, and each
+line-buffer macro's gate copy gets a feed ahead of its clock pin. A tap high
+in the trunk thus adds one pin and no wire there, and the macro's pin sees a
+sharp edge. The tap is chosen so that the macro's clock arrives 70 to 110 ps
+ahead of the flops' mean at SS, aimed at 90 ps, with distance to the macro
+weighted at 0.3 ps per um and no feed longer than 80 um. Where no tap within
+80 um is early enough, the macro leads by less (18 to 53 ps for six of the
+eleven macro clock pins in R20), and its inputs take hold buffers. This early clock gives the macro inputs
+most of their 50 ps of hold without a delay cell on every bit, and the read
+data the same time back. The lead is larger than the hold time because the
+macros' long clock feed scales less than the flops' branches at FF.
 
-Each tap serves the quarter of the core's width around it, split at the
-midpoints between taps, from the south core edge to the north one. The
-row-macro channels and the centre column are thus reached from the corridor
-through the quarter's own trees.
-
-=========== ================================================ ==============================================
-Level       Cells                                            Sinks
-=========== ================================================ ==============================================
-Tap         the trunk's tap                                  the unit gate copies of the quarter and the
-                                                             free-branch BUFx6f, all beside the tap
-Unit gate   one ICGx5 copy for each quarter that holds its   its quarter's group gate copies and the
-            sinks, or a free-branch BUFx6f                   stand-ins of its own leaf buffers, through a
-                                                             tree that the tool builds
-Group gate  ICG copies of at most eight loads within 30 um,  the leaf buffers of the copy's registers
-            or a stand-in BUFx6f
-Leaf        one BUFx4 for each cluster of at most 16         the registers
-            registers within 30 um
-=========== ================================================ ==============================================
-
-A unit gate is copied only where its loads span more than one quarter, and its
-copy stands beside the tap, so the distribution from the tap to the unit's
-group gates stops whenever the unit is idle. The ungated registers, the gates
-on the root clock and the other sinks of the ``clk`` port's net hang on the
-quarter's free branch, a BUFx6f beside the tap that stands where a unit gate
-would. The ungated registers get leaf buffers like the gated ones, and a
-stand-in BUFx6f where a group gate would be, and so do the leaf buffers on a
-unit gate's own net. Every register of ``clk`` thus sees the same levels: four
-trunk cells, a unit gate or free branch, the tool's tree, a group gate or
-stand-in and a leaf buffer. A BUFx6f matches an ICG's delay on these loads,
-where a BUFx4 was 14 ps slower (R44).
-
-The tool builds the tree of each unit gate copy and each free branch
-(``clock_tree_synthesis -clk_nets``), and the clock-tree stage builds the leaf
-level below each group gate copy. Every ICG size has the same 2.27 fF clock
-pin, and a BUFx4 drives 16 register clock pins in a 30 um cluster at 60 ps of
-slew at SS. A driver whose register or gate clock pins see more than 60 ps of
-slew at SS is upsized, and the largest size is split in two over its sinks,
-for as long as a round lowers the worst pin. The trunk's cells keep their
-size and site, and a unit gate copy or free branch with slow sinks keeps its
-place beside the tap and drives them through a BUFx12f at their centre.
-
-The tool's trees take two or three levels across a quarter, so some leaf nets
-still arrive apart. The leaf balance (``flow/leaf_balance.tcl``) gives a leaf
-net whose registers arrive more than 25 ps ahead of the mean one more BUFx4,
-for up to four rounds, and upsizes the gate above a late one. It added 128
-buffers in R44, against 303 on R42's tree. A port register must arrive
-within 5% of its clock's period of that clock's mean at SS and TT, because its
-budgets count from the mean. A port register more than 20 ps from the mean
-after the balance gets a leaf buffer of its own (``flow/port_skew.tcl``).
-
-Macro feeds
-~~~~~~~~~~~
-
-The macros are taken off the tree while it is built. Each macro clock pin on
-the root clock, and the gate copy of each line-buffer macro, is fed from a
-trunk cell through a BUFx8 beside that cell, which drives the wire to a
-BUFx12f beside the pin. Only the trunk's cells serve as feed points, so a
-macro's clock never depends on how the tool built a quarter's trees, and the
-long wire ends on a buffer input, not on a clock pin.
-
-The feed is chosen once the leaf balance and the port step have set the flops'
-mean, so that the macro's clock arrives 70 to 110 ps ahead of that mean at SS,
-aimed at 90 ps. The macros need 50 ps of hold on their inputs at every
-corner, and an early clock gives most of it without a delay cell on every bit.
-A feed is weighted at 0.3 ps per um of distance from its trunk cell to the
-macro, no feed is longer than 150 um, and a feed moves between trunk cells on
-the timer's arrivals for up to eight rounds. The clock-tree report gives every
-macro clock pin's arrival and lead.
-
-``cfg_clk``
-~~~~~~~~~~~
-
-``cfg_clk`` has its own tree from its pin, built by the tool and balanced on
-its own, to the register port's flops and gates. In shift mode every chain step
-between the two clocks passes through a lockup latch.
-
-Idle power ahead of the gates
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In idle only the trunk, the free branches and the trees below them, the unit
-gate copies' clock pins, the ungated registers and the macro feeds toggle.
-The clock breakdown of the release run (``scripts/clock_breakdown.tcl``)
-gives each part's power in every workload beside R31's.
+The aims of release 1.1 at SS are a mean insertion of at most 330 ps by the
+sign-off command's measure (the point midway between early and late
+arrival), a spread of at most 70 ps over the register arrivals at the
+clock-tree stage, macros apart, and port registers within 35.5 ps of the
+mean at sign-off, 10 ps inside the specification's limit.
+R15's tree measured 472.7 ps late on the placement estimates and 393.6 ps by
+the sign-off command, so 330 ps corresponds to about 395 ps late on the
+estimates. Release 1.0's tree, with two gates in series and the delay chains
+that matched them, is described in R09 to R13 and diagnosed in R16.
 
 Scan
 ----

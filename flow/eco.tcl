@@ -160,8 +160,11 @@ for {set round 1} {$round <= 3 && [sta::worst_slack -scene ss -max] < $skew_marg
 # Repair hold
 # Hold repair may not cost setup. With -allow_setup_violations it put two
 # buffers on pix_valid, whose path then missed setup by 55 ps once routed.
+# The margin leaves room for the full route below, which changes every wire:
+# the sign-off command's closing notes give slack within 7 ps after such a
+# route on another block.
 time_scan_enable
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 12
 
 # Legalize the new cells around the locked old ones
 set locked {}

@@ -263,12 +263,12 @@ puts "restitch: $chain_count chains read, $flop_total flops as in $list_file"
 # A shift between two flops of one leaf net sees no skew, so its hold slack
 # at FF is the SDFH's clock-to-Q less its SI hold and the 8 ps uncertainty, at
 # the slews and loads of this design. The repair in the clock-tree stage adds
-# hold buffers up to the hold margin. A step 5 ps beyond that gets a lockup
+# hold buffers up to 15 ps of slack. A step 5 ps beyond that gets a lockup
 # latch: at 12 ps beyond, R20 kept 77 latches but left 880 hold buffers on
 # scan inputs, and the aim is at most 600. Each latch is a clock pin on a leaf
 # net, so the bound is not lower.
 set buffer_delay 5.0
-set repair_margin $hold_margin
+set repair_margin 15.0
 set slacks {}
 dict for {index chain} $stitched {
     set previous {}

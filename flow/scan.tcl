@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $threads
-read_db $build/2_2_trunk.odb
+read_db $build/2_2_pdn.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

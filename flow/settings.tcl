@@ -64,24 +64,10 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Signal and power layers
-# Clock nets that drive clock cells, the trunk among them, take M6 and M7,
-# whose resistance is less than two thirds of M4's and M5's. Leaf nets route
-# on the signal layers.
 set signal_layers M2-M7
-set clock_layers M6-M7
+set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-
-# Clock trunk (flow/trunk.tcl): its cell and its non-default rule
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_ndr clk_trunk
-
-# Hold margin of every repair, ps
-# The ECO stage's own figures after its full route equalled sign-off's at FF
-# (R42: +11.9 ps both), and each stage's margin stays in the final netlist as
-# hold buffers. At 15 ps the tree stage and global route left 4,684 hold
-# buffers and 11.9 ps of unused slack (R42), so every stage repairs to 8 ps.
-set hold_margin 8
 
 # OpenROAD threads
 set threads 8

@@ -34,19 +34,6 @@ REPEATER_INPUTS = {"NAND2x": ("A", "B"), "NOR2x": ("A", "B"), "XOR2x": ("A", "B"
                    "AOI21x": ("A1", "A2", "B"), "OAI21x": ("A1", "A2", "B")}
 TIES = {"TIELOx": ("L", 0), "TIEHIx": ("H", 1)}
 
-# Clock trunk of flow/trunk.tcl
-CORE_MARGIN = 2.16
-TRUNK_MASTER = "BUFx16f_ASAP7_75t_L"
-TRUNK_RULE = "clk_trunk"
-TRUNK_RULE_LAYERS = ["M6", "M7"]
-# Width and spacing of the trunk's rule against the layer's defaults
-TRUNK_RULE_FACTORS = (1, 2)
-TRUNK_REACH = 2.0
-TRUNK_SHARE = 0.9
-TRUNK_CELLS = ["root", "hub", "w", "e", "tap0", "tap1", "tap2", "tap3"]
-TRUNK_NETS = {"clktrunk_root_net": ("root", ["hub"]), "clktrunk_hub_net": ("hub", ["w", "e"]),
-              "clktrunk_w_net": ("w", ["tap0", "tap1"]), "clktrunk_e_net": ("e", ["tap2", "tap3"])}
-
 failures = []
 
 
@@ -78,47 +65,8 @@ def read_lefs(paths):
     return sizes, directions
 
 
-def read_layer_rules(path):
-    """Return {layer: (width, spacing)} in um, the defaults of the technology LEF."""
-    rules = {}
-    layer = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "LAYER" and len(words) == 2:
-                layer = words[1]
-                rules[layer] = [None, None]
-            elif words[0] == "END" and layer and words[1:] == [layer]:
-                layer = None
-            elif layer and words[0] in ("WIDTH", "SPACING") and len(words) == 3 and words[2] == ";":
-                index = 0 if words[0] == "WIDTH" else 1
-                if rules[layer][index] is None:
-                    rules[layer][index] = float(words[1])
-    return {layer: tuple(values) for layer, values in rules.items()}
-
-
-def wire_lengths(statement):
-    """Return {layer: length} in database units of the wires of a routed net."""
-    lengths = {}
-    for piece in re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b", statement)[1:]:
-        piece = re.sub(r"\bRECT\s*\([^)]*\)", "", piece.split("+")[0])
-        words = piece.split()
-        if not words:
-            continue
-        last = None
-        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
-            point = (int(x) if x != "*" else last[0], int(y) if y != "*" else last[1])
-            if last is not None:
-                lengths[words[0]] = lengths.get(words[0], 0) + abs(point[0] - last[0]) + abs(point[1] - last[1])
-            last = point
-    return lengths
-
-
 def read_def(path):
-    design = {"components": {}, "status": {}, "pins": {}, "nets": {}, "rows": [], "special": [],
-              "rules": {}, "net_rules": {}, "wiring": {}}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special": []}
     section = None
     statement = ""
     with open(path) as text:
@@ -135,7 +83,7 @@ def read_def(path):
                 elif words[0] == "ROW":
                     design["rows"].append((int(words[3]), int(words[4]), words[5],
                                            int(words[7]), int(words[9]), int(words[11])))
-                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "NONDEFAULTRULES"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -154,9 +102,8 @@ def parse_statement(design, section, statement):
         match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                          statement)
         if match:
-            name, master, status, x, y, orient = match.groups()
+            name, master, _, x, y, orient = match.groups()
             design["components"][name] = (master, int(x), int(y), orient)
-            design["status"][name] = status
         else:
             name, master = statement.split()[1:3]
             design["components"][name] = (master, None, None, None)
@@ -169,16 +116,6 @@ def parse_statement(design, section, statement):
     elif section == "NETS":
         name = statement.split()[1]
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
-        rule = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", statement)
-        if rule:
-            design["net_rules"][name] = rule.group(1)
-        if re.search(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\b", statement):
-            design["wiring"][name] = wire_lengths(statement)
-    elif section == "NONDEFAULTRULES":
-        layers = re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)(?:\s+DIAGWIDTH\s+\d+)?(?:\s+SPACING\s+(\d+))?",
-                            statement)
-        design["rules"][statement.split()[1]] = {layer: (int(width), int(spacing) if spacing else None)
-                                                 for layer, width, spacing in layers}
     elif section == "SPECIALNETS":
         name = statement.split()[1]
         for piece in re.split(r"\+\s+ROUTED|\bNEW\b", statement)[1:]:
@@ -426,147 +363,6 @@ def check_chains(path, components, spares, nets, directions, net_of):
                          f"({len(sync_ends)} found{': ' + sync_ends[0] if sync_ends else ''})")
 
 
-def trunk_points(design, core, macros, dbu):
-    """Return {cell: (x, y)} in database units, the H-tree of flow/trunk.tcl."""
-    x0, y0, x1, y1 = core
-    width = x1 - x0
-
-    # Corridor between the macro columns
-    south, north = y0, y1
-    middle = (y0 + y1) // 2
-    for box in macros.values():
-        bottom, top = round(box[1] * dbu), round(box[3] * dbu)
-        if top < middle:
-            south = max(south, top)
-        else:
-            north = min(north, bottom)
-    spine = (south + north) // 2
-    print(f"check: trunk corridor {south / dbu:.3f} to {north / dbu:.3f} um, trunk line at y = {spine / dbu:.3f} um")
-
-    # Root under the clk pin in the top row, the rest on the trunk line
-    pin = design["pins"].get("clk", (None, None))[1]
-    points = {"hub": (x0 + width // 2, spine), "w": (x0 + width // 4, spine), "e": (x0 + 3 * width // 4, spine)}
-    if pin is not None:
-        points["root"] = (pin[0], y1 - 1)
-    for k in range(4):
-        points[f"tap{k}"] = (x0 + (2 * k + 1) * width // 8, spine)
-    return points
-
-
-def check_trunk(design, sizes, layer_rules, core, macros):
-    dbu = design["dbu"]
-    components = design["components"]
-    points = trunk_points(design, core, macros, dbu)
-
-    # Cells on the row of their point, within the reach of the free-site search
-    trunk_boxes = {}
-    for cell in TRUNK_CELLS:
-        name = f"clktrunk_{cell}"
-        if name not in components:
-            check(False, f"{name} in the layout")
-            continue
-        master, x, y, orient = components[name]
-        status = design["status"].get(name, "UNPLACED")
-        if x is None or cell not in points or master not in sizes:
-            check(False, f"{name} {master} placed and its point known ({status}, clk pin "
-                         f"{'placed' if 'root' in points else 'missing'})")
-            continue
-        cell_width, cell_height = (round(size * dbu) for size in sizes[master])
-        trunk_boxes[name] = (x, y, x + cell_width, y + cell_height)
-        px, py = points[cell]
-        row = next((row for row in design["rows"] if row[1] <= py < row[1] + round(0.27 * dbu)
-                    and row[0] <= px < row[0] + row[3] * row[5]), None)
-        offset = (x + cell_width / 2 - px) / dbu
-        faults = []
-        if master != TRUNK_MASTER:
-            faults.append(f"master {master}")
-        if status != "FIXED":
-            faults.append(f"{status}, not FIXED")
-        if row is None:
-            faults.append("no row holds the point")
-        elif y != row[1] or orient != row[2]:
-            faults.append(f"row at y = {row[1] / dbu:.3f} {row[2]} holds the point")
-        if abs(offset) > TRUNK_REACH:
-            faults.append(f"more than {TRUNK_REACH:.1f} um along the row")
-        check(not faults, f"{name} {master} {status} at {x / dbu:.3f}, {y / dbu:.3f} um {orient}, centre "
-                          f"{offset:+.3f} um from its point {px / dbu:.3f}, {py / dbu:.3f}"
-                          f"{' (' + ', '.join(faults) + ')' if faults else ''}")
-
-    # No other cell on the trunk's sites
-    crowded = []
-    unknown = set()
-    for name, (master, x, y, orient) in components.items():
-        if name in trunk_boxes or x is None:
-            continue
-        if master not in sizes:
-            unknown.add(master)
-            continue
-        width, height = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        for trunk, (bx0, by0, bx1, by1) in trunk_boxes.items():
-            if x < bx1 and x + round(width * dbu) > bx0 and y < by1 and y + round(height * dbu) > by0:
-                crowded.append(f"{name} on {trunk}")
-    check(len(trunk_boxes) == len(TRUNK_CELLS) and not crowded and not unknown,
-          f"no other cell on the sites of {len(trunk_boxes)} trunk cells "
-          f"({len(crowded)} found{': ' + crowded[0] if crowded else ''}, "
-          f"{len(unknown)} masters of unknown size{': ' + sorted(unknown)[0] if unknown else ''})")
-
-    # Trunk connections
-    nets = design["nets"]
-    faults = []
-    clk = next((net for net, connections in nets.items() if ("PIN", "clk") in connections), None)
-    if ("clktrunk_root", "A") not in nets.get(clk, []):
-        faults.append(f"clktrunk_root A not on the clk port's net {clk}")
-    feeds = 0
-    for net, (driver, loads) in TRUNK_NETS.items():
-        expected = {(f"clktrunk_{driver}", "Y")} | {(f"clktrunk_{load}", "A") for load in loads}
-        found = set(nets.get(net, []))
-        # Macro feed buffers (clkbuf_<macro pin>) tap the trunk once the tree is built
-        taps = {pin for pin in found - expected if pin[0].startswith("clkbuf_") and pin[1] == "A"}
-        feeds += len(taps)
-        if found - taps != expected:
-            faults.append(f"{net} joins {' '.join(sorted(' '.join(pin) for pin in found)) or 'nothing'}")
-    for k in range(4):
-        if (f"clktrunk_tap{k}", "Y") not in nets.get(f"clktap_{k}", []):
-            faults.append(f"clktrunk_tap{k} Y not on clktap_{k}")
-    check(not faults, f"trunk connected from the clk port through root, hub, w and e to the taps and "
-                      f"clktap_0 to clktap_3, {feeds} macro feeds on the trunk nets "
-                      f"({len(faults)} faults{': ' + faults[0] if faults else ''})")
-
-    # Non-default rule on the trunk nets, the default width and twice the spacing
-    plain = [f"{net} on {design['net_rules'].get(net, 'no rule')}" for net in TRUNK_NETS
-             if design["net_rules"].get(net) != TRUNK_RULE]
-    check(not plain, f"{len(TRUNK_NETS)} trunk nets on rule {TRUNK_RULE} ({len(plain)} not"
-                     f"{': ' + plain[0] if plain else ''})")
-    rule = design["rules"].get(TRUNK_RULE)
-    check(rule is not None, f"rule {TRUNK_RULE} among the DEF's non-default rules ({len(design['rules'])} defined)")
-    for layer in TRUNK_RULE_LAYERS if rule else []:
-        default = layer_rules.get(layer, (None, None))
-        expected = tuple(round(factor * value * dbu) if value else None
-                         for factor, value in zip(TRUNK_RULE_FACTORS, default))
-        found = rule.get(layer, (None, None))
-        values = ", ".join(f"{label} {value / dbu:.3f}" if value else f"no {label}"
-                           for label, value in zip(("width", "spacing"), found))
-        check(None not in expected and found == expected,
-              f"rule {TRUNK_RULE} on {layer}: {values} um (the layer's width {default[0]} um and twice its "
-              f"spacing {default[1]} um)")
-
-    # Routed layers, on a routed layout only
-    wiring = {net: design["wiring"].get(net, {}) for net in TRUNK_NETS}
-    if not any(sum(lengths.values()) for lengths in wiring.values()):
-        print("check: not checked  trunk wire layers, because the DEF has no wires on the trunk nets "
-              "(the layer check is left to the routed database)")
-        return
-    for net, lengths in wiring.items():
-        total = sum(lengths.values())
-        upper = sum(lengths.get(layer, 0) for layer in TRUNK_RULE_LAYERS)
-        share = upper / total if total else 0.0
-        layers = ", ".join(f"{layer} {length / dbu:.1f}" for layer, length in sorted(lengths.items()) if length)
-        check(share >= TRUNK_SHARE, f"{net} routed {total / dbu:.1f} um, {100 * share:.1f}% on M6 and M7 "
-                                    f"(at least {100 * TRUNK_SHARE:.0f}%, {layers or 'no wires'})")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -599,10 +395,6 @@ def main():
     core_x1 = max(row[0] + row[3] * row[5] for row in design["rows"]) / dbu
     core_y1 = max(row[1] for row in design["rows"]) / dbu + 0.27
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
-    margins = (core_x0 - die_x0, core_y0 - die_y0, die_x1 - core_x1, die_y1 - core_y1)
-    check(all(abs(margin - CORE_MARGIN) < 0.001 for margin in margins),
-          f"core from the rows {core_x0:.3f}, {core_y0:.3f} to {core_x1:.3f}, {core_y1:.3f} um, inside the die by "
-          f"{', '.join(f'{margin:.3f}' for margin in margins)} um (west, south, east, north)")
 
     # Utilization of the synthesized netlist
     cell_area = 0.0
@@ -704,13 +496,6 @@ def main():
             strays.append(f"{net} on {layer} at {xs[0]:.2f} {ys[0]:.2f}")
     check(not strays, f"supply straps on M8 and M9, rails on M1 and M2, macro stubs inside macros "
                       f"({len(strays)} stray{': ' + strays[0] if strays else ''})")
-
-    # Clock trunk
-    technology = glob.glob(os.path.join(platform, "asap7_tech_1x_*.lef"))
-    check(len(technology) == 1, f"one technology LEF in {platform} ({len(technology)} found)")
-    layer_rules = read_layer_rules(technology[0]) if technology else {}
-    core = [round(value * dbu) for value in (core_x0, core_y0, core_x1, core_y1)]
-    check_trunk(design, sizes, layer_rules, core, boxes)
 
     # Scan flops in place, their enables on scan_en
     drivers = {}

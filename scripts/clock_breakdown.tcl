@@ -171,8 +171,7 @@ proc reaches_gate {inst} {
 # Put each cell in its part
 set parts {
     port        "0 clk port (modelled driver, wire)"
-    designed    "1a designed trunk (clktrunk_*)"
-    trunk       "1b tap trees above the gates"
+    trunk       "1 trunk above the gates"
     delay_top   "2a delay chains above the gates"
     delay_unit  "2b delay chains below unit gates"
     pad_port    "2c port-register pads (portclk_*)"
@@ -203,9 +202,6 @@ proc part_of {inst info} {
             return [expr {$gates == 0 ? "cfg_gate" : ""}]
         }
         return [expr {$gates == 0 ? "unit_gate" : "group_gate"}]
-    }
-    if {[string match clktrunk_* $name]} {
-        return [expr {$cfg || $gates > 0 ? "" : "designed"}]
     }
     if {[string match delaybuf_* $name]} {
         if {$cfg} {
@@ -257,7 +253,7 @@ foreach inst [$block getInsts] {
     if {[string match spare_* $name]} {
         continue
     }
-    if {([regexp {^(clkbuf|clkload|clktrunk|delaybuf|clksplit|portclk)} $name] || [is_gate $inst]) \
+    if {([regexp {^(clkbuf|clkload|delaybuf|clksplit|portclk)} $name] || [is_gate $inst]) \
         && ![dict exists $part_of $inst]} {
         fail "$name ([[$inst getMaster] getName]) is on no clock tree and falls in no part"
     }

@@ -110,15 +110,6 @@ proc driver_kind {inst} {
 # A macro feed buffer is named by cts.tcl after the macro pin that it drives.
 proc driver_group {inst sinks} {
     set name [$inst getName]
-    if {[string match clktrunk* $name]} {
-        return trunk
-    }
-    if {[regexp {^(clkfree|clkstand)} $name]} {
-        return stand
-    }
-    if {[string match clkunit* $name]} {
-        return tree
-    }
     if {[string match clksplit* $name]} {
         return split
     }
@@ -159,8 +150,8 @@ set dump {}
 set spares_reached {}
 set on_tree {}
 set sink_level {}
-set group_count {trunk 0 stand 0 tree 0 delay 0 split 0 feed 0 gate 0 gate_copy 0 leaf 0 pad 0 port 0 other 0}
-set group_area {trunk 0.0 stand 0.0 tree 0.0 delay 0.0 split 0.0 feed 0.0 gate 0.0 gate_copy 0.0 leaf 0.0 pad 0.0 port 0.0 other 0.0}
+set group_count {tree 0 delay 0 split 0 feed 0 gate 0 gate_copy 0 leaf 0 pad 0 port 0 other 0}
+set group_area {tree 0.0 delay 0.0 split 0.0 feed 0.0 gate 0.0 gate_copy 0.0 leaf 0.0 pad 0.0 port 0.0 other 0.0}
 foreach clock {clk cfg_clk} {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -234,7 +225,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $spares [$inst getName]]} {
         continue
     }
-    if {[regexp {^(clktrunk|clkbuf|clknear|delaybuf|clksplit|clkleaf|clkpad|portclk)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {^(clkbuf|clknear|delaybuf|clksplit|clkleaf|clkpad|portclk)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
         if {![dict exists $on_tree $inst]} {
             incr stray
         }
@@ -337,40 +328,6 @@ foreach pin $clock_pins {
     }
     if {$slew > 70.0} {
         incr slow_pins
-    }
-}
-
-# Find the trunk's arrivals and the macro clock leads
-set trunk_lines {}
-set tap_times {ss {} ff {}}
-foreach name {root hub w e tap0 tap1 tap2 tap3} {
-    set pin [get_pins -quiet clktrunk_$name/Y]
-    if {$pin eq ""} {
-        puts stderr "clock_tree: no trunk cell clktrunk_$name"
-        exit 1
-    }
-    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-    set line [format "%-6s" $name]
-    foreach corner {ss ff} {
-        if {![dict exists $times [list clk $corner rise]]} {
-            puts stderr "clock_tree: no clk $corner arrival at clktrunk_$name/Y"
-            exit 1
-        }
-        set time [expr {[dict get $times [list clk $corner rise]] * 1e12}]
-        append line [format " %9.1f" $time]
-        if {[string match tap* $name]} {
-            dict lappend tap_times $corner $time
-        }
-    }
-    lappend trunk_lines [append line [format " %9.1f" [get_property $pin slew_max]]]
-}
-set flop_mean [lindex [spread [dict get $flop_arrivals "clk ss"] %.3f] 2]
-set macro_lines {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock == 1"] {
-    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-    if {[dict exists $times {clk ss rise}]} {
-        lappend macro_lines [format "%-44s %8.1f %8.1f" [get_full_name $pin] \
-            [expr {[dict get $times {clk ss rise}] * 1e12}] [expr {$flop_mean - [dict get $times {clk ss rise}] * 1e12}]]
     }
 }
 
@@ -488,9 +445,7 @@ puts $file [format "%-32s %7s %12s" kind count "area (um2)"]
 set total_count 0
 set total_area 0.0
 foreach {group label} {
-    trunk "designed trunk (clktrunk*)"
-    stand "free branches and stand-ins"
-    tree "tree buffers (clkbuf*, clkunit*)"
+    tree "tree buffers (clkbuf*)"
     delay "delay buffers (delaybuf*)"
     split "split copies (clksplit*)"
     feed "macro feed buffers (clkbuf_*)"
@@ -512,21 +467,6 @@ puts $file "Clock cells by name that no tree reaches, spares apart: $stray"
 puts $file [format "Spare cells of the spare list on no clock: %d clock gates, %d flops, %.2f um2" \
     [dict get $spare_count gate] [dict get $spare_count flop] \
     [expr {[dict get $spare_area gate] + [dict get $spare_area flop]}]]
-puts $file ""
-puts $file "Trunk of clk, output arrival and slew (ps)"
-puts $file [format "%-6s %9s %9s %9s" cell "SS" "FF" "slew SS"]
-foreach line $trunk_lines {
-    puts $file $line
-}
-foreach corner {ss ff} {
-    set times [lsort -real [dict get $tap_times $corner]]
-    puts $file [format "Tap match at %s %.1f ps" [string toupper $corner] [expr {[lindex $times end] - [lindex $times 0]}]]
-}
-puts $file ""
-puts $file "Macro clock pins on clk, arrival at SS and lead on the flops' mean (ps)"
-foreach line $macro_lines {
-    puts $file $line
-}
 puts $file ""
 puts $file [format "Worst clock-pin slew at SS %.1f ps at %s" $worst_slew $worst_pin]
 puts $file "Register, macro and gate clock pins above 70 ps: $slow_pins of [llength $clock_pins]"

@@ -49,7 +49,7 @@ HANDOFF_STAMPS := synth floorplan pdn scan place stitch cts grt route extract ec
 HANDOFF_STAMP_FILES ?= $(foreach stage,$(HANDOFF_STAMPS),$(BUILD)/$(stage).hash)
 
 # Release that this checkout builds
-RELEASE := 1.5
+RELEASE := 1.6
 
 # Base release and revision of a metal-only change, empty for a release
 HANDOFF_BASE ?=

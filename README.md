@@ -13,20 +13,11 @@ SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 
 ## Status
 
-Release 1.4 is the signed-off release. Release 1.5, which gives the `clk`
-tree a trunk designed from the floorplan, is not signed off yet: its release
-run R47 (commit 2d81b12) ended with SIGNOFF FAIL, 26 passed, on two checks.
-`drc` found 14 width faults where the router jogs the trunk at its rule's
-double width, and `clocks` found 8 register-port clock pins at 60.9 ps against
-the 60 ps slew limit at TT. The head of main keeps the trunk's rule at the
-minimum width with double spacing, and its slew mending runs at least three
-rounds. R48 builds that head in the main checkout: at the tree stage no clock
-pin is above 60 ps at SS on placement estimates, and no routed or signed-off
-figure of R48 exists yet. Release 1.5's
-trunk is an H-tree of eight fixed BUFx16f from the north pin to four taps on
-the corridor between the macro columns, with the unit gate copies on the taps
-and the macro clock feeds on trunk cells (specification, Clock tree). Its runs
-are R43 to R47 in [Runs](runs/README.rst).
+Release 1.4 is the signed-off release. Release 1.6, revision 0x05, mends
+three faults of release 1.4's function and is laid out with release 1.4's
+recipe; it is not signed off yet. There is no release 1.5: its release run
+R47 (commit 2d81b12) ended with SIGNOFF FAIL, and its trunk flow, which the
+head no longer builds, stays at commit 75ca42c (records R43 to R47).
 
 Release 1.4 is signed off. It is revision 0x04, an all-layer revision that
 carries `STATUS.DONE` in the RTL with the function that it had in metal in
@@ -79,12 +70,8 @@ mutants of `make done-mutants` cover it, and all 12 were caught in R41.
 
 ## Open
 
-Release 1.5 (R47 against the goals of the job, record R47):
-
-- Sign-off fails on `drc` (the trunk rule's width, changed since and not yet routed) and on `clocks` (8 `cfg_clk` register-port pins at 60.9 ps at TT). The tree stage's slew mending cannot lower them by splitting below their driver (record R47).
-- The floorplan check of the final layout fails on the trunk's layers: 88.3% and 85.1% of the hub and east arm nets on M6 and M7, against 90%.
-- Goals missed in R47: mean `clk` arrival 317.1 ps (goal 310), spread 73.7 ps (60), `u_band2`'s clock lead 64.6 ps (70 to 110), clock power 5.27 mW (4.7), setup +16.1 ps at SS (+20), clock-pin slew 63.3 ps at SS (60). Goals met: tap match 4.3 and 2.9 ps, idle 8.0%, autofocus 48.9%, 761 hold buffers with 151 on scan inputs and none at macro inputs, hold +6.3 ps at FF, port registers within 21.8 ps. One release attempt is recorded, not three.
-- `--release`, the hand-off, the GDS digest and the start check of release 1.5 wait for a signed-off release run, and the specification's Power by workload table still gives R15's figures.
+Release 1.5 was not released. Its trunk flow builds from commit 75ca42c,
+and findings G-1 to G-4 and CP-1 to CP-16 of the design review stay open.
 
 Release 1.4:
 
