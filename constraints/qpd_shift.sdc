@@ -79,11 +79,11 @@ set_output_delay {*}$outside -min 0 $register_out
 # Functional paths between the clocks
 # The D paths between clk and cfg_clk are the design's crossings: each ends in
 # a two-flop synchronizer or in the configuration transfer register, and the
-# functional mode times them as asynchronous (a bound, no hold). They carry
-# data only in a capture cycle, where the tester pulses both clocks from one
-# source; a value captured across them is not relied on by a test pattern
-# (see the integration notes, scan section). Their hold checks are cut here as
-# in the functional mode, and their setup stays timed. The chains' own steps
+# functional mode times them as asynchronous (a bound, no hold). In shift
+# mode they carry data only in a capture cycle. Patterns capture one clock at
+# a time or mask the flops at these ends, which the integration notes list
+# (Scan), so their hold checks are cut here as in the functional mode and
+# their setup stays timed. The chains' own steps
 # between the clocks, from a lockup latch to the SI pin of the next flop, are
 # not D pins and keep their hold checks.
 set_false_path -hold -from [get_clocks clk] -to [dict get $data_pins cfg_clk]

@@ -298,6 +298,19 @@ chains with the other ``cfg_clk`` flops. Every build reorders the chains on
 its own tree, so the chain list of the hand-off's build
 (``reports/scan_chains_cts.txt``) gives each flop's place.
 
+A capture pulse on both clocks at once leaves the flops at the ends of the
+paths between ``clk`` and ``cfg_clk`` unreliable. The shift constraints time
+these paths for setup only and cut their hold, because in func mode they are
+crossings with no hold to meet. A pattern must therefore pulse one clock at a
+time in its capture cycle, or mask these flops when it unloads:
+
+============== ===================================================================
+Capturing      Flops
+============== ===================================================================
+``clk``        CLK_GROUP
+``cfg_clk``    CFG_GROUP
+============== ===================================================================
+
 In func mode ``scan_en`` and ``scan_mode`` must be 0. The logic does not read
 ``scan_mode``. The last flop of each chain is a functional flop, so
 ``scan_out`` switches in func mode too.
