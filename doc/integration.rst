@@ -188,11 +188,15 @@ Clocks
 ------
 
 ``clk`` and ``cfg_clk`` are asynchronous to each other. The ``cfg_clk`` period
-must be shorter than eight ``clk`` periods, because the error events cross into
-``cfg_clk`` on toggles held for 16 ``clk`` cycles. The insertion delay is the
-mean arrival of the clock's rising edge at the block's registers, as the
-sign-off command measured it on R42 with the extracted parasitics, one corner
-at a time. For the port delays, take the hand-off SDC of your corner, not this
+must be at least one ``clk`` period and shorter than eight (the specified clocks
+give 5.5). The upper bound comes from the error events, which cross into
+``cfg_clk`` on toggles held for 16 ``clk`` cycles. The lower bound holds because
+a reset of ``cfg_clk`` must reach the ``clk`` side of the crossings before the
+register port leaves it.
+
+The insertion delay is the mean arrival of the clock's rising edge at the
+block's registers, as the sign-off command measured it on R42 with the
+extracted parasitics, one corner at a time. For the port delays, take the hand-off SDC of your corner, not this
 table.
 
 ======= ======== ======== =============== =============== ===============
@@ -233,6 +237,24 @@ scan_in, scan_out, scan_en in shift mode       clk     2.5 ns     10 ns
 The block keeps the rest of the period less 27 ps of setup uncertainty. The
 registers at the ports lie within 29.2 ps of the mean at the worst corner in
 R42, against a limit of 45.5 ps (5% of the period).
+
+You may stop either clock in func mode under the conditions below, provided
+that it stops and starts without a shortened pulse. The block keeps its state
+while a clock stands, and a handshake in progress goes on at the next edge of
+its clock. Hold each reset low for its minimum length with its own clock
+running.
+
+``clk`` may stop at any time except from the fall of ``cfg_rst_n`` until four
+``cfg_clk`` cycles after its rise. An error event that is still in its 16-cycle
+hold reaches ``ERROR`` only once ``clk`` runs again.
+
+``cfg_clk`` may stop only during a stripe, after the take of its second cell,
+and must run again before the take of its last cell, so that the end of the
+stripe cannot merge in ``BUSY`` with the start of the next. No cell that sets a
+bit of ``ERROR`` may be taken from 32 ``clk`` cycles before the stop until 16
+``clk`` cycles after ``cfg_clk`` runs again, because toggles of the error
+crossing that meet while ``cfg_clk`` stands can merge or cancel. Do not stop
+``cfg_clk`` at any other time.
 
 Resets
 ------

@@ -52,10 +52,10 @@ must hold ``pix_data`` and the markers stable.
 Between stripes the engine takes and discards cells until one carries
 ``pix_sof``. That cell starts a stripe of ``WIDTH`` by ``HEIGHT`` cells, counted
 by position. A marker that disagrees with the count sets a bit of ``ERROR`` and
-is otherwise ignored, and a discarded cell sets ``SOF_ERR``. After the stripe's
-last counted cell, ``pix_ready`` stays low until every result of the stripe has
-entered the output FIFO. A stripe's first cell waits about 25 ``clk`` cycles for
-the configuration copy.
+is otherwise ignored. A discarded cell sets ``SOF_ERR`` alone, whatever its
+``pix_eol`` and ``pix_eof``. After the stripe's last counted cell, ``pix_ready``
+stays low until every result of the stripe has entered the output FIFO. A
+stripe's first cell waits about 25 ``clk`` cycles for the configuration copy.
 
 Depth protocol
 --------------
@@ -119,7 +119,8 @@ by ``cfg_rst_n`` and is loaded only by a write to ``COMMIT``, in the edge that
 takes the request. A stripe copies the committed set as it stands in the
 ``cfg_clk`` edge that answers the stripe's request for it, so an update written
 and committed before that edge is used whole, and one committed after it waits for
-the next stripe.
+the next stripe. The copy is answered after the take of the ``pix_sof`` cell and
+before the take of the stripe's second cell.
 
 Requests that meet
 ------------------
@@ -154,12 +155,20 @@ An error event reaches ``ERROR`` through a toggle crossing. Its bit is set at
 most 16 ``clk`` cycles and four ``cfg_clk`` cycles after the edge that takes the
 offending cell. An event that follows another by less than 16 ``clk`` cycles
 waits for the end of that time, and is sent with any others that came in it.
-Each toggle level is held for 16 ``clk`` cycles and must be seen by two
-``cfg_clk`` edges, so the ``cfg_clk`` period must be shorter than eight ``clk``
-periods (the specified clocks give 5.5).
+The 16-cycle hold is shared by the three bits of ``ERROR``. Each toggle level
+is held for 16 ``clk`` cycles and must be seen by two ``cfg_clk`` edges.
+
+The ``cfg_clk`` period must be at least one ``clk`` period and shorter than
+eight (the specified clocks give 5.5). The upper bound lets two ``cfg_clk``
+edges see every toggle level. The lower bound holds because a reset of
+``cfg_clk`` must reach the ``clk`` side of the crossings before the register
+port leaves it.
 
 End of a stripe
 ---------------
+
+``BUSY`` in the ``clk`` domain rises at the edge that takes the ``pix_sof`` cell
+and falls at the edge at which ``pix_ready`` rises after the stripe's last cell.
 
 ``DONE``, bit 1 of ``STATUS``, lets software tell that a stripe has ended even
 when the stripe starts and ends between two reads of ``BUSY``. On a
@@ -221,7 +230,7 @@ after it, are lost.
 A reset of ``clk`` alone aborts the stripe. Results not yet taken are lost, the
 configuration in the ``clk`` domain is dropped, and after the reset the pixel port
 takes and discards cells until the next ``pix_sof``. The register port, the
-committed set and ``ERROR`` are not touched, and ``STATUS`` reads 0 within four
+committed set and ``ERROR`` are not touched, and ``BUSY`` reads 0 within four
 ``cfg_clk`` cycles.
 
 A reset of ``cfg_clk`` alone returns every register and the committed set to the

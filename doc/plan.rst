@@ -140,8 +140,10 @@ Confidence unit
 ---------------
 
 Luma gradients are ``gx(x, y) = Y(x+1, y) - Y(x-1, y)`` and
-``gy(x, y) = Y(x, y+1) - Y(x, y-1)``, with replicated samples. Over the same
-4x4 window the structure tensor's diagonal terms are ``Sxx = sum gx^2`` and
+``gy(x, y) = Y(x, y+1) - Y(x, y-1)``. At window positions outside the stripe
+the gradients are computed from replicated samples, so ``gx`` is 0 left and
+right of the stripe and ``gy`` is 0 above and below it. Over the same 4x4
+window the structure tensor's diagonal terms are ``Sxx = sum gx^2`` and
 ``Syy = sum gy^2`` (25 bits each). The score of an axis is
 ``min(63, (S + 2^(k-1)) >> k)`` with ``k = CONF_SHIFT`` (for ``k = 0`` the score
 is ``min(63, S)``). The point's confidence is the lower of the two scores. The
@@ -216,8 +218,9 @@ a stalled output, one lane (a point every eight clocks), and a narrow stripe. Th
 estimator writes the ring through a one-word buffer and yields to the pass
 scheduler's read, which has fixed phases. The scheduler
 never inserts an idle frame at a line end, so at full width with eight passes and
-two lanes a point leaves every four clocks, which is the input rate. A stripe's
-wavefront runs ``Wg Hg + 8 (Wg + D)`` frames.
+two lanes a point leaves every four clocks, which is the input rate. With
+``PASSES = 0`` the engine takes one quad cell every clock at every lane count.
+A stripe's wavefront runs ``Wg Hg + 8 (Wg + D)`` frames.
 
 Depth output
 ------------
