@@ -17,7 +17,7 @@ ADDR_COMMIT = 0x24
 ADDR_STATUS = 0x28
 ADDR_ERROR = 0x2C
 
-BLOCK_ID = 0x51504404
+BLOCK_ID = 0x51504405
 
 RW_MASKS = {
     ADDR_WIDTH: 0x1FF,
@@ -89,6 +89,15 @@ def unpack_cell(data):
     return (data & 0x3FF, (data >> 10) & 0x3FF, (data >> 20) & 0x3FF, (data >> 30) & 0x3FF)
 
 
+# Round down to the size step and clamp, as the copy into clk does
+def legal_width(width):
+    return min(256, max(16, width & ~3))
+
+
+def legal_height(height):
+    return min(8190, max(12, height & ~1))
+
+
 def config_from_registers(registers):
     shifts = registers[ADDR_SHIFTS]
     table = []
@@ -97,8 +106,8 @@ def config_from_registers(registers):
         for byte in range(4):
             table.append((value >> (8 * byte)) & 0xFF)
     return {
-        "width": registers[ADDR_WIDTH],
-        "height": registers[ADDR_HEIGHT],
+        "width": legal_width(registers[ADDR_WIDTH]),
+        "height": legal_height(registers[ADDR_HEIGHT]),
         "passes": min(8, registers[ADDR_PASSES]),
         "range_shift": shifts & 0x7,
         "conf_shift": (shifts >> 8) & 0xF,

@@ -14,8 +14,10 @@ module cfg_sync (
     input  logic [127:0] com_range,
     output logic         sts_busy,
     output logic [2:0]   err_set,
+    output logic         end_set,
     input  logic         cfg_req,
     input  logic         stripe_busy,
+    input  logic         stripe_end,
     input  logic         err_sof,
     input  logic         err_eol,
     input  logic         err_eof,
@@ -54,6 +56,9 @@ module cfg_sync (
     logic [2:0]   xfer_range_shift;
     logic [3:0]   xfer_conf_shift;
     logic [127:0] xfer_range;
+    logic [8:0]   width_legal;
+    logic [12:0]  height_legal;
+    logic [3:0]   passes_legal;
 
     logic         cfg_rst_seen;
     logic [2:0]   err_event;
@@ -63,6 +68,13 @@ module cfg_sync (
     logic [HOLD_W-1:0] hold_count;
     logic [2:0]   err_seen;
     logic [2:0]   err_prev;
+
+    logic         end_send;
+    logic         end_pending;
+    logic         end_toggle;
+    logic [HOLD_W-1:0] end_hold;
+    logic         end_seen;
+    logic         end_prev;
 
     // Synchronize the acknowledge
     // This synchronizer has no reset, so that after a reset of clk alone the
@@ -128,7 +140,7 @@ module cfg_sync (
         end else if (copy_take) begin
             cfg_width <= xfer_width;
             cfg_height <= xfer_height;
-            cfg_passes <= xfer_passes[3] ? 4'd8 : xfer_passes;
+            cfg_passes <= xfer_passes;
             cfg_range_shift <= xfer_range_shift;
             cfg_conf_shift <= xfer_conf_shift;
         end
@@ -173,11 +185,31 @@ module cfg_sync (
         .gclk    (xfer_clk)
     );
 
+    // Bring the sizes into range on the way
+    // Legal values pass unchanged. Every other value is rounded down to the
+    // size step and clamped, so that all units derive one geometry from it
+    // and no port can hang.
+    always_comb begin
+        width_legal = {com_width[8:2], 2'b00};
+        if (com_width[8]) begin
+            width_legal = 9'd256;
+        end else if (com_width < 9'd16) begin
+            width_legal = 9'd16;
+        end
+
+        height_legal = {com_height[12:1], 1'b0};
+        if (com_height < 13'd12) begin
+            height_legal = 13'd12;
+        end
+
+        passes_legal = com_passes[3] ? 4'd8 : com_passes;
+    end
+
     always_ff @(posedge xfer_clk) begin
         if (xfer_load) begin
-            xfer_width <= com_width;
-            xfer_height <= com_height;
-            xfer_passes <= com_passes;
+            xfer_width <= width_legal;
+            xfer_height <= height_legal;
+            xfer_passes <= passes_legal;
             xfer_range_shift <= com_range_shift;
             xfer_conf_shift <= com_conf_shift;
             xfer_range <= com_range;
@@ -245,5 +277,46 @@ module cfg_sync (
     end
 
     assign err_set = err_seen ^ err_prev;
+
+    // Toggle at the end of each stripe
+    // The toggle moves in the edge at which stripe_busy falls, so that the
+    // end reaches cfg_clk with the fall of BUSY. The flops take only the
+    // cfg_clk reset, because a reset of clk alone also ends a stripe. An end
+    // within the hold time waits for it, as the error events do.
+    assign end_send = (end_hold == '0) & (end_pending | stripe_end);
+
+    always_ff @(posedge clk) begin
+        if (cfg_rst_seen) begin
+            end_toggle <= 1'b0;
+            end_pending <= 1'b0;
+            end_hold <= '0;
+        end else begin
+            end_toggle <= end_toggle ^ end_send;
+            end_pending <= (end_pending | stripe_end) & ~end_send;
+            if (end_send) begin
+                end_hold <= HOLD_LOAD;
+            end else if (end_hold != '0) begin
+                end_hold <= end_hold - 1'b1;
+            end
+        end
+    end
+
+    // Turn the end toggle back into a pulse
+    sync_cell u_end_sync (
+        .clk (cfg_clk),
+        .rst (cfg_rst),
+        .d   (end_toggle),
+        .q   (end_seen)
+    );
+
+    always_ff @(posedge cfg_clk) begin
+        if (cfg_rst) begin
+            end_prev <= 1'b0;
+        end else begin
+            end_prev <= end_seen;
+        end
+    end
+
+    assign end_set = end_seen ^ end_prev;
 
 endmodule

@@ -5,6 +5,7 @@ module dep_out #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_early,
     input  logic        test_en,
     input  logic        res_valid,
     input  logic [21:0] res_data,
@@ -142,8 +143,9 @@ module dep_out #(
         .gclk    (out_clk)
     );
 
+    // Withdraw the point a clock ahead of the reset
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_early) begin
             dep_valid <= 1'b0;
         end else if (load) begin
             dep_valid <= count != '0;

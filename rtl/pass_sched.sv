@@ -130,9 +130,6 @@ module pass_sched
     logic [5:0]  pair_last;
     logic [7:0]  pass_span;
     logic [10:0] lag_total;
-    logic [3:0]  cfg_passes_clamped;
-
-    assign cfg_passes_clamped = (cfg_passes > 4'd8) ? 4'd8 : cfg_passes;
 
     always_ff @(posedge unit_clk) begin
         if (rst) begin
@@ -145,14 +142,14 @@ module pass_sched
             pass_span <= '0;
             lag_total <= '0;
         end else if (init) begin
-            passes <= cfg_passes_clamped;
-            passes_on <= cfg_passes_clamped != '0;
+            passes <= cfg_passes;
+            passes_on <= cfg_passes != '0;
             col_last <= 7'(cfg_width[8:1] - 1'b1);
             row_last <= 12'(cfg_height[12:1] - 1'b1);
             pairs <= cfg_width[8:2];
             pair_last <= 6'(cfg_width[8:2] - 1'b1);
             pass_span <= cfg_width[8:1] + 8'(LAG - 1);
-            lag_total <= cfg_passes_clamped * (11'(cfg_width[8:1]) + 11'(LAG));
+            lag_total <= cfg_passes * (11'(cfg_width[8:1]) + 11'(LAG));
         end
     end
 

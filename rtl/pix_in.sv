@@ -3,6 +3,7 @@
 module pix_in (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_early,
     input  logic        test_en,
     input  logic        pix_valid,
     input  logic [39:0] pix_data,
@@ -16,6 +17,7 @@ module pix_in (
     input  logic [12:0] cfg_height,
     input  logic        eng_busy,
     output logic        stripe_busy,
+    output logic        stripe_end,
     output logic        err_sof,
     output logic        err_eol,
     output logic        err_eof,
@@ -70,12 +72,14 @@ module pix_in (
     logic at_eol;
     logic at_last;
     logic drained;
+    logic drain_done;
 
     assign take = pix_valid && pix_ready;
     assign pop = cell_valid && cell_ready;
     assign at_eol = col == last_col;
     assign at_last = at_eol && (row == last_row);
     assign drained = !cell_valid && !skid_valid && (guard == 2'd0);
+    assign drain_done = drained && !eng_busy_seen;
 
     // Stripe sequence
     always_comb begin
@@ -100,7 +104,7 @@ module pix_in (
                 end
             end
             DRAIN: begin
-                if (drained && !eng_busy_seen) begin
+                if (drain_done) begin
                     state_next = IDLE;
                 end
             end
@@ -149,7 +153,6 @@ module pix_in (
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
-            pix_ready <= 1'b0;
             cell_valid <= 1'b0;
             skid_valid <= 1'b0;
             cfg_req <= 1'b0;
@@ -161,7 +164,6 @@ module pix_in (
             err_eof <= 1'b0;
         end else begin
             state <= state_next;
-            pix_ready <= ready_next;
             cell_valid <= cell_valid_next;
             skid_valid <= skid_valid_next;
             cfg_req <= (cfg_req && !cfg_loaded) || sof_load;
@@ -178,6 +180,20 @@ module pix_in (
             end else if (guard != 2'd0) begin
                 guard <= guard - 2'd1;
             end
+        end
+    end
+
+    // Flag the edge at which stripe_busy falls
+    // A reset of clk alone ends the stripe too, so that an aborted stripe is
+    // reported as ended.
+    assign stripe_end = ((state == DRAIN) && drain_done) || (rst && stripe_busy);
+
+    // Close the port a clock ahead of the reset
+    always_ff @(posedge clk) begin
+        if (rst_early) begin
+            pix_ready <= 1'b0;
+        end else begin
+            pix_ready <= ready_next;
         end
     end
 

@@ -36,18 +36,22 @@ module qpd_top #(
 
     // Resets
     logic rst;
+    logic rst_early;
     logic cfg_rst;
 
     reset_sync u_rst_clk (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .rst   (rst)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .rst       (rst),
+        .rst_early (rst_early)
     );
 
+    // The register port gates its take with cfg_rst instead
     reset_sync u_rst_cfg (
-        .clk   (cfg_clk),
-        .rst_n (cfg_rst_n),
-        .rst   (cfg_rst)
+        .clk       (cfg_clk),
+        .rst_n     (cfg_rst_n),
+        .rst       (cfg_rst),
+        .rst_early ()
     );
 
     // Register port
@@ -59,6 +63,7 @@ module qpd_top #(
     logic [127:0] com_range;
     logic         sts_busy;
     logic [2:0]   err_set;
+    logic         end_set;
 
     reg_port u_reg_port (
         .cfg_clk         (cfg_clk),
@@ -77,13 +82,15 @@ module qpd_top #(
         .com_conf_shift  (com_conf_shift),
         .com_range       (com_range),
         .sts_busy        (sts_busy),
-        .err_set         (err_set)
+        .err_set         (err_set),
+        .end_set         (end_set)
     );
 
     // Configuration transfer
     logic         cfg_req;
     logic         cfg_loaded;
     logic         stripe_busy;
+    logic         stripe_end;
     logic         err_sof;
     logic         err_eol;
     logic         err_eof;
@@ -108,8 +115,10 @@ module qpd_top #(
         .com_range       (com_range),
         .sts_busy        (sts_busy),
         .err_set         (err_set),
+        .end_set         (end_set),
         .cfg_req         (cfg_req),
         .stripe_busy     (stripe_busy),
+        .stripe_end      (stripe_end),
         .err_sof         (err_sof),
         .err_eol         (err_eol),
         .err_eof         (err_eof),
@@ -134,6 +143,7 @@ module qpd_top #(
     pix_in u_pix_in (
         .clk           (clk),
         .rst           (rst),
+        .rst_early     (rst_early),
         .test_en       (scan_en),
         .pix_valid     (pix_valid),
         .pix_data      (pix_data),
@@ -147,6 +157,7 @@ module qpd_top #(
         .cfg_height    (cfg_height),
         .eng_busy      (eng_busy),
         .stripe_busy   (stripe_busy),
+        .stripe_end    (stripe_end),
         .err_sof       (err_sof),
         .err_eol       (err_eol),
         .err_eof       (err_eof),
@@ -402,6 +413,7 @@ module qpd_top #(
     ) u_dep_out (
         .clk       (clk),
         .rst       (rst),
+        .rst_early (rst_early),
         .test_en   (scan_en),
         .res_valid (res_valid),
         .res_data  (res_data),

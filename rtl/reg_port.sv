@@ -17,7 +17,8 @@ module reg_port (
     output logic [3:0]   com_conf_shift,
     output logic [127:0] com_range,
     input  logic         sts_busy,
-    input  logic [2:0]   err_set
+    input  logic [2:0]   err_set,
+    input  logic         end_set
 );
 
     localparam logic [5:0] ADDR_ID = 6'd0;
@@ -67,7 +68,6 @@ module reg_port (
     logic [3:0]   conf_shift;
     logic [127:0] range_table;
     logic [2:0]   error;
-    logic         busy_last;
     logic         done;
     logic         done_clear;
 
@@ -84,7 +84,7 @@ module reg_port (
     // Each bit of ID[7:0] is its own tie cell, so that a change of metal alone
     // can move a bit to the tie of the other value that the layout places
     // beside it.
-    TIELOx1_ASAP7_75t_L u_rev_tie_0 (.L(revision[0]));
+    TIEHIx1_ASAP7_75t_L u_rev_tie_0 (.H(revision[0]));
     TIELOx1_ASAP7_75t_L u_rev_tie_1 (.L(revision[1]));
     TIEHIx1_ASAP7_75t_L u_rev_tie_2 (.H(revision[2]));
     TIELOx1_ASAP7_75t_L u_rev_tie_3 (.L(revision[3]));
@@ -231,18 +231,16 @@ module reg_port (
     end
 
     // Catch the end of a stripe
-    // The fall of the synchronized BUSY is found against a register of its
-    // own, because the synchronizer's first stage may feed only its second.
-    // As for ERROR, a fall in the edge of a clear sets the bit again.
+    // Each end arrives as an event of its own, because BUSY can be low for
+    // less than a cfg_clk period between two stripes. As for ERROR, an end in
+    // the edge of a clear sets the bit again.
     assign done_clear = status_write & reg_wdata[1];
 
     always_ff @(posedge cfg_clk) begin
         if (cfg_rst) begin
-            busy_last <= 1'b0;
             done <= 1'b0;
         end else begin
-            busy_last <= sts_busy;
-            done <= (done & ~done_clear) | (busy_last & ~sts_busy);
+            done <= (done & ~done_clear) | end_set;
         end
     end
 

@@ -3,7 +3,8 @@
 module reset_sync (
     input  logic clk,
     input  logic rst_n,
-    output logic rst
+    output logic rst,
+    output logic rst_early
 );
 
     logic [1:0] release_q;
@@ -25,5 +26,11 @@ module reset_sync (
     end
 
     assign rst = align_q[1];
+
+    // Start one edge ahead of rst and end with it
+    // The port handshake flops take this copy, so that they are already 0 in
+    // the cycle that ends at the first edge of the reset and no transfer is
+    // taken into logic that the reset is clearing.
+    assign rst_early = align_q[0] | align_q[1];
 
 endmodule

@@ -196,8 +196,8 @@ module four_state_tb;
         $display("four_state: reg_ack %b reg_rdata %h after a read of ID", reg_ack, reg_rdata);
 
         // Check the identifier and its revision ties
-        if (reg_ack !== 1'b1 || reg_rdata !== 32'h5150_4404) begin
-            $display("four_state: FAIL ID read %h with reg_ack %b, expected 51504404", reg_rdata, reg_ack);
+        if (reg_ack !== 1'b1 || reg_rdata !== 32'h5150_4405) begin
+            $display("four_state: FAIL ID read %h with reg_ack %b, expected 51504405", reg_rdata, reg_ack);
             cfg_failures = cfg_failures + 1;
         end
 

@@ -110,8 +110,8 @@ reason = "the tester sets scan_mode in shift mode, and every clock gate takes it
 # Crossings between clk and cfg_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["stripe_busy", "u_cfg_sync.copy_req", "u_cfg_sync.err_toggle", "u_cfg_sync.u_ack_sync.d"]
-reason = "handshake and status bits of the configuration transfer, each through a two-flop synchronizer"
+from = ["stripe_busy", "u_cfg_sync.copy_req", "u_cfg_sync.err_toggle", "u_cfg_sync.end_toggle", "u_cfg_sync.u_ack_sync.d"]
+reason = "handshake bits of the configuration transfer, the stripe status, and the toggles of the error and stripe end events, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -150,4 +150,4 @@ reason = "the cfg_clk reset pin in shift mode, where scan_en is free and the tes
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst"]
-reason = "the cfg_clk domain's reset, synchronized into clk to clear the copy handshake"
+reason = "the cfg_clk domain's reset, synchronized into clk, where it clears only the clk side of the error and stripe end crossings: their toggles, pending events and hold counters"

@@ -13,7 +13,7 @@ module qpd_tb;
     localparam logic [7:0] ADDR_COMMIT = 8'h24;
     localparam logic [7:0] ADDR_STATUS = 8'h28;
     localparam logic [7:0] ADDR_ERROR = 8'h2C;
-    localparam logic [31:0] ID_VALUE = 32'h5150_4404;
+    localparam logic [31:0] ID_VALUE = 32'h5150_4405;
     localparam int RW_COUNT = 8;
 
     // STATUS.DONE trials
@@ -614,7 +614,7 @@ module qpd_tb;
             clk_reset_edge = clk_rise_edges <= 4;
         end else begin
             clk_fall_edges++;
-            clk_reset_edge = clk_fall_edges >= 3;
+            clk_reset_edge = clk_fall_edges >= 2;
         end
         if (clk_reset_edge) begin
             clk_armed = 1'b1;
