@@ -91,7 +91,7 @@ Registers
 ======= ========= ===== =========== ==================================================
 Address Name      Kind  Default     Fields
 ======= ========= ===== =========== ==================================================
-0x00    ID        RO    0x51504404  [31:8] identifier 0x515044, [7:0] revision
+0x00    ID        RO    0x51504405  [31:8] identifier 0x515044, [7:0] revision
 0x04    WIDTH     RW    256         [8:0] quad cells per row, a multiple of 4, 16 to 256
 0x08    HEIGHT    RW    3072        [12:0] quad rows, even, 12 to 8190
 0x0C    PASSES    RW    8           [3:0] diffusion passes; 9 to 15 act as 8
@@ -110,9 +110,20 @@ Address Name      Kind  Default     Fields
 (see Revisions for the other releases).
 
 Reads of the RW registers return the values written, not the committed set. The
-default range table is ``243 - 14 i`` for entry ``i``. A value of ``WIDTH``,
-``HEIGHT`` or ``PASSES`` outside its range gives undefined results but never hangs
-a port.
+default range table is ``243 - 14 i`` for entry ``i``.
+
+The copy to a stripe brings each size into its range, so a stripe runs with
+legal sizes whatever was committed:
+
+============ =====================================================================
+Register     Size that the stripe receives
+============ =====================================================================
+``WIDTH``    256 for 256 to 511, 16 below 16, otherwise rounded down to a multiple of 4
+``HEIGHT``   12 below 12, otherwise rounded down to an even value
+``PASSES``   8 for 8 to 15
+============ =====================================================================
+
+Legal values pass unchanged, and reads still return the value written.
 
 The committed set is what the next stripe receives. It is reset to the defaults
 by ``cfg_rst_n`` and is loaded only by a write to ``COMMIT``, in the edge that
@@ -175,9 +186,15 @@ when the stripe starts and ends between two reads of ``BUSY``. On a
 minimum-size stripe of 16 x 12 cells with two passes, ``BUSY`` reads 1 for
 about 100 ``cfg_clk`` cycles, and software may poll less often.
 
-``DONE`` is set at the first ``cfg_clk`` edge at which ``BUSY``, as a read of
-``STATUS`` would return it, has fallen: it read 1 for a request taken at the
-previous edge and reads 0 for one taken at this edge. From then on ``DONE``
+The end of every stripe crosses into ``cfg_clk`` as an event of its own,
+sent at the ``clk`` edge at which ``BUSY`` falls in the ``clk`` domain, and
+sets ``DONE`` at the third ``cfg_clk`` edge after that ``clk`` edge (the fourth
+if a synchronizer takes an extra edge). That is the edge at which ``BUSY``, as
+a read of ``STATUS`` would return it, first reads 0. When the next stripe's
+``pix_sof`` cell waits at the port, ``BUSY`` in the ``clk`` domain is low for
+one to three ``clk`` cycles and a read may never return it as 0, but the end
+still sets ``DONE``. Two ends less than 16 ``clk`` cycles apart, which only a
+reset of ``clk`` can cause, set ``DONE`` once. From then on ``DONE``
 reads 1, through any number of later stripes, until it is cleared. A write to
 ``STATUS`` with bit 1 at 1 clears it in the edge that takes the write. A write
 with bit 1 at 0 does nothing, and every other bit of a write to ``STATUS`` is
@@ -185,15 +202,15 @@ ignored. A clear taken while a stripe runs leaves ``DONE`` at 0 until that
 stripe ends, and the stripe's end then sets it.
 
 A read of ``STATUS`` therefore returns ``DONE`` 1 from the edge after the one
-at which ``BUSY`` first reads 0.
+that sets it.
 
 Requests that meet on ``DONE``:
 
 =========================================== =================================================
 Case                                        Outcome
 =========================================== =================================================
-Read of STATUS taken in the edge that sets  returns ``BUSY`` 0 and ``DONE`` 0, the bits from
-``DONE``                                    before the edge. The next read returns ``DONE`` 1
+Read of STATUS taken in the edge that sets  returns ``DONE`` 0, the bit from before the edge.
+``DONE``                                    The next read returns ``DONE`` 1
 Clear taken in the edge that sets ``DONE``  ``DONE`` stays 1
 Clear while ``DONE`` is 0 and no stripe     changes nothing, and the next stripe sets ``DONE``
 runs                                        when it ends
@@ -202,11 +219,11 @@ Clear while a stripe runs                   ``DONE`` reads 0 until the stripe en
 ``BUSY`` rises in the cycle after a clear   ``DONE`` stays 0 and is set when that stripe ends
 Stripe ends while ``DONE`` is 1             ``DONE`` stays 1
 Clear in the first cycle after              taken at the edge that ends the cycle. ``DONE``
-``cfg_rst_n``                               is already 0 and stays 0, because ``BUSY`` reads
-                                            0 at the first two edges
-Clear in the first ``cfg_clk`` cycle after  clears ``DONE`` if the aborted stripe's fall of
-``rst_n``                                   ``BUSY`` has already set it. If that fall has not
-                                            yet reached ``cfg_clk``, or sets ``DONE`` in the
+``cfg_rst_n``                               is already 0 and stays 0, because an end can set
+                                            it at the third edge at the earliest
+Clear in the first ``cfg_clk`` cycle after  clears ``DONE`` if the aborted stripe's
+``rst_n``                                   end has already set it. If that end has not yet
+                                            reached ``cfg_clk``, or sets ``DONE`` in the
                                             clear's edge, ``DONE`` is 1 after it
 =========================================== =================================================
 
@@ -221,9 +238,18 @@ The first cycle after a reset is the cycle that follows that edge. The minimum
 reset length is 4 cycles of the domain's clock. During reset ``pix_ready``,
 ``dep_valid`` and ``reg_ack`` are 0.
 
-A reset of ``cfg_clk`` also clears the ``clk`` side of the error crossing, so
-``clk`` must run from the fall of ``cfg_rst_n`` until four ``cfg_clk`` cycles
-after its rise. If it does not, an event sent before the reset can set its
+No transfer moves from the first edge at which the domain's logic takes its
+reset. Count the ``clk`` edges after ``rst_n`` falls as E1, E2 and E3. The last
+cell or point can move at E2, and ``pix_ready`` and ``dep_valid`` are 0 in the
+cycle that ends at E3, the first edge at which the logic takes its reset (each
+one edge later if the synchronizer takes an extra edge). A point offered on a
+stalled depth port at E2 is withdrawn there without being taken, and is lost
+with the stripe. The register port refuses a request at the first ``cfg_clk``
+edge at which its logic takes its reset in the same way.
+
+A reset of ``cfg_clk`` also clears the ``clk`` side of the error and stripe-end
+crossings, so ``clk`` must run from the fall of ``cfg_rst_n`` until four
+``cfg_clk`` cycles after its rise. If it does not, an event sent before the reset can set its
 ``ERROR`` bit after it. Events in that window, and in the three ``clk`` cycles
 after it, are lost.
 
@@ -256,13 +282,16 @@ the set committed at the edge that answers its own copy.
 ``cfg_rst_n`` clears ``DONE``. ``BUSY`` reads 0 for requests taken at the first
 two edges after a reset of ``cfg_clk``, so a stripe that runs through that reset
 reads ``BUSY`` 1 afterwards and sets ``DONE`` when it ends. A reset of ``clk``
-alone aborts the stripe and ends ``BUSY``, so a stripe that was
-running sets ``DONE`` one ``cfg_clk`` cycle after ``BUSY`` first reads 0.
-``DONE`` does not tell a finished stripe from an aborted one. The first
-``cfg_clk`` cycle after a reset of ``clk`` is the one that follows the first
-``cfg_clk`` edge after the ``clk`` domain's internal reset ends. A stripe that
-starts and ends while ``cfg_rst_n`` holds the register port in reset, or in
-the first two cycles after it, never reads ``BUSY`` 1 and leaves ``DONE`` at 0.
+alone aborts the stripe and ends ``BUSY``, and the aborted stripe sets ``DONE``
+by the same rule as a finished one, counted from the first ``clk`` edge at which
+the logic takes its reset. ``DONE`` does not tell a finished stripe from an
+aborted one. The first ``cfg_clk`` cycle after a reset of ``clk`` is the one
+that follows the first ``cfg_clk`` edge after the ``clk`` domain's internal
+reset ends. The reset of ``cfg_clk`` also holds the ``clk`` side of the
+stripe-end crossing, from two to three ``clk`` edges after ``cfg_rst_n`` falls
+until two to three ``clk`` edges after the ``cfg_clk`` domain's internal reset
+ends. A stripe that ends in that window leaves ``DONE`` at 0, and a later end
+sets it.
 
 Revisions
 ---------

@@ -262,14 +262,20 @@ synchronous release) followed by two ordinary flops, so that every other flop of
 the domain enters and leaves reset on the same clock edge. Flops otherwise use a
 synchronous reset. While a domain is in reset its handshake outputs
 (``pix_ready``, ``dep_valid``, ``reg_ack``) are held low by flops on the port's
-own clock.
+own clock. ``pix_ready`` and ``dep_valid`` are cleared from the first of the two
+ordinary flops (``rst_early``), one edge ahead of the rest of the domain, so no
+cell or point moves at the edge at which the logic behind them enters reset.
+``reg_ack`` needs no such flop, because the register port's take is gated by its
+internal reset. Every flop leaves reset at the same edge.
 
 A reset of ``clk`` alone aborts the stripe, empties the engine and keeps the
 committed configuration, which is copied again at the next ``pix_sof``. A reset of
 ``cfg_clk`` alone returns the registers to their defaults and lets the running
 stripe finish with the copy it holds. The copy is taken in one ``cfg_clk`` edge
 into a transfer register that no reset clears, so a stripe always receives one
-complete committed set.
+complete committed set. The same edge brings ``WIDTH``, ``HEIGHT`` and ``PASSES``
+into their ranges (Belinda-QPD interface, Registers), so every unit derives the
+stripe's geometry from legal sizes and the units cannot disagree about it.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, every clock gate
 passes the clock, and eight chains of equal length (within one flop) shift at
@@ -513,8 +519,8 @@ Revision
 ``ID[7:0]`` is the revision, and ``ID[31:8]`` the block identifier 0x515044
 (Belinda-QPD interface, Registers). The register port builds the revision from
 eight tie cells of the kit, ``u_rev_tie_0`` to ``u_rev_tie_7``. In revision
-0x04 ``u_rev_tie_2`` is a TIEHIx1_ASAP7_75t_L and the other seven are
-TIELOx1_ASAP7_75t_L, so ``ID`` reads 0x51504404. Synthesis keeps each tie as a cell, which
+0x05 ``u_rev_tie_0`` and ``u_rev_tie_2`` are TIEHIx1_ASAP7_75t_L and the other six are
+TIELOx1_ASAP7_75t_L, so ``ID`` reads 0x51504405. Synthesis keeps each tie as a cell, which
 gives each bit a net of its own into the read multiplexer, and the placement
 stage stops unless it finds all eight, each with its own loads. The placement
 stage sets them and their nets dont_touch before the tie splitting, so that
@@ -557,29 +563,33 @@ Release 1.3 (revision 0x03, commit 536b0f9, R39) added ``DONE`` to release
 file and sign-off configuration build from that commit and are not at the
 head of main.
 
-Revision 0x04
+Revision 0x05
 ~~~~~~~~~~~~~
 
-Revision 0x04, release 1.4, is built on all layers and carries ``DONE``
-(Belinda-QPD interface, End of a stripe) in ``rtl/reg_port.sv``, with exactly
-the function of revision 0x03. ``DONE`` needs two registers in the
-``cfg_clk`` domain: ``busy_last``, a copy of the synchronized ``BUSY`` one
-edge later, to see its fall, and ``done`` itself. The fall cannot be taken
-from the synchronizer alone, because its first stage may feed only its
-second. Both registers reset with ``cfg_rst``.
+Revision 0x05, release 1.6, is built on all layers. Revision 0x04 (release
+1.4) carried ``DONE`` in the RTL with the function of revision 0x03, set by the
+fall of the synchronized ``BUSY``. Revision 0x05 sets ``DONE`` from an event of
+its own for the end of each stripe (Belinda-QPD interface, End of a stripe),
+brings the committed sizes into range at the copy and closes the pixel and
+depth ports one edge ahead of the reset.
 
-The two registers are ordinary scan flops. The stitcher treats them like
-every other ``cfg_clk`` register, so they join the ``cfg_clk`` sections of
-the scan chains, and every change of clock domain in a chain passes a lockup
-latch as before.
-The floorplan and scan check's exception for a latch-free domain change at a
-used spare flop therefore applies only to a metal-only change.
+The stripe-end event crosses as the error events do. ``pix_in`` flags the
+``clk`` edge at which ``stripe_busy`` falls (the end of the drain, or the first
+edge of a reset of ``clk`` during a stripe). ``cfg_sync`` turns that flag into a
+toggle (``end_toggle``) with the 16-cycle hold of the error events
+(``end_pending``, ``end_hold``), cleared only by the synchronized ``cfg_rst``.
+On the ``cfg_clk`` side a two-flop synchronizer (``u_end_sync``) and
+``end_prev`` give a one-cycle pulse, which sets ``done`` in ``reg_port``. These
+registers are ordinary scan flops. The stitcher treats them like every other
+register of their clock, and every change of clock domain in a chain passes a
+lockup latch as before. The floorplan and scan check's exception for a
+latch-free domain change at a used spare flop therefore applies only to a
+metal-only change.
 
-``make signoff`` builds revision 0x04 alone and runs ``signoff/qpd.toml``
-beside every own check. It runs no metal-only change. The command's mutant
-draw placed none of its mutants in the ``DONE`` logic in R39, so the hand
-mutants of ``tests/done_mutants.txt`` cover that logic on the bench
-(``make done-mutants``).
+``make signoff`` builds revision 0x05 alone and runs ``signoff/qpd.toml``
+beside every own check. It runs no metal-only change. The hand mutants of
+``tests/done_mutants.txt`` cover the ``DONE`` logic and the stripe-end
+crossing on the testbench (``make done-mutants``).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1138,6 +1148,6 @@ revision of ``ID`` in tie cells (see Spare cells and metal-only changes), for
 release 1.2. Synthesis folds a constant ``ID`` into the read multiplexer, so no
 step of the flow can find a net for each bit afterwards, and the bits must
 reach synthesis as cells. The third is ``DONE`` for release 1.4 (see
-Revision 0x04). Release 1.3 added it in metal, where its two flops took 24
+Revision 0x05). Release 1.3 added it in metal, where its two flops took 24
 spares for their scan hold (Design review, F-1), and revision 0x04 carries
 it in the RTL. The outline stays frozen.
