@@ -67,10 +67,10 @@
       "+test=source +seed=2",
       "+test=narrow +seed=3",
       "+test=mixed +seed=4",
-      "+test=markers +seed=5",
-      "+test=rst_clk +seed=6",
+      "+test=markers +seed=5 +then=sizes",
+      "+test=rst_clk +seed=6 +then=rst_entry",
       "+test=rst_cfg +seed=7",
-      "+test=rst_both +seed=8",
+      "+test=rst_both +seed=8 +then=back_to_back",
       "+test=rst_copy +seed=9"
     ]
   },

@@ -29,6 +29,20 @@ module qpd_tb;
     localparam int KIND_CLK_RESET = 1;
     localparam int KIND_CFG_RESET = 2;
 
+    // Reset entry
+    // The internal reset follows the pin by two edges, so the domain's logic
+    // takes it at the third edge after the pin falls.
+    localparam int RESET_ENTRY_EDGE = 3;
+    localparam int RESET_PULSE_CYCLES = 4;
+
+    // Out-of-range sizes
+    localparam int SIZE_HANG_CYCLES = 16384;
+    localparam int SIZE_CASE_CYCLES = 139264;
+    localparam int SIZE_EXTRA_CELLS = 64;
+
+    // Back-to-back stripes
+    localparam int PAIR_READ_CYCLES = 10;
+
     // Vector storage
     localparam int STIM_DEPTH = 1 << 17;
     localparam int POINT_DEPTH = 1 << 16;
@@ -108,6 +122,7 @@ module qpd_tb;
     // Run selection
     string test_name;
     string case_name;
+    string next_test;
     int seed;
     real period_ns;
     real clk_high_ns;
@@ -148,6 +163,7 @@ module qpd_tb;
     int clk_fall_edges = 0;
     int clk_rise_edges = 100;
     bit clk_reset_edge = 1'b0;
+    bit reset_entry = 1'b0;
     bit clk_armed = 1'b0;
     int cfg_fall_edges = 0;
     int cfg_rise_edges = 100;
@@ -220,6 +236,17 @@ module qpd_tb;
     bit done_state = 1'b0;
     logic [31:0] trial_committed [RW_COUNT];
     logic [31:0] trial_working [RW_COUNT];
+
+    // Out-of-range sizes
+    bit size_over = 1'b0;
+    bit size_failed = 1'b0;
+    int size_cells = 0;
+    int size_longest = 0;
+
+    // Back-to-back stripes
+    int pair_rise_cycle = -1;
+    int pair_sof_cycle = -1;
+    logic [31:0] pair_status = '0;
 
     // ------------------------------------------------------------------
     // Utilities
@@ -588,8 +615,21 @@ module qpd_tb;
             end
         end
 
-        // Check that a stalled point holds
-        if (clk_armed && !clk_reset_edge && held_valid && !held_ready) begin
+        // Check the outputs at the edge at which the domain's logic enters reset
+        reset_entry = clk_armed && !clk_reset_edge && !rst_n && clk_fall_edges + 1 >= RESET_ENTRY_EDGE;
+        if (reset_entry) begin
+            if (pix_ready) begin
+                fail($sformatf("pix_ready is high at edge %0d after rst_n fell, at which the clk domain enters reset",
+                               clk_fall_edges + 1));
+            end
+            if (dep_valid) begin
+                fail($sformatf("dep_valid is high at edge %0d after rst_n fell, at which the clk domain enters reset",
+                               clk_fall_edges + 1));
+            end
+        end
+
+        // Check that a stalled point holds, unless the reset withdraws it
+        if (clk_armed && !clk_reset_edge && !reset_entry && held_valid && !held_ready) begin
             if (!dep_valid) begin
                 fail($sformatf("dep_valid fell before the point was taken (%s)", point_text(held_point)));
             end else if (port_point() != held_point) begin
@@ -2130,6 +2170,496 @@ module qpd_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Tests that follow another run
+
+    // Make the source and sink steady and commit the small case's set
+    task automatic prepare_small_case();
+        pix_valid = 1'b0;
+        sink_mode = 0;
+        source_mode = 0;
+        sink_stall = 0;
+        probes_on = 1'b0;
+        capture_mode = 1'b0;
+        if (case_name != "small") begin
+            case_name = "small";
+            load_case(case_name);
+        end
+        wait_not_busy();
+        run_stim(0, 1'b1);
+        resume_at(0);
+    endtask
+
+    function automatic logic [42:0] random_cell(input bit sof, input bit eol, input bit eof);
+        logic [63:0] bits;
+        bits = {draw(SOURCE), draw(SOURCE)};
+        return {eof, eol, sof, bits[39:0]};
+    endfunction
+
+    // Offer the case's first stripe again and check its points
+    task automatic check_first_stripe(input string what);
+        int count;
+        count = stripe_points(0);
+        resume_at(0);
+        offer_first_stripe();
+        wait_points(sof_point[0] + count);
+        wait_not_busy();
+        repeat (64) @(negedge clk);
+        if (exp_index != sof_point[0] + count) begin
+            fail($sformatf("%s: %0d of %0d points arrived", what, exp_index - sof_point[0], count));
+        end else begin
+            $display("%s: %0d points checked", what, count);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Out-of-range sizes
+
+    // Offer cells with markers counted from the committed sizes, then more, until the case ends
+    task automatic size_source(input int width, input int height);
+        int marked;
+        bit taken;
+        marked = width * height;
+        for (int index = 1; !size_over; index++) begin
+            offer_cell(random_cell(index == 1, index <= marked && index % width == 0, index == marked), 1'b0, taken);
+            if (!taken) begin
+                break;
+            end
+            size_cells = index;
+        end
+        pix_valid = 1'b0;
+    endtask
+
+    // Fail when the pixel port holds an offered cell for longer than any drain
+    task automatic size_watch_port(input string what);
+        int held;
+        held = 0;
+        while (!size_over) begin
+            @(posedge clk);
+            held = (pix_valid && !pix_ready) ? held + 1 : 0;
+            size_longest = held > size_longest ? held : size_longest;
+            if (held > SIZE_HANG_CYCLES && !size_over) begin
+                fail($sformatf("%s: pix_ready low with a cell offered for %0d clocks after %0d cells", what, held, size_cells));
+                size_failed = 1'b1;
+                size_over = 1'b1;
+                stim_abort = 1'b1;
+            end
+        end
+    endtask
+
+    // Poll STATUS until the offered cells are taken and a read returns BUSY 0 with DONE 1
+    task automatic size_watch_status(input string what, input int cells, input int start);
+        logic [31:0] rdata;
+        int cells_before;
+        while (!size_over) begin
+            repeat (4) @(negedge cfg_clk);
+            cells_before = size_cells;
+            reg_access(1'b0, ADDR_STATUS, '0, rdata);
+            if (size_over) begin
+                break;
+            end
+            if (cells_before >= cells && rdata === STATUS_DONE) begin
+                size_over = 1'b1;
+            end else if (clk_cycle - start > SIZE_CASE_CYCLES) begin
+                fail($sformatf("%s: STATUS reads %08h %0d clocks after the stripe was offered, %0d cells taken",
+                               what, rdata, clk_cycle - start, size_cells));
+                size_failed = 1'b1;
+                size_over = 1'b1;
+                stim_abort = 1'b1;
+            end
+        end
+    endtask
+
+    task automatic size_case(input int width, input int height);
+        string what;
+        int start;
+        int cells;
+        int points_before;
+        what = $sformatf("sizes %0d x %0d", width, height);
+
+        // Clear DONE and commit the sizes
+        reg_write(ADDR_STATUS, STATUS_DONE);
+        reg_write(ADDR_WIDTH, 32'(width));
+        reg_write(ADDR_HEIGHT, 32'(height));
+        reg_write(ADDR_COMMIT, 32'h1);
+
+        // Offer the stripe and more cells while STATUS is polled
+        cells = (width * height > 0 ? width * height : 1) + SIZE_EXTRA_CELLS;
+        $display("%s: offering a stripe of %0d cells with markers and more cells after it", what, width * height);
+        size_over = 1'b0;
+        size_failed = 1'b0;
+        size_cells = 0;
+        size_longest = 0;
+        points_before = capture_count;
+        start = clk_cycle;
+        fork
+            size_source(width, height);
+            size_watch_port(what);
+            size_watch_status(what, cells, start);
+        join
+        stim_abort = 1'b0;
+        pix_valid = 1'b0;
+
+        // Free a held port with rst_n, the only way out of a hang
+        if (size_failed) begin
+            clk_reset_pulse(RESET_PULSE_CYCLES);
+            wait_clk_reset_end();
+            wait_not_busy();
+        end
+        repeat (64) @(negedge clk);
+        $display("%s: %0d cells taken and %0d points left in %0d clocks, pix_ready held a cell for at most %0d clocks",
+                 what, size_cells, capture_count - points_before, clk_cycle - start, size_longest);
+    endtask
+
+    task automatic run_sizes();
+        int widths [12] = '{2, 14, 18, 22, 30, 250, 254, 257, 258, 260, 300, 511};
+        int legal_width;
+        prepare_small_case();
+        legal_width = int'(committed[0]);
+        capture_mode = 1'b1;
+        capture_count = 0;
+        foreach (widths[i]) begin
+            size_case(widths[i], int'(committed[1]));
+        end
+        size_case(legal_width, 0);
+        size_case(legal_width, 1);
+        capture_mode = 1'b0;
+
+        // Check a legal stripe after the out-of-range ones
+        reg_write(ADDR_ERROR, 32'h7);
+        run_stim(0, 1'b1);
+        check_first_stripe("legal stripe after the out-of-range sizes");
+    endtask
+
+    // ------------------------------------------------------------------
+    // DONE with back-to-back stripes
+
+    // Offer two copies of the first stripe, the second sof taken a number of clocks after pix_ready rises
+    task automatic pair_cells(input int first, input int last, input int delay);
+        bit taken;
+        for (int index = first; index < last; index++) begin
+            offer_cell(stim[index][42:0], 1'b0, taken);
+        end
+
+        // Hold the second stripe back until pix_ready has fallen and risen again
+        if (delay > 1) begin
+            pix_valid = 1'b0;
+            while (pair_rise_cycle < 0 || clk_cycle < pair_rise_cycle + delay - 1) begin
+                @(negedge clk);
+            end
+        end
+        for (int index = first; index < last; index++) begin
+            offer_cell(stim[index][42:0], 1'b0, taken);
+            if (index == first) begin
+                pair_sof_cycle = clk_cycle;
+            end
+        end
+        pix_valid = 1'b0;
+    endtask
+
+    // Note the edge after which pix_ready is 1 again once the first stripe's cells are in
+    task automatic pair_watch_ready(input int cells);
+        while (cells_taken < cells) begin
+            @(negedge clk);
+        end
+        while (pix_ready) begin
+            @(negedge clk);
+        end
+        while (!pix_ready) begin
+            @(negedge clk);
+        end
+        pair_rise_cycle = clk_cycle;
+    endtask
+
+    // Clear DONE once BUSY reads 1, then read STATUS after the first stripe's last point
+    task automatic pair_registers(input string what, input int count);
+        logic [31:0] rdata;
+        int polls;
+        polls = 0;
+        do begin
+            reg_access(1'b0, ADDR_STATUS, '0, rdata);
+            polls++;
+        end while (!rdata[0] && polls < 200);
+        if (!rdata[0]) begin
+            fail($sformatf("%s: BUSY never read 1", what));
+        end
+        reg_write(ADDR_STATUS, STATUS_DONE);
+        if (capture_count >= count) begin
+            fail($sformatf("%s: DONE was cleared after the first stripe's last point", what));
+        end
+        while (capture_count < count) begin
+            @(negedge clk);
+        end
+        repeat (PAIR_READ_CYCLES) @(posedge cfg_clk);
+        reg_access(1'b0, ADDR_STATUS, '0, pair_status);
+    endtask
+
+    // Check both stripes of a pair, exactly where the case's set is committed
+    function automatic void check_pair_points(input string what, input int count, input bit exact);
+        logic [24:0] want;
+        if (capture_count != 2 * count) begin
+            fail($sformatf("%s: %0d points, expected %0d", what, capture_count, 2 * count));
+            return;
+        end
+        for (int i = 0; i < 2 * count; i++) begin
+            want = expected_point[sof_point[0] + i % count];
+            if (exact ? capture[i] !== want : capture[i][24:22] !== want[24:22]) begin
+                fail($sformatf("%s, point %0d: expected %s, seen %s", what, i,
+                               exact ? point_text(want) : $sformatf("markers %03b", want[24:22]), point_text(capture[i])));
+                return;
+            end
+        end
+    endfunction
+
+    task automatic stripe_pair(input int passes, input int delay, output bit done);
+        int first;
+        int last;
+        int count;
+        int case_passes;
+        string what;
+        first = first_cell_command();
+        last = first + stripe_cells_from(first);
+        count = stripe_points(0);
+        case_passes = int'(committed[2]);
+        what = $sformatf("pair with %0d passes, second sof %s", passes, delay > 1 ? $sformatf("held back %0d clocks", delay) : "queued");
+
+        // Commit the passes and vary the phase of cfg_clk
+        if (committed[2] != 32'(passes)) begin
+            reg_write(ADDR_PASSES, 32'(passes));
+            reg_write(ADDR_COMMIT, 32'h1);
+        end
+        repeat (draw_range(MISC, 1, 16)) @(negedge clk);
+
+        // Run the pair
+        capture_mode = 1'b1;
+        capture_eof = 1'b0;
+        capture_count = 0;
+        pair_rise_cycle = -1;
+        pair_sof_cycle = -1;
+        pair_status = 'x;
+        fork
+            pair_cells(first, last, delay);
+            pair_watch_ready(cells_taken + last - first);
+            pair_registers(what, count);
+        join
+        while (capture_count < 2 * count) begin
+            @(negedge clk);
+        end
+        wait_not_busy();
+        repeat (64) @(negedge clk);
+        capture_mode = 1'b0;
+
+        // Check DONE and the points
+        done = pair_status[1] === 1'b1;
+        $display("%s: pix_ready rose at edge R, the second sof moved at R + %0d, STATUS read %08h %0d cfg_clk cycles after the first stripe's last point",
+                 what, pair_sof_cycle - pair_rise_cycle, pair_status, PAIR_READ_CYCLES);
+        if (!done) begin
+            fail($sformatf("%s: STATUS read %08h after the first stripe ended, expected DONE 1", what, pair_status));
+        end
+        check_pair_points(what, count, passes == case_passes);
+        if (committed[2] != 32'(case_passes)) begin
+            reg_write(ADDR_PASSES, 32'(case_passes));
+            reg_write(ADDR_COMMIT, 32'h1);
+        end
+    endtask
+
+    task automatic run_back_to_back();
+        int delays [6] = '{2, 3, 4, 5, 8, 16};
+        int pairs;
+        int set;
+        bit done;
+        prepare_small_case();
+        $display("DONE with back-to-back stripes of %0d x %0d cells", committed[0], committed[1]);
+        pairs = 0;
+        set = 0;
+        for (int passes = 0; passes < 4; passes++) begin
+            for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+                stripe_pair(passes, 1, done);
+                pairs++;
+                set += done;
+            end
+        end
+        foreach (delays[i]) begin
+            stripe_pair(int'(committed[2]), delays[i], done);
+            pairs++;
+            set += done;
+        end
+        $display("DONE read 1 after %0d of %0d pairs", set, pairs);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset entry
+
+    // Pull rst_n a quarter period after a rising edge E0 and return in the cycle that ends at the entry edge
+    task automatic clk_reset_quarter();
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        fork
+            begin
+                #(real'(RESET_PULSE_CYCLES) * period_ns);
+                rst_n = 1'b1;
+            end
+        join_none
+        repeat (RESET_ENTRY_EDGE - 1) @(posedge clk);
+        @(negedge clk);
+    endtask
+
+    // A cell without sof offered from the cycle that ends at the entry edge
+    task automatic reset_entry_pixel();
+        int count_before;
+        int edge_index;
+        logic [42:0] quad;
+        reg_write(ADDR_ERROR, 32'h7);
+        reg_expect(ADDR_ERROR, 32'h0, '1, "ERROR before the reset");
+        align_clk();
+        while (!pix_ready) begin
+            @(negedge clk);
+        end
+        $display("Pixel port: rst_n falls a quarter period after E0, a cell without sof is offered from the cycle that ends at E%0d",
+                 RESET_ENTRY_EDGE);
+        clk_reset_quarter();
+        count_before = cells_taken;
+        quad = random_cell(1'b0, 1'b0, 1'b0);
+        pix_data = quad[39:0];
+        {pix_eof, pix_eol, pix_sof} = 3'b000;
+        pix_valid = 1'b1;
+
+        // Find the edge that takes the cell
+        edge_index = RESET_ENTRY_EDGE;
+        forever begin
+            @(negedge clk);
+            if (cells_taken != count_before || edge_index >= 64) begin
+                break;
+            end
+            edge_index++;
+        end
+        pix_valid = 1'b0;
+
+        // Expect the cell after the first cycle after the reset, which ends at the fifth edge after the pin rises
+        if (cells_taken == count_before) begin
+            fail("the cell held through rst_n was not taken within 64 edges");
+        end else if (edge_index <= RESET_PULSE_CYCLES + 5) begin
+            fail($sformatf("the cell offered from the cycle that ends at E%0d moved at E%0d, before the first cycle after the reset had passed",
+                           RESET_ENTRY_EDGE, edge_index));
+        end else begin
+            $display("Pixel port: the cell was held through the reset and taken at E%0d", edge_index);
+        end
+        wait_clk_reset_end();
+
+        // Expect SOF_ERR for the discarded cell
+        repeat (8) @(negedge cfg_clk);
+        reg_expect(ADDR_ERROR, 32'h1, '1, "ERROR after the cell held through rst_n");
+        reg_write(ADDR_ERROR, 32'h7);
+    endtask
+
+    // A point waits in the output register and dep_ready rises in the cycle that ends at the entry edge
+    task automatic reset_entry_depth();
+        int first;
+        int last;
+        int count_before;
+        first = first_cell_command();
+        last = first + stripe_cells_from(first);
+        capture_mode = 1'b1;
+        capture_count = 0;
+        sink_mode = 1;
+        sink_stall = 1 << 30;
+        fork
+            trial_cells(first, last);
+        join_none
+        while (!dep_valid) begin
+            @(negedge clk);
+        end
+        repeat (16) @(negedge clk);
+        $display("Depth port: a point waits with dep_ready low, rst_n falls a quarter period after E0, dep_ready rises in the cycle that ends at E%0d",
+                 RESET_ENTRY_EDGE);
+        clk_reset_quarter();
+        count_before = points_received;
+        sink_mode = 0;
+        sink_stall = 0;
+        dep_ready = 1'b1;
+        @(negedge clk);
+        if (points_received != count_before) begin
+            fail($sformatf("a point moved at E%0d, the edge at which the clk domain enters reset", RESET_ENTRY_EDGE));
+        end
+        wait_clk_reset_end();
+        capture_mode = 1'b0;
+        $display("Depth port: %0d points moved from the stall to the end of the reset", capture_count);
+        check_first_stripe("stripe offered in the first cycle after the reset");
+    endtask
+
+    // A read presented from the cycle that ends at the entry edge of cfg_rst_n is taken after the reset
+    task automatic reset_entry_register();
+        logic [31:0] rdata;
+        int edge_index;
+        int take_edge;
+        reg_acquire();
+        reg_transfer(1'b1, ADDR_WIDTH, 32'd20, rdata);
+        @(posedge cfg_clk);
+        #(CFG_PERIOD_NS / 4.0);
+        cfg_rst_n = 1'b0;
+        fork
+            begin
+                #(real'(RESET_PULSE_CYCLES) * CFG_PERIOD_NS);
+                cfg_rst_n = 1'b1;
+            end
+        join_none
+        repeat (RESET_ENTRY_EDGE - 1) @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        $display("Register port: cfg_rst_n falls a quarter period after E0, a read of WIDTH is presented from the cycle that ends at E%0d",
+                 RESET_ENTRY_EDGE);
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = ADDR_WIDTH;
+        reg_wdata = '0;
+
+        // Find the edge that takes the request
+        edge_index = RESET_ENTRY_EDGE;
+        take_edge = -1;
+        forever begin
+            @(negedge cfg_clk);
+            if (reg_ack) begin
+                take_edge = edge_index;
+                rdata = reg_rdata;
+                break;
+            end
+            if (edge_index >= 64) begin
+                break;
+            end
+            edge_index++;
+        end
+        reg_req = 1'b0;
+        shadow_defaults();
+
+        // Expect the take at the fifth edge after the pin rises
+        if (take_edge != RESET_PULSE_CYCLES + 5) begin
+            fail($sformatf("the read held through cfg_rst_n was taken at E%0d, expected E%0d", take_edge, RESET_PULSE_CYCLES + 5));
+        end else if (rdata !== rw_default(0)) begin
+            fail($sformatf("the read held through cfg_rst_n returned %08h, expected %08h", rdata, rw_default(0)));
+        end else begin
+            $display("Register port: the read was held through the reset, taken at E%0d and returned the default", take_edge);
+        end
+        reg_release();
+        run_stim(0, 1'b1);
+    endtask
+
+    task automatic run_reset_entry();
+        prepare_small_case();
+        reset_entry_pixel();
+        reset_entry_depth();
+        reset_entry_register();
+        check_first_stripe("stripe after the cfg_rst_n entry case");
+    endtask
+
+    task automatic run_more(input string name);
+        case (name)
+            "sizes": run_sizes();
+            "back_to_back": run_back_to_back();
+            "rst_entry": run_reset_entry();
+            default: fail({"test ", name, " cannot follow another run"});
+        endcase
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
 
     initial begin : main
@@ -2152,7 +2682,7 @@ module qpd_tb;
             "narrow": case_name = "narrow";
             "mixed": case_name = "mixed";
             "markers": case_name = "markers";
-            "rst_clk", "rst_cfg", "rst_both": case_name = "small";
+            "rst_clk", "rst_cfg", "rst_both", "sizes", "back_to_back", "rst_entry": case_name = "small";
             default: case_name = "workload";
         endcase
         void'($value$plusargs("case=%s", case_name));
@@ -2212,6 +2742,7 @@ module qpd_tb;
             "rst_cfg": run_cfg_reset();
             "rst_both": run_both_resets();
             "rst_copy": run_copy();
+            "sizes", "back_to_back", "rst_entry": run_more(test_name);
             default: fail({"unknown test ", test_name});
         endcase
 
@@ -2223,6 +2754,13 @@ module qpd_tb;
             "rst_both": check_done_stripes();
             default: ;
         endcase
+
+        // Run a second test on the same bench
+        if ($value$plusargs("then=%s", next_test)) begin
+            $display("Test %s follows", next_test);
+            test_name = next_test;
+            run_more(test_name);
+        end
         $display("%0d cells taken, %0d points received, %0d clk cycles", cells_taken, points_received, clk_cycle);
         finish_bench();
     end
