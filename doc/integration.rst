@@ -329,8 +329,12 @@ time in its capture cycle, or mask these flops when it unloads:
 ============== ===================================================================
 Capturing      Flops
 ============== ===================================================================
-``clk``        CLK_GROUP
-``cfg_clk``    CFG_GROUP
+``clk``        ``meta`` of ``u_cfg_sync.u_ack_sync`` and ``u_cfg_sync.u_cfg_rst_sync``,
+               and the stripe configuration that the copy loads (``cfg_width``,
+               ``cfg_height``, ``cfg_passes``, ``cfg_range_shift``,
+               ``cfg_conf_shift`` and ``cfg_range`` of ``u_cfg_sync``)
+``cfg_clk``    ``meta`` of ``u_req_sync``, ``u_busy_sync``, ``u_err_sync`` and
+               ``u_end_sync`` in ``u_cfg_sync``
 ============== ===================================================================
 
 In func mode ``scan_en`` and ``scan_mode`` must be 0. The logic does not read

@@ -654,7 +654,7 @@ module qpd_tb;
             clk_reset_edge = clk_rise_edges <= 4;
         end else begin
             clk_fall_edges++;
-            clk_reset_edge = clk_fall_edges >= 2;
+            clk_reset_edge = clk_fall_edges >= 3;
         end
         if (clk_reset_edge) begin
             clk_armed = 1'b1;
