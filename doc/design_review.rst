@@ -13,8 +13,9 @@ review of the one-level gating, TP-n those of the review of the tree
 plan, S-n those of the reading of release 1.1, RV-n those of the review of
 the revision change, EC-n those of the review of the spare plan, E-n
 those of the reading of release 1.2, F-n those on release 1.3, G-n those of
-the reading of release 1.4 and CP-n those of the review of the clock plan of
-release 1.5.
+the reading of release 1.4, CP-n those of the review of the clock plan of
+release 1.5 and H-n the faults of release 1.4's function that release 1.6
+mends.
 
 A row whose cover names a run or check that has not passed yet is open, and the
 README lists it.
@@ -695,4 +696,35 @@ CP-15   low      The two clock pins of the two-port     Both pins are fed from t
                  macro could be 40 ps apart             side by side, and the report gives both
 CP-16   low      The 60 ps spread was asserted, and no  The report gives insertion and spread at SS  Clock-tree report (R47: spread 73.7 ps at
                  FF figures were given                  and FF                                       SS and 41.8 ps at FF)
+======= ======== ====================================== ============================================ ==========================================
+
+Release 1.4 function
+--------------------
+
+Findings H-1 to H-5 were found in release 1.4's function and constraints, and
+release 1.6 mends them.
+
+======= ======== ====================================== ============================================ ==========================================
+Finding Severity Failing case                           Fix or reason for none                       Covered by
+======= ======== ====================================== ============================================ ==========================================
+H-1     high     WIDTH 18 (or 2, 14, 22, 30, 250 to     Each unit derived the geometry from the      Bench test sizes (after markers): fails on
+                 511, or HEIGHT 0 or 1) committed: the  committed sizes in its own truncated         revision 0x04 with pix_ready low for
+                 stripe's cells are taken, no point     arithmetic. The copy now brings WIDTH,       16,385 clocks, passes on 0x05 with 3,938
+                 leaves and pix_ready stays 0 until     HEIGHT and PASSES into range once, as the    clocks at most; release run R49
+                 rst_n                                  transfer register loads them, and the model
+                                                        follows
+H-2     medium   Two stripes back to back, the second   BUSY in clk was low for one to three clk     Bench test back_to_back (after rst_both):
+                 pix_sof waiting: DONE reads 0 after    cycles, which the synchronizer missed. Each  14 of 14 pairs on 0x05, 8 pairs fail on
+                 the first stripe ends in 6 of 8 pairs  stripe's end now crosses as an event of its  0x04; hand mutants of the end crossing
+                                                        own and sets DONE
+H-3     medium   rst_n falls: a cell or a point still   pix_ready and dep_valid are cleared from     Bench test rst_entry (after rst_clk) and
+                 moves at the edge at which the clk     rst_early, one edge ahead of the domain's    the reset-entry rule in every run; five
+                 domain enters reset                    reset, which ends as before                  failures on 0x04
+H-4     medium   The shift constraints cut hold between The cut stays. Integration notes (Scan) give Shift constraints' comment and the Scan
+                 clk and cfg_clk with a reason that the the capture rule, one clock at a time or the section; the flops listed there checked
+                 integration notes did not give         listed flops masked, and the README's hold   against the crossings of R49
+                                                        row names the cut
+H-5     low      The cfg_rst crossing's reason said     The reason now says that it clears the clk   crossings check of R49
+                 that it clears the copy handshake      side of the error and stripe-end crossings,
+                                                        which the RTL does
 ======= ======== ====================================== ============================================ ==========================================
