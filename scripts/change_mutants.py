@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Hand mutants of one RTL file, run on a design's bench.
+"""Hand mutants of RTL files, run on a design's bench.
 
-Each mutant is the RTL with one text of the file replaced. The bench is built
-with Verilator on the RTL (and on each mutant), with the project's macro
-models and behavioral models of the three kit cells that the RTL
-instantiates, and run with every plusarg of the design file. The
+Each mutant is the RTL with one text of one file replaced. A line of the list
+names its file after the mutant's name, or leaves it out for the file given
+by --file. The bench is built with Verilator on the RTL (and on each mutant),
+with the project's macro models and behavioral models of the three kit cells
+that the RTL instantiates, and run with every plusarg of the design file. The
 unmutated RTL must pass every test, each mutant must fail at least one, and
 anything that cannot be built, run or read fails the script.
 """
@@ -13,6 +14,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import queue
 import re
 import subprocess
 import sys
@@ -31,15 +33,20 @@ endmodule
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
 
 
-def read_mutants(path):
+def read_mutants(path, default_file):
+    """Return (name, file, text, replacement, what) for each line."""
     mutants = []
     with open(path) as text:
         for number, line in enumerate(text, 1):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = [field.strip() for field in line.rstrip("\n").split(" :: ")]
-            if len(fields) != 4 or not all(fields):
+            if len(fields) == 4:
+                fields.insert(1, default_file)
+            if len(fields) != 5 or not all(fields):
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            if fields[0] in [mutant[0] for mutant in mutants]:
+                raise ValueError(f"{path}:{number}: {fields[0]} is named twice")
             mutants.append(fields)
     return mutants
 
@@ -82,7 +89,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="the design file, of the release or of a change")
     parser.add_argument("--mutants", required=True)
-    parser.add_argument("--file", default="rtl/reg_port.sv", help="the mutated file, as the design file ends its path")
+    parser.add_argument("--file", default="rtl/reg_port.sv",
+                        help="the mutated file of a line that names none, as the design file ends its path")
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
@@ -94,12 +102,21 @@ def main():
     cpus = list(range(first, last + 1))
     design = json.load(open(arguments.design))
     files = design["files"]
-    target = [path for path in files if path.endswith(arguments.file)]
-    if len(target) != 1:
-        sys.exit(f"change_mutants: FAIL {arguments.file} is {len(target)} files of {arguments.design}")
-    source = open(target[0]).read()
     plusargs = design["bench"]["plusargs"]
-    mutants = read_mutants(arguments.mutants)
+    try:
+        mutants = read_mutants(arguments.mutants, arguments.file)
+    except ValueError as error:
+        sys.exit(f"change_mutants: FAIL {error}")
+
+    # Find each mutated file among the design's
+    targets = {}
+    sources = {}
+    for ending in sorted({mutant[1] for mutant in mutants}):
+        found = [path for path in files if path.endswith(ending)]
+        if len(found) != 1:
+            sys.exit(f"change_mutants: FAIL {ending} is {len(found)} files of {arguments.design}")
+        targets[ending] = found[0]
+        sources[ending] = open(found[0]).read()
     os.makedirs(arguments.work, exist_ok=True)
     cells = os.path.join(arguments.work, "cells.sv")
     with open(cells, "w") as out:
@@ -107,34 +124,43 @@ def main():
     bench = [cells] + arguments.macros + design["bench"]["files"]
 
     # Write each mutant
-    jobs = [("reference", target[0])]
+    jobs = [("reference", None, None)]
     faults = []
-    for name, text, replacement, _ in mutants:
+    for name, ending, text, replacement, _ in mutants:
+        source = sources[ending]
         if source.count(text) != 1:
-            faults.append(f"{name}: '{text}' occurs {source.count(text)} times in {target[0]}")
+            faults.append(f"{name}: '{text}' occurs {source.count(text)} times in {targets[ending]}")
             continue
-        path = os.path.join(arguments.work, name, os.path.basename(arguments.file))
+        path = os.path.join(arguments.work, name, os.path.basename(ending))
         os.makedirs(os.path.dirname(path), exist_ok=True)
         with open(path, "w") as out:
             out.write(source.replace(text, replacement))
-        jobs.append((name, path))
+        jobs.append((name, targets[ending], path))
 
     # Build and run, one CPU a job
+    free = queue.Queue()
+    for cpu in cpus:
+        free.put(cpu)
+
     def job(index):
-        name, path = jobs[index]
-        cpu = cpus[index % len(cpus)]
-        work = os.path.join(arguments.work, name)
-        binary = build(work, [path if f == target[0] else f for f in files], bench, cpu,
-                       os.path.join(work, "build.log"))
-        if binary is None:
-            return name, None
-        return name, run(binary, plusargs, cpu, arguments.timeout)
+        name, original, path = jobs[index]
+        cpu = free.get()
+        try:
+            print(f"change_mutants: {name} on CPU {cpu}", flush=True)
+            work = os.path.join(arguments.work, name)
+            binary = build(work, [path if f == original else f for f in files], bench, cpu,
+                           os.path.join(work, "build.log"))
+            if binary is None:
+                return name, None
+            return name, run(binary, plusargs, cpu, arguments.timeout)
+        finally:
+            free.put(cpu)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(cpus)) as pool:
         results = dict(pool.map(job, range(len(jobs))))
 
     # Judge
-    lines = [f"# change mutants: {arguments.mutants} on {target[0]}, {len(plusargs)} tests each"]
+    lines = [f"# change mutants: {arguments.mutants} on {', '.join(targets.values())}, {len(plusargs)} tests each"]
     reference = results["reference"]
     if reference is None:
         faults.append("the unmutated RTL did not build")
@@ -143,8 +169,9 @@ def main():
         lines.append(f"reference: {len(reference) - len(bad)} of {len(reference)} tests pass")
         faults += [f"reference {item}" for item in bad]
     caught = 0
-    for name, text, replacement, what in mutants:
+    for name, _, _, _, what in mutants:
         if name not in results:
+            lines.append(f"{name}: not run, its text does not occur exactly once ({what})")
             continue
         outcome = results[name]
         if outcome is None:
