@@ -193,8 +193,9 @@ if a synchronizer takes an extra edge). That is the edge at which ``BUSY``, as
 a read of ``STATUS`` would return it, first reads 0. When the next stripe's
 ``pix_sof`` cell waits at the port, ``BUSY`` in the ``clk`` domain is low for
 one to three ``clk`` cycles and a read may never return it as 0, but the end
-still sets ``DONE``. Two ends less than 16 ``clk`` cycles apart, which only a
-reset of ``clk`` can cause, set ``DONE`` once. From then on ``DONE``
+still sets ``DONE``. An end that comes less than 16 ``clk`` cycles after
+another, which only a reset of ``clk`` can cause, waits for the end of that
+time and then crosses as an event of its own. From then on ``DONE``
 reads 1, through any number of later stripes, until it is cleared. A write to
 ``STATUS`` with bit 1 at 1 clears it in the edge that takes the write. A write
 with bit 1 at 0 does nothing, and every other bit of a write to ``STATUS`` is
@@ -218,6 +219,8 @@ Clear while a stripe runs                   ``DONE`` reads 0 until the stripe en
                                             at the end
 ``BUSY`` rises in the cycle after a clear   ``DONE`` stays 0 and is set when that stripe ends
 Stripe ends while ``DONE`` is 1             ``DONE`` stays 1
+Clear while an end is on its way to         ``DONE`` is set again when the end arrives, as
+``cfg_clk``                                 for an ``ERROR`` bit
 Clear in the first cycle after              taken at the edge that ends the cycle. ``DONE``
 ``cfg_rst_n``                               is already 0 and stays 0, because an end can set
                                             it at the third edge at the earliest
