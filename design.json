@@ -69,7 +69,7 @@
       "+test=mixed +seed=4",
       "+test=markers +seed=5 +then=sizes",
       "+test=rst_clk +seed=6 +then=rst_entry",
-      "+test=rst_cfg +seed=7",
+      "+test=rst_cfg +seed=7 +then=close_ends",
       "+test=rst_both +seed=8 +then=back_to_back",
       "+test=rst_copy +seed=9"
     ]

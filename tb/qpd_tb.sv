@@ -43,6 +43,11 @@ module qpd_tb;
     // Back-to-back stripes
     localparam int PAIR_READ_CYCLES = 10;
 
+    // Stripe ends within the hold
+    localparam int END_HOLD_CYCLES = 16;
+    localparam int CLOSE_PHASES = 11;
+    localparam int CLOSE_CLEAR_EDGE = 4;
+
     // Vector storage
     localparam int STIM_DEPTH = 1 << 17;
     localparam int POINT_DEPTH = 1 << 16;
@@ -247,6 +252,14 @@ module qpd_tb;
     int pair_rise_cycle = -1;
     int pair_sof_cycle = -1;
     logic [31:0] pair_status = '0;
+
+    // Stripe ends within the hold
+    real cfg_rise_ns = -1.0;
+    real close_rise_ns = -1.0;
+    int close_rise_cycle = -1;
+    int close_sof_cycle = -1;
+    int close_edges = 0;
+    bit close_armed = 1'b0;
 
     // ------------------------------------------------------------------
     // Utilities
@@ -1789,16 +1802,9 @@ module qpd_tb;
         end
     endfunction
 
-    // Run one trial from the trial phase of both clocks
-    task automatic run_trial(input int kind, input int reset_cycles, input string what);
-        int first;
-        int last;
+    // Wait for the trial phase of both clocks, after a quiet gap
+    task automatic wait_trial_phase();
         longint wait_ps;
-        first = first_cell_command();
-        last = first + stripe_cells_from(first);
-        trial_count++;
-
-        // Wait for the phase, after a quiet gap
         if (trial_period_ps == 0) begin
             trial_period_ps = common_period(longint'(period_ns * 1000.0), longint'(CFG_PERIOD_NS * 1000.0));
             @(negedge clk);
@@ -1809,6 +1815,17 @@ module qpd_tb;
             wait_ps += trial_period_ps;
         end
         #(real'(wait_ps) / 1000.0);
+    endtask
+
+    // Run one trial from the trial phase of both clocks
+    task automatic run_trial(input int kind, input int reset_cycles, input string what);
+        int first;
+        int last;
+        first = first_cell_command();
+        last = first + stripe_cells_from(first);
+        trial_count++;
+
+        wait_trial_phase();
         $display("Trial %0d at %t: %s", trial_count, $realtime, what);
 
         trial_reset_end = -1;
@@ -2650,11 +2667,179 @@ module qpd_tb;
         check_first_stripe("stripe after the cfg_rst_n entry case");
     endtask
 
+    // ------------------------------------------------------------------
+    // Stripe ends within the hold
+
+    // Count the cfg_clk edges after the rise of pix_ready
+    always @(posedge cfg_clk) begin
+        cfg_rise_ns = $realtime;
+        if (close_armed) begin
+            close_edges++;
+        end
+    end
+
+    // Offer a stripe and queue the next sof, then pull rst_n in the clock that takes it
+    task automatic close_cells(input int first, input int last);
+        bit taken;
+        for (int index = first; index < last; index++) begin
+            offer_cell(stim[index][42:0], 1'b0, taken);
+        end
+        offer_cell(stim[first][42:0], 1'b0, taken);
+        close_sof_cycle = clk_cycle;
+        rst_n = 1'b0;
+        #(real'(RESET_PULSE_CYCLES) * period_ns);
+        rst_n = 1'b1;
+        wait_clk_reset_end();
+    endtask
+
+    // Note the clk edge R at which pix_ready rises after the stripe's last cell
+    task automatic close_watch_ready(input int cells);
+        while (cells_taken < cells) begin
+            @(negedge clk);
+        end
+        while (pix_ready) begin
+            @(negedge clk);
+        end
+        while (!pix_ready) begin
+            @(negedge clk);
+        end
+        close_rise_cycle = clk_cycle;
+        close_rise_ns = $realtime - clk_high_ns;
+        close_edges = (cfg_rise_ns > close_rise_ns) ? 1 : 0;
+        close_armed = 1'b1;
+    endtask
+
+    // Take a read or a clear of STATUS at a cfg_clk edge counted from R
+    task automatic close_request(input int edge_index, input bit clear, output logic [31:0] rdata);
+        do begin
+            @(negedge cfg_clk);
+        end while (close_edges < edge_index - 1);
+        if (close_edges != edge_index - 1) begin
+            fail($sformatf("close ends: the request for edge %0d after R comes after edge %0d", edge_index, close_edges));
+        end
+        reg_req = 1'b1;
+        reg_we = clear;
+        reg_addr = ADDR_STATUS;
+        reg_wdata = clear ? STATUS_DONE : 32'h0;
+        @(negedge cfg_clk);
+        if (reg_ack !== 1'b1) begin
+            fail($sformatf("close ends: no reg_ack for the %s of STATUS at edge %0d after R", clear ? "clear" : "read",
+                           edge_index));
+        end
+        rdata = reg_rdata;
+        reg_req = 1'b0;
+    endtask
+
+    // Read STATUS after the first end, or clear DONE between the two ends, then read it after the second can have crossed
+    task automatic close_registers(input bit clear, input string what);
+        real first_edge_ns;
+        real cross_ns;
+        int cross_edges;
+        int last_edge;
+        logic [31:0] rdata;
+        wait (close_armed);
+
+        // The second end crosses at most END_HOLD_CYCLES clocks after R, and sets DONE at the third cfg_clk edge after
+        // that (the fourth if a synchronizer takes an extra edge), so the fifth edge reads it
+        first_edge_ns = (close_edges == 1) ? cfg_rise_ns : cfg_rise_ns + CFG_PERIOD_NS;
+        cross_ns = close_rise_ns + real'(END_HOLD_CYCLES) * period_ns;
+        cross_edges = int'($floor((cross_ns - first_edge_ns) / CFG_PERIOD_NS + 1.0e-6)) + 1;
+        last_edge = cross_edges + 5;
+
+        if (clear) begin
+            close_request(2, 1'b0, rdata);
+            if (rdata[1] !== 1'b0) begin
+                fail($sformatf("%s: STATUS read %08h at edge 2 after R, before the first end can set DONE, expected DONE 0",
+                               what, rdata));
+            end
+            close_request(CLOSE_CLEAR_EDGE, 1'b1, rdata);
+        end else begin
+            close_request(5, 1'b0, rdata);
+            if (rdata[1] !== 1'b1) begin
+                fail($sformatf("%s: STATUS read %08h at edge 5 after R, after the first end has set DONE, expected DONE 1",
+                               what, rdata));
+            end
+        end
+        close_request(last_edge, 1'b0, rdata);
+        $display("%s: first cfg_clk edge %0.3f ns after R, the second end crosses by edge %0d, STATUS read %08h at edge %0d",
+                 what, first_edge_ns - close_rise_ns, cross_edges + 1, rdata, last_edge);
+        if (rdata !== STATUS_DONE) begin
+            fail($sformatf("%s: STATUS read %08h at edge %0d after R, after the second end can have set DONE, expected %08h",
+                           what, rdata, last_edge, STATUS_DONE));
+        end
+    endtask
+
+    // One stripe end, an aborted stripe's end a few clocks later, and STATUS around them
+    task automatic close_trial(input int phase, input bit clear);
+        int first;
+        int last;
+        int count;
+        int gap;
+        string what;
+        first = first_cell_command();
+        last = first + stripe_cells_from(first);
+        count = stripe_points(0);
+        what = $sformatf("close ends, phase %0d, %s", phase,
+                         clear ? $sformatf("clear at edge %0d after R", CLOSE_CLEAR_EDGE) : "no clear");
+
+        // Clear DONE and step the phase by whole clocks
+        clear_done("before two close ends");
+        wait_trial_phase();
+        repeat (phase) @(negedge clk);
+
+        // Run the stripe, the queued sof and the reset
+        close_armed = 1'b0;
+        close_rise_cycle = -1;
+        close_sof_cycle = -1;
+        capture_mode = 1'b1;
+        capture_eof = 1'b0;
+        capture_count = 0;
+        fork
+            close_cells(first, last);
+            close_watch_ready(cells_taken + last - first);
+            close_registers(clear, what);
+        join
+        close_armed = 1'b0;
+        capture_mode = 1'b0;
+
+        // The aborted stripe ends at the third edge after rst_n falls
+        gap = close_sof_cycle + RESET_ENTRY_EDGE - close_rise_cycle;
+        $display("%s: pix_ready rose at edge R, the second sof moved at R + %0d, rst_n took hold at R + %0d",
+                 what, close_sof_cycle - close_rise_cycle, gap);
+        if (gap >= END_HOLD_CYCLES) begin
+            fail($sformatf("%s: the aborted stripe ended %0d clocks after R, outside the hold", what, gap));
+        end
+
+        // Check the first stripe's points
+        if (capture_count != count || !capture_eof) begin
+            fail($sformatf("%s: %0d points, expected %0d", what, capture_count, count));
+        end
+        for (int i = 0; i < capture_count && i < count; i++) begin
+            if (capture[i] !== expected_point[sof_point[0] + i]) begin
+                fail($sformatf("%s, point %0d: expected %s, seen %s", what, i, point_text(expected_point[sof_point[0] + i]),
+                               point_text(capture[i])));
+                break;
+            end
+        end
+    endtask
+
+    task automatic run_close_ends();
+        prepare_small_case();
+        $display("DONE with a stripe end and an aborted stripe's end within the hold, %0d phases", CLOSE_PHASES);
+        reg_acquire();
+        for (int phase = 0; phase < CLOSE_PHASES; phase++) begin
+            close_trial(phase, 1'b0);
+            close_trial(phase, 1'b1);
+        end
+        reg_release();
+    endtask
+
     task automatic run_more(input string name);
         case (name)
             "sizes": run_sizes();
             "back_to_back": run_back_to_back();
             "rst_entry": run_reset_entry();
+            "close_ends": run_close_ends();
             default: fail({"test ", name, " cannot follow another run"});
         endcase
     endtask
@@ -2682,7 +2867,7 @@ module qpd_tb;
             "narrow": case_name = "narrow";
             "mixed": case_name = "mixed";
             "markers": case_name = "markers";
-            "rst_clk", "rst_cfg", "rst_both", "sizes", "back_to_back", "rst_entry": case_name = "small";
+            "rst_clk", "rst_cfg", "rst_both", "sizes", "back_to_back", "rst_entry", "close_ends": case_name = "small";
             default: case_name = "workload";
         endcase
         void'($value$plusargs("case=%s", case_name));
@@ -2742,7 +2927,7 @@ module qpd_tb;
             "rst_cfg": run_cfg_reset();
             "rst_both": run_both_resets();
             "rst_copy": run_copy();
-            "sizes", "back_to_back", "rst_entry": run_more(test_name);
+            "sizes", "back_to_back", "rst_entry", "close_ends": run_more(test_name);
             default: fail({"unknown test ", test_name});
         endcase
 
