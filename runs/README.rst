@@ -93,6 +93,8 @@ Records
 - ``r47_release15_attempt.rst``: the release run of 1.5 from an empty build
   folder, SIGNOFF FAIL on ``drc`` and ``clocks``, with its figures against
   release 1.4
+- ``r49_release16.rst``: release 1.6, revision 0x05, laid out from an empty
+  build folder and signed off from clean clones
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 R42, which the ``record`` check of later runs compares with.

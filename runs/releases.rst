@@ -8,6 +8,9 @@ out its commit in a clean clone and follow its recipe below with an empty
 commands of that commit, because its Makefile is not that of the head of
 main. Only SIGNOFF PASS from ``signoff`` signs a release off.
 
+Release 1.6, revision 0x05, is laid out (R49) but not yet signed off: the
+first sign-off of its layout failed the ``rtl`` check (record R49).
+
 There is no release 1.5. Its release run R47, from commit 2d81b12, ended
 with SIGNOFF FAIL on ``drc`` and ``clocks`` (record R47), and its trunk flow,
 with the mends that followed R47, builds from commit 75ca42c.

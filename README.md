@@ -9,24 +9,30 @@ diffusion on two lanes run at 1.1 GHz. This repository takes the block from its
 SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 `qpd_top` with ten SRAM macros.
 
-![Routed layout of release 1.4 (R42), cells coloured by unit, spare clusters in black](runs/images/r42_6_final.png)
+![Routed layout of release 1.6 (R49), not yet signed off, cells coloured by unit, spare clusters in black](runs/images/r49_6_final.png)
 
 ## Status
 
-Release 1.4 is the signed-off release. Release 1.6, revision 0x05, mends
-three faults of release 1.4's function and is laid out with release 1.4's
-recipe; it is not signed off yet. There is no release 1.5: its release run
-R47 (commit 2d81b12) ended with SIGNOFF FAIL, and its trunk flow, which the
-head no longer builds, stays at commit 75ca42c (records R43 to R47).
+Release 1.4 is the signed-off release. Release 1.6, revision 0x05, is laid
+out but not yet signed off. It mends three faults of release 1.4's function:
+an out-of-range `WIDTH` or `HEIGHT` no longer hangs the pixel port, because
+the copy to a stripe brings the sizes into range; `DONE` is set by an event of
+its own for each stripe's end, so a stripe followed at once by the next still
+sets it; and no cell or point moves at the edge at which the `clk` domain
+enters reset. `ID` reads 0x51504405.
 
-Release 1.4 is signed off. It is revision 0x04, an all-layer revision that
-carries `STATUS.DONE` in the RTL with the function that it had in metal in
-revision 0x03, and `ID` reads 0x51504404. One `make signoff` from a clean
-checkout of 53392e6 with an empty build folder (R42) ended with SIGNOFF PASS
-and every own check passed, `--release` ended with SIGNOFF PASS (29
-passed), and the hand-off was written and checked from a second clean
-checkout. The figures below are R42's. The mean `clk` insertion at SS is
-326.4 ps, within the 330 ps aim that release 1.2 missed (338.7 ps).
+Run R49 built the layout with `make signoff` in a clean clone of 2813f8f with
+an empty build folder, using release 1.4's recipe. The first sign-off, `make
+signoff` in a clean clone of 4007c1f on that folder, ended with SIGNOFF FAIL,
+27 passed, on `rtl` alone: the check found no partner in the final netlist for
+91 RTL registers (record R49). Every own check passed. The sign-off
+configuration lists those registers under `[[retimed]]` since 17518f5, and
+the second sign-off of 17518f5 had not ended when this README was written.
+The figures below are R49's first sign-off.
+
+There is no release 1.5: its release run R47 (commit 2d81b12) ended with
+SIGNOFF FAIL, and its trunk flow, which the head no longer builds, stays at
+commit 75ca42c (records R43 to R47).
 
 | Release | Commit | Revision | Run | Result |
 |---|---|---|---|---|
@@ -35,53 +41,59 @@ checkout. The figures below are R42's. The mean `clk` insertion at SS is
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
 | 1.3 | 536b0f9 | 0x03 | R39 | metal-only change on 1.2, SIGNOFF PASS for 1.2 and the change (`--release` 29 and 30 passed), own checks passed, both hand-offs checked |
 | 1.4 | 53392e6 | 0x04 | R42 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
+| 1.6 | not yet | 0x05 | R49 | layout built; first sign-off SIGNOFF FAIL on `rtl` (27 passed), own checks passed |
 
 ## Targets and results
 
-Figures from R42. Macro timing and power rest on the kit's typical-only
-views and are estimates.
+Figures from R49's first sign-off of release 1.6 (commit 4007c1f). Macro
+timing and power rest on the kit's typical-only views and are estimates.
 
-| Target | Specification | Measured in R42 |
+| Target | Specification | Measured in R49 |
 |---|---|---|
-| Main clock at SS, setup | 909 ps, WNS >= 0 | +32.8 ps (func), +435.6 ps (shift) |
-| Hold | WNS >= 0 at SS, TT and FF | +11.9 ps at FF, +17.8 ps at TT, +24.6 ps at SS, both modes |
+| Main clock at SS, setup | 909 ps, WNS >= 0 | +37.6 ps (func), +428.5 ps (shift) |
+| Hold | WNS >= 0 at SS, TT and FF | +8.7 ps at FF, +18.6 ps at TT, +26.8 ps at SS, both modes; in shift mode the D paths between `clk` and `cfg_clk` are cut (integration notes, Scan) |
 | Register-port clock | 5.0 ns | met in both modes |
 | Uncertainty | 27 ps setup, 8 ps hold | in both SDCs, checked by `sdc` |
-| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | worst port register 29.2 ps from the mean clock arrival at SS (limit 45.5 ps) |
-| Clock slew | at most 60 ps | 42.3 ps at TT |
-| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,845 or 1,846 flops, every chain shifted, every step timed in shift mode |
+| Port budgets | pixel 365 ps, depth 455 ps, register 2.25 ns | worst port register 40.7 ps from the mean clock arrival at SS (limit 45.5 ps) |
+| Clock slew | at most 60 ps | 57.7 ps |
+| Scan | 8 balanced chains, 100 MHz | 8 chains of 1,844 or 1,845 flops, every chain shifted, every step timed in shift mode |
 | Outline | 1.4:1, 56% at the start | 232.092 x 165.78 um, 56.0% at the floorplan (spares not counted) |
 | Layers | M1 to M7 signals, M8 and M9 power | as specified |
-| Static IR drop | at most 3% | 2.17% (15.2 mV) |
+| Static IR drop | at most 3% | 2.16% (15.2 mV) |
 | SLVT share | at most 32% | 0% (LVT only) |
-| Flops behind clock gates | at least 90% | 97.7%, spare flops left out |
-| Idle power | at most 15% of workload | 9.1% (2.16 of 23.65 mW) |
-| Autofocus power | at most 50% of workload | 49.7% (11.76 of 23.65 mW) |
+| Flops behind clock gates | at least 90% | 97.6%, spare flops left out |
+| Idle power | at most 15% of workload | 9.3% (2.19 of 23.66 mW) |
+| Autofocus power | at most 50% of workload | 49.7% (11.76 of 23.66 mW) |
 | Throughput | 4.0 clocks per point | 4 (`FIGURE clocks_per_point`) |
 | DRC | no class beyond a stock block's | no judged fault |
 | LVS, routing, antennas | clean | clean, and the kit has no antenna rules |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% with both benches, 96.7% and 90.0% by the design's own bench, which binds at a release |
-| Size | about 50,000 cells | 79,381 at synthesis, 87,012 in the final netlist (1,794 spares) |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% |
+| Size | about 50,000 cells | 79,453 at synthesis, 87,312 in the final netlist (1,794 spares) |
 
 `DONE` is checked by ten of the bench's twelve runs (every run but narrow
-and rst_copy), as the Testbench document's STATUS.DONE section lists. None
-of the command's 50 drawn mutants lies in the `DONE` logic, so the 12 hand
-mutants of `make done-mutants` cover it, and all 12 were caught in R41.
+and rst_copy), as the Testbench document's STATUS.DONE section lists. The 21 hand mutants of `make
+done-mutants` cover the `DONE` logic and the stripe-end crossing, and all 21
+were caught on the bench of 7687c32.
 
 ## Open
+
+Release 1.6 (R49):
+
+- It is not signed off: the first sign-off failed `rtl` on 91 RTL registers without a partner in the final netlist, and the second, with those registers under `[[retimed]]`, had not ended (record R49). Its `--release` run, the GDS digest and the metal-change start check wait for a sign-off.
+- Of the 91 registers, only `u_pix_in.state` is traced (recoded to one-hot by synthesis).
+- The clock slew is 57.7 ps against 60 ps and the port registers 40.7 ps against 45.5 ps, up from 42.3 and 29.2 ps in R42, and the causes were not traced.
+- The autofocus ratio keeps 0.3 points of margin to its 50% limit.
+- Hold buffers are 4,963 against the aim of 3,000, and the register spread at SS is 79.4 ps against the aim of 70 ps.
+- Hand mutants m12, m16, m17 and m19 are each caught by one run.
 
 Release 1.5 was not released. Its trunk flow builds from commit 75ca42c,
 and findings G-1 to G-4 and CP-1 to CP-16 of the design review stay open.
 
-Release 1.4:
+Also open:
 
-- Register spread at SS is 80.4 ps against the aim of 70 ps (R42; 72.9 ps in R31).
-- Hold buffers are 4,684 against the aim of 3,000 (R42; 5,021 in R31).
-- The autofocus ratio keeps 0.3 points of margin to its 50% limit (R42).
 - The design is 1.6 times the planned 50,000 cells (R01).
 - The gate rules bench does not count at a release (Testbench document).
-- The `drc` check judges 82 of the die's 408 windows. Three more draws (seeds 2 to 4) passed on R42's GDS, and their overlap was not determined.
-- Hand mutant m12 of the `DONE` logic is caught by one test alone (R41).
+- The `drc` check judges 82 of the die's 408 windows.
 - No locked limit was found to misstate the requirements, and `signoff/pending` has no `tool:` row.
 
 ## Using the repository
@@ -98,7 +110,7 @@ check, and the GDS XOR test.
 
 | Command | Result |
 |---|---|
-| `make signoff` | revision 0x04 alone from RTL to GDS and timing views, `signoff/qpd.toml` and every own check |
+| `make signoff` | revision 0x05 alone from RTL to GDS and timing views, `signoff/qpd.toml` and every own check |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at SS and FF, an SDC per mode and corner, the spare list and a manifest |
 | `make handoff-check` | each hand-off SDC against the project's constraints, slack by slack |
 | `make done-mutants` | the hand mutants of `tests/done_mutants.txt`, each to be caught by the bench |
