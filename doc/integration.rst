@@ -324,7 +324,9 @@ A capture pulse on both clocks at once leaves the flops at the ends of the
 paths between ``clk`` and ``cfg_clk`` unreliable. The shift constraints time
 these paths for setup only and cut their hold, because in func mode they are
 crossings with no hold to meet. A pattern must therefore pulse one clock at a
-time in its capture cycle, or mask these flops when it unloads:
+time in its capture cycle, or mask these flops when it unloads. They are the
+ends of every crossing that the sign-off command found in the final netlist
+of R49:
 
 ============== ===================================================================
 Capturing      Flops
@@ -332,7 +334,7 @@ Capturing      Flops
 ``clk``        ``meta`` of ``u_cfg_sync.u_ack_sync`` and ``u_cfg_sync.u_cfg_rst_sync``,
                and the stripe configuration that the copy loads (``cfg_width``,
                ``cfg_height``, ``cfg_passes``, ``cfg_range_shift``,
-               ``cfg_conf_shift`` and ``cfg_range`` of ``u_cfg_sync``)
+               ``cfg_conf_shift`` and ``cfg_range``, top-level names in the netlist)
 ``cfg_clk``    ``meta`` of ``u_req_sync``, ``u_busy_sync``, ``u_err_sync`` and
                ``u_end_sync`` in ``u_cfg_sync``
 ============== ===================================================================
