@@ -960,9 +960,10 @@ release commit reproduces its netlist and layout at the flow's 8 threads.
 R31, release 1.2 from an empty build folder, has R30's netlist and matches
 R30's GDS on all 41 layers.
 
-At the head of main the start check holds the build to release 1.4: the
-SHA-256 of R42's final netlist (``4c22db36...``) and the digest of every
-layer of R42's GDS (``runs/r42_gds_digest.txt``). Release 1.3's change
+At the head of main the start check holds the build to release 1.6: the
+SHA-256 of R49's final netlist (``a2378038...``) and the digest of every
+layer of R49's GDS (``runs/r49_gds_digest.txt``). Release 1.4's are R42's
+(``4c22db36...`` and ``runs/r42_gds_digest.txt``). Release 1.3's change
 started from release 1.2 (``runs/r31_gds_digest.txt``) and builds from
 536b0f9.
 

@@ -97,4 +97,4 @@ Records
   build folder and signed off from clean clones
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
-R42, which the ``record`` check of later runs compares with.
+R49, which the ``record`` check of later runs compares with.

@@ -10,7 +10,7 @@ release 1.4's flow recipe unchanged.
 
 R49 built the layout with ``make signoff`` in a clean clone of 2813f8f with
 an empty build folder, on CPUs 7 to 14 at the flow's pinned 8 threads, from
-16:41 to 20:44 (4 h 3 min). The run was stopped once the flow had written
+16:41 to 20:44 (4 h 3 min). That run was stopped once the flow had written
 the GDS and the timing views, because the testbench had gained its new
 trials in later commits. The sign-off then ran with ``make signoff
 SIGNOFF_ARGS=--record`` in a clean clone of 4007c1f on the same build
@@ -65,8 +65,31 @@ R42.
 The sign-off configuration now lists the 91 registers under
 ``[[retimed]]`` (commit 17518f5), so that what they feed rests on the
 check's random runs, as the command prescribes for registers that synthesis
-moved. The second sign-off runs in a clean clone of 17518f5 on the same
-build folder. Its result is not in this record.
+moved.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 17518f5 on the
+same build folder, 21:48 to 22:49 on CPUs 7 to 14, rebuilt no stage and
+ended::
+
+    PASS  equiv        6 of 6 items passed, 3092 s
+    PASS  mutants      2 of 2 items passed, 3150 s
+    PASS  rtl          7 of 7 items passed, 3400 s
+            note: behind [[retimed]], and never changed in the random cycles: u_cfg_sync.end_hold[0], ..., u_cfg_sync.end_pending and 1 more
+            note: not a full proof: 429 of 46881 compare points rest on 20000 random cycles
+    SIGNOFF PASS qpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed. ``--record`` wrote ``runs/signoff.csv``, which is
+committed. Every figure equals the first sign-off's. The hand-off was written
+from a second clean clone of 17518f5 (manifest: release 1.6, revision 0x05,
+commit 17518f5, netlist SHA-256 ``a2378038...``) and ``make handoff-check``
+passed. ``runs/r49_gds_digest.txt`` holds every layer of the GDS.
+
+The ``rtl`` check's random runs never moved the stripe-end hold
+(``end_hold``, ``end_pending``), so its comparison rests there on the
+bench's ``close_ends`` trial and hand mutants m16 and m17.
 
 Figures
 -------
@@ -103,13 +126,12 @@ scan inputs and 499 on functional D pins. The eight chains hold 1,844 or
 1,845 flops, and every one shifted in ``make scan-shift``. Scan timing
 found 0 untimed steps in shift mode.
 
-The hand-off of 4007c1f was written and ``make handoff-check`` passed.
-Both are repeated for 17518f5 beside the second sign-off.
 
 Not checked
 -----------
 
-- ``--release`` has not been run on release 1.6.
+- ``--release`` on 17518f5 was running when this record was committed, and
+  its result is not recorded.
 - The autofocus ratio keeps 0.3 points of margin to its 50% limit, as in R42.
 - The clock slew rose from 42.3 to 57.7 ps against the 60 ps limit, and the
   port registers from 29.2 to 40.7 ps against 45.5 ps. Their causes were not

@@ -8,12 +8,65 @@ out its commit in a clean clone and follow its recipe below with an empty
 commands of that commit, because its Makefile is not that of the head of
 main. Only SIGNOFF PASS from ``signoff`` signs a release off.
 
-Release 1.6, revision 0x05, is laid out (R49) but not yet signed off: the
-first sign-off of its layout failed the ``rtl`` check (record R49).
-
 There is no release 1.5. Its release run R47, from commit 2d81b12, ended
 with SIGNOFF FAIL on ``drc`` and ``clocks`` (record R47), and its trunk flow,
 with the mends that followed R47, builds from commit 75ca42c.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 17518f5, revision 0x05, an all-layer revision built with
+release 1.4's flow recipe. R49 built its layout with ``make signoff`` in a
+clean clone of 2813f8f with an empty ``build/``, and signed it off with
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 17518f5 on the same
+build folder. The two commits differ in the testbench, the documents and the
+records, and in no input of a flow stage, so every stage's stamp matched and
+the second run rebuilt nothing. It ended with SIGNOFF PASS (28
+passed) and every own check passed. The hand-off was written and checked
+from a second clean clone of 17518f5: its manifest names commit 17518f5,
+release 1.6 and revision 0x05. An earlier sign-off of 4007c1f failed the
+``rtl`` check, which 17518f5 mends in the sign-off configuration (record
+R49). ``--release`` had not ended when this section was written.
+
+Release 1.6 changes release 1.4 as follows:
+
+- The copy to a stripe brings ``WIDTH``, ``HEIGHT`` and ``PASSES`` into range
+  in ``cfg_sync`` (Belinda-QPD interface, Registers), so an out-of-range size
+  can no longer hang the pixel port. The reference model applies the same
+  rule.
+- ``DONE`` is set by an event of its own for the end of each stripe, carried
+  from ``clk`` into ``cfg_clk`` as a toggle with the error events' 16-cycle
+  hold, so a stripe followed at once by the next still sets it.
+  ``busy_last`` is gone.
+- ``pix_ready`` and ``dep_valid`` are cleared from ``rst_early``, one edge
+  ahead of the rest of the ``clk`` domain's reset, so no cell or point moves
+  at the edge at which the domain enters reset.
+- ``ID`` reads 0x51504405 (``u_rev_tie_0`` and ``u_rev_tie_2`` TIEHI).
+- The testbench adds the trials sizes, back_to_back, rst_entry and
+  close_ends, chained to existing runs with ``+then``, and checks in every
+  run that no transfer moves once the ``clk`` domain is in reset.
+- ``tests/done_mutants.txt`` holds 21 hand mutants of the ``DONE`` logic and
+  the stripe-end crossing, and may name a file for each.
+- The sign-off configuration lists the stripe-end toggle among the
+  synchronizer crossings, gives the ``cfg_rst`` crossing a true reason and
+  lists under ``[[retimed]]`` the 91 RTL registers that have no partner in
+  the final netlist.
+- The metal-change start check holds a rebuild to release 1.6: R49's final
+  netlist SHA-256 and ``runs/r49_gds_digest.txt``.
+  The shift constraints keep their hold cut between the clocks, and the
+  integration notes (Scan) give the capture rule that it needs.
+
+To rebuild release 1.6, run in a clean clone of 17518f5 with an empty
+``build/``::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/qpd.toml --release -j 8 --out build/signoff/qpd_release
+
+then, in a second clean clone of 17518f5 with ``build/`` pointing to the same
+folder::
+
+    make handoff RUN=R49
+    make handoff-check
 
 Release 1.4
 -----------

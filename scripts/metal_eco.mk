@@ -127,13 +127,13 @@ metal-eco-compare: $(ECO_BUILD)/6_final.gds
 		--report $(ECO_BUILD)/reports/metal_eco_xor.txt
 
 # Base release of the change
-# The netlist hash is the one in R42's hand-off manifest, and the digest
-# holds every layer of R42's GDS, so a rebuild can be compared with the
+# The netlist hash is the one in R49's hand-off manifest, and the digest
+# holds every layer of R49's GDS, so a rebuild can be compared with the
 # release on a machine that has neither.
-ECO_BASE_RELEASE := 1.4
-ECO_BASE_COMMIT := 53392e6
-ECO_BASE_NETLIST_SHA256 := 4c22db3682734c9eb0fd3b50a82f66f51992d5bec330f9aa15006876a23075b5
-ECO_BASE_DIGEST := runs/r42_gds_digest.txt
+ECO_BASE_RELEASE := 1.6
+ECO_BASE_COMMIT := 17518f5
+ECO_BASE_NETLIST_SHA256 := a23780380b689f1ff646b8ea203ccc971856c3ab70a9f6478a80d840742cdd86
+ECO_BASE_DIGEST := runs/r49_gds_digest.txt
 ECO_REVISION = $(shell sed -n 's/^set revision \(0x[0-9a-fA-F]*\)$$/\1/p' $(ECO_EDITS))
 
 .PHONY: metal-eco-start metal-eco-chains metal-eco-checks metal-eco-floorplan metal-eco-handoff

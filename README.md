@@ -9,26 +9,27 @@ diffusion on two lanes run at 1.1 GHz. This repository takes the block from its
 SystemVerilog RTL to a routed layout on the ASAP7 kit, as one flat block
 `qpd_top` with ten SRAM macros.
 
-![Routed layout of release 1.6 (R49), not yet signed off, cells coloured by unit, spare clusters in black](runs/images/r49_6_final.png)
+![Routed layout of release 1.6 (R49), cells coloured by unit, spare clusters in black](runs/images/r49_6_final.png)
 
 ## Status
 
-Release 1.4 is the signed-off release. Release 1.6, revision 0x05, is laid
-out but not yet signed off. It mends three faults of release 1.4's function:
-an out-of-range `WIDTH` or `HEIGHT` no longer hangs the pixel port, because
-the copy to a stripe brings the sizes into range; `DONE` is set by an event of
-its own for each stripe's end, so a stripe followed at once by the next still
-sets it; and no cell or point moves at the edge at which the `clk` domain
-enters reset. `ID` reads 0x51504405.
+Release 1.6 is the signed-off release. It is revision 0x05, an all-layer
+revision laid out with release 1.4's recipe, and `ID` reads 0x51504405. It
+mends three faults of release 1.4's function: an out-of-range `WIDTH` or
+`HEIGHT` no longer hangs the pixel port, because the copy to a stripe brings
+the sizes into range; `DONE` is set by an event of its own for each stripe's
+end, so a stripe followed at once by the next still sets it; and no cell or
+point moves at the edge at which the `clk` domain enters reset.
 
 Run R49 built the layout with `make signoff` in a clean clone of 2813f8f with
-an empty build folder, using release 1.4's recipe. The first sign-off, `make
-signoff` in a clean clone of 4007c1f on that folder, ended with SIGNOFF FAIL,
-27 passed, on `rtl` alone: the check found no partner in the final netlist for
-91 RTL registers (record R49). Every own check passed. The sign-off
-configuration lists those registers under `[[retimed]]` since 17518f5, and
-the second sign-off of 17518f5 had not ended when this README was written.
-The figures below are R49's first sign-off.
+an empty build folder. `make signoff SIGNOFF_ARGS=--record` in a clean clone
+of 17518f5 on that folder, where no stage was rebuilt, ended with SIGNOFF
+PASS (28 passed) and every own check passed. The hand-off was written and
+checked from a second clean clone of 17518f5. An earlier sign-off of 4007c1f
+had failed the `rtl` check on 91 RTL registers without a partner in the final
+netlist, which 17518f5 lists under `[[retimed]]` (record R49). `--release`
+was still running when these figures were committed. The figures below are
+R49's.
 
 There is no release 1.5: its release run R47 (commit 2d81b12) ended with
 SIGNOFF FAIL, and its trunk flow, which the head no longer builds, stays at
@@ -41,11 +42,11 @@ commit 75ca42c (records R43 to R47).
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
 | 1.3 | 536b0f9 | 0x03 | R39 | metal-only change on 1.2, SIGNOFF PASS for 1.2 and the change (`--release` 29 and 30 passed), own checks passed, both hand-offs checked |
 | 1.4 | 53392e6 | 0x04 | R42 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
-| 1.6 | not yet | 0x05 | R49 | layout built; first sign-off SIGNOFF FAIL on `rtl` (27 passed), own checks passed |
+| 1.6 | 17518f5 | 0x05 | R49 | SIGNOFF PASS (28 passed), own checks passed, hand-off checked; `--release` not recorded |
 
 ## Targets and results
 
-Figures from R49's first sign-off of release 1.6 (commit 4007c1f). Macro
+Figures from R49's sign-off of release 1.6 (commit 17518f5). Macro
 timing and power rest on the kit's typical-only views and are estimates.
 
 | Target | Specification | Measured in R49 |
@@ -79,7 +80,8 @@ were caught on the bench of 7687c32.
 
 Release 1.6 (R49):
 
-- It is not signed off: the first sign-off failed `rtl` on 91 RTL registers without a partner in the final netlist, and the second, with those registers under `[[retimed]]`, had not ended (record R49). Its `--release` run, the GDS digest and the metal-change start check wait for a sign-off.
+- `--release` was not recorded: it was still running when this README was committed.
+- The `rtl` check rests 429 of 46,881 compare points on random cycles, and its random runs never changed `u_cfg_sync.end_hold` and `end_pending`, which the bench's close_ends trial covers (record R49).
 - Of the 91 registers, only `u_pix_in.state` is traced (recoded to one-hot by synthesis).
 - The clock slew is 57.7 ps against 60 ps and the port registers 40.7 ps against 45.5 ps, up from 42.3 and 29.2 ps in R42, and the causes were not traced.
 - The autofocus ratio keeps 0.3 points of margin to its 50% limit.
@@ -118,7 +120,7 @@ check, and the GDS XOR test.
 | `make gds-xor GDS_XOR_REFERENCE=...` | the XOR of the layout against a release GDS on the base layers |
 
 The stages also run alone (`make place`, `make gds views`), as do `make
-clock-tree`, `make scan-timing` and `make cases`. To rebuild release 1.0 to 1.4, follow its recipe in
+clock-tree`, `make scan-timing` and `make cases`. To rebuild release 1.0 to 1.6, follow its recipe in
 [Releases](runs/releases.rst). A stage reruns when the content of its inputs
 changes, not their dates, and `build/` may be a link to a folder outside
 the checkout.
