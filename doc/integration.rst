@@ -10,7 +10,7 @@ given in Belinda-QPD interface, and the design in Belinda-QPD specification.
 
 The outline, the pins and the supply straps have been frozen since run R07,
 and their figures below come from its layout. The drop, the clock and the
-scan figures come from run R42, the layout of release 1.4, a new layout of
+scan figures come from run R49, the layout of release 1.6, a new layout of
 all layers built with release 1.2's recipe. From R12 on, every port meets
 one buffer inside the block, release 1.1 (R25) rebuilt the clock tree,
 release 1.2 (R31) added the spare cells, and release 1.3 changed release
@@ -178,11 +178,11 @@ above it or with your own M9 straps on the same tracks. The block's static drop
 was computed with each M9 strap held at the supply over its whole length, and a
 strap fed only at its ends will drop more.
 
-The block's own static drop is 2.17% (15.2 mV) in R42, release 1.4, at the
-workload's power (2.16% in R31, release 1.2). The specification's limit of
+The block's own static drop is 2.16% (15.2 mV) in R49, release 1.6, at the
+workload's power. The specification's limit of
 3% is shared between the levels, because their drops add, so your grid may
-drop at most 3% less the block's own drop up to the block's straps (0.83% of
-the supply on release 1.4's layout).
+drop at most 3% less the block's own drop up to the block's straps (0.84% of
+the supply on release 1.6's layout).
 
 Clocks
 ------
@@ -195,21 +195,21 @@ a reset of ``cfg_clk`` must reach the ``clk`` side of the crossings before the
 register port leaves it.
 
 The insertion delay is the mean arrival of the clock's rising edge at the
-block's registers, as the sign-off command measured it on R42 with the
+block's registers, as the sign-off command measured it on R49 with the
 extracted parasitics, one corner at a time. For the port delays, take the hand-off SDC of your corner, not this
 table.
 
 ======= ======== ======== =============== =============== ===============
 Clock   Func     Shift    Insertion at SS Insertion at TT Insertion at FF
 ======= ======== ======== =============== =============== ===============
-clk     909 ps   10 ns    326.4 ps        236.6 ps        186.4 ps
-cfg_clk 5.0 ns   10 ns    199.7 ps        144.4 ps        113.5 ps
+clk     909 ps   10 ns    335.0 ps        243.1 ps        191.7 ps
+cfg_clk 5.0 ns   10 ns    193.1 ps        140.2 ps        110.3 ps
 ======= ======== ======== =============== =============== ===============
 
-These are release 1.4's figures. Release 1.2 (R31) had 338.7 ps for ``clk``
-at SS, so a tree balanced to release 1.2 must be balanced again.
+These are release 1.6's figures. Release 1.4 (R42) had 326.4 ps for ``clk``
+at SS, so a tree balanced to release 1.4 must be balanced again.
 
-The sign-off command gives a clock skew of 76.1 ps at SS in R42. It drives the clock
+The sign-off command gives a clock skew of 75.3 ps at SS in R49. It drives the clock
 pins through a BUFx2 and counts from the edge at that buffer's input. The
 timing models leave the driver to you.
 
@@ -235,8 +235,8 @@ scan_in, scan_out, scan_en in shift mode       clk     2.5 ns     10 ns
 ============================================== ======= ========== ===========
 
 The block keeps the rest of the period less 27 ps of setup uncertainty. The
-registers at the ports lie within 29.2 ps of the mean at the worst corner in
-R42, against a limit of 45.5 ps (5% of the period).
+registers at the ports lie within 40.7 ps of the mean at the worst corner in
+R49, against a limit of 45.5 ps (5% of the period).
 
 You may stop either clock in func mode under the conditions below, provided
 that it stops and starts without a shortened pulse. The block keeps its state
@@ -287,20 +287,20 @@ Scan
 ----
 
 Every flop is a scan flop except the four asynchronous flops of the reset
-synchronizers. The 14,766 scan flops of release 1.4 form eight chains from
-``scan_in[i]`` to ``scan_out[i]``, as stitched in R42:
+synchronizers. The 14,755 scan flops of release 1.6 form eight chains from
+``scan_in[i]`` to ``scan_out[i]``, as stitched in R49:
 
 ===== ====== ================== ================================
 Chain Flops  Output             Lockup latches
 ===== ====== ================== ================================
-0     1,846  as shifted in      none
-1     1,846  as shifted in      none
-2     1,846  as shifted in      2, clk to cfg_clk and back
-3     1,846  as shifted in      2, clk to cfg_clk and back
-4     1,846  as shifted in      none
-5     1,846  as shifted in      none
-6     1,845  inverted           none
-7     1,845  inverted           none
+0     1,845  inverted           none
+1     1,845  inverted           none
+2     1,845  inverted           2, clk to cfg_clk and back
+3     1,844  as shifted in      2, clk to cfg_clk and back
+4     1,844  as shifted in      none
+5     1,844  as shifted in      none
+6     1,844  as shifted in      none
+7     1,844  as shifted in      none
 ===== ====== ================== ================================
 
 The scan flop (SDFHx1) has only an inverted output, so a chain of an odd number
@@ -311,12 +311,12 @@ To shift, hold ``scan_en`` and ``scan_mode`` at 1, ``rst_n`` and ``cfg_rst_n``
 at 1 and the functional inputs still, and drive ``clk`` and ``cfg_clk`` from one
 100 MHz waveform. Change ``scan_in`` while the clock is low and sample
 ``scan_out`` before the next rising edge. A bit reaches ``scan_out`` after as
-many rising edges as its chain has flops, so 1,846 cycles load or unload every
-chain. The project's shift simulation ran this protocol on the R42 netlist, and
+many rising edges as its chain has flops, so 1,845 cycles load or unload every
+chain. The project's shift simulation ran this protocol on the R49 netlist, and
 every chain shifted with the length and inversion above.
 
-Release 1.4 stitches the two ``cfg_clk`` registers of ``DONE`` into the
-chains with the other ``cfg_clk`` flops. Every build reorders the chains on
+The registers of ``DONE`` and of the stripe-end crossing join the chains
+with the other flops of their clock. Every build reorders the chains on
 its own tree, so the chain list of the hand-off's build
 (``reports/scan_chains_cts.txt``) gives each flop's place.
 
