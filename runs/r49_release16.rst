@@ -91,6 +91,13 @@ The ``rtl`` check's random runs never moved the stripe-end hold
 (``end_hold``, ``end_pending``), so its comparison rests there on the
 bench's ``close_ends`` trial and hand mutants m16 and m17.
 
+``signoff run signoff/qpd.toml --release -j 8`` on the same build folder,
+22:49 to 23:38, ended::
+
+    PASS  rtl          7 of 7 items passed, 2728 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS qpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Figures
 -------
 
@@ -130,8 +137,6 @@ found 0 untimed steps in shift mode.
 Not checked
 -----------
 
-- ``--release`` on 17518f5 was running when this record was committed, and
-  its result is not recorded.
 - The autofocus ratio keeps 0.3 points of margin to its 50% limit, as in R42.
 - The clock slew rose from 42.3 to 57.7 ps against the 60 ps limit, and the
   port registers from 29.2 to 40.7 ps against 45.5 ps. Their causes were not

@@ -26,7 +26,8 @@ passed) and every own check passed. The hand-off was written and checked
 from a second clean clone of 17518f5: its manifest names commit 17518f5,
 release 1.6 and revision 0x05. An earlier sign-off of 4007c1f failed the
 ``rtl`` check, which 17518f5 mends in the sign-off configuration (record
-R49). ``--release`` had not ended when this section was written.
+R49). ``signoff run signoff/qpd.toml --release`` on the same build folder
+ended with SIGNOFF PASS (29 passed).
 
 Release 1.6 changes release 1.4 as follows:
 

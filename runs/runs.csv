@@ -51,4 +51,4 @@ R45,working tree (build/r45),"rooms beside the taps, BUFx6f stand-ins, 8 ps hold
 R46,working tree (build/r45),"tap loads fixed in their rooms, slew mending bounded: mean 349.4 ps at SS, tap match 1.2 ps, 45 lockup latches, 654 hold buffers at the tree stage",+10.1 (tree),0,+8.0 (tree),,,,
 R47,2d81b12 (clean clone; empty build folder),"release run of 1.5: SIGNOFF FAIL (26 passed; drc: 14 M6.W.3 and M7.W.3 faults of the trunk rule's double width; clocks: 8 cfg_clk pins at 60.9 ps at TT); own checks passed but the final floorplan check (trunk layers 85.1% and 88.3%); 761 hold buffers, idle 8.0%, autofocus 48.9%",+16.1 (sign-off),0,+6.3 (sign-off),0,0 router markers / 14 judged deck,12285,
 R48,4219f42 (main checkout; build/r48),"the head's recipe (trunk rule at minimum width and double spacing, slew mending of at least three rounds): tree stage with 0 clock pins above 60 ps at SS on placement estimates, 826 hold buffers; global route 0 overflow; detailed route stopped by the end of its session, no later figure",+8.8 (global route),0,+8.0 (global route),0,,,
-R49,"2813f8f (layout, clean clone, empty build folder); 4007c1f and 17518f5 (sign-off, clean clones)","release run of 1.6, revision 0x05: layout with release 1.4's recipe; first sign-off of 4007c1f SIGNOFF FAIL (27 passed; rtl: 91 RTL registers without a partner); sign-off of 17518f5 with them under [[retimed]]: SIGNOFF PASS (28 passed), own checks passed, hand-off checked; 4,963 hold buffers, idle 9.3%, autofocus 49.7%",+37.6 (sign-off),0,+8.7 (sign-off),0,0 router markers / 0 judged deck faults,12665,62.1%
+R49,"2813f8f (layout, clean clone, empty build folder); 4007c1f and 17518f5 (sign-off, clean clones)","release run of 1.6, revision 0x05: layout with release 1.4's recipe; first sign-off of 4007c1f SIGNOFF FAIL (27 passed; rtl: 91 RTL registers without a partner); sign-off of 17518f5 with them under [[retimed]]: SIGNOFF PASS (28 passed; --release 29 passed), own checks passed, hand-off checked; 4,963 hold buffers, idle 9.3%, autofocus 49.7%",+37.6 (sign-off),0,+8.7 (sign-off),0,0 router markers / 0 judged deck faults,12665,62.1%

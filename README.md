@@ -27,9 +27,9 @@ of 17518f5 on that folder, where no stage was rebuilt, ended with SIGNOFF
 PASS (28 passed) and every own check passed. The hand-off was written and
 checked from a second clean clone of 17518f5. An earlier sign-off of 4007c1f
 had failed the `rtl` check on 91 RTL registers without a partner in the final
-netlist, which 17518f5 lists under `[[retimed]]` (record R49). `--release`
-was still running when these figures were committed. The figures below are
-R49's.
+netlist, which 17518f5 lists under `[[retimed]]` (record R49).
+`signoff run signoff/qpd.toml --release` on the same build folder ended with
+SIGNOFF PASS (29 passed). The figures below are R49's.
 
 There is no release 1.5: its release run R47 (commit 2d81b12) ended with
 SIGNOFF FAIL, and its trunk flow, which the head no longer builds, stays at
@@ -42,7 +42,7 @@ commit 75ca42c (records R43 to R47).
 | 1.2 | e5e813b | 0x01 | R31 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
 | 1.3 | 536b0f9 | 0x03 | R39 | metal-only change on 1.2, SIGNOFF PASS for 1.2 and the change (`--release` 29 and 30 passed), own checks passed, both hand-offs checked |
 | 1.4 | 53392e6 | 0x04 | R42 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
-| 1.6 | 17518f5 | 0x05 | R49 | SIGNOFF PASS (28 passed), own checks passed, hand-off checked; `--release` not recorded |
+| 1.6 | 17518f5 | 0x05 | R49 | SIGNOFF PASS (`--release` 29 passed), own checks passed, hand-off checked |
 
 ## Targets and results
 
@@ -80,7 +80,6 @@ were caught on the bench of 7687c32.
 
 Release 1.6 (R49):
 
-- `--release` was not recorded: it was still running when this README was committed.
 - The `rtl` check rests 429 of 46,881 compare points on random cycles, and its random runs never changed `u_cfg_sync.end_hold` and `end_pending`, which the bench's close_ends trial covers (record R49).
 - Of the 91 registers, only `u_pix_in.state` is traced (recoded to one-hot by synthesis).
 - The clock slew is 57.7 ps against 60 ps and the port registers 40.7 ps against 45.5 ps, up from 42.3 and 29.2 ps in R42, and the causes were not traced.
